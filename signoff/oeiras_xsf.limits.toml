@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# oeiras_xsf.limits.toml   specification limits for the slice
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                     # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2.4                  # 3% per rail at 1.25 x workload power
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift", "capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "tck"
+modes          = ["shift", "capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func", "bist", "jtag"]
+period_ns      = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "tck"
+modes          = ["func", "bist", "jtag"]
+period_ns      = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["s_data_*", "m_data_*"]
+modes     = ["func", "bist", "jtag", "shift", "capture"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["s_meta_*", "m_meta_*"]
+modes     = ["func", "bist", "jtag", "shift", "capture"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name       = ["scan_*", "tms", "tdi", "tdo"]
+modes      = ["func", "bist", "jtag", "shift", "capture"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "bist", "jtag", "shift", "capture"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# ------------------------------------------------------------------
+# Routing and power
+# ------------------------------------------------------------------
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x64  = 2.5
+fakeram7_64x256 = 2.5
+
+# ------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "sector_cycles_at_three_engines"
+value  = "bench_sector_cycles * bench_engines / 3"
+max    = 1340
