@@ -1,0 +1,619 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    Ports, streams and registers of the slice
+.. ----------------------------------------------------------------------------
+
+###########################
+Oeiras-XSF Interface
+###########################
+
+Oeiras-XSF (module ``oeiras_xsf``) is one slice of the host-write path of a
+storage DPU. It encrypts sectors of 512 or 4,096 bytes with XTS-AES-256 and
+converts them between the interleaved (extended-LBA) and the separated
+metadata layouts. Sectors enter on a 128-bit data stream and a 64-bit
+metadata stream and leave on a matching pair of streams. Keys, slot flags
+and formats are loaded by configuration packets on the data stream. An
+IEEE 1149.1 TAP starts the memory BIST and reads its results.
+
+This document gives everything that is seen at the ports and registers.
+``E`` is the number of AES round engines (package parameter ``ENGINES``,
+3 in this build). ``S`` is the sector size and ``M`` the metadata size of a
+format, both in bytes.
+
+
+=========================================
+1  Ports
+=========================================
+
+The ports of ``oeiras_xsf`` are listed in the following table. All outputs
+are flop outputs except ``scan_out``. The stream outputs come from
+two-entry skid buffers and ``tdo`` from a flop on the falling edge of
+``tck``.
+
+================  =====  =====  ========  ==============================================
+Port              Dir    Width  Clock     Description
+================  =====  =====  ========  ==============================================
+clk               in     1      \-        Core clock, 943 ps period in functional use
+rst_n             in     1      async     Core reset, active low (section 9)
+s_data_tdata      in     128    clk       Input data, byte i in bits [8i+7:8i]
+s_data_tkeep      in     16     clk       Byte qualifiers of s_data_tdata
+s_data_tlast      in     1      clk       Last beat of a packet
+s_data_tuser      in     75     clk       Packet sideband, read on the first beat
+                                          of a packet only (section 2.2)
+s_data_tvalid     in     1      clk       Input data valid
+s_data_tready     out    1      clk       Input data ready
+s_meta_tdata      in     64     clk       Separated input metadata, byte i in
+                                          bits [8i+7:8i]
+s_meta_tkeep      in     8      clk       Byte qualifiers of s_meta_tdata
+s_meta_tlast      in     1      clk       Last beat of a metadata packet
+s_meta_tvalid     in     1      clk       Input metadata valid
+s_meta_tready     out    1      clk       Input metadata ready
+m_data_tdata      out    128    clk       Output data, byte i in bits [8i+7:8i]
+m_data_tkeep      out    16     clk       Byte qualifiers of m_data_tdata
+m_data_tlast      out    1      clk       Last beat of a packet
+m_data_tuser      out    74     clk       Sector sideband (section 2.7)
+m_data_tvalid     out    1      clk       Output data valid
+m_data_tready     in     1      clk       Output data ready
+m_meta_tdata      out    64     clk       Separated output metadata, byte i in
+                                          bits [8i+7:8i]
+m_meta_tkeep      out    8      clk       Byte qualifiers of m_meta_tdata
+m_meta_tlast      out    1      clk       Last beat of a metadata packet
+m_meta_tvalid     out    1      clk       Output metadata valid
+m_meta_tready     in     1      clk       Output metadata ready
+tck               in     1      \-        TAP clock, 20 ns period, asynchronous to clk
+tms               in     1      tck       TAP mode select, sampled on the rising edge
+tdi               in     1      tck       TAP data in, sampled on the rising edge
+tdo               out    1      tck       TAP data out, changes on the falling edge
+trst_n            in     1      async     TAP reset, active low (section 9)
+scan_en           in     1      \-        Scan shift enable, 0 in functional use
+scan_mode         in     1      \-        Scan test mode, 0 in functional use
+scan_in           in     24     clk, tck  Scan chain inputs, unused in functional use
+scan_out          out    24     clk, tck  Scan chain outputs, undefined in functional use
+================  =====  =====  ========  ==============================================
+
+``scan_mode`` and ``scan_en`` must be 0 for all functions described in this
+document. The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` to 0
+until the chains are stitched.
+
+On the stream outputs only ``tvalid`` (and ``tready`` of the inputs) is
+defined in all cycles. ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` of an
+output are defined only while its ``tvalid`` is 1. ``tdo`` is known from the
+first assertion of ``trst_n`` on.
+
+
+=========================================
+2  Streams
+=========================================
+
+2.1  Handshake and byte order
+-----------------------------
+
+The four streams follow the AMBA AXI4-Stream protocol. A beat is transferred
+at a rising edge of ``clk`` at which ``tvalid`` and ``tready`` are both 1.
+The slice holds an output beat unchanged until it is transferred, and input
+sources must do the same. The sink may change ``m_data_tready`` and
+``m_meta_tready`` in any cycle.
+
+A packet is a byte stream. Byte 0 is ``tdata[7:0]`` of the first beat, byte
+15 of a data beat is ``tdata[127:120]``, and the next beat continues with
+byte 16. Metadata beats hold 8 bytes in the same order.
+
+2.2  Input sideband
+-------------------
+
+``s_data_tuser`` is read on the first beat of a packet and ignored on the
+later beats. Its fields are given in the following table.
+
+=========  =================  ================================================
+Bits       Field              Meaning
+=========  =================  ================================================
+[63:0]     LBA                LBA of the first sector of the packet
+[69:64]    Key slot           Slot of the packet's keys and flags (0 to 63)
+[72:70]    Format index       Entry of the format table (0 to 7)
+[73]       Input layout       0 interleaved, 1 separated (metadata on s_meta)
+[74]       Configuration      1 for a configuration packet (section 4)
+=========  =================  ================================================
+
+Sector j of a packet (j = 0, 1, ...) has LBA + j, counted modulo 2^64.
+All sectors of a packet use the same slot and format. A packet may hold
+any number of sectors.
+
+The slot flags and the format entry that apply to a packet are those left
+by the earlier configuration packets, resets and memory BIST runs, in
+stream order (sections 4, 8 and 9).
+
+2.3  Layouts
+------------
+
+In the interleaved layout each sector is its S data bytes followed by its M
+metadata bytes, and the sectors of a packet follow each other without gaps
+across beat boundaries. The sector unit ``U`` is S + M. A 520-byte unit
+ends in the middle of a beat, so the next sector starts at byte 8 of that
+beat.
+
+In the separated layout ``s_data`` carries only the S data bytes of each
+sector (U = S), and ``s_meta`` carries the M metadata bytes of each sector,
+back to back, in one metadata packet per data packet.
+
+The input layout is chosen per packet by ``s_data_tuser[73]``. The output
+layout is a field of the format entry, so any input layout can leave in
+either output layout.
+
+2.4  Sector count
+-----------------
+
+The byte count ``B`` of a data packet is 16 for each beat before the last,
+plus the index of the highest kept byte of the last beat plus one (0 if the
+last beat has ``tkeep`` = 0). The packet holds
+
+    N = max(1, ceil(B / U))
+
+sectors, and sector j covers packet bytes jU to (j+1)U - 1. Only the last
+sector can be incomplete. It is completed with zero bytes and flagged as an
+error (section 5). No byte of the data stream is ever dropped.
+
+A byte whose ``tkeep`` bit is 0 is a hole. Holes are the 0 bits of
+``tkeep`` before the last beat, the 0 bits below the highest kept byte of
+the last beat, and the whole last beat when its ``tkeep`` is 0. A hole is
+taken as a zero byte, and the sector that holds its position is flagged. A
+hole at a position of N x U or above flags sector N - 1.
+
+For example, an interleaved packet of 620 bytes in a 512 + 8 format holds
+two sectors. Sector 1 received 100 bytes, so it leaves as 100 received
+bytes and 420 zero bytes, with its error flag set.
+
+2.5  Separated metadata
+-----------------------
+
+Each separated data packet is paired with one ``s_meta`` packet, in the
+order of the data packets. Pairing is by count only, and configuration
+packets and interleaved packets have no ``s_meta`` packet.
+
+The metadata byte count ``B_meta`` is counted like B, with 8 bytes per beat.
+Sector j takes metadata bytes jM to (j+1)M - 1. A missing byte is zero and
+flags its sector. Bytes at position N x M and above are surplus. They are
+dropped, and they flag sector N - 1. Holes in ``s_meta`` follow the rule of
+section 2.4. An ``s_meta`` packet of any length is accepted, and a surplus
+does not stall the stream.
+
+2.6  Admission and flow control
+-------------------------------
+
+The slice counts the separated data packets whose first beat it has taken
+and whose ``s_meta`` packet has not yet ended with ``tlast``. The count
+includes packets with an undefined format. The following rules apply.
+
+* ``s_meta`` beats are taken into the metadata ring only while the count is
+  nonzero. While it is zero, ``s_meta`` may still take up to two beats
+  into its skid buffer, and those beats wait there.
+* An interleaved data packet is started only when the count is zero. Until
+  then its first beat waits in the skid buffer and ``s_data`` stalls.
+* A separated data packet is started whether the count is zero or not, as
+  long as fewer than four are outstanding. The fifth waits and ``s_data``
+  stalls.
+
+With these rules the metadata ring is written by one source at a time, in
+sector order, and a change of input layout needs no empty ring.
+
+The following table gives how far each stream of a pair can run ahead of
+the other.
+
+========================  ====================================================
+Case                      Limit
+========================  ====================================================
+s_meta ahead of s_data    32 sectors of 64 metadata bytes within the started
+                          separated packets (the ring holds 64 words of 32
+                          bytes, and an entry takes 1 word for M = 8 or 16
+                          and 2 words for M = 64)
+s_data ahead of s_meta    3 staged sectors whose metadata is not complete,
+                          and 4 started packets whose s_meta packet has not
+                          ended
+m_data ahead of m_meta    32 sectors of 64 metadata bytes (same entry rule)
+========================  ====================================================
+
+Beyond these limits the leading stream stalls. To avoid a deadlock the
+source must keep presenting ``s_data`` while ``s_meta`` is stalled and
+``s_meta`` while ``s_data`` is stalled, and the sink must keep taking
+``m_data`` while ``m_meta`` is stalled and the reverse. A sink that takes
+only one output stream stalls the slice.
+
+2.7  Output packets
+-------------------
+
+Each data packet leaves as one ``m_data`` packet, in input order.
+Configuration packets produce no output. The output packet holds the N
+sectors of the input packet, each at its full length whatever arrived. In
+the interleaved output layout each sector is S + M bytes on ``m_data``. In
+the separated output layout ``m_data`` carries S bytes per sector, and one
+``m_meta`` packet of N x M bytes goes with each ``m_data`` packet, with
+``m_meta_tlast`` on its last beat.
+
+``tkeep`` is all ones on each output beat except the last beat of a
+packet, on which the low (bytes mod 16) bytes are kept, or all 16 if the
+byte count is a multiple of 16. Since S is a multiple of 16 and M a
+multiple of 8, only an interleaved packet with M = 8 and odd N ends on a
+half beat (``m_data_tkeep`` = 16'h00FF). All ``m_meta`` beats have
+``m_meta_tkeep`` = 8'hFF.
+
+``m_data_tuser`` is 0 on a beat that holds no first byte of a sector. On a
+beat that holds one, it describes that sector. At most one sector starts in
+a beat, because a sector is at least 512 bytes long on ``m_data``. The fields are given in the
+following table.
+
+=========  =================  ================================================
+Bits       Field              Meaning
+=========  =================  ================================================
+[63:0]     LBA                LBA of the sector
+[69:64]    Key slot           Slot of the packet
+[72:70]    Format index       Format index of the packet
+[73]       Error              The sector is flagged (section 5)
+=========  =================  ================================================
+
+In a 512 + 8 interleaved packet, for example, beat 32 holds the 8
+metadata bytes of sector 0 and the first 8 bytes of sector 1, and its
+``m_data_tuser`` describes sector 1. The error flag of sector 0 is on beat 0.
+
+``m_meta`` carries no sideband. The order of beats between ``m_data`` and
+``m_meta`` is free within the lag of section 2.6, and each stream by
+itself is in sector order.
+
+2.8  Throughput
+---------------
+
+With both outputs ready and both inputs presented without gaps, a stream of
+4,096-byte sectors with 64 encrypted metadata bytes takes at most
+1,340 x 3 / E cycles a sector (1,340 cycles for E = 3) at steady state. The
+schedule behind this figure is derived in the Oeiras-XSF Specification,
+section 2.1.
+
+
+=========================================
+3  Encryption
+=========================================
+
+Sectors are encrypted with XTS-AES-256 as defined in IEEE Std 1619-2018,
+with one sector as the data unit. Key1 (K1) encrypts the data and Key2 (K2)
+the tweak. The tweak of a sector is T = AES-Enc(K2, LBA), with the LBA as a
+16-byte little-endian value (LBA in bytes 0 to 7, zero above). Block j of a
+sector is sector bytes 16j to 16j + 15, AES state byte 0 being the first of
+them, and its ciphertext is
+
+    C_j = AES-Enc(K1, P_j xor T_j) xor T_j,   T_j = T x alpha^j
+
+where the multiplication by alpha shifts the 128-bit little-endian value
+left by one bit and, on a carry out of bit 127, XORs 8'h87 into byte 0.
+
+Metadata is encrypted only if M is 16 or 64 and the encrypt-metadata flag
+of the slot is 1. Its M / 16 blocks are then encrypted as blocks S / 16 to
+S / 16 + M / 16 - 1 of the sector, continuing the tweak sequence. All other
+metadata, including all 8-byte fields, passes in clear.
+
+Zero bytes that complete a sector or replace a hole are encrypted like
+received bytes. Plaintext never leaves in place of ciphertext. The
+XTS-AES-256 vectors of IEEE Std 1619-2018, Annex B, apply with the data
+unit sequence number as the LBA.
+
+
+=========================================
+4  Configuration
+=========================================
+
+4.1  Configuration packet
+-------------------------
+
+A packet with ``s_data_tuser[74]`` = 1 on its first beat is a configuration
+packet. ``s_data_tuser[69:64]`` selects the target slot and
+``s_data_tuser[72:70]`` the target format entry. The other bits of
+``s_data_tuser`` are ignored. Beat 0 carries the command word of the
+following table in ``tdata[31:0]``.
+
+=========  =================  ================================================
+Bits       Field              Meaning
+=========  =================  ================================================
+[0]        Write format       Write the format entry of tuser[72:70]
+[1]        Write flags        Write the slot flags of tuser[69:64]
+[2]        Write keys         Write the key pair of tuser[69:64] from beats 1
+                              to 4
+[8]        Format valid       Entry is defined
+[9]        Sector size        0 for 512 bytes, 1 for 4,096 bytes
+[11:10]    Metadata size      0 for 8, 1 for 16, 2 for 64 bytes, 3 reserved
+                              (the entry is written invalid)
+[12]       Output layout      0 interleaved, 1 separated
+[16]       Slot valid         The slot holds keys
+[17]       Encrypt metadata   Encrypt metadata of 16 or 64 bytes
+=========  =================  ================================================
+
+All other bits of beat 0 are reserved, must be written 0 and are ignored.
+Bits [2:0] can be combined in one packet.
+
+When bit [2] is set, beats 1 to 4 carry the keys, with key byte 0 in
+``tdata[7:0]``, as in the following table. The 512-bit key of IEEE Std 1619
+is K1 followed by K2.
+
+=====  ==========================
+Beat   Content
+=====  ==========================
+1      K1 bytes 0 to 15
+2      K1 bytes 16 to 31
+3      K2 bytes 0 to 15
+4      K2 bytes 16 to 31
+=====  ==========================
+
+A well-formed configuration packet is exactly 1 beat long without bit [2],
+or exactly 5 beats long with bit [2], with ``tkeep`` all ones on all beats.
+
+4.2  Tables
+-----------
+
+The format table has 8 entries and the key table 64 slots. Their fields are
+given in the following table, with the values after ``rst_n`` and after the
+start of memory BIST.
+
+===============  =====================================  ==============
+Field            Values                                 After reset
+===============  =====================================  ==============
+Format valid     0 or 1                                 0
+Sector size      512 or 4,096                           \-
+Metadata size    8, 16 or 64                            \-
+Output layout    interleaved or separated               \-
+Slot valid       0 or 1                                 0
+Slot encrypt     0 or 1                                 0
+K1, K2           256 bits each                          unchanged
+===============  =====================================  ==============
+
+``rst_n`` keeps the key memories, so a flags-only packet with bit [16] set
+makes a slot usable again with the keys it held. After memory BIST the key
+contents are undefined. A slot whose flags are set valid without keys ever
+written gives undefined ciphertext.
+
+4.3  Effect and order
+---------------------
+
+A well-formed packet writes the format entry if bit [0] is set, the slot
+flags from bits [16] and [17] if bit [1] is set, and the keys if bit [2] is
+set. A key write clears the valid flag of its slot when the packet starts,
+so a slot after a key write is valid only if bit [1] with bit [16] set is in
+the same packet or a later one. The format entry and the slot flags are
+written at the end of the packet.
+
+A malformed packet writes no format entry and no slot flags. If bit [2] is
+set, its slot is left with valid 0 and undefined keys. Malformed packets
+produce no output and no error flag.
+
+Configuration takes effect in stream order. The slice holds a configuration
+packet until all earlier sectors have left the cipher, applies it, and only
+then starts the next packet. Earlier sectors therefore use the old keys,
+flags and formats and later sectors the new ones. A sector keeps the format
+it was started with until it has left both output ports.
+
+
+=========================================
+5  Sector results
+=========================================
+
+The following table gives the output for a sector whose slot is loaded and
+whose format is defined, and for each error case. Several causes can flag
+one sector, and a flagged sector with a loaded slot is still encrypted.
+
+==========================  ==================================================
+Case                        Output
+==========================  ==================================================
+Normal                      Ciphertext of section 3, error 0
+Partial last sector         Missing bytes taken as zero and encrypted, error 1
+Hole in s_data or s_meta    Byte taken as zero and encrypted, its sector error
+                            1 (sector N - 1 for a position beyond the last
+                            sector)
+Short metadata              Missing metadata bytes taken as zero, error 1 on
+                            each sector with a missing byte
+Surplus metadata            Surplus bytes dropped, error 1 on sector N - 1
+Unloaded slot               Each sector of the packet leaves as S + M zero
+                            bytes in its output layout, error 1. A separated
+                            packet still takes its s_meta packet.
+Undefined format            Data packet discarded, and its s_meta packet too if
+                            tuser[73] = 1. One m_data beat leaves instead,
+                            with tdata 0, tkeep 16'hFFFF, tlast 1 and tuser
+                            {1, format, slot, LBA}. No m_meta packet.
+Malformed configuration     No output (section 4.3)
+==========================  ==================================================
+
+A sector leaves only after its data and metadata have fully arrived, so the
+error flag on its first beat is final.
+
+
+=========================================
+6  Requests on one resource
+=========================================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource.
+
+==========================  ==================================================
+Requests                    Outcome
+==========================  ==================================================
+Key or flag write           The write waits until all earlier sectors have
+                            left the cipher, and no later sector starts
+                            before the write. Earlier sectors on the slot use
+                            the old values and later ones the new.
+Format rewrite              Sectors started before the rewrite, including
+                            those waiting in the egress, leave with the old
+                            sector size, metadata size and output layout, and
+                            m_data_tuser gives the same format index.
+Bank read and bank write    Never meet. A staging bank is written only after
+                            the cipher has read the last word it needs from
+                            it. Not visible at the ports.
+Metadata ring writers       Never meet. The admission rules of section 2.6
+                            give the ring one writer at a time (s_meta or the
+                            interleaved splitter), in sector order.
+Memory BIST and traffic     BIST starts only after the inputs have closed and
+                            all sectors have left (section 8). No input
+                            handshake takes place until run is cleared.
+m_data and m_meta           Order free within the lag of section 2.6.
+s_data and s_meta           Order free within the lead limits of section 2.6.
+TAP access and traffic      Independent, except for the MBIST run bit.
+==========================  ==================================================
+
+
+=========================================
+7  TAP
+=========================================
+
+7.1  Instructions
+-----------------
+
+The TAP follows the state machine of IEEE Std 1149.1. It has no
+boundary-scan register. The instruction register is 4 bits long, captures 4'b0001
+and is reset to IDCODE. The instructions are given in the following table.
+
+==============  =======  =====  ==============================================
+Instruction     Code     DR     Data register
+==============  =======  =====  ==============================================
+IDCODE          4'b0001  32     32'h0005_F001, read only
+MBIST_CTRL      4'b0010  1      Run bit. Capture-DR loads the current run,
+                                Update-DR writes it.
+MBIST_STATUS    4'b0011  11     Read only (section 7.2)
+BYPASS          4'b1111  1      Captures 0
+(other codes)                   As BYPASS
+==============  =======  =====  ==============================================
+
+The IDCODE value splits into the fields of the following table. The
+manufacturer field is a placeholder to be assigned at integration.
+
+=========  ==============  ===========
+Bits       Field           Value
+=========  ==============  ===========
+[31:28]    Version         4'h0
+[27:12]    Part number     16'h005F
+[11:1]     Manufacturer    11'h000
+[0]        Fixed           1
+=========  ==============  ===========
+
+All registers shift LSB first, with ``tdi`` entering the MSB and ``tdo``
+taken from bit 0. At each falling edge of ``tck``, ``tdo`` takes bit 0 of
+the instruction register in Shift-IR, bit 0 of the selected data register in
+Shift-DR, and 0 in all other states. The testbench reads ``tdo`` after the
+falling edge.
+
+The run bit is 0 whenever the controller is in Test-Logic-Reset, whether it
+got there through ``trst_n`` or through ``tms``.
+
+7.2  MBIST status
+-----------------
+
+The MBIST_STATUS register has the fields of the following table. Bit 0 is
+the first bit shifted out.
+
+=========  ==========  =======================================================
+Bits       Field       Meaning
+=========  ==========  =======================================================
+[0]        done        BIST has completed, synchronized to tck
+[10:1]     pass[9:0]   Per-macro pass bits, loaded when done rises at tck
+=========  ==========  =======================================================
+
+Pass bit i belongs to the macro of the following table. The names are the
+instance paths under ``oeiras_xsf`` of the memory wrappers, and each macro is
+the instance ``u_macro`` inside its wrapper.
+
+===  ==============================  ================
+i    Wrapper instance                Macro
+===  ==============================  ================
+0    u_data_stage/u_bank0_lo         fakeram_256x64
+1    u_data_stage/u_bank0_hi         fakeram_256x64
+2    u_data_stage/u_bank1_lo         fakeram_256x64
+3    u_data_stage/u_bank1_hi         fakeram_256x64
+4    u_data_stage/u_bank2_lo         fakeram_256x64
+5    u_data_stage/u_bank2_hi         fakeram_256x64
+6    u_meta_stage/u_ram              fakeram7_64x256
+7    u_key_table/u_k1                fakeram7_64x256
+8    u_key_table/u_k2                fakeram7_64x256
+9    u_egress/u_meta_ram             fakeram7_64x256
+===  ==============================  ================
+
+When done reads 1, the pass bits read are those of the run that set it.
+While done reads 0 the pass bits are those of an earlier run, or 0 after
+``trst_n``, and have no meaning.
+
+
+=========================================
+8  Memory BIST
+=========================================
+
+Memory BIST runs March C- with solid backgrounds of 0 and 1 on all ten
+macros in parallel at ``clk``. It is started and stopped by the run bit of
+MBIST_CTRL, which reaches the core through a two-flop synchronizer.
+
+When the synchronized run rises, the slice finishes the data or
+configuration packet that it has started, and starts no further packet.
+``s_data_tready`` falls after at most two more beats, which wait in the skid
+buffer. ``s_meta`` stays open until each started separated packet has
+received its ``s_meta`` tlast, and then ``s_meta_tready`` falls too. All
+sectors then leave through both output ports, which needs the sink to take
+them. When the slice is empty, March C- starts. The start clears the slot
+flags, the format table, the staging pointers, the pass bits and done.
+
+At the end of March C-, pass bit i is set for each macro without a mismatch
+and done is set. Pass bits and done hold until the next start or ``rst_n``.
+Each ``tready`` output stays 0 from its closing until the synchronized run
+falls, and then traffic resumes with all slots unloaded and all formats
+undefined. Packets whose beats waited in the skid buffers are started then,
+under the cleared tables.
+
+Clearing run during March C- aborts it. The tables are left cleared as after
+a completed run, with done 0 and all pass bits 0. Clearing run before March
+C- has started cancels the request, and nothing is cleared. After March C-,
+with or without an abort, the contents of all ten macros are undefined.
+
+March C- makes ten accesses to each word, 2,560 on the 256-word macros,
+and the testbench polls done to find the end of a run.
+
+A packet whose first beat is transferred close to the write of run can fall
+on either side of the BIST. A testbench that needs a fixed outcome keeps
+``s_data`` idle from the Update-DR of run until ``s_data_tready`` falls.
+
+
+=========================================
+9  Resets
+=========================================
+
+The following table gives what each reset does on its own, its minimum
+length, and the behaviour after its release. Edges are rising edges of the
+clock named, counted from the change of the reset input.
+
+===============  =============================================================
+Reset            Behaviour
+===============  =============================================================
+rst_n alone      Resets the clk domain synchronously through a two-flop
+                 synchronizer. Slot flags, format table, skid buffers,
+                 queues, pointers, rings, MBIST sequencers, pass bits and
+                 done are cleared. Macro contents are kept. The sectors
+                 inside are lost, and an output packet in progress ends
+                 without tlast. The TAP keeps its state, IR, run bit and holding
+                 register. If run is 1, BIST starts again after the release
+                 without any input transfer.
+rst_n length     At least 4 clk cycles low, with clk running.
+rst_n ports      s_data_tready, s_meta_tready, m_data_tvalid and m_meta_tvalid
+                 are 0 from the third clk edge after rst_n falls until the
+                 third clk edge after rst_n rises. A source may present
+                 tvalid from the first cycle after rst_n rises, and the
+                 transfer takes place at the first edge at which tready is 1.
+                 Both tready outputs are 1 after the third edge unless run
+                 is 1. All slots are then unloaded and all formats
+                 undefined.
+trst_n alone     Asynchronously resets the TAP controller to Test-Logic-Reset,
+                 the IR to IDCODE, the run bit to 0, the status holding
+                 register and done synchronizer to 0, with tck running or
+                 stopped. The core is affected only through the run bit. A
+                 March C- in progress is aborted and a pending request
+                 cancelled (section 8).
+trst_n length    At least 10 ns low. No tck edge is needed.
+trst_n release   Synchronized to tck by two flops. tms must be 1 at the first
+                 two tck edges after trst_n rises, and the controller can
+                 leave Test-Logic-Reset at the third. tdo is 0 until the first
+                 Shift-IR or Shift-DR state.
+Both together    Each has the effect, minimum length and release behaviour
+                 above, and the order of the releases is free. With run 0
+                 after trst_n, no BIST starts.
+===============  =============================================================
+
+Neither input stream takes a transfer while the logic behind it is in
+reset, and the TAP ignores ``tms`` and ``tdi`` while ``trst_n`` or its release
+synchronizer holds it in reset. In scan mode (``scan_mode`` = 1) the
+``rst_n`` synchronizer is bypassed and ``trst_n`` is held inactive.

@@ -1,0 +1,577 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst    Design, schedule, floorplan and budgets of the slice
+.. ----------------------------------------------------------------------------
+
+###########################
+Oeiras-XSF Specification
+###########################
+
+Oeiras-XSF is one slice of the host-write path of a storage DPU. It
+encrypts sectors with XTS-AES-256 (IEEE Std 1619-2018) and converts them
+between the separated and the interleaved (extended-LBA) metadata layouts.
+The DPU carries eight slices. The slice is hardened as one flat block,
+``oeiras_xsf``, in ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V and 100 C,
+with about 50,000 cells (estimate) and ten SRAM macros. ``E`` is the number
+of AES round engines (package parameter ``ENGINES``, 2 to 4, 3 in this
+build), chosen once from the first synthesis count.
+
+Ports, stream rules, configuration, error behaviour, TAP registers and
+resets are specified in the Oeiras-XSF Interface and are not repeated
+here.
+
+
+=========================================
+1  Units and data flow
+=========================================
+
+Data moves from the west edge to the east edge. Each unit in the following
+table is one module, prefixed ``xsf_``.
+
+==================  ==========================================================
+Unit                Contents
+==================  ==========================================================
+xsf_ingress         Skid buffers on both input streams, configuration parser,
+                    byte-realigning shifter that splits interleaved metadata
+                    from data, count of outstanding separated packets, sector
+                    descriptor queue
+xsf_data_stage      Three staging banks, each a pair of 256x64 macros (bytes
+                    0 to 7 and 8 to 15 of a block), one sector a bank
+xsf_meta_stage      One 64x256 macro used as a ring of input metadata entries
+xsf_key_table       Two 64x256 macros (K1 and K2), 64 slot flag pairs, eight
+                    format entries
+xsf_cipher          Batch scheduler and loader, E round engines, one key
+                    expander, output buffer of 2E blocks plus one sector of
+                    clear metadata
+xsf_aes_engine      Two-stage AES-256 round loop with two blocks in flight,
+                    final-round bypass, local round-key register
+xsf_key_expander    On-the-fly AES-256 key schedule, restarted from K1 or K2
+                    at each batch
+xsf_tweak           Running tweak registers and multiplication by powers of
+                    alpha with the polynomial x^128 + x^7 + x^2 + x + 1
+xsf_egress          Output shifter for the interleaved layout, egress
+                    metadata macro (64x256) for the separated layout, output
+                    skid buffers
+xsf_tap             IEEE 1149.1 TAP with BYPASS, IDCODE, MBIST control and
+                    status registers
+xsf_mbist           March C- sequencers, one for each macro depth
+Wrappers            xsf_sram_256x64, xsf_sram_64x256 (macro, BIST mux and
+                    compare, scan bypass), xsf_clock_gate (ICGx2),
+                    xsf_sync (two-flop synchronizer)
+==================  ==========================================================
+
+1.1  Ingress
+------------
+
+The ingress reads the sideband of each packet once, on its first beat. It
+looks up the format entry and the slot flags, which are held in flops, and
+decodes the format into the sector descriptor. The input layout comes from
+``s_data_tuser[73]`` and not from the format, so a packet with an undefined
+format is still paired with its own ``s_meta`` packet and discarded with it.
+
+Data bytes are written into the staging banks in rotation (0, 1, 2, 0, ...),
+one sector a bank. Bytes of a written word that were not received are
+written as zero, and words beyond the received bytes are never read as
+data. A bank is written again only after the cipher has released it, that
+is after the cipher has read the last word it needs from it.
+
+Metadata goes into the input metadata ring as one entry a sector, in sector
+order. The ring is 64 words of 32 bytes. An entry takes one word for M = 8
+or 16 and two words for M = 64, with metadata byte k in word 0 for k below 32
+and in word 1 from 32 on, at bits [8j+7:8j] with j = k mod 32. Bytes not
+received are zero. In the interleaved layout the
+shifter writes the entries, and in the separated layout ``s_meta`` does.
+The count of outstanding separated packets keeps the two writers apart.
+``s_meta`` is taken only while the count is nonzero, and an interleaved
+packet is started only while it is zero. Surplus ``s_meta`` words already in
+the ring are skipped by the cipher when it pops the last entry of the
+packet, and surplus beats after the data packet has ended are not written.
+The ``s_meta`` packet of a packet with an undefined format is taken and
+dropped.
+
+A descriptor is pushed when the sector's data is staged and its metadata is
+final, that is when its entry is complete or the ``s_meta`` packet has ended.
+For the last sector of a separated packet the descriptor waits for the
+``s_meta`` tlast, because only then is the surplus known. A sector therefore
+reaches the egress with its error flag final. The descriptor carries the
+fields of the following table from the ingress to the egress, so that a
+later format rewrite cannot change the framing of a sector in flight.
+
+==================  ========  ================================================
+Field               Bits      Meaning
+==================  ========  ================================================
+lba                 64        LBA of the sector
+slot, fmt           6, 3      Key slot and format index
+nullpkt             1         Undefined format, one zero beat out
+key_valid           1         Slot valid flag when the packet was started
+enc_meta            1         M of 16 or 64 and the slot's encrypt flag set
+size_4k, meta_code  1, 2      Decoded sector and metadata size
+out_sep             1         Separated output layout
+first, last         1, 1      First and last sector of its packet
+bank                2         Staging bank
+data_bytes          13        Data bytes received (0 to 4,096)
+meta_bytes          7         Metadata bytes received (0 to 64)
+meta_entry          1         A ring entry holds this sector's metadata
+meta_drop_words     7         Ring words to skip after this entry (surplus)
+error               1         Error flag of the sector, all causes
+==================  ========  ================================================
+
+A configuration packet is held until the cipher is idle, that is until
+the last chunk of each popped descriptor has been accepted by the egress. It is
+then applied, and only then is the next packet parsed.
+
+1.2  Cipher and egress
+----------------------
+
+The cipher pops a descriptor, reads K2 and runs the tweak batch, then reads
+K1 and runs the data batches (section 2). It reads staging words with a
+latency of three cycles and feeds zero past the received bytes. For an
+unloaded slot all chunks it hands on are zero, and a descriptor with an
+undefined format gives one zero chunk. Chunks go to the egress in
+the byte order of the sector, data first and then metadata, so the egress
+sees each sector whole and in order.
+
+The egress shifts interleaved output by 0 or 8 bytes. Since S is a multiple
+of 16 and M a multiple of 8, no other shift occurs on either side. For the
+separated output layout the egress writes each sector's metadata into the
+egress ring (64 words of 32 bytes, same entry rule) and sends it on
+``m_meta``, so ``m_meta`` can lag ``m_data`` by 32 sectors of 64 bytes.
+
+
+=========================================
+2  Cipher schedule
+=========================================
+
+A batch holds 2E blocks of one sector under one key, one block in each
+engine slot. A round takes two cycles. Stage A is SubBytes, and stage B is
+ShiftRows, MixColumns and AddRoundKey. The two slots of an engine alternate
+between the stages one cycle apart, so 14 rounds give a batch interval of 28
+cycles. Whitening (plaintext XOR tweak XOR round key 0) is done in the load
+mux, and the final round writes the output buffer while the next batch
+loads, so the latency of a block is at most 30 cycles.
+
+The expander restarts from the 256-bit key read from K1 or K2 one cycle
+before each batch, and round key 0 is taken straight from that read. Each
+engine registers the 128-bit round key, because the broadcast crosses the
+engine row. Each sector runs one tweak batch under K2, which encrypts the
+LBA in one slot. The loader leaves at most four idle cycles after the tweak
+batch, so that the first data batch reads T0 from a register.
+
+The tweaks of batch k are T(2Ek + i) = T(2Ek) x alpha^i. A running
+register holds T(2Ek) at the loader and a delayed copy at the output
+buffer, so each side derives its own tweaks by shift and reduce. Encrypted
+metadata blocks continue the sequence after the last data block. Clear
+metadata, including all 8-byte fields, is parked in a 64-byte register at
+the output buffer and released after the sector's last ciphertext block.
+
+The engines cannot drop a result, so the cipher stalls as one. A single
+registered enable drives the clock gates of the engines, the expander, the
+round-key registers, the tweak unit and the scheduler. It falls when a batch
+is about to unload and the output buffer cannot take it. With both outputs
+ready the buffer drains a batch in 2E cycles, well inside 28, so the enable
+stays high and the figures below hold.
+
+2.1  Cycles per sector
+----------------------
+
+A sector of b encrypted blocks takes one tweak batch, ceil(b / 2E) data
+batches and at most four idle cycles, so
+
+    cycles = 28 x (1 + ceil(b / 2E)) + 4
+
+The following table applies this at E = 3 (six blocks a batch).
+
+=======  ==============  ======  ==================  =======
+Sector   Metadata        Blocks  Batches with tweak  Cycles
+=======  ==============  ======  ==================  =======
+512      8, clear        32      1 + 6 = 7           200
+512      64, encrypted   36      1 + 6 = 7           200
+4,096    16, encrypted   257     1 + 43 = 44         1,236
+4,096    64, encrypted   260     1 + 44 = 45         1,264
+=======  ==============  ======  ==================  =======
+
+The specification's limit for a 4,096-byte sector with 64 encrypted
+metadata bytes is 1,340 cycles at E = 3, scaled by 3 / E. The following
+table gives that sector at each accepted engine count.
+
+===  ================  ==================  =======  =======  ======
+E    Blocks a batch    Batches with tweak  Cycles   Limit    Margin
+===  ================  ==================  =======  =======  ======
+2    4                 1 + 65 = 66         1,852    2,010    158
+3    6                 1 + 44 = 45         1,264    1,340    76
+4    8                 1 + 33 = 34         956      1,005    49
+===  ================  ==================  =======  =======  ======
+
+At E = 3 and 1.06 GHz, 1,264 cycles carry 4,096 data bytes in 1,192 ns,
+which is 27.5 Gb/s a slice and 220 Gb/s for eight. The limit of 1,340 cycles
+gives 25.9 Gb/s and 207 Gb/s. Such a sector is 260 beats on each 128-bit
+stream, so the streams are not the bottleneck.
+
+The workload run of the testbench prints ``FIGURE sector_cycles N``, the
+longest interval between the completions of consecutive 4,096 + 64
+encrypted sectors at steady state, and ``FIGURE engines N``. The goal holds
+sector_cycles x engines / 3 at or below 1,340.
+
+
+=========================================
+3  Memories
+=========================================
+
+Ten macros are used. Their instances are given in the following table.
+The wrapper instance is named in the table, and the macro inside it is
+``u_macro``.
+
+==============================  ===============  ===============  ============================
+Instance                        Macro            Size (um)        Use
+==============================  ===============  ===============  ============================
+u_data_stage/u_bank{0,1,2}_lo   fakeram_256x64   16.72 x 42.0     Staging, bytes 0 to 7
+u_data_stage/u_bank{0,1,2}_hi   fakeram_256x64   16.72 x 42.0     Staging, bytes 8 to 15
+u_meta_stage/u_ram              fakeram7_64x256  33.25 x 46.8     Input metadata ring
+u_key_table/u_k1                fakeram7_64x256  33.25 x 46.8     K1 of 64 slots
+u_key_table/u_k2                fakeram7_64x256  33.25 x 46.8     K2 of 64 slots
+u_egress/u_meta_ram             fakeram7_64x256  33.25 x 46.8     Output metadata ring
+==============================  ===============  ===============  ============================
+
+A bank pair holds 256 words of 16 bytes, which is one 4,096-byte sector, so
+the three banks stage three sectors of skew between the streams. Each
+64x256 macro holds 64 words of 32 bytes, which is one AES-256 key a slot for
+K1 and K2 and 2 KB of metadata for each ring.
+
+The macro area is 6 x 702.24 + 4 x 1,556.1 = 4,213.4 + 6,224.4 =
+10,438 um2. All signal pins of both macros lie on one vertical edge on M4
+(the west edge in R0), and M1 to M4 are blocked over the macros. A 256x64
+macro has 139 signal pins and a 64x256 macro 521. Without the clocks that is
+6 x 74 + 4 x 264 = 1,500 input pins.
+
+Both macros have typical-only Liberty views (0.7 V, 25 C) with an access
+time of 218 ps and setup and hold of 50 ps. Sign-off derates them by 10%,
+which gives an access time of 240 ps late and 196 ps early and setup and
+hold of 55 ps. The figures in this document that rest on these views are
+estimates and are marked so.
+
+All macro inputs are driven from registers in the wrapper, and all
+outputs are captured in a register next to the pins. A read requested in
+cycle t returns its data in cycle t + 3. In ``scan_mode`` each wrapper
+returns its registered write data in place of the macro output, so capture
+sees no unknown. The behavioural models written for the project keep the
+kit pin names (``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``).
+
+
+=========================================
+4  Clocks, resets and modes
+=========================================
+
+Two clocks are used. They are asynchronous to each other in func, bist and
+jtag. In shift and capture the tester drives both from one edge, so they
+are timed together there and the lockup latches between them are checked.
+Their periods are given in the following table, with an uncertainty of 30 ps
+for setup and 8 ps for hold on both.
+
+=======  =====  ====================  ================
+Clock    Port   func, bist, jtag      shift, capture
+=======  =====  ====================  ================
+clk      clk    0.943 ns              10 ns
+tck      tck    20 ns                 10 ns
+=======  =====  ====================  ================
+
+The crossings between the clocks are given in the following table. Run,
+done and pass are levels held for many cycles of the receiving clock, so
+no handshake is needed.
+
+=============  ==========  ===================================================
+Signal         Direction   Crossing
+=============  ==========  ===================================================
+run            tck to clk  Two-flop synchronizer, not reset, so that a run bit
+                           set across an rst_n is seen at its release
+done           clk to tck  Two-flop synchronizer
+pass[9:0]      clk to tck  Holding register loaded at tck when the
+                           synchronized done rises, while the pass bits are
+                           stable
+rst_n          async       Two-flop synchronizer, bypassed in scan_mode
+trst_n         async       Asynchronous assertion, release through two tck
+                           flops with asynchronous clear
+=============  ==========  ===================================================
+
+Only pass bits cross from the MBIST, never fail flags. A pass bit is reset
+to 0, cleared when March C- starts, and set only on a clean completion. A
+core reset during the transfer can therefore turn a pass into a fail in the
+holding register, but never a fail into a pass.
+
+The TAP flops, including the run bit and the holding register, are
+DFFASRHQNx1 with a scan mux in front. ``trst_n`` clears them
+asynchronously, so the run bit is defined even while ``tck`` is stopped.
+``scan_mode`` holds that reset inactive, so the flops stay on the chains.
+A clk-domain flop that needs a reset uses the synchronized ``rst_n``
+synchronously. Datapath registers have no reset. The effect of each reset
+at the ports is specified in the Oeiras-XSF Interface, section 9.
+
+The minimum reset lengths follow from what each reset must clear. A low
+``rst_n`` of four clk cycles passes the two synchronizer stages, with one
+cycle of doubt about the first sample, and still holds the internal reset
+for at least two edges. One edge clears every control flop, because the
+skid buffers, queues and pointers all reset directly and no pipeline needs
+its neighbour to drain. ``trst_n`` clears its flops asynchronously, so its
+10 ns covers the pulse width of DFFASRHQNx1 many times without a tck edge,
+and the two release flops then hold the controller for two tck edges, which
+is why ``tms`` must be 1 there.
+
+Five modes are signed off, each with its own SDC built on one shared file.
+They are given in the following table.
+
+=========  ================================================  =======================
+Mode       Case analysis                                     Purpose
+=========  ================================================  =======================
+func       scan_mode 0, scan_en 0, wrappers on the           Traffic at 1.06 GHz
+           functional port
+bist       scan_mode 0, scan_en 0, wrappers on the BIST      March C- at 1.06 GHz
+           port
+shift      scan_mode 1, scan_en 1                            Scan shift at 100 MHz
+capture    scan_mode 1, scan_en free and timed               Stuck-at capture at
+                                                             100 MHz
+jtag       scan_mode 0, scan_en 0                            TAP access with clk
+                                                             running
+=========  ================================================  =======================
+
+``scan_en`` is left free in capture, so that its net to every SE pin and
+clock-gate test enable is timed at 100 MHz. For the equivalence check it is
+an inserted port held at 0.
+
+
+=========================================
+5  Floorplan
+=========================================
+
+The core is a rectangle of aspect 1.2:1 at 56% utilization after routing,
+counting standard cells and macros. The cell area is estimated at 7,500 um2
+(about 50,000 cells at 0.15 um2 on average) until the first synthesis
+replaces it. The core area follows as
+
+    (7,500 + 10,438) / 0.56 = 32,030 um2
+
+and with a width of 1.2 times the height, the height is
+sqrt(32,030 / 1.2) = 163 um and the width 196 um. The core of 196 x 163 um
+(31,950 um2) gives 56.1%.
+
+Each macro faces its pins, across a channel, to the logic that uses it.
+The regions are given in the following table.
+
+======================  ======================================================
+Region                  Placement
+======================  ======================================================
+South row, y 0 to 42    Three data banks, each pair facing a 14 um channel
+                        that holds the bank wrapper (lo with pins east, hi
+                        with pins west), neighbouring banks abutted back to
+                        back
+North row, top 46.8 um  Metadata stage (pins east) at the west edge, K1 (pins
+                        east) and K2 (pins west) around a 24 um key channel,
+                        egress metadata macro (pins west) at the east edge
+Corridor                Ingress (west), loader and tweak, engine row with the
+                        expander under the key channel, output buffer, egress
+                        (east)
+======================  ======================================================
+
+The south row is 6 x 16.72 + 3 x 14 = 142.3 um wide and the north row
+4 x 33.25 + 24 = 157.0 um, both inside 196 um. The corridor between them is
+163 - 42.0 - 46.8 = 74.2 um high. Macros sit flush with the core edge and
+are placed by a script that finds them by master name. A macro with its
+pins east is placed mirrored about the y axis. Soft blockages keep cells
+out of channel mouths that overflow.
+
+Pins are placed by interface, as in the following table. The west and east
+pins use the horizontal layers and the south pins the vertical ones. The
+299 west pins spread over 163 um leave about 0.55 um, or eleven M4 tracks,
+to each pin.
+
+==========  ================================================  ======
+Edge        Ports                                             Pins
+==========  ================================================  ======
+West        clk, rst_n, s_data_*, s_meta_*                    299
+East        m_data_*, m_meta_*                                296
+South       scan_en, scan_mode, scan_in, scan_out, tck, tms,  55
+            tdi, tdo, trst_n
+==========  ================================================  ======
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+
+=========================================
+6  Clock tree
+=========================================
+
+The clk trunk runs from the west pin to the core centre and splits into four
+quadrant branches, which are the top-level branches of the tree. Clock gates
+(ICGx2, with the test enable SE driven by ``scan_en``) sit at each engine,
+the expander, the tweak unit and the MBIST sequencers. The tck tree is
+small and serves the TAP from the south edge.
+
+Macro clock pins are hung on the register tree after CTS, one or two levels
+above the leaves of their wrapper registers, so that each macro clock leads
+its registers by at least 55 ps at FF. This covers the macro input hold of
+55 ps (estimate, derated) without a chain of hold buffers on each of the
+1,500 macro input pins. The read path keeps about 196 - 55 = 140 ps of hold
+slack (estimate), because the early access time is 196 ps. The lead costs
+the write path 55 ps of setup, which the registered macro inputs can give
+(section 9.2).
+
+
+=========================================
+7  Power
+=========================================
+
+The slice has one supply, VDD and VSS. The layers of the grid are given in
+the following table.
+
+========  ====================================================================
+Layers    Use
+========  ====================================================================
+M1, M2    Standard-cell rails
+M5 to M7  Straps, with a macro grid over each macro that reaches its M4
+          power pins
+M8, M9    Mesh, power only
+M9        Straps under the bump columns, VDD and VSS each at 50 um pitch and
+          offset from each other by 25 um
+========  ====================================================================
+
+Across the 196 um width the bump pitch gives about four columns of each
+net.
+
+The IR budget of the grid is derived in section 9.4.
+
+
+=========================================
+8  Test
+=========================================
+
+Full scan uses SDFH flops, which have only a QN output, so the chains
+invert. The 24 chains match the scan channels that the DPU top gives each
+slice, and their lengths are within one flop of each other. They are
+stitched in placement order by an odb script. A DLLx1 lockup latch is
+placed wherever a chain changes clock or quadrant branch. Shift and capture
+run at 100 MHz.
+
+Memory BIST runs March C- on all ten macros in parallel at clk, with two
+sequencers (256 and 64 words). The algorithm is the following sequence of
+ten operations on each word, with solid backgrounds of 0 and 1:
+
+* write 0, in any address order
+* read 0 and write 1, ascending
+* read 1 and write 0, ascending
+* read 0 and write 1, descending
+* read 1 and write 0, descending
+* read 0, in any address order
+
+The 256-word macros take 2,560 accesses, about 2.4 us at one access a
+cycle at 1.06 GHz. Each wrapper compares all bits of a read against the
+expected background and keeps a sticky mismatch flag, from which the pass bit is set at the end. The
+TAP registers, the run sequence and the result readout are specified in the
+Oeiras-XSF Interface, sections 7 and 8.
+
+A final-netlist simulation runs BIST through the TAP. A scan shift
+simulation passes a pattern through each chain.
+
+
+=========================================
+9  Budgets
+=========================================
+
+9.1  Stage A
+------------
+
+A stage-A path is one S-box in table form, mapped for speed, between two
+engine registers. The budget at SS is derived in the following table. The
+late derate of 5% scales path delays by 1.05, so the 858 ps left after
+uncertainty, skew and setup hold 858 / 1.05 = 817 ps of library delay.
+
+=====================================  ========
+Item                                   ps
+=====================================  ========
+Period                                 943
+Setup uncertainty                      -30
+Clock skew                             -30
+SDFHx1 setup                           -25
+Remaining                              858
+After the 5% late derate               817
+SDFHx1 clock to QN                     -77 to -94
+S-box and wires                        about 730
+=====================================  ========
+
+The clock-to-QN range is the LVT SS table at a clock slew of 40 ps and a
+load of 2.9 to 5.8 fF. Whitening and the load mux stay in stage B. Stage B,
+the expander's XOR chain and the macro read paths have more room. LVT is
+the default flavour and SLVT is kept under 25% of the cells.
+
+9.2  Macro paths
+----------------
+
+The macro clock leads its wrapper registers by 55 ps (section 6), which the
+write path pays and the read path gains. The following table gives both at
+SS with the derated macro figures, so all values are estimates.
+
+=====================================  ==========  ==========
+Item (ps)                              Write path  Read path
+=====================================  ==========  ==========
+Period                                 943         943
+Setup uncertainty                      -30         -30
+Macro clock lead                       -55         +55
+Launch (SDFHx1 clock to QN, access)    -94         -240
+Capture setup (macro, SDFHx1)          -55         -25
+Left for wires and buffers             709         703
+=====================================  ==========  ==========
+
+9.3  Hold buffers
+-----------------
+
+Hold buffers must stay under 8% of the cell area. The limit is shared out
+by path class as in the following table, with the area at the estimate of
+7,500 um2.
+
+==================  ======  ==========
+Class               Share   Area (um2)
+==================  ======  ==========
+Macro inputs        3%      225
+Input ports         1%      75
+Scan shift paths    2%      150
+Elsewhere           2%      150
+Total               8%      600
+==================  ======  ==========
+
+Without the macro clock lead, each of the 1,500 macro input pins would need
+about five hold buffers. At 0.058 um2 for HB1xp67 that is 1,500 x 5 x 0.058
+= 440 um2, or 5.8% of the cells, well over the 3% of the macro class. The
+lead of section 6 removes most of it.
+
+9.4  IR drop
+------------
+
+The specification's limit for static IR drop is 3% per rail at 1.25 times
+sustained-encryption power. Static drop scales with current, so at the
+power of the workload run the limit is 3% / 1.25 = 2.4%, the figure that
+sign-off checks. Each macro counts 2.5 mW, as if it were accessed in each
+cycle, which MBIST does, so the ten macros count 25 mW (estimate). The
+limit covers the drop inside the slice, from its bumps to the cell rails.
+
+9.5  Ports
+----------
+
+Inputs are driven by BUFx4_ASAP7_75t_L, outputs load 4 fF, and minimum
+delays are 0. The external delays of the specification and the time left
+inside the slice are given in the following table. Each input ends in a
+skid-buffer register and each output leaves one, so the time inside is one
+register path, the period less the external delay and the setup uncertainty
+of 30 ps.
+
+=========================  ===========  ===========  ===========  ===========
+Ports                      Input delay  Inside       Output       Inside
+                                                     delay
+=========================  ===========  ===========  ===========  ===========
+s_data_*, m_data_*         420 ps       493 ps       470 ps       443 ps
+s_meta_*, m_meta_*         380 ps       533 ps       380 ps       533 ps
+scan_* (10 ns)             4 ns         5.97 ns      4 ns         5.97 ns
+tms, tdi, tdo (20 ns)      8 ns         11.97 ns     8 ns         1.97 ns
+tms, tdi, tdo (10 ns)      4 ns         5.97 ns      4 ns         0.97 ns
+=========================  ===========  ===========  ===========  ===========
+
+The stream outputs are the tready of the inputs and the payload and tvalid
+of the outputs, and the stream inputs are the reverse. Scan and TAP ports
+take 40% of their clock period in all modes. ``tdo`` is launched on the
+falling edge of ``tck`` and captured outside on the next rising edge, so it
+gets half a period less the output delay.
