@@ -1,0 +1,297 @@
+# ----------------------------------------------------------------------------
+# check_placed.tcl    Placed design against the floorplan and scan targets
+# ----------------------------------------------------------------------------
+# Run by flow.mk in the environment of the ORFS run (its vars.sh).
+
+set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
+read_db $placed
+
+set block    [ord::get_db_block]
+set dbu      [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr failures
+  }
+}
+
+proc microns {box} {
+  global dbu
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+               [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+proc near {a b} {
+  return [expr {abs($a - $b) < 0.002}]
+}
+
+lassign [microns [$block getDieArea]]  die_lx die_ly die_ux die_uy
+lassign [microns [$block getCoreArea]] core_lx core_ly core_ux core_uy
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+proc same_box {box setting} {
+  foreach a $box b $setting {
+    if {![near $a $b]} { return 0 }
+  }
+  return 1
+}
+
+check [same_box [list $die_lx $die_ly $die_ux $die_uy] $::env(DIE_AREA)] "die is DIE_AREA ($::env(DIE_AREA))"
+check [same_box [list $core_lx $core_ly $core_ux $core_uy] $::env(CORE_AREA)] "core is CORE_AREA ($::env(CORE_AREA))"
+
+set aspect [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
+check [expr {abs($aspect - 1.2) < 0.005}] [format "die aspect %.4f is 1.2:1" $aspect]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+set cells      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+
+# The specification's 56% holds after routing. Placement sits below it by the
+# growth still to come from the tree, hold buffers and repair (up to 8 points).
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+check [expr {$utilization >= 0.48 && $utilization <= 0.56}] \
+  [format "placed utilization %.1f%% within 48%% to 56%% (cells %.0f um2, SRAMs %.0f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area]
+
+# ----------------------------------------------------------------------------
+# SRAM placement and orientation
+# ----------------------------------------------------------------------------
+
+# Expected pin side of each SRAM: the kit's pins lie on the west edge in R0.
+set planned {
+  {u_bank[0-2]_lo}  MY  south
+  {u_bank[0-2]_hi}  R0  south
+  {u_meta_stage}    MY  north
+  {u_k1}            MY  north
+  {u_k2}            R0  north
+  {u_egress}        R0  north
+}
+
+check [expr {[llength $macros] == 10}] "ten SRAMs ([llength $macros] found)"
+
+set sram_boxes {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box  [microns [$inst getBBox]]
+  lassign $box lx ly ux uy
+  lappend sram_boxes $box
+
+  set found 0
+  foreach {pattern orient row} $planned {
+    if {![regexp $pattern $name]} continue
+    set found 1
+    check [expr {[$inst getOrient] eq $orient}] "$name orientation [$inst getOrient] is $orient"
+    if {$row eq "south"} {
+      check [near $ly $core_ly] "$name flush with the south core edge"
+    } else {
+      check [near $uy $core_uy] "$name flush with the north core edge"
+    }
+  }
+  check $found "$name has a planned place"
+  check [$inst isFixed] "$name is fixed ([$inst getPlacementStatus])"
+  check [expr {$lx >= $core_lx - 0.001 && $ux <= $core_ux + 0.001 && $ly >= $core_ly - 0.001 && $uy <= $core_uy + 0.001}] \
+    "$name inside the core"
+}
+
+foreach inst $macros {
+  if {[regexp {u_meta_stage} [$inst getName]]} {
+    check [near [lindex [microns [$inst getBBox]] 0] $core_lx] "[$inst getName] flush with the west core edge"
+  }
+  if {[regexp {u_egress} [$inst getName]]} {
+    check [near [lindex [microns [$inst getBBox]] 2] $core_ux] "[$inst getName] flush with the east core edge"
+  }
+}
+
+set overlaps {}
+for {set i 0} {$i < [llength $sram_boxes]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $sram_boxes]} {incr j} {
+    lassign [lindex $sram_boxes $i] alx aly aux auy
+    lassign [lindex $sram_boxes $j] blx bly bux buy
+    if {min($aux, $bux) - max($alx, $blx) > 0.001 && min($auy, $buy) - max($aly, $bly) > 0.001} {
+      lappend overlaps "[[lindex $macros $i] getName]/[[lindex $macros $j] getName]"
+    }
+  }
+}
+check [expr {[llength $overlaps] == 0}] "SRAMs overlap nothing $overlaps"
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+set rows_inside 0
+foreach row [$block getRows] {
+  lassign [microns [$row getBBox]] rlx rly rux ruy
+  foreach box $sram_boxes {
+    lassign $box lx ly ux uy
+    if {$rlx < $ux + $halo_x - 0.001 && $rux > $lx - $halo_x + 0.001 && $rly < $uy + $halo_y - 0.001 && $ruy > $ly - $halo_y + 0.001} {
+      incr rows_inside
+    }
+  }
+}
+check [expr {$rows_inside == 0}] "no row within the SRAM halo ($rows_inside found)"
+
+set cells_inside 0
+foreach inst $cells {
+  lassign [microns [$inst getBBox]] lx ly ux uy
+  set x [expr {($lx + $ux) / 2}]
+  set y [expr {($ly + $uy) / 2}]
+  foreach box $sram_boxes {
+    lassign $box mlx mly mux muy
+    if {$x > $mlx && $x < $mux && $y > $mly && $y < $muy} {
+      incr cells_inside
+    }
+  }
+}
+# Global placement is not legal yet, so a few cells may still sit over an SRAM
+# edge. Detailed placement moves them into the rows.
+check [expr {$cells_inside <= 0.02 * [llength $cells]}] \
+  "at most 2% of cells over an SRAM ($cells_inside of [llength $cells])"
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+set sides {
+  {^(s_data_|s_meta_|clk$|rst_n$)}       west
+  {^(m_data_|m_meta_)}                   east
+  {^(scan_|tck$|tms$|tdi$|tdo$|trst_n$)} south
+}
+
+set misplaced {}
+set unplaced  {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced $name
+    continue
+  }
+  lassign [microns [$bterm getBBox]] lx ly ux uy
+  set side ""
+  if {[near $lx $die_lx]} { set side west }
+  if {[near $ux $die_ux]} { set side east }
+  if {[near $ly $die_ly]} { set side south }
+  if {[near $uy $die_uy]} { set side north }
+  set wanted none
+  foreach {pattern edge} $sides {
+    if {[regexp $pattern $name]} {
+      set wanted $edge
+      break
+    }
+  }
+  if {$side ne $wanted} {
+    lappend misplaced "$name ($side, not $wanted)"
+  }
+}
+check [expr {[llength $unplaced] == 0}] "every port placed ([llength $unplaced] unplaced)"
+check [expr {[llength $misplaced] == 0}] "every port on its interface's side [lrange $misplaced 0 4]"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set tech      [ord::get_db_tech]
+set top_layer [[$tech findLayer M7] getRoutingLevel]
+
+check [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "MAX_ROUTING_LAYER is M7 ($::env(MAX_ROUTING_LAYER))"
+foreach setting {IO_PLACER_H IO_PLACER_V} {
+  check [expr {[[$tech findLayer $::env($setting)] getRoutingLevel] <= $top_layer}] \
+    "$setting $::env($setting) at or below M7"
+}
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_layer} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+check [expr {[llength $high_pins] == 0}] "no signal pin above M7 [lrange $high_pins 0 4]"
+
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set on_top 0
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M9"} {
+          incr on_top
+        }
+      }
+    }
+  }
+  check [expr {$on_top > 0}] "$supply has M9 straps ($on_top shapes)"
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops  0
+set plain       {}
+set loose       {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF[HL]x} $master]} {
+    incr scan_flops
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      lappend loose [$inst getName]
+    }
+  } elseif {[regexp {^DFFASRHQN} $master]} {
+    set driver ""
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL"} {
+      foreach iterm [$data getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+    }
+    if {$driver ne "" && [regexp {^AO22} [[$driver getMaster] getName]] \
+        && [[$driver findITerm B2] getNet] eq $scan_enable} {
+      incr scan_flops
+    } else {
+      lappend plain [$inst getName]
+    }
+  } elseif {[regexp {^DFF|^DH|^DL} $master] && ![regexp {^DLLx} $master]} {
+    lappend plain [$inst getName]
+  }
+}
+check [expr {$scan_flops > 0}] "scan flops present ($scan_flops)"
+check [expr {[llength $plain] == 0}] "no flop without a scan path ([llength $plain]) [lrange $plain 0 4]"
+check [expr {[llength $loose] == 0}] "every SE pin on scan_en ([llength $loose] off it)"
+
+puts ""
+if {$failures} {
+  puts "check_placed: $failures failed"
+  exit 1
+}
+puts "check_placed: all passed, $scan_flops scan flops"

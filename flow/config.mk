@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# config.mk    ORFS settings for the sector framer on ASAP7
+# ----------------------------------------------------------------------------
+# Paths are relative to the project root, where flow.mk runs the flow.
+
+export DESIGN_NAME     = oeiras_xsf
+export DESIGN_NICKNAME = oeiras_xsf
+export PLATFORM        = asap7
+
+export VERILOG_FILES ?= rtl/xsf_pkg.sv $(filter-out rtl/xsf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE      ?= flow/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT is named first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# The SRAMs have one typical view, which serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = flow/synth.tcl
+export CORNER             = WC
+
+# Adders go to ABC's delay script rather than to the stock full-adder map.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# One LVT flop library for dfflibmap, so no register is mapped to SLVT.
+export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die 1.2:1. The core sits 2.16 um inside it, a multiple of both the row
+# height and the M4 pitch, so rows and the SRAMs' M4 pins share one grid.
+export DIE_AREA  = 0 0 230.688 192.240
+export CORE_AREA = 2.160 2.160 228.528 190.080
+
+export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = flow/scan_swap.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export PLACE_DENSITY        = 0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
