@@ -11,7 +11,7 @@ RTL_FILES  := rtl/xsf_pkg.sv $(filter-out rtl/xsf_pkg.sv,$(sort $(wildcard rtl/*
 MODELS     := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 CELLS      := tb/models/asap7_cells.sv
 
-.PHONY: all model bench fourstate lint signoff-bench signoff-early ci
+.PHONY: all model bench fourstate signoff-bench signoff-early ci
 
 all: model bench
 
@@ -21,6 +21,36 @@ all: model bench
 
 model:
 	$(PYTHON) model/test_model.py
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL (Verilator) and four-state run (Icarus)
+# ----------------------------------------------------------------------------
+
+BENCH_FILES := tb/xsf_tb_ref.sv tb/oeiras_xsf_tb.sv
+BENCH_DIR   := $(BUILD)/bench
+BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' '~')
+
+$(BENCH_DIR)/oeiras_xsf_tb: $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module oeiras_xsf_tb -Mdir $(BENCH_DIR) -o oeiras_xsf_tb \
+	  $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES) > $(BENCH_DIR).build.log 2>&1
+
+bench: $(BENCH_DIR)/oeiras_xsf_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '~=' '_.').log; \
+	  $(BENCH_DIR)/oeiras_xsf_tb $$args +period_ns=0.943 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$args"; else echo "FAIL  $$args: $$last"; fail=1; fi; \
+	done; exit $$fail
+
+FOURSTATE_DIR := $(BUILD)/fourstate
+
+fourstate: $(RTL_FILES) $(MODELS) $(CELLS) tb/xsf_fourstate_tb.sv
+	mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -o $(FOURSTATE_DIR)/sim -s xsf_fourstate_tb $(RTL_FILES) $(MODELS) $(CELLS) tb/xsf_fourstate_tb.sv
+	vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/run.log
+	grep -q "FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
 
 # ----------------------------------------------------------------------------
 # Sign-off function checks
@@ -33,3 +63,17 @@ signoff-early: place
 	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB)
 
 include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+PLACED_ODB := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+
+ci:
+	$(MAKE) model
+	$(MAKE) fourstate
+	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) check-placed
+	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB) --out build/signoff/ci_early
+	@echo "ci: model, fourstate, function checks, placed design and early sign-off passed"

@@ -1,174 +1,161 @@
 .. ----------------------------------------------------------------------------
 .. design_review.rst    Failing cases of the plan and their cover
 .. ----------------------------------------------------------------------------
+.. Written by doc/design_review.py; edit that file, not this one.
 
 ###########################
 Oeiras-XSF Design Review
 ###########################
 
 The plan of the slice was worked through concrete cases before design work,
-by reviewers who had no part in it, and again after the changes that the
-first findings caused. Each row of the table gives a case that breaks the
-plan, its severity, the fix now in the design, and the test or run that
-covers it. Rows R1 to R12 are the findings on the first plan and rows S1 to
-S6 those on the revised one. The current rules are those of the Oeiras-XSF
-Interface and the Oeiras-XSF Specification.
+and again after the changes that the first findings caused. Each row of the table gives a case that breaks the
+plan, its severity, the fix now in the design, the test or run that covers
+it, and its result. Rows R1 to R12 are the findings on the first plan and
+rows S1 to S6 those on the revised one. The current rules are those of the
+Oeiras-XSF Interface and the Oeiras-XSF Specification.
 
 
 =========================================
 1  Findings
 =========================================
 
-The findings are given in the following table.
+The findings are given in the following table. Testbench runs are named by
+their ``+test=NAME`` plusarg.
 
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| ID    | Failing case                                   | Severity | Fix                                      | Covered by               | Result  |
-+=======+================================================+==========+==========================================+==========================+=========+
-| R1    | Setting run during traffic switches every      | Serious  | A run request closes the inputs at a     | review:R1, mbist         | pending |
-|       | wrapper to the BIST port while both inputs     |          | packet boundary and starts March C- only |                          |         |
-|       | still take beats. Beats are lost, and later    |          | after the slice has drained. tready      |                          |         |
-|       | sectors leave under an all-zero key with their |          | stays 0 until run is cleared. The start  |                          |         |
-|       | slots still valid. An rst_n pulse with run     |          | clears slot flags, format table and      |                          |         |
-|       | held restarts March C- with the inputs open.   |          | staging pointers.                        |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R2    | A trst_n sampled at tck does nothing while tck | Serious  | trst_n clears the TAP controller, IR and | fourstate (tck at 0      | pending |
-|       | is stopped, so the run bit keeps its power-up  |          | run bit asynchronously on DFFASRHQNx1    | through reset), tap on   |         |
-|       | value and March C- can start by itself after   |          | flops, with release synchronized to tck  | the final netlist        |         |
-|       | rst_n.                                         |          | and tms held at 1 for two tck edges.     |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R3    | With m_meta stalled and 32 sectors of one      | Serious  | The format is decoded once, and the      | review:R3                | pending |
-|       | format in the egress, a rewrite of that format |          | descriptor carries sector size, metadata |                          |         |
-|       | makes the egress frame them anew, and m_meta   |          | size, output layout and encrypt flag to  |                          |         |
-|       | falls out of step with m_data.                 |          | the egress.                              |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R4    | A packet that ends early leaves an earlier     | Serious  | Every byte not received, partial sector  | review:R4, errors        | pending |
-|       | sector's plaintext in its bank, and the loader |          | or hole, is written as zero and flags    |                          |         |
-|       | encrypts it under the new sector's key. A      |          | its sector, and the cipher feeds zero    |                          |         |
-|       | tkeep hole needs two shift amounts in one      |          | past the received bytes (S5).            |                          |         |
-|       | beat.                                          |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R5    | The fail flags cross to tck with nothing to    | Minor    | A tck holding register loads the results | sign-off crossing check  | pending |
-|       | qualify the capture, so a poll during a run    |          | when the synchronized done rises (pass   | in every mode, mbist     |         |
-|       | samples changing bits and the crossing check   |          | bits, S6).                               | (poll during a run)      |         |
-|       | finds no qualifier.                            |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R6    | With 8-byte protection information and         | Serious  | Clear metadata is parked in a 64-byte    | formats, review:R6       | pending |
-|       | interleaved output, clear metadata reaches the |          | register at the output buffer and        |                          |         |
-|       | output buffer about 28 cycles before the       |          | released after the sector's last         |                          |         |
-|       | sector's last ciphertext blocks and leaves     |          | ciphertext block.                        |                          |         |
-|       | inside the data.                               |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R7    | With the input layout taken from the format,   | Serious  | The metadata ring has one writer at a    | skew, review:R7          | pending |
-|       | metadata leading on s_meta and metadata split  |          | time and one entry a sector, in sector   |                          |         |
-|       | from an interleaved packet share one macro in  |          | order, under the admission rules of S1.  |                          |         |
-|       | arrival order and are paired with the wrong    |          |                                          |                          |         |
-|       | sectors.                                       |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R8    | The engines write 2E results 28 cycles after   | Serious  | The cipher stalls as one through its     | workload (FIGURE         | pending |
-|       | loading whatever m_data_tready does. Without a |          | clock gates when the output buffer       | sector_cycles), stalls   |         |
-|       | rule a stall loses a batch, and an admission   |          | cannot take an unloading batch. The      |                          |         |
-|       | check at load time stretches a batch to about  |          | buffer holds 2E blocks and one sector of |                          |         |
-|       | 34 cycles (about 1,528 cycles a 4,096 + 64     |          | clear metadata.                          |                          |         |
-|       | sector).                                       |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R9    | scan_en held constant in all five modes leaves | Serious  | scan_en is free and timed in capture.    | report_checks from       | pending |
-|       | its net to every SE pin untimed, and sign-off  |          |                                          | scan_en in capture at SS |         |
-|       | rejects an inserted enable that keeps one      |          |                                          | and FF                   |         |
-|       | value in every mode.                           |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R10   | Each of the 1,500 macro input pins needs about | Serious  | Macro clocks lead their wrapper          | hold-buffer area by      | pending |
-|       | 55 ps of hold at FF, about five buffers a pin. |          | registers by at least 55 ps at FF, and   | class, macro-pin hold    |         |
-|       | That is 4 to 7% of the cell area, and with     |          | the 8% is shared out by path class.      | slack at FF              |         |
-|       | port and shift repair it breaks the 8% limit.  |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R11   | The stage-A budget of about 780 ps leaves out  | Serious  | Stage A is restated as about 730 ps for  | stage-A timing after     | pending |
-|       | clock-to-QN of 77 to 94 ps at SS under the 5%  |          | the S-box and its wires, and whitening   | synthesis and placement, |         |
-|       | derate. An S-box sized to it misses by about   |          | stays in stage B.                        | with the SLVT share      |         |
-|       | 50 ps on every engine, and repair pushes       |          |                                          |                          |         |
-|       | S-boxes to SLVT past the 25% cap.              |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| R12   | With clk and tck asynchronous in every mode,   | Minor    | In shift and capture both clocks come    | shift-mode timing        | pending |
-|       | the lockup-latch links where a chain changes   |          | from one tester edge and are timed       | through DLLx1 at SS and  |         |
-|       | clock are never timed or repaired for hold.    |          | together.                                | FF, scan shift           |         |
-|       |                                                |          |                                          | simulation               |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| S1    | A change of input layout on an empty ring      | Serious  | s_meta is taken only while a started     | skew                     | pending |
-|       | (separated A with late s_meta, interleaved B,  |          | separated packet awaits its s_meta       |                          |         |
-|       | separated C, or s_meta running ahead) pairs    |          | tlast, and an interleaved packet is      |                          |         |
-|       | metadata with the wrong sector or hangs.       |          | started only when none is outstanding.   |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| S2    | A BIST request closes s_meta while a started   | Serious  | s_data closes at its packet boundary,    | mbist                    | pending |
-|       | separated sector still needs its metadata, so  |          | and s_meta stays open until every        |                          |         |
-|       | the slice never drains.                        |          | outstanding s_meta tlast has arrived.    |                          |         |
-|       |                                                |          | Then the slice drains and March C-       |                          |         |
-|       |                                                |          | starts.                                  |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| S3    | After BIST has cleared the format table, a     | Serious  | The input layout is s_data_tuser[73]. An | errors, mbist            | pending |
-|       | separated packet with an undefined format      |          | undefined format discards the data       |                          |         |
-|       | cannot be paired with its s_meta packet, so    |          | packet and, if separated, its s_meta     |                          |         |
-|       | later sectors carry the metadata of their      |          | packet, and returns one zero beat with   |                          |         |
-|       | predecessors.                                  |          | the error flag.                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| S4    | When two sectors share a beat, the output      | Serious  | m_data_tuser describes the sector whose  | errors, formats          | pending |
-|       | error flag has no defined sector.              |          | first byte is in the beat, and a sector  |                          |         |
-|       |                                                |          | starts only after its data and metadata  |                          |         |
-|       |                                                |          | have fully arrived.                      |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| S5    | A 620-byte interleaved packet in a 512 + 8     | Minor    | Every partial last sector is zero-filled | errors                   | pending |
-|       | format ends inside its second sector, and one  |          | and flagged. Only surplus s_meta bytes   |                          |         |
-|       | rule completes it with zeros while another     |          | are dropped.                             |                          |         |
-|       | drops the bytes after the last whole sector.   |          |                                          |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
-| S6    | A core reset during the transfer of the BIST   | Serious  | Pass bits cross instead of fail flags.   | reset_cdc, mbist_stuck   | pending |
-|       | results to tck can make a failing macro read   |          | They reset to 0, are cleared at the      |                          |         |
-|       | as passed.                                     |          | start of a run and are set only on a     |                          |         |
-|       |                                                |          | clean completion.                        |                          |         |
-+-------+------------------------------------------------+----------+------------------------------------------+--------------------------+---------+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
++======+==========================================+==========+======================================+================================+========================+
+| R1   | Setting run during traffic switches      | Serious  | A run request closes the inputs at a | mbist (run set mid-packet with | pass, S1               |
+|      | every wrapper to the BIST port while     |          | packet boundary and starts March C-  | m_data stalled, later sector   |                        |
+|      | both inputs still take beats. Beats are  |          | only after the slice has drained.    | on a formerly loaded slot),    |                        |
+|      | lost, and later sectors leave under an   |          | tready stays 0 until run is cleared. | resets (rst_n with run held)   |                        |
+|      | all-zero key with their slots still      |          | The start clears slot flags, format  |                                |                        |
+|      | valid. An rst_n pulse with run held      |          | table and staging pointers.          |                                |                        |
+|      | restarts March C- with the inputs open.  |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R2   | A trst_n sampled at tck does nothing     | Serious  | trst_n clears the TAP controller, IR | fourstate (trst_n with tck at  | fourstate pass, F1;    |
+|      | while tck is stopped, so the run bit     |          | and run bit asynchronously on        | 0), tap on the final netlist   | final netlist not yet  |
+|      | keeps its power-up value and March C-    |          | DFFASRHQNx1 flops, with release      |                                | run                    |
+|      | can start by itself after rst_n.         |          | synchronized to tck and tms held at  |                                |                        |
+|      |                                          |          | 1 for two tck edges.                 |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R3   | With m_meta stalled and 32 sectors of    | Serious  | The format is decoded once, and the  | stalls (m_meta held for 32     | pass, S1               |
+|      | one format in the egress, a rewrite of   |          | descriptor carries sector size,      | sectors while their format is  |                        |
+|      | that format makes the egress frame them  |          | metadata size, output layout and     | rewritten)                     |                        |
+|      | anew, and m_meta falls out of step with  |          | encrypt flag to the egress.          |                                |                        |
+|      | m_data.                                  |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R4   | A packet that ends early leaves an       | Serious  | Every byte not received, partial     | errors (tlast at beats 0, 1    | pass, S1               |
+|      | earlier sector's plaintext in its bank,  |          | sector or hole, is written as zero   | and 255, a 257-beat sector,    |                        |
+|      | and the loader encrypts it under the new |          | and flags its sector, and the cipher | holes, after full sectors in   |                        |
+|      | sector's key. A tkeep hole needs two     |          | feeds zero past the received bytes   | every bank)                    |                        |
+|      | shift amounts in one beat.               |          | (S5).                                |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R5   | The fail flags cross to tck with nothing | Minor    | A tck holding register loads the     | mbist (status poll during the  | mbist pass, S1;        |
+|      | to qualify the capture, so a poll during |          | results when the synchronized done   | run), sign-off crossings       | crossings not yet run  |
+|      | a run samples changing bits and the      |          | rises (pass bits, S6).               |                                |                        |
+|      | crossing check finds no qualifier.       |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R6   | With 8-byte protection information and   | Serious  | Clear metadata is parked in a        | formats (every clear-metadata  | pass, S1               |
+|      | interleaved output, clear metadata       |          | 64-byte register at the output       | format, both sizes, both       |                        |
+|      | reaches the output buffer about 28       |          | buffer and released after the        | output layouts, back to back)  |                        |
+|      | cycles before the sector's last          |          | sector's last ciphertext block.      |                                |                        |
+|      | ciphertext blocks and leaves inside the  |          |                                      |                                |                        |
+|      | data.                                    |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R7   | With the input layout taken from the     | Serious  | The metadata ring has one writer at  | review (input layout changed   | pass, S1               |
+|      | format, metadata leading on s_meta and   |          | a time and one entry a sector, in    | packet by packet with s_meta   |                        |
+|      | metadata split from an interleaved       |          | sector order, under the admission    | early and late), stalls        |                        |
+|      | packet share one macro in arrival order  |          | rules of S1.                         | (s_meta 32 sectors ahead)      |                        |
+|      | and are paired with the wrong sectors.   |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R8   | The engines write 2E results 28 cycles   | Serious  | The cipher stalls as one through its | workload (FIGURE               | pass, S1: 1,850 cycles |
+|      | after loading whatever m_data_tready     |          | clock gates when the output buffer   | sector_cycles), stalls (random | at E = 2, limit 2,010  |
+|      | does. Without a rule a stall loses a     |          | cannot take an unloading batch. The  | tready on both outputs)        |                        |
+|      | batch, and an admission check at load    |          | buffer holds 2E blocks and one       |                                |                        |
+|      | time stretches a batch to about 34       |          | sector of clear metadata.            |                                |                        |
+|      | cycles (about 1,528 cycles a 4,096 + 64  |          |                                      |                                |                        |
+|      | sector).                                 |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R9   | scan_en held constant in all five modes  | Serious  | scan_en is free and timed in         | report_checks from scan_en in  | not yet run (needs the |
+|      | leaves its net to every SE pin untimed,  |          | capture.                             | capture at SS and FF           | stitched netlist)      |
+|      | and sign-off rejects an inserted enable  |          |                                      |                                |                        |
+|      | that keeps one value in every mode.      |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R10  | Each of the 1,500 macro input pins needs | Serious  | Macro clocks lead their wrapper      | hold-buffer area by class and  | not yet run (placed    |
+|      | about 55 ps of hold at FF, about five    |          | registers by at least 55 ps at FF,   | macro-pin hold at FF after the | hold is -16.0 ps at    |
+|      | buffers a pin. That is 4 to 7% of the    |          | and the 8% is shared out by path     | clock tree                     | the macro pins, P2)    |
+|      | cell area, and with port and shift       |          | class.                               |                                |                        |
+|      | repair it breaks the 8% limit.           |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R11  | The stage-A budget of about 780 ps       | Serious  | Stage A is restated as about 730 ps  | stage-A endpoints at SS after  | pass, P3               |
+|      | leaves out clock-to-QN of 77 to 94 ps at |          | for the S-box and its wires, and     | placement, with the SLVT share |                        |
+|      | SS under the 5% derate. An S-box sized   |          | whitening stays in stage B.          |                                |                        |
+|      | to it misses by about 50 ps on every     |          |                                      |                                |                        |
+|      | engine, and repair pushes S-boxes to     |          |                                      |                                |                        |
+|      | SLVT past the 25% cap.                   |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| R12  | With clk and tck asynchronous in every   | Minor    | In shift and capture both clocks     | shift-mode timing through      | not yet run (chains    |
+|      | mode, the lockup-latch links where a     |          | come from one tester edge and are    | DLLx1 at SS and FF, scan shift | not stitched)          |
+|      | chain changes clock are never timed or   |          | timed together.                      | simulation                     |                        |
+|      | repaired for hold.                       |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| S1   | A change of input layout on an empty     | Serious  | s_meta is taken only while a started | review (layout change with     | pass, S1               |
+|      | ring (separated A with late s_meta,      |          | separated packet awaits its s_meta   | s_meta early and late), stalls |                        |
+|      | interleaved B, separated C, or s_meta    |          | tlast, and an interleaved packet is  |                                |                        |
+|      | running ahead) pairs metadata with the   |          | started only when none is            |                                |                        |
+|      | wrong sector or hangs.                   |          | outstanding.                         |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| S2   | A BIST request closes s_meta while a     | Serious  | s_data closes at its packet          | mbist (separated packet        | pass, S1               |
+|      | started separated sector still needs its |          | boundary, and s_meta stays open      | awaiting late metadata when    |                        |
+|      | metadata, so the slice never drains.     |          | until every outstanding s_meta tlast | run is set)                    |                        |
+|      |                                          |          | has arrived. Then the slice drains   |                                |                        |
+|      |                                          |          | and March C- starts.                 |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| S3   | After BIST has cleared the format table, | Serious  | The input layout is                  | errors (undefined format with  | pass, S1               |
+|      | a separated packet with an undefined     |          | s_data_tuser[73]. An undefined       | its s_meta packet), mbist      |                        |
+|      | format cannot be paired with its s_meta  |          | format discards the data packet and, | (traffic after the table is    |                        |
+|      | packet, so later sectors carry the       |          | if separated, its s_meta packet, and | cleared)                       |                        |
+|      | metadata of their predecessors.          |          | returns one zero beat with the error |                                |                        |
+|      |                                          |          | flag.                                |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| S4   | When two sectors share a beat, the       | Serious  | m_data_tuser describes the sector    | errors, formats (tuser checked | pass, S1               |
+|      | output error flag has no defined sector. |          | whose first byte is in the beat, and | on every beat)                 |                        |
+|      |                                          |          | a sector starts only after its data  |                                |                        |
+|      |                                          |          | and metadata have fully arrived.     |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| S5   | A 620-byte interleaved packet in a 512 + | Minor    | Every partial last sector is zero-   | errors (620-byte interleaved   | pass, S1               |
+|      | 8 format ends inside its second sector,  |          | filled and flagged. Only surplus     | 512 + 8 packet)                |                        |
+|      | and one rule completes it with zeros     |          | s_meta bytes are dropped.            |                                |                        |
+|      | while another drops the bytes after the  |          |                                      |                                |                        |
+|      | last whole sector.                       |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| S6   | A core reset during the transfer of the  | Serious  | Pass bits cross instead of fail      | reset_cdc (resets across the   | pass, S1               |
+|      | BIST results to tck can make a failing   |          | flags. They reset to 0, are cleared  | done and pass transfer with a  |                        |
+|      | macro read as passed.                    |          | at the start of a run and are set    | stuck macro), mbist with a     |                        |
+|      |                                          |          | only on a clean completion.          | stuck macro                    |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 
-The review found the following sound: the cycles per sector (200, 200,
+The following were checked and found sound: the cycles per sector (200, 200,
 1,236 and 1,264 at E = 3, and 1,852 and 956 at E = 2 and 4), the hand-off of
 the round key and T0 at batch edges, the staging sizes, the single-port
 macro schedule, the registered tready of the skid buffers, the macro area of
-10,438 um2 in a core of 196 x 163 um, the pin counts of each edge, the IR
-limit of 2.4% at workload power, and the lockup-latch and clock-gate cells.
+10,438 um2, the pin counts of each edge, the IR limit of 2.4% at workload
+power, and the lockup-latch and clock-gate cells.
 
 
 =========================================
 2  Runs
 =========================================
 
-The runs named in the table are given in the following table. Testbench
-runs are selected with ``+test=NAME``, and ``review:Rn`` is the case of
-finding Rn in the review run.
+The runs that give the results are listed in the following table. Each is
+recorded in runs/README.rst with its commit.
 
-=================================  ==========================================
-Run                                Content
-=================================  ==========================================
-workload                           Sustained 4,096 + 64 encrypted traffic,
-                                   FIGURE sector_cycles and activity for power
-formats                            Every format and both layouts, byte-exact
-                                   against the model
-stalls                             Random tready on both outputs
-skew                               Lead and lag of s_meta and s_data, changes
-                                   of input layout
-config                             Configuration packets and their order
-errors                             Partial sectors, holes, short and surplus
-                                   metadata, unloaded slot, undefined format,
-                                   malformed configuration
-resets                             Each reset alone and together, mid-traffic,
-                                   at minimum length, first-cycle access
-reset_cdc                          Resets in each cycle of a clock crossing
-mbist                              BIST through the TAP during traffic
-mbist_stuck                        BIST with a stuck macro bit
-tap                                TAP registers and instructions
-review                             One case for each finding R1 to R12
-fourstate                          Four-state Icarus run, no unknown control
-                                   output after reset
-stage-A timing                     Stage-A endpoints at SS with the SLVT share
-hold-buffer area by class          Hold-buffer area of each path class after
-                                   hold repair
-shift-mode timing through DLLx1    Lockup-latch paths at SS and FF
-report_checks from scan_en         scan_en paths in capture at SS and FF
-sign-off crossing check            Clock-domain crossings in every mode
-scan shift simulation              A pattern through every chain
-=================================  ==========================================
+=====  ======================================================================
+Run    Content
+=====  ======================================================================
+S1     signoff run --only lock,design,bench: the twelve bench runs on the RTL
+F1     make fourstate: Icarus, trst_n pulsed with tck held at 0
+P2     Flow to global placement at E = 2 on the first outline (runs/README.rst)
+P3     Flow to global placement at E = 2 on the present outline (runs/README.rst)
+=====  ======================================================================

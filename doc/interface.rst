@@ -16,7 +16,7 @@ IEEE 1149.1 TAP starts the memory BIST and reads its results.
 
 This document gives everything that is seen at the ports and registers.
 ``E`` is the number of AES round engines (package parameter ``ENGINES``,
-3 in this build). ``S`` is the sector size and ``M`` the metadata size of a
+2 in this build). ``S`` is the sector size and ``M`` the metadata size of a
 format, both in bytes.
 
 
@@ -25,9 +25,9 @@ format, both in bytes.
 =========================================
 
 The ports of ``oeiras_xsf`` are listed in the following table. All outputs
-are flop outputs except ``scan_out``. The stream outputs come from
-two-entry skid buffers and ``tdo`` from a flop on the falling edge of
-``tck``.
+are flop outputs except ``scan_out`` and the four stream handshake outputs,
+which are skid-buffer flops masked by the synchronized core reset
+(section 9). ``tdo`` comes from a flop on the falling edge of ``tck``.
 
 ================  =====  =====  ========  ==============================================
 Port              Dir    Width  Clock     Description
@@ -590,7 +590,7 @@ rst_n alone      Resets the clk domain synchronously through a two-flop
                  without any input transfer.
 rst_n length     At least 4 clk cycles low, with clk running.
 rst_n ports      s_data_tready, s_meta_tready, m_data_tvalid and m_meta_tvalid
-                 are 0 from the third clk edge after rst_n falls until the
+                 are 0 from the second clk edge after rst_n falls until the
                  third clk edge after rst_n rises. A source may present
                  tvalid from the first cycle after rst_n rises, and the
                  transfer takes place at the first edge at which tready is 1.

@@ -12,8 +12,8 @@ between the separated and the interleaved (extended-LBA) metadata layouts.
 The DPU carries eight slices. The slice is hardened as one flat block,
 ``oeiras_xsf``, in ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V and 100 C,
 with about 50,000 cells (estimate) and ten SRAM macros. ``E`` is the number
-of AES round engines (package parameter ``ENGINES``, 2 to 4, 3 in this
-build), chosen once from the first synthesis count.
+of AES round engines (package parameter ``ENGINES``, 2 to 4, 2 in this
+build), chosen once from the first synthesis count (section 5).
 
 Ports, stream rules, configuration, error behaviour, TAP registers and
 resets are specified in the Oeiras-XSF Interface and are not repeated
@@ -203,7 +203,9 @@ E    Blocks a batch    Batches with tweak  Cycles   Limit    Margin
 
 At E = 3 and 1.06 GHz, 1,264 cycles carry 4,096 data bytes in 1,192 ns,
 which is 27.5 Gb/s a slice and 220 Gb/s for eight. The limit of 1,340 cycles
-gives 25.9 Gb/s and 207 Gb/s. Such a sector is 260 beats on each 128-bit
+gives 25.9 Gb/s and 207 Gb/s. This build has E = 2 (section 5), at 1,852
+cycles, or 18.8 Gb/s a slice and 150 Gb/s for eight, within its limit of
+2,010 cycles. Such a sector is 260 beats on each 128-bit
 stream, so the streams are not the bottleneck.
 
 The workload run of the testbench prints ``FIGURE sector_cycles N``, the
@@ -341,15 +343,22 @@ an inserted port held at 0.
 =========================================
 
 The core is a rectangle of aspect 1.2:1 at 56% utilization after routing,
-counting standard cells and macros. The cell area is estimated at 7,500 um2
-(about 50,000 cells at 0.15 um2 on average) until the first synthesis
-replaces it. The core area follows as
+counting standard cells and macros. The plan estimated the cells at 7,500
+um2 (about 50,000 cells), which gave a core of 196 x 163 um. The first
+synthesis replaced that estimate. At E = 3 it gave 90,060 cells and
+10,800 um2, and at E = 2 it gives 76,037 cells and 9,253 um2, so E = 2 is
+the engine count nearest the planned 50,000 cells, with 1,850 cycles a
+4,096 + 64 sector against the limit of 2,010 (section 2.1). With 15% growth
+of the cell area from scan, clock tree and repair to routing, the core area
+follows as
 
-    (7,500 + 10,438) / 0.56 = 32,030 um2
+    (9,253 x 1.15 + 10,438) / 0.56 = 37,640 um2
 
-and with a width of 1.2 times the height, the height is
-sqrt(32,030 / 1.2) = 163 um and the width 196 um. The core of 196 x 163 um
-(31,950 um2) gives 56.1%.
+The core is made 218.592 x 181.440 um (39,661 um2), 672 rows of 0.27 um,
+inside a die of 222.912 x 185.760 um with a margin of 2.16 um, a multiple
+of the row height and of the M4 pitch. It leaves about 5% of room for
+growth beyond the estimate, and the outline is fixed at RTL freeze from the
+routed utilization.
 
 Each macro faces its pins, across a channel, to the logic that uses it.
 The regions are given in the following table.
@@ -370,16 +379,15 @@ Corridor                Ingress (west), loader and tweak, engine row with the
 ======================  ======================================================
 
 The south row is 6 x 16.72 + 3 x 14 = 142.3 um wide and the north row
-4 x 33.25 + 24 = 157.0 um, both inside 196 um. The corridor between them is
-163 - 42.0 - 46.8 = 74.2 um high. Macros sit flush with the core edge and
+4 x 33.25 + 24 = 157.0 um, both inside 218.6 um. The corridor between them is
+181.4 - 42.0 - 46.8 = 92.6 um high. Macros sit flush with the core edge and
 are placed by a script that finds them by master name. A macro with its
 pins east is placed mirrored about the y axis. Soft blockages keep cells
 out of channel mouths that overflow.
 
 Pins are placed by interface, as in the following table. The west and east
 pins use the horizontal layers and the south pins the vertical ones. The
-299 west pins spread over 163 um leave about 0.55 um, or eleven M4 tracks,
-to each pin.
+299 west pins spread over 181 um leave about 0.6 um to each pin.
 
 ==========  ================================================  ======
 Edge        Ports                                             Pins
@@ -431,7 +439,7 @@ M9        Straps under the bump columns, VDD and VSS each at 50 um pitch and
           offset from each other by 25 um
 ========  ====================================================================
 
-Across the 196 um width the bump pitch gives about four columns of each
+Across the 218.6 um core width the bump pitch gives four columns of each
 net.
 
 The IR budget of the grid is derived in section 9.4.
@@ -521,22 +529,22 @@ Left for wires and buffers             709         703
 -----------------
 
 Hold buffers must stay under 8% of the cell area. The limit is shared out
-by path class as in the following table, with the area at the estimate of
-7,500 um2.
+by path class as in the following table, with the area at the first
+synthesis of 9,253 um2.
 
 ==================  ======  ==========
 Class               Share   Area (um2)
 ==================  ======  ==========
-Macro inputs        3%      225
-Input ports         1%      75
-Scan shift paths    2%      150
-Elsewhere           2%      150
-Total               8%      600
+Macro inputs        3%      278
+Input ports         1%      93
+Scan shift paths    2%      185
+Elsewhere           2%      185
+Total               8%      740
 ==================  ======  ==========
 
 Without the macro clock lead, each of the 1,500 macro input pins would need
 about five hold buffers. At 0.058 um2 for HB1xp67 that is 1,500 x 5 x 0.058
-= 440 um2, or 5.8% of the cells, well over the 3% of the macro class. The
+= 435 um2, or 4.7% of the cells, well over the 3% of the macro class. The
 lead of section 6 removes most of it.
 
 9.4  IR drop

@@ -252,6 +252,23 @@ foreach supply {VDD VSS} {
   check [expr {$on_top > 0}] "$supply has M9 straps ($on_top shapes)"
 }
 
+# Every supply pin of every instance, macros and taps included, on its net
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check [expr {[llength $unpowered] == 0}] "every supply pin connected ([llength $unpowered] open) [lrange $unpowered 0 4]"
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------

@@ -46,10 +46,13 @@ export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die 1.2:1. The core sits 2.16 um inside it, a multiple of both the row
-# height and the M4 pitch, so rows and the SRAMs' M4 pins share one grid.
-export DIE_AREA  = 0 0 230.688 192.240
-export CORE_AREA = 2.160 2.160 228.528 190.080
+# Die 1.2:1, 688 rows high. The core sits 2.16 um inside it, a multiple of
+# both the row height and the M4 pitch, so rows and the SRAMs' M4 pins share
+# one grid. The core (39,661 um2) holds the first synthesis at two engines
+# (9,253 um2 of cells) with 15% growth to routing and the 10,438 um2 of SRAMs
+# at 56%.
+export DIE_AREA  = 0 0 222.912 185.760
+export CORE_AREA = 2.160 2.160 220.752 183.600
 
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -63,6 +66,7 @@ export PDN_TCL             = flow/pdn.tcl
 
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY        = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -33,3 +33,13 @@ check-placed: place
 	$(FLOW_MAKE) vars
 	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/check_placed.tcl
+
+# Placed timing by mode at SS, with the stage-A endpoints and the SLVT share
+.PHONY: report-placed
+report-placed: place
+	$(FLOW_MAKE) vars
+	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  for mode in func bist; do \
+	    REPORT_MODE=$$mode openroad -exit -no_splash -threads $(FLOW_CORES) flow/report_placed.tcl \
+	      > $(FLOW_WORK)/report_$$mode.log 2>&1 || exit 1; \
+	  done

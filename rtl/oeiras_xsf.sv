@@ -69,6 +69,18 @@ module oeiras_xsf
   // Scan controls the reset straight from the pin
   assign rst = scan_mode ? ~rst_n : ~rst_n_sync;
 
+  // The stream handshakes are masked by the synchronized reset itself, so no
+  // port takes or offers a beat at the edge where the units are being reset.
+  logic s_data_ready_unit;
+  logic s_meta_ready_unit;
+  logic m_data_valid_unit;
+  logic m_meta_valid_unit;
+
+  assign s_data_tready = s_data_ready_unit & rst_n_sync;
+  assign s_meta_tready = s_meta_ready_unit & rst_n_sync;
+  assign m_data_tvalid = m_data_valid_unit & rst_n_sync;
+  assign m_meta_tvalid = m_meta_valid_unit & rst_n_sync;
+
   // ==========================================================================
   // Unit connections
   // ==========================================================================
@@ -173,12 +185,12 @@ module oeiras_xsf
     .s_data_tlast      (s_data_tlast),
     .s_data_tuser      (s_data_tuser),
     .s_data_tvalid     (s_data_tvalid),
-    .s_data_tready     (s_data_tready),
+    .s_data_tready     (s_data_ready_unit),
     .s_meta_tdata      (s_meta_tdata),
     .s_meta_tkeep      (s_meta_tkeep),
     .s_meta_tlast      (s_meta_tlast),
     .s_meta_tvalid     (s_meta_tvalid),
-    .s_meta_tready     (s_meta_tready),
+    .s_meta_tready     (s_meta_ready_unit),
     .lookup_fmt        (lookup_fmt),
     .lookup_slot       (lookup_slot),
     .fmt_valid         (fmt_valid),
@@ -357,12 +369,12 @@ module oeiras_xsf
     .m_data_tkeep  (m_data_tkeep),
     .m_data_tlast  (m_data_tlast),
     .m_data_tuser  (m_data_tuser),
-    .m_data_tvalid (m_data_tvalid),
+    .m_data_tvalid (m_data_valid_unit),
     .m_data_tready (m_data_tready),
     .m_meta_tdata  (m_meta_tdata),
     .m_meta_tkeep  (m_meta_tkeep),
     .m_meta_tlast  (m_meta_tlast),
-    .m_meta_tvalid (m_meta_tvalid),
+    .m_meta_tvalid (m_meta_valid_unit),
     .m_meta_tready (m_meta_tready),
     .egress_idle   (egress_idle),
     .bist64        (bist64),

@@ -24,9 +24,11 @@ module xsf_mbist (
   // Run request
   // ==========================================================================
 
+  // The run request is not reset, so a run held across rst_n keeps the
+  // inputs closed from the first cycle after the release.
   xsf_sync u_run_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (run),
     .q   (run_sync)
   );

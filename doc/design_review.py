@@ -1,0 +1,196 @@
+# ----------------------------------------------------------------------------
+# design_review.py    Writes the review table of design_review.rst
+# ----------------------------------------------------------------------------
+# Usage: python3 doc/design_review.py > doc/design_review.rst
+
+import textwrap
+
+ROWS = [
+    ('R1',
+     'Setting run during traffic switches every wrapper to the BIST port while both inputs still take beats. Beats are lost, and later sectors leave under an all-zero key with their slots still valid. An rst_n pulse with run held restarts March C- with the inputs open.',
+     'Serious',
+     'A run request closes the inputs at a packet boundary and starts March C- only after the slice has drained. tready stays 0 until run is cleared. The start clears slot flags, format table and staging pointers.',
+     'mbist (run set mid-packet with m_data stalled, later sector on a formerly loaded slot), resets (rst_n with run held)',
+     'pass, S1'),
+    ('R2',
+     'A trst_n sampled at tck does nothing while tck is stopped, so the run bit keeps its power-up value and March C- can start by itself after rst_n.',
+     'Serious',
+     'trst_n clears the TAP controller, IR and run bit asynchronously on DFFASRHQNx1 flops, with release synchronized to tck and tms held at 1 for two tck edges.',
+     'fourstate (trst_n with tck at 0), tap on the final netlist',
+     'fourstate pass, F1; final netlist not yet run'),
+    ('R3',
+     'With m_meta stalled and 32 sectors of one format in the egress, a rewrite of that format makes the egress frame them anew, and m_meta falls out of step with m_data.',
+     'Serious',
+     'The format is decoded once, and the descriptor carries sector size, metadata size, output layout and encrypt flag to the egress.',
+     'stalls (m_meta held for 32 sectors while their format is rewritten)',
+     'pass, S1'),
+    ('R4',
+     "A packet that ends early leaves an earlier sector's plaintext in its bank, and the loader encrypts it under the new sector's key. A tkeep hole needs two shift amounts in one beat.",
+     'Serious',
+     'Every byte not received, partial sector or hole, is written as zero and flags its sector, and the cipher feeds zero past the received bytes (S5).',
+     'errors (tlast at beats 0, 1 and 255, a 257-beat sector, holes, after full sectors in every bank)',
+     'pass, S1'),
+    ('R5',
+     'The fail flags cross to tck with nothing to qualify the capture, so a poll during a run samples changing bits and the crossing check finds no qualifier.',
+     'Minor',
+     'A tck holding register loads the results when the synchronized done rises (pass bits, S6).',
+     'mbist (status poll during the run), sign-off crossings',
+     'mbist pass, S1; crossings not yet run'),
+    ('R6',
+     "With 8-byte protection information and interleaved output, clear metadata reaches the output buffer about 28 cycles before the sector's last ciphertext blocks and leaves inside the data.",
+     'Serious',
+     "Clear metadata is parked in a 64-byte register at the output buffer and released after the sector's last ciphertext block.",
+     'formats (every clear-metadata format, both sizes, both output layouts, back to back)',
+     'pass, S1'),
+    ('R7',
+     'With the input layout taken from the format, metadata leading on s_meta and metadata split from an interleaved packet share one macro in arrival order and are paired with the wrong sectors.',
+     'Serious',
+     'The metadata ring has one writer at a time and one entry a sector, in sector order, under the admission rules of S1.',
+     'review (input layout changed packet by packet with s_meta early and late), stalls (s_meta 32 sectors ahead)',
+     'pass, S1'),
+    ('R8',
+     'The engines write 2E results 28 cycles after loading whatever m_data_tready does. Without a rule a stall loses a batch, and an admission check at load time stretches a batch to about 34 cycles (about 1,528 cycles a 4,096 + 64 sector).',
+     'Serious',
+     'The cipher stalls as one through its clock gates when the output buffer cannot take an unloading batch. The buffer holds 2E blocks and one sector of clear metadata.',
+     'workload (FIGURE sector_cycles), stalls (random tready on both outputs)',
+     'pass, S1: 1,850 cycles at E = 2, limit 2,010'),
+    ('R9',
+     'scan_en held constant in all five modes leaves its net to every SE pin untimed, and sign-off rejects an inserted enable that keeps one value in every mode.',
+     'Serious',
+     'scan_en is free and timed in capture.',
+     'report_checks from scan_en in capture at SS and FF',
+     'not yet run (needs the stitched netlist)'),
+    ('R10',
+     'Each of the 1,500 macro input pins needs about 55 ps of hold at FF, about five buffers a pin. That is 4 to 7% of the cell area, and with port and shift repair it breaks the 8% limit.',
+     'Serious',
+     'Macro clocks lead their wrapper registers by at least 55 ps at FF, and the 8% is shared out by path class.',
+     'hold-buffer area by class and macro-pin hold at FF after the clock tree',
+     'not yet run (placed hold is -16.0 ps at the macro pins, P2)'),
+    ('R11',
+     'The stage-A budget of about 780 ps leaves out clock-to-QN of 77 to 94 ps at SS under the 5% derate. An S-box sized to it misses by about 50 ps on every engine, and repair pushes S-boxes to SLVT past the 25% cap.',
+     'Serious',
+     'Stage A is restated as about 730 ps for the S-box and its wires, and whitening stays in stage B.',
+     'stage-A endpoints at SS after placement, with the SLVT share',
+     'pass, P3'),
+    ('R12',
+     'With clk and tck asynchronous in every mode, the lockup-latch links where a chain changes clock are never timed or repaired for hold.',
+     'Minor',
+     'In shift and capture both clocks come from one tester edge and are timed together.',
+     'shift-mode timing through DLLx1 at SS and FF, scan shift simulation',
+     'not yet run (chains not stitched)'),
+    ('S1',
+     'A change of input layout on an empty ring (separated A with late s_meta, interleaved B, separated C, or s_meta running ahead) pairs metadata with the wrong sector or hangs.',
+     'Serious',
+     's_meta is taken only while a started separated packet awaits its s_meta tlast, and an interleaved packet is started only when none is outstanding.',
+     'review (layout change with s_meta early and late), stalls',
+     'pass, S1'),
+    ('S2',
+     'A BIST request closes s_meta while a started separated sector still needs its metadata, so the slice never drains.',
+     'Serious',
+     's_data closes at its packet boundary, and s_meta stays open until every outstanding s_meta tlast has arrived. Then the slice drains and March C- starts.',
+     'mbist (separated packet awaiting late metadata when run is set)',
+     'pass, S1'),
+    ('S3',
+     'After BIST has cleared the format table, a separated packet with an undefined format cannot be paired with its s_meta packet, so later sectors carry the metadata of their predecessors.',
+     'Serious',
+     'The input layout is s_data_tuser[73]. An undefined format discards the data packet and, if separated, its s_meta packet, and returns one zero beat with the error flag.',
+     'errors (undefined format with its s_meta packet), mbist (traffic after the table is cleared)',
+     'pass, S1'),
+    ('S4',
+     'When two sectors share a beat, the output error flag has no defined sector.',
+     'Serious',
+     'm_data_tuser describes the sector whose first byte is in the beat, and a sector starts only after its data and metadata have fully arrived.',
+     'errors, formats (tuser checked on every beat)',
+     'pass, S1'),
+    ('S5',
+     'A 620-byte interleaved packet in a 512 + 8 format ends inside its second sector, and one rule completes it with zeros while another drops the bytes after the last whole sector.',
+     'Minor',
+     'Every partial last sector is zero-filled and flagged. Only surplus s_meta bytes are dropped.',
+     'errors (620-byte interleaved 512 + 8 packet)',
+     'pass, S1'),
+    ('S6',
+     'A core reset during the transfer of the BIST results to tck can make a failing macro read as passed.',
+     'Serious',
+     'Pass bits cross instead of fail flags. They reset to 0, are cleared at the start of a run and are set only on a clean completion.',
+     'reset_cdc (resets across the done and pass transfer with a stuck macro), mbist with a stuck macro',
+     'pass, S1'),
+]
+
+HEAD   = ("ID", "Failing case", "Severity", "Fix", "Covered by", "Result")
+WIDTHS = [4, 40, 8, 36, 30, 22]
+
+RUNS = [
+    ("S1", "signoff run --only lock,design,bench: the twelve bench runs on the RTL"),
+    ("F1", "make fourstate: Icarus, trst_n pulsed with tck held at 0"),
+    ("P2", "Flow to global placement at E = 2 on the first outline (runs/README.rst)"),
+    ("P3", "Flow to global placement at E = 2 on the present outline (runs/README.rst)"),
+]
+
+
+def grid(rows):
+    rule = "+" + "+".join("-" * (width + 2) for width in WIDTHS) + "+"
+    lines = [rule]
+
+    def emit(cells):
+        wrapped = [textwrap.wrap(cell, width) or [""] for cell, width in zip(cells, WIDTHS)]
+        for index in range(max(len(column) for column in wrapped)):
+            parts = []
+            for column, width in zip(wrapped, WIDTHS):
+                parts.append((column[index] if index < len(column) else "").ljust(width))
+            lines.append("| " + " | ".join(parts) + " |")
+
+    emit(HEAD)
+    lines.append(rule.replace("-", "="))
+    for row in rows:
+        emit(row)
+        lines.append(rule)
+    return "\n".join(lines)
+
+
+print(""".. ----------------------------------------------------------------------------
+.. design_review.rst    Failing cases of the plan and their cover
+.. ----------------------------------------------------------------------------
+.. Written by doc/design_review.py; edit that file, not this one.
+
+###########################
+Oeiras-XSF Design Review
+###########################
+
+The plan of the slice was worked through concrete cases before design work,
+and again after the changes that the first findings caused. Each row of the table gives a case that breaks the
+plan, its severity, the fix now in the design, the test or run that covers
+it, and its result. Rows R1 to R12 are the findings on the first plan and
+rows S1 to S6 those on the revised one. The current rules are those of the
+Oeiras-XSF Interface and the Oeiras-XSF Specification.
+
+
+=========================================
+1  Findings
+=========================================
+
+The findings are given in the following table. Testbench runs are named by
+their ``+test=NAME`` plusarg.
+""")
+print(grid(ROWS))
+print("""
+The following were checked and found sound: the cycles per sector (200, 200,
+1,236 and 1,264 at E = 3, and 1,852 and 956 at E = 2 and 4), the hand-off of
+the round key and T0 at batch edges, the staging sizes, the single-port
+macro schedule, the registered tready of the skid buffers, the macro area of
+10,438 um2, the pin counts of each edge, the IR limit of 2.4% at workload
+power, and the lockup-latch and clock-gate cells.
+
+
+=========================================
+2  Runs
+=========================================
+
+The runs that give the results are listed in the following table. Each is
+recorded in runs/README.rst with its commit.
+""")
+print("=====  " + "=" * 70)
+print("Run    Content")
+print("=====  " + "=" * 70)
+for name, content in RUNS:
+    print(name.ljust(5) + "  " + content)
+print("=====  " + "=" * 70)

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# global_place_post.tcl    Supply hookup after global placement
+# ----------------------------------------------------------------------------
+
+# Port and timing buffers added during global placement join no supply net
+# until a later global_connect, so connect them before the database is written.
+global_connect
