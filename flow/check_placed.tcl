@@ -273,7 +273,27 @@ check [expr {[llength $unpowered] == 0}] "every supply pin connected ([llength $
 # Scan flops
 # ----------------------------------------------------------------------------
 
+# The scan_en tree: the port's net and every net that buffers drive from it
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [dict create $scan_enable 1]
+set frontier    [list $scan_enable]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $enable_nets [$output getNet]]} {
+            dict set enable_nets [$output getNet] 1
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
 set scan_flops  0
 set plain       {}
 set loose       {}
@@ -281,7 +301,7 @@ foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDF[HL]x} $master]} {
     incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
       lappend loose [$inst getName]
     }
   } elseif {[regexp {^DFFASRHQN} $master]} {
@@ -293,7 +313,7 @@ foreach inst $cells {
       }
     }
     if {$driver ne "" && [regexp {^AO22} [[$driver getMaster] getName]] \
-        && [[$driver findITerm B2] getNet] eq $scan_enable} {
+        && [dict exists $enable_nets [[$driver findITerm B2] getNet]]} {
       incr scan_flops
     } else {
       lappend plain [$inst getName]
@@ -305,6 +325,51 @@ foreach inst $cells {
 check [expr {$scan_flops > 0}] "scan flops present ($scan_flops)"
 check [expr {[llength $plain] == 0}] "no flop without a scan path ([llength $plain]) [lrange $plain 0 4]"
 check [expr {[llength $loose] == 0}] "every SE pin on scan_en ([llength $loose] off it)"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The stitch writes the chain definition beside the database. Each chain
+# must run from its scan_in to its scan_out along SI pins, and the lengths
+# may differ by one flop at most.
+set chain_file [file join [file dirname $placed] scan_chains.txt]
+set lengths {}
+if {[file exists $chain_file]} {
+  set handle [open $chain_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[lindex $line 0] eq "chain"} {
+      lappend lengths [lindex $line 4]
+    }
+  }
+  close $handle
+}
+check [expr {[llength $lengths] == 24}] "24 scan chains in [file tail $chain_file] ([llength $lengths] found)"
+if {[llength $lengths] > 0} {
+  set sorted [lsort -integer $lengths]
+  check [expr {[lindex $sorted end] - [lindex $sorted 0] <= 1}] \
+    "chain lengths within one flop ([lindex $sorted 0] to [lindex $sorted end])"
+  set chained 0
+  foreach length $lengths { incr chained $length }
+  check [expr {$chained >= $scan_flops}] "every scan flop on a chain ($chained chained, $scan_flops scan flops)"
+}
+set tied {}
+for {set c 0} {$c < 24} {incr c} {
+  set port [$block findBTerm "scan_out\[$c\]"]
+  set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set driven 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+  }
+  if {!$driven} {
+    lappend tied "scan_out\[$c\]"
+  }
+}
+check [expr {[llength $tied] == 0}] "every scan_out driven by its chain [lrange $tied 0 4]"
 
 puts ""
 if {$failures} {

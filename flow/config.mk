@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = oeiras_xsf
 export PLATFORM        = asap7
 
 export VERILOG_FILES ?= rtl/xsf_pkg.sv $(filter-out rtl/xsf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export SDC_FILE      ?= flow/constraints/func.sdc
+export SDC_FILE      ?= flow/constraints/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -67,6 +67,18 @@ export PDN_TCL             = flow/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins come off the tree before CTS and are hung back on it
+# after, ahead of their wrapper registers. Timing is repaired in the post
+# hook, after the SDC is read again with the tree built.
+export PRE_CTS_TCL            = flow/cts_pre.tcl
+export POST_CTS_TCL           = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_SDC_FILE     := $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -87,20 +87,27 @@ proc input_registers {macro} {
   return [dict values $found]
 }
 
-# Nets of the tree above a register, from its leaf net up to the root. The
-# port's own net is left out: it runs from the pin to the root buffer, and a
-# load on it would see the port's slow input slew.
-proc tree_path {register root} {
-  set path {}
-  set net  [[$register findITerm CLK] getNet]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    lappend path $net
-    if {[$net getName] eq $root} break
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF|HB)} [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
+# Buffer outputs of the ungated tree below a port, with their locations,
+# leaving out the macro branches built here
+proc tree_taps {port existing} {
+  set block   [ord::get_db_block]
+  set taps    {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || ![dict exists $existing [$inst getName]]
+          || [string match macro_clock_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list $output [$inst findITerm Y] $x $y]
+      lappend pending $output
+    }
   }
-  return $path
+  return $taps
 }
 
 # ----------------------------------------------------------------------------
@@ -115,7 +122,7 @@ set fast_corner fast
 
 # A macro clock pin loads 25 fF, ten times a tree buffer's input, and would
 # slow the branch it joins past the slew limit. Each macro therefore gets a
-# buffer of its own beside the pin, and that buffer's input climbs the tree.
+# buffer of its own beside the pin, fed from a net of the register tree.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 set block  [ord::get_db_block]
@@ -126,10 +133,6 @@ dict for {name root} $::macro_clock_nets {
   set registers [input_registers $macro]
   if {[llength $registers] == 0} {
     utl::error FLW 41 "No register drives macro $name."
-  }
-  set paths {}
-  foreach register $registers {
-    lappend paths [tree_path $register $root]
   }
 
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
@@ -151,24 +154,8 @@ dict for {name root} $::macro_clock_nets {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  lappend macros [list $macro $buffer $registers $paths]
+  lappend macros [list $macro $buffer $registers $root $x $y]
   incr index
-}
-
-# The buffer starts one level above its registers' leaves, on the net that
-# feeds the most of them, and climbs a level while its lead falls short.
-proc hang_buffer {buffer paths level} {
-  set votes [dict create]
-  foreach path $paths {
-    set step [expr {min($level, [llength $path] - 1)}]
-    dict incr votes [[lindex $path $step] getName]
-  }
-  set best  [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  $input connect [[ord::get_db_block] findNet $best]
 }
 
 proc macro_lead {macro registers corner} {
@@ -179,47 +166,114 @@ proc macro_lead {macro registers corner} {
       set earliest $time
     }
   }
-  set own [clock_arrival [sta_pin [$macro findITerm clk]] $corner]
-  if {$earliest eq "" || $own eq ""} {
-    return -1e9
+  if {$earliest eq ""} {
+    utl::error FLW 43 "The input registers of [$macro getName] have no clock."
   }
-  return [expr {$earliest - $own}]
+  set own [clock_arrival [sta_pin [$macro findITerm clk]] $corner]
+  if {$own eq ""} {
+    return [list -1e9 $earliest]
+  }
+  return [list [expr {$earliest - $own}] $earliest]
 }
 
-set levels [dict create]
+# Repeaters that a new tap has left driving nothing
+proc drop_idle_repeaters {existing} {
+  set block   [ord::get_db_block]
+  set dropped 1
+  while {$dropped} {
+    set dropped 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $existing [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set dropped 1
+    }
+  }
+}
+
+# Long clock wires get repeaters every 40 um. At the default of 173 um the
+# root input kept over 90 ps of slew at typical, half again the limit.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
+# The tap is the nearest tree net that is early enough by the lead plus an
+# allowance for the macro branch. The allowance starts at 20 ps and grows by
+# each shortfall, since repeaters on a long branch add delay.
+set allowance [dict create]
 foreach item $macros {
-  lassign $item macro buffer registers paths
-  dict set levels [$macro getName] 1
-  hang_buffer $buffer $paths 1
+  dict set allowance [[lindex $item 0] getName] 20
 }
+for {set round 0} {$round < 5} {incr round} {
+  set taps {}
+  foreach tap [tree_taps [dict get $::macro_clock_nets [[lindex [lindex $macros 0] 0] getName]] $existing] {
+    lassign $tap net driver x y
+    set time [clock_arrival [sta_pin $driver] $fast_corner]
+    if {$time ne ""} {
+      lappend taps [list $net $time $x $y]
+    }
+  }
 
-for {set round 0} {$round < 8} {incr round} {
+  foreach item $macros {
+    lassign $item macro buffer registers root x y
+    set name [$macro getName]
+    lassign [macro_lead $macro $registers $fast_corner] lead earliest
+    if {$round > 0 && $lead >= $lead_target} continue
+    if {$round > 0} {
+      dict set allowance $name [expr {[dict get $allowance $name] + $lead_target - $lead}]
+    }
+    set latest [expr {$earliest - $lead_target - [dict get $allowance $name]}]
+    set best {}
+    foreach tap $taps {
+      lassign $tap net time tap_x tap_y
+      if {$time > $latest} continue
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    if {$best eq ""} {
+      set best [list [lindex [lindex [lsort -real -index 1 $taps] 0] 0] 0]
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $best 0]
+  }
+
+  drop_idle_repeaters $existing
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 40
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+
   set short 0
   foreach item $macros {
-    lassign $item macro buffer registers paths
-    set name  [$macro getName]
-    set lead  [macro_lead $macro $registers $fast_corner]
-    set level [dict get $levels $name]
-    set top   [tcl::mathfunc::max {*}[lmap path $paths {expr {[llength $path] - 1}}]]
-    if {$lead < $lead_target && $level < $top} {
-      dict incr levels $name
-      hang_buffer $buffer $paths [dict get $levels $name]
+    lassign $item macro buffer registers
+    if {[lindex [macro_lead $macro $registers $fast_corner] 0] < $lead_target} {
       incr short
     }
   }
   if {$short == 0} break
 }
 
-estimate_parasitics -placement
-sta::worst_slack_cmd max
 foreach item $macros {
-  lassign $item macro buffer registers paths
+  lassign $item macro buffer registers
   set name [$macro getName]
-  set lead [macro_lead $macro $registers $fast_corner]
-  puts [format "Clock tree: %-32s from %-28s level %d, lead %6.1f ps at %s over %d registers" \
-          $name [[[$buffer findITerm A] getNet] getName] [dict get $levels $name] $lead $fast_corner [llength $registers]]
+  lassign [macro_lead $macro $registers $fast_corner] lead earliest
+  puts [format "Clock tree: %-32s from %-28s lead %6.1f ps at %s over %d registers" \
+          $name [[[$buffer findITerm A] getNet] getName] $lead $fast_corner [llength $registers]]
   if {$lead < $lead_target} {
     utl::warn FLW 42 "Macro $name leads its registers by [format %.1f $lead] ps, under $lead_target."
   }

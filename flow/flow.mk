@@ -43,3 +43,27 @@ report-placed: place
 	    REPORT_MODE=$$mode openroad -exit -no_splash -threads $(FLOW_CORES) flow/report_placed.tcl \
 	      > $(FLOW_WORK)/report_$$mode.log 2>&1 || exit 1; \
 	  done
+
+# Scan shift simulation of the stitched placed netlist
+.PHONY: scan-shift
+SCAN_DB ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+scan-shift: place
+	mkdir -p $(FLOW_WORK)/shift
+	DB_IN=$(SCAN_DB) NETLIST_OUT=$(FLOW_WORK)/shift/netlist.v \
+	  openroad -exit -no_splash scripts/write_netlist.tcl > $(FLOW_WORK)/shift/write.log 2>&1
+	python3 scripts/scan_shift_sim.py --netlist $(FLOW_WORK)/shift/netlist.v \
+	  --chains $(dir $(SCAN_DB))scan_chains.txt --work $(FLOW_WORK)/shift
+
+# Clock tree, routing and the final database with its GDS
+.PHONY: cts groute route final
+cts: place
+	$(FLOW_MAKE) cts
+
+groute: cts
+	$(FLOW_MAKE) grt
+
+route: cts
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) finish

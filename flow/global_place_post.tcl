@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------------
-# global_place_post.tcl    Supply hookup after global placement
+# global_place_post.tcl    Supply hookup and scan stitch after placement
 # ----------------------------------------------------------------------------
 
 # Port and timing buffers added during global placement join no supply net
 # until a later global_connect, so connect them before the database is written.
+global_connect
+
+# Scan chains in placement order
+source flow/scan_stitch.tcl
 global_connect

@@ -216,7 +216,7 @@ foreach item $slews {
 }
 puts ""
 puts [format "Clock tree pins %d, %d over %d ps of slew, the worst:" [llength $slews] $over $slew_limit]
-foreach item [lrange $slews 0 4] {
+foreach item [lrange $slews 0 [expr {max(4, min($over, 20) - 1)}]] {
   puts [format "  %6.1f ps  %s" {*}$item]
 }
 

@@ -204,6 +204,7 @@ module oeiras_xsf_tb;
   logic [9:0]   holding_expect = '0;
   bit           holding_free   = 1'b0;
   bit           tap_hold_tms   = 1'b0;
+  bit           tck_stopped    = 1'b0;
 
   // ==========================================================================
   // Reporting
@@ -251,11 +252,14 @@ module oeiras_xsf_tb;
     end
   end
 
-  // TAP clock starts off the clk grid and keeps drifting against it.
+  // TAP clock starts off the clk grid and keeps drifting against it. A stop
+  // holds tck low, and the first rising edge follows the restart at once.
   initial begin : clock_tap
     #7.31;
     forever begin
-      #10.0 tck = 1'b1;
+      #10.0;
+      wait (!tck_stopped);
+      tck = 1'b1;
       #10.0 tck = 1'b0;
     end
   end
@@ -1532,6 +1536,67 @@ module oeiras_xsf_tb;
     for (int p = 0; p < 4; p++)
       send_sectors({$urandom, $urandom}, p, 2, p % 2 == 0, 2);
     wait_idle(80000, "error cases");
+    test_meta_ring();
+  endtask
+
+  // Short entries over a full ring, and surplus s_meta on either side of tlast
+  task automatic test_meta_ring();
+    int formats [3];
+    formats = '{0, 1, 6};
+    set_pace(100, 100, 100, 100);
+
+    note("Ring filled with 64-byte entries");
+    send_sectors({$urandom, $urandom}, 1, 6, 1'b1, 32);
+    wait_idle(40000, "ring fill");
+
+    // An entry of 8 to 24 bytes ends in its first word, so its second word is
+    // never written and must read as zero. A period of seven words, one short
+    // entry and five 16-byte entries, puts that word on all 64 positions, each
+    // written with nonzero data one pass before.
+    note("Short 64-byte entries at every ring position");
+    for (int p = 0; p < 64; p++) begin
+      clear_packet();
+      add_data(512);
+      add_meta(8 * $urandom_range(3, 1));
+      issue_packet({$urandom, $urandom}, $urandom_range(7), p % 2 == 0 ? 6 : 2, 1'b1, 1'b0);
+      send_sectors({$urandom, $urandom}, $urandom_range(7), 1, 1'b1, 5);
+    end
+    wait_idle(200000, "short entries");
+
+    note("Surplus s_meta after the data tlast");
+    for (int f = 0; f < 3; f++) begin
+      wait_idle(20000, "before surplus after tlast");
+      meta_hold = 1'b1;
+      clear_packet();
+      add_data(1024);
+      add_meta(5 * bench_model::meta_bytes(formats[f]));
+      issue_packet({$urandom, $urandom}, f, formats[f], 1'b1, 1'b0);
+      wait_inputs_taken(5000, "data ahead of surplus");
+      wait_cycles(20);
+      meta_hold = 1'b0;
+      send_sectors({$urandom, $urandom}, f + 3, formats[f], 1'b1, 2);
+      send_sectors({$urandom, $urandom}, f + 4, formats[(f + 1) % 3], 1'b1, 1);
+    end
+    wait_idle(40000, "surplus after tlast");
+
+    note("Surplus s_meta before the data tlast");
+    set_pace(10, 100, 100, 100);
+    for (int f = 0; f < 3; f++) begin
+      clear_packet();
+      add_data(1024);
+      add_meta(5 * bench_model::meta_bytes(formats[f]));
+      issue_packet({$urandom, $urandom}, f, formats[f], 1'b1, 1'b0);
+      send_sectors({$urandom, $urandom}, f + 3, formats[f], 1'b1, 2);
+    end
+    wait_idle(40000, "surplus before tlast");
+
+    note("Long 8- and 16-byte packets, s_meta at full rate");
+    set_pace(100, 100, 100, 100);
+    send_sectors({$urandom, $urandom}, 2, 7, 1'b0, 1);
+    send_sectors({$urandom, $urandom}, 3, 0, 1'b1, 40);
+    send_sectors({$urandom, $urandom}, 4, 1, 1'b1, 40);
+    send_sectors({$urandom, $urandom}, 5, 0, 1'b1, 3);
+    wait_idle(60000, "full-rate s_meta");
   endtask
 
   // Traffic that is cut by a reset at a random cycle
@@ -1813,6 +1878,28 @@ module oeiras_xsf_tb;
     tap_dr(1, 64'h0, value);
     if (value[0] !== 1'b0)
       fail("run reads 1 after Test-Logic-Reset");
+
+    note("Capture-DR samples done at its own edge");
+    mbist_write(1'b1);
+    run_expected = 1'b1;
+    wait_closed(200, "run with tck to be stopped");
+    tap_load(IR_MBIST_STATUS);
+    @(negedge tck);
+    tms = 1'b0;
+    tck_stopped = 1'b1;
+    wait_cycles(8000);
+
+    // done has settled during the stop. Two synchronizer flops and the load of
+    // the holding register take three tck edges, so the Capture-DR at the
+    // fourth edge after the restart must read the run that set done.
+    tck_stopped = 1'b0;
+    tap_dr(11, 64'h0, value);
+    if (value[10:0] !== {pass_expect, 1'b1})
+      fail($sformatf("status %h at the fourth tck edge after a stop, expected %h", value[10:0], {pass_expect, 1'b1}));
+    holding_expect = pass_expect;
+    mbist_write(1'b0);
+    run_expected = 1'b0;
+    wait_ready(400, "run cleared after the stopped tck");
 
     note("Traffic after the TAP test");
     configure_default();
