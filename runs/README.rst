@@ -1,0 +1,33 @@
+.. ----------------------------------------------------------------------------
+.. README.rst    Table of runs of the slice
+.. ----------------------------------------------------------------------------
+
+###########################
+Oeiras-XSF Runs
+###########################
+
+Each run that decided something is listed in the following table and has a
+record of its own in this folder. Timing is at SS (0.63 V, 100 C) with the
+5% derates, 30 ps setup uncertainty and ideal clocks unless a record says
+otherwise. Figures that rest on the typical-only SRAM views are estimates.
+A dash marks a figure that the stage does not give.
+
+====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
+Run   Stage reached        Commit      WNS (ps)  TNS (ps)  Hold WNS  Overflow  DRC        Util  Area (um2)    Record
+                                                           (ps)
+====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
+P1    Global placement     (E = 3)     +80.0     0         -16.0     \-        \-         52.2  21,238        p1_first_synthesis.rst
+P2    Global placement     (E = 2)     +83.2     0         -16.0     \-        \-         48.7  19,691        p1_first_synthesis.rst
+P3    Global placement     a1d6d90     +69.0     0         -16.1     \-        \-         52.1  19,666        p3_placed.rst
+B1    Bench on RTL         a1d6d90     \-        \-        \-        \-        \-         \-    \-            b1_bench.rst
+M1    Mutants, coverage    a1d6d90     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
+P4    Placement, scan      62b4801     +70.8     0         -12.9     \-        \-         52.2  19,666        p4_scan.rst
+M2    Mutants, coverage    62b4801     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
+====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
+
+Area is the synthesized cell area with the ten SRAMs (10,438 um2). Util is
+the placed utilization of cells and SRAMs over the core, from
+flow/check_placed.tcl. Hold WNS is the fast-corner hold slack before the
+clock tree is built, all of it at SRAM input pins (design review R10).
+P1 and P2 ran from the working tree before the first commit of the full
+RTL. The Commit column gives the commit whose files a run used.

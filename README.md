@@ -1,0 +1,89 @@
+# Oeiras-XSF
+
+Oeiras-XSF is one slice of a storage DPU's host-write path. It encrypts
+sectors of 512 or 4,096 bytes with XTS-AES-256 (IEEE Std 1619) and converts
+them between the separated and the interleaved (extended-LBA) metadata
+layouts, with 8, 16 or 64 bytes of metadata a sector. Data and metadata
+arrive on a 128-bit and a 64-bit AXI4-Stream and leave on a matching pair.
+The slice has two AES-256 round engines on one on-the-fly key expander, a
+tweak unit, 64 key slots and ten SRAM macros, full scan, an IEEE 1149.1 TAP
+and March C- memory BIST. It is built in SystemVerilog and hardened flat on
+ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
+
+![Placed slice](runs/placed.png)
+
+The picture shows run P4 after global placement and scan stitching: the three data banks in
+the south row, the metadata, key and egress macros in the north row, and
+the logic in the corridor between them.
+
+## Targets and results
+
+The figures below come from commit 62b4801. Runs are recorded in
+[runs/](runs/README.rst). Figures that rest on the typical-only SRAM views
+are estimates. Timing is at SS with ideal clocks, since the clock tree is
+not built yet.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | WNS +70.8 ps placed (func and bist) | P4 | open until sign-off after routing |
+| Hold at FF | no violation | -12.9 ps placed, before the clock tree | P4 | open (clock tree) |
+| TCK | 20 ns, asynchronous | +1.7 ns slack placed | P3 | open until sign-off |
+| Constraints in five modes | lock, sdc, constrained, exceptions | early run passes | P4 | passed early |
+| Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | M2 | met on RTL |
+| Cells | about 50,000, ceiling 100,000 | 76,172 at two engines | P4 | within ceiling, 52% over the estimate |
+| Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 52.2% placed | P4 | open (routing) |
+| Pins | inputs west, outputs east, scan and TAP south | check passes | P4 | met placed |
+| Signal layers | M1 to M7, M8 and M9 power only | MAX_ROUTING_LAYER M7, M9 straps | P4 | open (routing) |
+| SLVT share | at most 25% of cells | 4.6% placed | P4 | open until sign-off |
+| Static IR drop | 2.4% at workload power | not run | | open |
+| Hold buffers | under 8% of cell area | not run | | open |
+| Scan | 24 chains within one flop | 24 chains of 469 to 470, 37 lockups | P4 | met placed, shift simulation not run |
+| Testbench on RTL | every run passes | 12 of 12 | M2 | met |
+| Coverage | 90% of lines and branches | passes | M2 | met on RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control 20 of 20 | M2 | open |
+| BIST on the final netlist | all ten pass through the TAP | passes on RTL only | M2 | open |
+
+## What is closed and what is open
+
+Closed: the specification and interface documents, the review table, the
+reference model, the full RTL at two engines, the testbench on RTL (twelve
+runs, bit-exact), coverage on RTL, the four-state run, the constraints of the
+five modes (early sign-off passes) and the flow through global placement
+with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts.
+
+Open: the clock tree (its hooks are written), routing, GDS and the
+complete sign-off run in every mode and corner, the scan shift simulation,
+the hold-buffer and IR budgets, the final-netlist BIST simulation, and two
+mutants short of the bar (signoff/pending lists it with its figure). The
+design is not signed off.
+
+## Using the repository
+
+The project needs these tools, installed on the build machine: the
+`signoff` command (the project's sign-off), OpenROAD and the OpenROAD flow
+scripts with the ASAP7 platform, Yosys with read_slang, Verilator 5,
+Icarus Verilog 13, KLayout, and python3 with the `cryptography` package.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's checks, the four-state run, `signoff run
+--only lock,design,bench,mutants`, the flow through global placement with
+the placed-design check, and `signoff run --early` on the placed database.
+
+Other targets: `make model`, `make bench` (the twelve bench runs on the
+RTL), `make fourstate`, `make synth`, `make floorplan`, `make place`,
+`make check-placed`, `make report-placed` (placed timing by mode, the
+stage-A endpoints and the SLVT share), `make scan-shift` (a pattern through
+every chain of the stitched netlist) and, beyond placement, `make cts`,
+`make groute`, `make route` and `make final`. Results go under `build/`.
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the design, cipher schedule, memories,
+  clocks and modes, floorplan, clock tree, power, test and budgets.
+- [doc/interface.rst](doc/interface.rst): ports, stream rules,
+  configuration packets, errors, TAP registers and resets.
+- [doc/design_review.rst](doc/design_review.rst): the review findings and
+  the tests or runs that cover them.
