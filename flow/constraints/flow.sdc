@@ -29,6 +29,19 @@ set_case_analysis 0 [get_ports scan_mode]
 source flow/constraints/xsf_common.sdc
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en changes only in shift and capture, at 100 MHz, where the capture
+# mode gives it 6 ns after its 40% input budget. Here its paths get seven
+# core periods (6.6 ns) instead of one, so the tree to the 11,000 SE pins is
+# built and hold-repaired without being sized for 943 ps. Sign-off times it
+# in capture mode at its real period.
+set_multicycle_path 7 -setup -from [get_ports scan_en]
+set_multicycle_path 6 -hold  -from [get_ports scan_en]
+set_max_delay 6000 -from [get_ports scan_en] -to [get_clocks tck]
+
+# ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
 
