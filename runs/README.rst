@@ -23,9 +23,12 @@ B1    Bench on RTL         a1d6d90     \-        \-        \-        \-        \
 M1    Mutants, coverage    a1d6d90     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
 P4    Placement, scan      62b4801     +70.8     0         -12.9     \-        \-         52.2  19,666        p4_scan.rst
 M2    Mutants, coverage    62b4801     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
+P5    Global placement     9cefd93     +35.4     0         -13.0     \-        \-         52.2  19,666        r1_clock_tree.rst
+R1    Global route         9cefd93     -13.5     -13.5     0         0         \-         54.3  21,553        r1_clock_tree.rst
 ====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
 
-Area is the synthesized cell area with the ten SRAMs (10,438 um2). Util is
+Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
+R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from
 flow/check_placed.tcl. Hold WNS is the fast-corner hold slack before the
 clock tree is built, all of it at SRAM input pins (design review R10).

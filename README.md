@@ -12,32 +12,32 @@ ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 
 ![Placed slice](runs/placed.png)
 
-The picture shows run P4 after global placement and scan stitching: the three data banks in
+The picture shows run P5 after global placement and scan stitching: the three data banks in
 the south row, the metadata, key and egress macros in the north row, and
 the logic in the corridor between them.
 
 ## Targets and results
 
-The figures below come from commit 62b4801. Runs are recorded in
+The figures below come from commit 9cefd93 (runs P5 and R1) and, for the testbench and mutants, from commit 62b4801 (run M2), whose RTL and bench are unchanged since. Runs are recorded in
 [runs/](runs/README.rst). Figures that rest on the typical-only SRAM views
 are estimates. Timing is at SS with ideal clocks, since the clock tree is
 not built yet.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | WNS +70.8 ps placed (func and bist) | P4 | open until sign-off after routing |
-| Hold at FF | no violation | -12.9 ps placed, before the clock tree | P4 | open (clock tree) |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | WNS +35.4 ps placed (func and bist), -13.5 ps at global route on one scan_in path | P5, R1 | open until sign-off after routing |
+| Hold at FF | no violation | repaired at global route, 5,749 hold buffers | R1 | open until sign-off |
 | TCK | 20 ns, asynchronous | +1.7 ns slack placed | P3 | open until sign-off |
-| Constraints in five modes | lock, sdc, constrained, exceptions | early run passes | P4 | passed early |
+| Constraints in five modes | lock, sdc, constrained, exceptions | early run passes | P5 | passed early |
 | Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | M2 | met on RTL |
-| Cells | about 50,000, ceiling 100,000 | 76,172 at two engines | P4 | within ceiling, 52% over the estimate |
-| Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 52.2% placed | P4 | open (routing) |
-| Pins | inputs west, outputs east, scan and TAP south | check passes | P4 | met placed |
-| Signal layers | M1 to M7, M8 and M9 power only | MAX_ROUTING_LAYER M7, M9 straps | P4 | open (routing) |
-| SLVT share | at most 25% of cells | 4.6% placed | P4 | open until sign-off |
+| Cells | about 50,000, ceiling 100,000 | 76,172 at two engines | P5 | within ceiling, 52% over the estimate |
+| Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 52.2% placed, 54% at global route | P5, R1 | open (routing) |
+| Pins | inputs west, outputs east, scan and TAP south | check passes | P5 | met placed |
+| Signal layers | M1 to M7, M8 and M9 power only | global route on M2 to M7, no overflow | R1 | open (detailed routing) |
+| SLVT share | at most 25% of cells | 4.6% placed | P5 | open until sign-off |
 | Static IR drop | 2.4% at workload power | not run | | open |
-| Hold buffers | under 8% of cell area | not run | | open |
-| Scan | 24 chains within one flop | 24 chains of 469 to 470, 37 lockups | P4 | met placed, shift simulation not run |
+| Hold buffers | under 8% of cell area, by class | 3.82% in all, other paths 2.96% against 2% | R1 | open (class over) |
+| Scan | 24 chains within one flop | 24 chains of 469 to 470 | P5 | met placed, shift simulation not run |
 | Testbench on RTL | every run passes | 12 of 12 | M2 | met |
 | Coverage | 90% of lines and branches | passes | M2 | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control 20 of 20 | M2 | open |
@@ -51,8 +51,8 @@ runs, bit-exact), coverage on RTL, the four-state run, the constraints of the
 five modes (early sign-off passes) and the flow through global placement
 with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts.
 
-Open: the clock tree (its hooks are written), routing, GDS and the
-complete sign-off run in every mode and corner, the scan shift simulation,
+Open: detailed routing (the clock tree and global route are run, R1), GDS
+and the complete sign-off run in every mode and corner, the scan shift simulation,
 the hold-buffer and IR budgets, the final-netlist BIST simulation, and two
 mutants short of the bar (signoff/pending lists it with its figure). The
 design is not signed off.
