@@ -73,7 +73,7 @@ PLACED_ODB := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 ci:
 	$(MAKE) model
 	$(MAKE) fourstate
-	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) check-placed
 	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB) --out build/signoff/ci_early
 	@echo "ci: model, fourstate, function checks, placed design and early sign-off passed"

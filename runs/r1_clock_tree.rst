@@ -71,3 +71,11 @@ In capture mode the paths from scan_en (design review R9) had +4.93 ns of
 setup slack at SS and +5.36 ns at FF, and +105 ps and +61 ps of hold, on the
 post-tree database with estimated parasitics. The clk skew reported after
 the tree was 189 ps between the reset synchronizer and a cipher clock gate.
+
+The scan shift simulation (``make scan-shift``, Icarus) flushed its pattern
+through all 24 chains of the stitched placed netlist of P5, with the length
+and polarity of each chain as the chain file gives them:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 24 chains, 11279 flops, 1004 shift cycles

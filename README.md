@@ -37,9 +37,9 @@ not built yet.
 | SLVT share | at most 25% of cells | 4.6% placed | P5 | open until sign-off |
 | Static IR drop | 2.4% at workload power | not run | | open |
 | Hold buffers | under 8% of cell area, by class | 3.82% in all, other paths 2.96% against 2% | R1 | open (class over) |
-| Scan | 24 chains within one flop | 24 chains of 469 to 470 | P5 | met placed, shift simulation not run |
+| Scan | 24 chains within one flop | 24 chains of 469 to 470, shift simulation passes | P5 | met placed (final netlist not run) |
 | Testbench on RTL | every run passes | 12 of 12 | M2 | met |
-| Coverage | 90% of lines and branches | passes | M2 | met on RTL |
+| Coverage | 90% of lines and branches | passes, in CI | M2 | met on RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control 20 of 20 | M2 | open |
 | BIST on the final netlist | all ten pass through the TAP | passes on RTL only | M2 | open |
 
@@ -52,8 +52,8 @@ five modes (early sign-off passes) and the flow through global placement
 with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts.
 
 Open: detailed routing (the clock tree and global route are run, R1), GDS
-and the complete sign-off run in every mode and corner, the scan shift simulation,
-the hold-buffer and IR budgets, the final-netlist BIST simulation, and two
+and the complete sign-off run in every mode and corner, the scan shift simulation
+of the final netlist, the hold-buffer and IR budgets, the final-netlist BIST simulation, and two
 mutants short of the bar (signoff/pending lists it with its figure). The
 design is not signed off.
 
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's checks, the four-state run, `signoff run
---only lock,design,bench,mutants`, the flow through global placement with
+--only lock,design,bench,coverage,mutants`, the flow through global placement with
 the placed-design check, and `signoff run --early` on the placed database.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
