@@ -6,10 +6,13 @@ include = "signoff/oeiras_xsf.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/asap7/oeiras_xsf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/oeiras_xsf/base/6_final.odb"
-gds   = "build/flow/results/asap7/oeiras_xsf/base/6_final.gds"
+synth = "build/$work/results/asap7/oeiras_xsf/base/1_2_yosys.v"
+odb   = "build/$work/results/asap7/oeiras_xsf/base/6_final.odb"
+gds   = "build/$work/results/asap7/oeiras_xsf/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -46,6 +49,17 @@ sdc  = ["flow/constraints/capture.sdc"]
 [[mode]]
 name = "jtag"
 sdc  = ["flow/constraints/jtag.sdc"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Bumps stand on the M9 straps of flow/pdn.tcl, each net at a 50 um pitch
+# in both directions and VDD 25 um east of VSS.
+[power]
+mode = "func"
+sources.VDD = [["M9", 38.86, 25.0], ["M9", 38.86, 75.0], ["M9", 38.86, 125.0], ["M9", 38.86, 175.0], ["M9", 88.86, 25.0], ["M9", 88.86, 75.0], ["M9", 88.86, 125.0], ["M9", 88.86, 175.0], ["M9", 138.86, 25.0], ["M9", 138.86, 75.0], ["M9", 138.86, 125.0], ["M9", 138.86, 175.0], ["M9", 188.86, 25.0], ["M9", 188.86, 75.0], ["M9", 188.86, 125.0], ["M9", 188.86, 175.0]]
+sources.VSS = [["M9", 13.86, 25.0], ["M9", 13.86, 75.0], ["M9", 13.86, 125.0], ["M9", 13.86, 175.0], ["M9", 63.86, 25.0], ["M9", 63.86, 75.0], ["M9", 63.86, 125.0], ["M9", 63.86, 175.0], ["M9", 113.86, 25.0], ["M9", 113.86, 75.0], ["M9", 113.86, 125.0], ["M9", 113.86, 175.0], ["M9", 163.86, 25.0], ["M9", 163.86, 75.0], ["M9", 163.86, 125.0], ["M9", 163.86, 175.0], ["M9", 213.86, 25.0], ["M9", 213.86, 75.0], ["M9", 213.86, 125.0], ["M9", 213.86, 175.0]]
 
 # ------------------------------------------------------------------
 # Test logic
