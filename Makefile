@@ -11,7 +11,7 @@ RTL_FILES  := rtl/xsf_pkg.sv $(filter-out rtl/xsf_pkg.sv,$(sort $(wildcard rtl/*
 MODELS     := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv
 CELLS      := tb/models/asap7_cells.sv
 
-.PHONY: all model bench fourstate signoff-bench signoff-early ci
+.PHONY: all model bench fourstate signoff-bench signoff-early ci signoff
 
 all: model bench
 
@@ -77,3 +77,22 @@ ci:
 	$(MAKE) check-placed
 	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB) --out build/signoff/ci_early
 	@echo "ci: model, fourstate, function checks, placed design and early sign-off passed"
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final layout
+# ----------------------------------------------------------------------------
+
+FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/base
+
+signoff: handoff
+	signoff run signoff/oeiras_xsf.toml --out build/signoff/oeiras_xsf
+	$(MAKE) fourstate
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb
+	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb
+	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl
+	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  for corner in slow typical fast; do \
+	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_RESULTS)/6_final.odb \
+	    CLOCK_REPORT_SDC=flow/constraints/func.sdc CLOCK_REPORT_SPEF=build/flow/handoff/oeiras_xsf_$$corner.spef \
+	      openroad -exit -no_splash flow/report_clocks.tcl || exit 1; \
+	  done

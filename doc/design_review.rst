@@ -77,27 +77,27 @@ their ``+test=NAME`` plusarg.
 |      | cycles (about 1,528 cycles a 4,096 + 64  |          |                                      |                                |                        |
 |      | sector).                                 |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R9   | scan_en held constant in all five modes  | Serious  | scan_en is free and timed in         | report_checks from scan_en in  | not yet run (needs the |
-|      | leaves its net to every SE pin untimed,  |          | capture.                             | capture at SS and FF           | stitched netlist)      |
-|      | and sign-off rejects an inserted enable  |          |                                      |                                |                        |
+| R9   | scan_en held constant in all five modes  | Serious  | scan_en is free and timed in         | report_checks from scan_en in  | pass, R1: +4.93 ns     |
+|      | leaves its net to every SE pin untimed,  |          | capture.                             | capture at SS and FF           | setup at SS, +61 ps    |
+|      | and sign-off rejects an inserted enable  |          |                                      |                                | hold at FF             |
 |      | that keeps one value in every mode.      |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R10  | Each of the 1,500 macro input pins needs | Serious  | Macro clocks lead their wrapper      | hold-buffer area by class and  | not yet run (placed    |
-|      | about 55 ps of hold at FF, about five    |          | registers by at least 55 ps at FF,   | macro-pin hold at FF after the | hold is -16.0 ps at    |
-|      | buffers a pin. That is 4 to 7% of the    |          | and the 8% is shared out by path     | clock tree                     | the macro pins, P2)    |
-|      | cell area, and with port and shift       |          | class.                               |                                |                        |
+| R10  | Each of the 1,500 macro input pins needs | Serious  | Macro clocks lead their wrapper      | hold-buffer area by class and  | open, R1: leads 65 to  |
+|      | about 55 ps of hold at FF, about five    |          | registers by at least 55 ps at FF,   | macro-pin hold at FF after the | 127 ps at FF, but the  |
+|      | buffers a pin. That is 4 to 7% of the    |          | and the 8% is shared out by path     | clock tree                     | class of other paths   |
+|      | cell area, and with port and shift       |          | class.                               |                                | is 2.96% against 2%    |
 |      | repair it breaks the 8% limit.           |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R11  | The stage-A budget of about 780 ps       | Serious  | Stage A is restated as about 730 ps  | stage-A endpoints at SS after  | pass, P3               |
-|      | leaves out clock-to-QN of 77 to 94 ps at |          | for the S-box and its wires, and     | placement, with the SLVT share |                        |
-|      | SS under the 5% derate. An S-box sized   |          | whitening stays in stage B.          |                                |                        |
+| R11  | The stage-A budget of about 780 ps       | Serious  | Stage A is restated as about 730 ps  | stage-A endpoints at SS after  | pass, P5: +38.9 ps on  |
+|      | leaves out clock-to-QN of 77 to 94 ps at |          | for the S-box and its wires, and     | placement, with the SLVT share | 256 endpoints, SLVT    |
+|      | SS under the 5% derate. An S-box sized   |          | whitening stays in stage B.          |                                | 4.6%                   |
 |      | to it misses by about 50 ps on every     |          |                                      |                                |                        |
 |      | engine, and repair pushes S-boxes to     |          |                                      |                                |                        |
 |      | SLVT past the 25% cap.                   |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R12  | With clk and tck asynchronous in every   | Minor    | In shift and capture both clocks     | shift-mode timing through      | not yet run (chains    |
-|      | mode, the lockup-latch links where a     |          | come from one tester edge and are    | DLLx1 at SS and FF, scan shift | not stitched)          |
-|      | chain changes clock are never timed or   |          | timed together.                      | simulation                     |                        |
+| R12  | With clk and tck asynchronous in every   | Minor    | In shift and capture both clocks     | shift-mode timing through      | shift simulation pass, |
+|      | mode, the lockup-latch links where a     |          | come from one tester edge and are    | DLLx1 at SS and FF, scan shift | R1; shift-mode timing  |
+|      | chain changes clock are never timed or   |          | timed together.                      | simulation                     | not yet run            |
 |      | repaired for hold.                       |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | S1   | A change of input layout on an empty     | Serious  | s_meta is taken only while a started | review (layout change with     | pass, S1               |
@@ -158,4 +158,6 @@ S1     signoff run --only lock,design,bench: the twelve bench runs on the RTL
 F1     make fourstate: Icarus, trst_n pulsed with tck held at 0
 P2     Flow to global placement at E = 2 on the first outline (runs/README.rst)
 P3     Flow to global placement at E = 2 on the present outline (runs/README.rst)
+P5     Flow to global placement with the scan chains stitched (runs/README.rst)
+R1     Clock tree and global route of P5 (runs/README.rst)
 =====  ======================================================================

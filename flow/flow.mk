@@ -67,3 +67,23 @@ route: cts
 
 final: route
 	$(FLOW_MAKE) finish
+
+# Hand-off views of the final database: GDS, LEF, netlist, SPEF and Liberty
+# by corner, SDC by mode and the scan chain definition
+.PHONY: handoff
+HANDOFF_DIR ?= $(FLOW_WORK)/handoff
+FINAL_DIR    = $(FLOW_WORK)/results/asap7/oeiras_xsf/base
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/oeiras_xsf.gds
+	cp $(FINAL_DIR)/scan_chains.txt $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
+	for mode in func bist shift capture jtag; do \
+	  cp flow/constraints/$$mode.sdc $(HANDOFF_DIR)/oeiras_xsf_$$mode.sdc; done
+	cp flow/constraints/xsf_common.sdc $(HANDOFF_DIR)/
+	$(FLOW_MAKE) vars
+	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
+	  for corner in slow typical fast; do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL_DIR)/6_final.odb \
+	      openroad -exit -no_splash -threads $(FLOW_CORES) flow/handoff.tcl \
+	      > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
+	  done

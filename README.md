@@ -78,6 +78,10 @@ RTL), `make fourstate`, `make synth`, `make floorplan`, `make place`,
 stage-A endpoints and the SLVT share), `make scan-shift` (a pattern through
 every chain of the stitched netlist) and, beyond placement, `make cts`,
 `make groute`, `make route` and `make final`. Results go under `build/`.
+`make handoff` (GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode,
+chain definition) and `make signoff` (the whole rebuild, the sign-off
+command with every group, and the project's own scripts) are first versions
+that have not yet run to the end.
 
 ## Documents
 
