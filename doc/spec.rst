@@ -411,14 +411,18 @@ quadrant branches, which are the top-level branches of the tree. Clock gates
 the expander, the tweak unit and the MBIST sequencers. The tck tree is
 small and serves the TAP from the south edge.
 
-Macro clock pins are hung on the register tree after CTS, one or two levels
-above the leaves of their wrapper registers, so that each macro clock leads
-its registers by at least 55 ps at FF. This covers the macro input hold of
-55 ps (estimate, derated) without a chain of hold buffers on each of the
-1,500 macro input pins. The read path keeps about 196 - 55 = 140 ps of hold
-slack (estimate), because the early access time is 196 ps. The lead costs
-the write path 55 ps of setup, which the registered macro inputs can give
-(section 9.2).
+Macro clock pins are taken off the tree before CTS and hung on the register
+tree after it, so that each macro clock leads its wrapper registers by at
+least 55 ps at FF. Each macro gets a buffer of its own beside its clock pin,
+fed from the tree net whose arrival gives that lead. One or two levels above
+the leaves give only 20 to 40 ps on this tree, because a level adds about
+20 ps at FF, so the tap is chosen by arrival and lies 4 to 9 levels up. This
+covers the macro input hold of 55 ps (estimate, derated) without a chain of
+hold buffers on each of the 1,500 macro input pins. The read path keeps
+about 196 ps less the lead of hold slack (estimate), because the early
+access time is 196 ps, so the lead must stay well under 196 ps against the
+latest wrapper register too. The lead costs the write path its own length
+of setup, which the registered macro inputs can give (section 9.2).
 
 
 =========================================
