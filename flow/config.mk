@@ -85,5 +85,6 @@ export POST_CTS_SDC_FILE     := $(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 # M8 and M9 carry power only.
+export PRE_FINAL_REPORT_TCL = flow/final_report_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
