@@ -25,6 +25,7 @@ P4    Placement, scan      62b4801     +70.8     0         -12.9     \-        \
 M2    Mutants, coverage    62b4801     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
 P5    Global placement     9cefd93     +35.4     0         -13.0     \-        \-         52.2  19,666        r1_clock_tree.rst
 R1    Global route         9cefd93     -13.5     -13.5     0         0         \-         54.3  21,553        r1_clock_tree.rst
+R2    Detailed route, GDS  9cefd93     \-        \-        \-        0         0 (router) \-    \-            r2_routed.rst
 ====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for

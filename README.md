@@ -18,7 +18,7 @@ the logic in the corridor between them.
 
 ## Targets and results
 
-The figures below come from commit 9cefd93 (runs P5 and R1) and, for the testbench and mutants, from commit 62b4801 (run M2), whose RTL and bench are unchanged since. Runs are recorded in
+The figures below come from commit 9cefd93 (runs P5, R1 and R2) and, for the testbench and mutants, from commit 62b4801 (run M2), whose RTL and bench are unchanged since. Runs are recorded in
 [runs/](runs/README.rst). Figures that rest on the typical-only SRAM views
 are estimates. Timing is at SS with ideal clocks, since the clock tree is
 not built yet.
@@ -33,7 +33,7 @@ not built yet.
 | Cells | about 50,000, ceiling 100,000 | 76,172 at two engines | P5 | within ceiling, 52% over the estimate |
 | Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 52.2% placed, 54% at global route | P5, R1 | open (routing) |
 | Pins | inputs west, outputs east, scan and TAP south | check passes | P5 | met placed |
-| Signal layers | M1 to M7, M8 and M9 power only | global route on M2 to M7, no overflow | R1 | open (detailed routing) |
+| Signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7 with no router violation, M8 and M9 grid only | R2 | met by the router, sign-off routing check open |
 | SLVT share | at most 25% of cells | 4.6% placed | P5 | open until sign-off |
 | Static IR drop | 2.4% at workload power | not run | | open |
 | Hold buffers | under 8% of cell area, by class | 3.82% in all, other paths 2.96% against 2% | R1 | open (class over) |
@@ -48,14 +48,16 @@ not built yet.
 Closed: the specification and interface documents, the review table, the
 reference model, the full RTL at two engines, the testbench on RTL (twelve
 runs, bit-exact), coverage on RTL, the four-state run, the constraints of the
-five modes (early sign-off passes) and the flow through global placement
-with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts.
+five modes (early sign-off passes), the flow through global placement
+with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts,
+and a first routed database and GDS with the SRAM clocks hung ahead of their
+wrapper registers (R1, R2).
 
-Open: detailed routing (the clock tree and global route are run, R1), GDS
-and the complete sign-off run in every mode and corner, the scan shift simulation
-of the final netlist, the hold-buffer and IR budgets, the final-netlist BIST simulation, and two
-mutants short of the bar (signoff/pending lists it with its figure). The
-design is not signed off.
+Open: the complete sign-off run in every mode and corner on the routed
+database and GDS of R2, the scan shift simulation of the final netlist, the
+hold-buffer class of other paths and the IR budget, the final-netlist BIST
+simulation, RTL freeze, and two mutants short of the bar (signoff/pending
+lists it with its figure). The design is not signed off.
 
 ## Using the repository
 
