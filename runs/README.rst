@@ -26,6 +26,7 @@ M2    Mutants, coverage    62b4801     \-        \-        \-        \-        \
 P5    Global placement     9cefd93     +35.4     0         -13.0     \-        \-         52.2  19,666        r1_clock_tree.rst
 R1    Global route         9cefd93     -13.5     -13.5     0         0         \-         54.3  21,553        r1_clock_tree.rst
 R2    Detailed route, GDS  9cefd93     \-        \-        \-        0         0 (router) \-    \-            r2_routed.rst
+R3    Sign-off, R2         9cefd93     +9.3      0         -23.6     \-        \-         \-    \-            r3_first_signoff.rst
 ====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for

@@ -18,16 +18,16 @@ the logic in the corridor between them.
 
 ## Targets and results
 
-The figures below come from commit 9cefd93 (runs P5, R1 and R2) and, for the testbench and mutants, from commit 62b4801 (run M2), whose RTL and bench are unchanged since. Runs are recorded in
+The figures below come from commit 9cefd93 (runs P5, R1, R2 and R3) and, for the testbench and mutants, from commit 62b4801 (run M2), whose RTL and bench are unchanged since. Runs are recorded in
 [runs/](runs/README.rst). Figures that rest on the typical-only SRAM views
 are estimates. Timing is at SS with ideal clocks, since the clock tree is
 not built yet.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | WNS +35.4 ps placed (func and bist), -13.5 ps at global route on one scan_in path | P5, R1 | open until sign-off after routing |
-| Hold at FF | no violation | repaired at global route, 5,749 hold buffers | R1 | open until sign-off |
-| TCK | 20 ns, asynchronous | +1.7 ns slack placed | P3 | open until sign-off |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in every mode after routing, func and bist +9.3 ps at SS (sign-off, extracted) | R3 | met for setup, sign-off open |
+| Hold at FF | no violation | -20.7 ps at scan_in ports (func), -139.7 ps on the run-bit crossing (shift, capture) | R3 | open |
+| TCK | 20 ns, asynchronous | +1.69 ns setup slack after routing | R3 | met for setup |
 | Constraints in five modes | lock, sdc, constrained, exceptions | early run passes | P5 | passed early |
 | Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | M2 | met on RTL |
 | Cells | about 50,000, ceiling 100,000 | 76,172 at two engines | P5 | within ceiling, 52% over the estimate |
@@ -53,8 +53,10 @@ with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts,
 and a first routed database and GDS with the SRAM clocks hung ahead of their
 wrapper registers (R1, R2).
 
-Open: the complete sign-off run in every mode and corner on the routed
-database and GDS of R2, the scan shift simulation of the final netlist, the
+Open: the sign-off misses of the first routed pass (R3: hold at the scan_in
+ports and on the run-bit crossing in test modes, slew on the unbuffered
+scan_mode net, port-register skew), the function, logic, power, drop and
+deck groups on the routed database and GDS, the scan shift simulation of the final netlist, the
 hold-buffer class of other paths and the IR budget, the final-netlist BIST
 simulation, RTL freeze, and two mutants short of the bar (signoff/pending
 lists it with its figure). The design is not signed off.
