@@ -10,7 +10,7 @@ set out    $::env(HANDOFF_DIR)
 switch $corner {
   slow    { set libs $::env(SLOW_LIB_FILES) }
   fast    { set libs $::env(FAST_LIB_FILES) }
-  default { set libs [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  default { set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
 }
 foreach lib [lsort -unique $libs] {
   read_liberty $lib

@@ -1,27 +1,27 @@
 # ----------------------------------------------------------------------------
-# flow.sdc    Implementation constraints, scan enable left free
+# flow.sdc    Implementation constraints, scan controls left free
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
+# tck runs at twenty core periods (18.86 ns, slightly faster than its 20 ns)
+# so that the two clocks share a period and hold between them is checked on
+# one edge, as in shift and capture.
 set clk_period 943
-set tck_period 20000
+set tck_period [expr {20 * $clk_period}]
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name tck -period $tck_period [get_ports tck]
 
 # ----------------------------------------------------------------------------
-# Case analysis
+# Scan controls
 # ----------------------------------------------------------------------------
 
-# Scan is off in this mode, so the scan muxes, the reset bypass and the TAP
-# reset hold are fixed to their functional inputs.
-set_case_analysis 0 [get_ports scan_mode]
-
-# scan_en is left free, so placement, the clock tree and hold repair see the
-# shift paths and lockup latches too. Sign-off holds it in each mode.
+# scan_en and scan_mode are left free, so placement, the clock tree and hold
+# repair see the shift paths and lockup latches, and both nets get a buffer
+# tree. Sign-off holds them in each mode.
 
 # The wrapper port select is left free, so both the functional and the BIST
 # ports of the SRAM wrappers are repaired.
@@ -29,28 +29,38 @@ set_case_analysis 0 [get_ports scan_mode]
 source flow/constraints/xsf_common.sdc
 
 # ----------------------------------------------------------------------------
-# Scan enable
+# Scan enable and scan mode
 # ----------------------------------------------------------------------------
 
 # scan_en changes only in shift and capture, at 100 MHz, where the capture
-# mode gives it 6 ns after its 40% input budget. Here its paths get seven
-# core periods (6.6 ns) instead of one, so the tree to the 11,000 SE pins is
-# built and hold-repaired without being sized for 943 ps. Sign-off times it
-# in capture mode at its real period.
-set_multicycle_path 7 -setup -from [get_ports scan_en]
-set_multicycle_path 6 -hold  -from [get_ports scan_en]
-set_max_delay 6000 -from [get_ports scan_en] -to [get_clocks tck]
+# mode gives it 6 ns after its 40% input budget, and scan_mode is static in
+# every mode. Here their paths get seven core periods (6.6 ns) instead of
+# one, so the trees to the 11,000 SE pins and to the reset and scan muxes
+# are built and hold-repaired without being sized for 943 ps. Sign-off times
+# scan_en in capture mode at its real period.
+set_multicycle_path 7 -setup -from [get_ports {scan_en scan_mode}]
+set_multicycle_path 6 -hold  -from [get_ports {scan_en scan_mode}]
+set_max_delay 6000 -from [get_ports {scan_en scan_mode}] -to [get_clocks tck]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
 
-# clk and tck are asynchronous here. Every crossing is a synchronizer or a
-# register loaded under a synchronized qualifier, so its delay is bounded to
-# one core period and hold between the clocks is not checked.
+# Every crossing is a synchronizer or a register loaded under a synchronized
+# qualifier, so its delay is bounded to one core period. Hold between the
+# clocks stays checked on the common edge, because shift and capture clock
+# both from one tester edge and the run bit, the done flag and the chain
+# links between the clocks must then hold.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
 # Same bound on the way back (done and the pass flags into the TAP).
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# ----------------------------------------------------------------------------
+# Scan input hold margin
+# ----------------------------------------------------------------------------
+
+# Routing added up to 24 ps of hold on the paths from the scan_in ports to
+# the chain heads after the last repair, so those paths are repaired here
+# against a minimum delay 30 ps below the specification's 0.
+set_input_delay {*}$core_clock -min -30 [get_ports {scan_in[*]}]
