@@ -339,8 +339,10 @@ module oeiras_xsf_tb;
     data_taken = 1'b0;
     meta_taken = 1'b0;
 
-    // Port rules around rst_n
-    quiet = (!rst_n && low_edges >= RESET_QUIET_EDGE) || (rst_n && reset_window && high_edges < RESET_OPEN_EDGE);
+    // Port rules around rst_n. Scan mode applies rst_n to the core directly,
+    // so the ports may open before the third edge after the release there.
+    quiet = (!rst_n && low_edges >= RESET_QUIET_EDGE) ||
+            (rst_n && reset_window && high_edges < RESET_OPEN_EDGE && !scan_mode);
     if (quiet && (s_data_tready || s_meta_tready || m_data_tvalid || m_meta_tvalid))
       fail($sformatf("port active in reset: tready %b%b tvalid %b%b (low edges %0d, high edges %0d)",
                      s_data_tready, s_meta_tready, m_data_tvalid, m_meta_tvalid, low_edges, high_edges));
@@ -1605,6 +1607,40 @@ module oeiras_xsf_tb;
       random_packet(2);
   endtask
 
+  // Capture setting (scan_mode 1, scan_en 0) on an idle slice. The core is out
+  // of reset whenever rst_n is high, and a low rst_n clears it as in function.
+  task automatic scan_mode_reset();
+    wait_idle(20000, "before scan mode");
+    @(posedge clk);
+    #(drive_ns);
+    scan_mode = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      #(drive_ns);
+      if (!(s_data_tready && s_meta_tready))
+        fail($sformatf("tready %b%b with scan_mode 1 and rst_n high", s_data_tready, s_meta_tready));
+    end
+
+    pulse_rst(4);
+    model_clear_tables();
+    repeat (RESET_OPEN_EDGE) @(posedge clk);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      #(drive_ns);
+      if (!(s_data_tready && s_meta_tready))
+        fail($sformatf("tready %b%b after rst_n release in scan mode", s_data_tready, s_meta_tready));
+    end
+    scan_mode = 1'b0;
+
+    // Formats and flags cleared, keys kept
+    send_sectors({$urandom, $urandom}, 2, 0, 1'b0, 1);
+    write_flags(2, 1'b1, 1'b0);
+    define_format(0, 1'b0, META_8, 1'b0);
+    send_sectors({$urandom, $urandom}, 2, 0, 1'b1, 2);
+    send_sectors({$urandom, $urandom}, 3, 0, 1'b0, 1);
+    wait_idle(20000, "after rst_n in scan mode");
+  endtask
+
   task automatic test_resets();
     logic [63:0] value;
     int          cut;
@@ -1655,6 +1691,9 @@ module oeiras_xsf_tb;
     configure_default();
     random_traffic(4);
     wait_idle(40000, "after both resets");
+
+    note("rst_n in scan mode, with its synchronizer bypassed");
+    scan_mode_reset();
 
     note("rst_n with run held");
     set_pace(100, 100, 100, 100);
