@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl    Macro clocks on the register tree, then timing repair
+# cts_post.tcl    Macro taps, gate and port balance, timing repair
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the built tree, so the SDC is read again with the
@@ -54,6 +54,20 @@ proc net_driver {net} {
 
 # The registers that launch into a macro's inputs, found through at most two
 # gates (the inverter after QN and a scan or BIST select).
+# ----------------------------------------------------------------------------
+# Wrapper registers
+# ----------------------------------------------------------------------------
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The registers that launch into a macro's inputs, found through at most two
+# gates (the inverter after QN and a scan or BIST select).
 proc input_registers {macro} {
   set found   [dict create]
   set pending {}
@@ -70,17 +84,53 @@ proc input_registers {macro} {
     dict set seen [$net getName] 1
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
       dict set found [$inst getName] $inst
       continue
     }
-    set next [expr {[regexp {^(BUF|HB)} $master] ? $level : $level + 1}]
+    set next [expr {[is_repeater $inst] ? $level : $level + 1}]
     if {$next > 2 || [[$inst getMaster] isBlock]} continue
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         lappend pending [list [$input getNet] $next]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The registers that capture a macro's read data, found through at most two
+# gates (the scan bypass select and a buffer)
+proc output_registers {macro} {
+  set found   [dict create]
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net level
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] in {D SI}} {
+          dict set found [$inst getName] $inst
+        }
+        continue
+      }
+      set next [expr {[is_repeater $inst] ? $level : $level + 1}]
+      if {$next > 2 || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $next]
+        }
       }
     }
   }
@@ -98,7 +148,7 @@ proc tree_taps {port existing} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || ![dict exists $existing [$inst getName]]
+      if {![is_repeater $inst] || ![dict exists $existing [$inst getName]]
           || [string match macro_clock_* [$inst getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
@@ -110,6 +160,62 @@ proc tree_taps {port existing} {
   return $taps
 }
 
+# Taps with their early arrival at one corner
+proc timed_taps {port existing corner} {
+  set timed {}
+  foreach tap [tree_taps $port $existing] {
+    lassign $tap net driver x y
+    set time [clock_arrival [sta_pin $driver] $corner]
+    if {$time ne ""} {
+      lappend timed [list $net $time $x $y]
+    }
+  }
+  return $timed
+}
+
+# Earliest and latest clock arrival over a list of registers
+proc arrival_range {registers corner} {
+  set earliest {}
+  set latest   {}
+  foreach register $registers {
+    set time [clock_arrival [sta_pin [$register findITerm CLK]] $corner]
+    if {$time eq ""} continue
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# Repeaters that a moved pin has left driving nothing
+proc drop_idle_repeaters {} {
+  set block   [ord::get_db_block]
+  set dropped 1
+  while {$dropped} {
+    set dropped 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set dropped 1
+    }
+  }
+}
+
+proc settle_clock_nets {} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 40
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 # ----------------------------------------------------------------------------
 # Macro clocks
 # ----------------------------------------------------------------------------
@@ -117,8 +223,12 @@ proc tree_taps {port existing} {
 # Each macro's clock must lead its input registers by 55 ps at FF, which
 # covers the macros' input hold with the typical view's 10% derate. The
 # target holds 5 ps more for the step from estimated to extracted wires.
-set lead_target 60
-set fast_corner fast
+# The read data reaches its capture registers 196 ps after the macro clock at
+# FF, so a lead of more than 140 ps over the latest of them costs hold
+# buffers on the read path.
+set lead_target   60
+set read_lead_max 140
+set fast_corner   fast
 
 # A macro clock pin loads 25 fF, ten times a tree buffer's input, and would
 # slow the branch it joins past the slew limit. Each macro therefore gets a
@@ -126,13 +236,15 @@ set fast_corner fast
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set macros {}
 set index  0
 dict for {name root} $::macro_clock_nets {
   set macro     [$block findInst $name]
   set registers [input_registers $macro]
-  if {[llength $registers] == 0} {
-    utl::error FLW 41 "No register drives macro $name."
+  set captures  [output_registers $macro]
+  if {[llength $registers] == 0 || [llength $captures] == 0} {
+    utl::error FLW 41 "No register drives or captures macro $name."
   }
 
   set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
@@ -154,93 +266,73 @@ dict for {name root} $::macro_clock_nets {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  lappend macros [list $macro $buffer $registers $root $x $y]
+  lappend macros [list $macro $buffer $registers $captures $root $x $y]
   incr index
 }
 
-proc macro_lead {macro registers corner} {
-  set earliest {}
-  foreach register $registers {
-    set time [clock_arrival [sta_pin [$register findITerm CLK]] $corner]
-    if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
-      set earliest $time
-    }
-  }
-  if {$earliest eq ""} {
-    utl::error FLW 43 "The input registers of [$macro getName] have no clock."
+# Lead of a macro's clock over its earliest input register, and over its
+# latest capture register
+proc macro_leads {macro registers captures corner} {
+  set earliest [lindex [arrival_range $registers $corner] 0]
+  set latest   [lindex [arrival_range $captures $corner] 1]
+  if {$earliest eq "" || $latest eq ""} {
+    utl::error FLW 43 "The registers of [$macro getName] have no clock."
   }
   set own [clock_arrival [sta_pin [$macro findITerm clk]] $corner]
   if {$own eq ""} {
-    return [list -1e9 $earliest]
+    return [list -1e9 1e9 $earliest $latest]
   }
-  return [list [expr {$earliest - $own}] $earliest]
-}
-
-# Repeaters that a new tap has left driving nothing
-proc drop_idle_repeaters {existing} {
-  set block   [ord::get_db_block]
-  set dropped 1
-  while {$dropped} {
-    set dropped 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $existing [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      set dropped 1
-    }
-  }
+  return [list [expr {$earliest - $own}] [expr {$latest - $own}] $earliest $latest]
 }
 
 # Long clock wires get repeaters every 40 um. At the default of 173 um the
 # root input kept over 90 ps of slew at typical, half again the limit.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 40
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+settle_clock_nets
 
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 
-# The tap is the nearest tree net that is early enough by the lead plus an
-# allowance for the macro branch. The allowance starts at 20 ps and grows by
-# each shortfall, since repeaters on a long branch add delay.
+# The tap must be early enough for the input lead and late enough for the
+# read lead, each with an allowance for the macro branch. The allowance
+# starts at 20 ps and grows by each shortfall, since repeaters on a long
+# branch add delay. Inside that window the nearest tap wins. With no tap in
+# it, the input lead wins and the latest early-enough tap is taken, with one
+# picosecond counted against ten microns of distance.
 set allowance [dict create]
 foreach item $macros {
   dict set allowance [[lindex $item 0] getName] 20
 }
 for {set round 0} {$round < 5} {incr round} {
-  set taps {}
-  foreach tap [tree_taps [dict get $::macro_clock_nets [[lindex [lindex $macros 0] 0] getName]] $existing] {
-    lassign $tap net driver x y
-    set time [clock_arrival [sta_pin $driver] $fast_corner]
-    if {$time ne ""} {
-      lappend taps [list $net $time $x $y]
-    }
-  }
+  set taps [timed_taps clk $existing $fast_corner]
 
   foreach item $macros {
-    lassign $item macro buffer registers root x y
+    lassign $item macro buffer registers captures root x y
     set name [$macro getName]
-    lassign [macro_lead $macro $registers $fast_corner] lead earliest
+    lassign [macro_leads $macro $registers $captures $fast_corner] lead read_lead earliest latest
     if {$round > 0 && $lead >= $lead_target} continue
     if {$round > 0} {
       dict set allowance $name [expr {[dict get $allowance $name] + $lead_target - $lead}]
     }
-    set latest [expr {$earliest - $lead_target - [dict get $allowance $name]}]
-    set best {}
+    set ceiling [expr {$earliest - $lead_target - [dict get $allowance $name]}]
+    set floor   [expr {$latest - $read_lead_max - [dict get $allowance $name]}]
+    set best    {}
+    set fallback {}
     foreach tap $taps {
       lassign $tap net time tap_x tap_y
-      if {$time > $latest} continue
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
+      if {$time > $ceiling} continue
+      set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
+      if {$time >= $floor && ($best eq "" || $distance < [lindex $best 1])} {
         set best [list $net $distance]
       }
+      set cost [expr {$ceiling - $time + $distance / 10.0}]
+      if {$fallback eq "" || $cost < [lindex $fallback 1]} {
+        set fallback [list $net $cost]
+      }
+    }
+    if {$best eq ""} {
+      set best $fallback
     }
     if {$best eq ""} {
       set best [list [lindex [lindex [lsort -real -index 1 $taps] 0] 0] 0]
@@ -252,16 +344,13 @@ for {set round 0} {$round < 5} {incr round} {
     $input connect [lindex $best 0]
   }
 
-  drop_idle_repeaters $existing
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 40
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  drop_idle_repeaters
+  settle_clock_nets
 
   set short 0
   foreach item $macros {
-    lassign $item macro buffer registers
-    if {[lindex [macro_lead $macro $registers $fast_corner] 0] < $lead_target} {
+    lassign $item macro buffer registers captures
+    if {[lindex [macro_leads $macro $registers $captures $fast_corner] 0] < $lead_target} {
       incr short
     }
   }
@@ -269,15 +358,257 @@ for {set round 0} {$round < 5} {incr round} {
 }
 
 foreach item $macros {
-  lassign $item macro buffer registers
+  lassign $item macro buffer registers captures
   set name [$macro getName]
-  lassign [macro_lead $macro $registers $fast_corner] lead earliest
-  puts [format "Clock tree: %-32s from %-28s lead %6.1f ps at %s over %d registers" \
-          $name [[[$buffer findITerm A] getNet] getName] $lead $fast_corner [llength $registers]]
+  lassign [macro_leads $macro $registers $captures $fast_corner] lead read_lead
+  puts [format "Clock tree: %-32s from %-28s lead %6.1f ps, read lead %6.1f ps at %s" \
+          $name [[[$buffer findITerm A] getNet] getName] $lead $read_lead $fast_corner]
   if {$lead < $lead_target} {
     utl::warn FLW 42 "Macro $name leads its registers by [format %.1f $lead] ps, under $lead_target."
   }
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The builder puts the clock gates on a tree of their own, so the engines,
+# the expander, the tweak unit and the MBIST sequencers were clocked 80 to
+# 110 ps ahead of the other registers at SS, and every short path out of
+# them took hold buffers. Each gate's clock pin moves to the tree net within
+# 45 um whose arrival puts the mean of its registers nearest the mean of the
+# ungated ones.
+set slow_corner slow
+set gate_reach  45
+
+# Clock gate that a register's clock comes through, or the clk port
+proc clock_source {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return clk
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {![is_repeater $inst]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc mean_of {values} {
+  if {[llength $values] == 0} {
+    return {}
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc register_arrivals {corner} {
+  set block    [ord::get_db_block]
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst] || [$inst findITerm CLK] eq "NULL"} continue
+    set source [clock_source $inst]
+    if {$source eq ""} continue
+    set time [clock_arrival [sta_pin [$inst findITerm CLK]] $corner]
+    if {$time ne ""} {
+      dict lappend arrivals $source $time
+    }
+  }
+  return $arrivals
+}
+
+set arrivals [register_arrivals $slow_corner]
+set target   [mean_of [dict get $arrivals clk]]
+set taps     [timed_taps clk $existing $slow_corner]
+dict for {name times} $arrivals {
+  if {$name eq "clk"} continue
+  set gate  [$block findInst $name]
+  set pin   [$gate findITerm CLK]
+  set own   [clock_arrival [sta_pin $pin] $slow_corner]
+  set wish  [expr {$target - ([mean_of $times] - $own)}]
+  lassign [$gate getLocation] x y
+  set best {}
+  foreach tap $taps {
+    lassign $tap net time tap_x tap_y
+    set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
+    if {$distance > $gate_reach} continue
+    set miss [expr {abs($time - $wish)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $net $miss $time]
+    }
+  }
+  if {$best eq ""} continue
+  puts [format "Clock tree: %-44s own %6.1f ps, wish %6.1f ps, tap %6.1f ps" $name $own $wish [lindex $best 2]]
+  $pin disconnect
+  $pin connect [lindex $best 0]
+}
+drop_idle_repeaters
+settle_clock_nets
+
+set arrivals [register_arrivals $slow_corner]
+dict for {name times} $arrivals {
+  puts [format "Clock tree: %-44s %5d registers, mean %6.1f ps at %s" \
+          $name [llength $times] [mean_of $times] $slow_corner]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival over the registers at the
+# ports, and each of those must lie within 5% of the period of that mean.
+# A port register more than 30 ps from the mean at SS moves to the nearest
+# leaf net within 40 um whose registers arrive within 15 ps of the mean, at
+# most four to a leaf so that its arrival stays put, else to the nearest
+# tree net within 40 um that arrives that close to the mean.
+set port_window 30
+set leaf_window 15
+set leaf_reach  40
+
+# Registers whose data or scan input a port reaches, or which drive an
+# output port, through at most eight gates
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(clk|tck|rst_n|trst_n|scan_en|scan_mode|tms|tdi|tdo)$} $name]} continue
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set input   [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [list [$bterm getNet] 0]]
+    set seen    [dict create]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending item]
+      lassign $item net level
+      if {[dict exists $seen [$net getName]] || $level > 8} continue
+      dict set seen [$net getName] 1
+      if {$input} {
+        set steps {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend steps $iterm
+          }
+        }
+      } else {
+        set steps [list [net_driver $net]]
+      }
+      foreach iterm $steps {
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[is_register $inst]} {
+          if {!$input || [[$iterm getMTerm] getName] ne "CLK"} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next getNet] eq "NULL"} continue
+          if {($input && [$next isOutputSignal]) || (!$input && [$next isInputSignal])} {
+            lappend pending [list [$next getNet] [expr {$level + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Leaf nets of the ungated tree with the mean arrival of their registers and
+# the place of their driver
+proc leaf_nets {corner} {
+  set block  [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst] || [clock_source $inst] ne "clk"} continue
+    set net    [[$inst findITerm CLK] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set time [clock_arrival [sta_pin [$inst findITerm CLK]] $corner]
+    if {$time eq ""} continue
+    dict lappend leaves [$net getName] $time
+  }
+  set result {}
+  dict for {name times} $leaves {
+    set net [$block findNet $name]
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    lappend result [list $net [mean_of $times] $x $y]
+  }
+  return $result
+}
+
+proc port_spread {registers corner} {
+  set times {}
+  foreach register $registers {
+    set time [clock_arrival [sta_pin [$register findITerm CLK]] $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set mean  [mean_of $times]
+  set worst 0.0
+  foreach time $times {
+    set worst [expr {max($worst, abs($time - $mean))}]
+  }
+  return [list $mean $worst]
+}
+
+set ports_registers [port_registers]
+lassign [port_spread $ports_registers $slow_corner] mean worst
+set leaves [leaf_nets $slow_corner]
+set taps   [timed_taps clk $existing $slow_corner]
+set added  [dict create]
+set moved  0
+foreach register $ports_registers {
+  if {[clock_source $register] ne "clk"} continue
+  set time [clock_arrival [sta_pin [$register findITerm CLK]] $slow_corner]
+  if {$time eq "" || abs($time - $mean) <= $port_window} continue
+  lassign [$register getLocation] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_time leaf_x leaf_y
+    if {abs($leaf_time - $mean) > $leaf_window} continue
+    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 4} continue
+    set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $micron}]
+    if {$distance > $leaf_reach} continue
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    foreach tap $taps {
+      lassign $tap net tap_time tap_x tap_y
+      if {abs($tap_time - $mean) > $leaf_window} continue
+      set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
+      if {$distance > $leaf_reach} continue
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+  }
+  if {$best eq ""} continue
+  set net [lindex $best 0]
+  set clock_pin [$register findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  dict incr added [$net getName]
+  incr moved
+}
+drop_idle_repeaters
+settle_clock_nets
+
+lassign [port_spread $ports_registers $slow_corner] mean worst
+puts [format "Clock tree: %d port registers, %d moved, mean %.1f ps, worst %.1f ps from it at %s" \
+        [llength $ports_registers] $moved $mean $worst $slow_corner]
 
 # ----------------------------------------------------------------------------
 # Timing repair

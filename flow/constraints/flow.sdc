@@ -38,8 +38,11 @@ source flow/constraints/xsf_common.sdc
 # one, so the trees to the 11,000 SE pins and to the reset and scan muxes
 # are built and hold-repaired without being sized for 943 ps. Sign-off times
 # scan_en in capture mode at its real period.
-set_multicycle_path 7 -setup -from [get_ports {scan_en scan_mode}]
-set_multicycle_path 6 -hold  -from [get_ports {scan_en scan_mode}]
+# Into the TAP the paths keep the plain hold check on the common edge, since
+# a hold multicycle counted in core periods against the twenty-period tck
+# would ask for 107 ns.
+set_multicycle_path 7 -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+set_multicycle_path 6 -hold  -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
 set_max_delay 6000 -from [get_ports {scan_en scan_mode}] -to [get_clocks tck]
 
 # ----------------------------------------------------------------------------
