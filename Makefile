@@ -88,7 +88,7 @@ signoff: handoff
 	signoff run signoff/oeiras_xsf.toml --out build/signoff/oeiras_xsf
 	$(MAKE) fourstate
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb
-	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb
+	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \

@@ -55,9 +55,20 @@ set cell_area  0.0
 set macro_area 0.0
 set macros     {}
 set cells      {}
+set slvt_cells 0
+set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+
+  # Fill and decap cells take the space that utilization leaves free.
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr logic_cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -69,10 +80,19 @@ foreach inst [$block getInsts] {
 
 # The specification's 56% holds after routing. Placement sits below it by the
 # growth still to come from the tree, hold buffers and repair (up to 8 points).
+set stage       [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-check [expr {$utilization >= 0.48 && $utilization <= 0.56}] \
-  [format "placed utilization %.1f%% within 48%% to 56%% (cells %.0f um2, SRAMs %.0f um2)" \
-    [expr {100 * $utilization}] $cell_area $macro_area]
+set lowest      [expr {$stage eq "final" ? 0.50 : 0.48}]
+check [expr {$utilization >= $lowest && $utilization <= 0.56}] \
+  [format "%s utilization %.1f%% within %.0f%% to 56%% (cells %.0f um2, SRAMs %.0f um2)" \
+    $stage [expr {100 * $utilization}] [expr {100 * $lowest}] $cell_area $macro_area]
+
+# The specification allows SLVT on at most a quarter of the cells.
+set slvt_limit [expr {[info exists ::env(CHECK_SLVT_LIMIT)] ? $::env(CHECK_SLVT_LIMIT) : 0.25}]
+set slvt_share [expr {double($slvt_cells) / $logic_cells}]
+check [expr {$slvt_share <= $slvt_limit}] \
+  [format "SLVT share %.1f%% of %d cells, at most %.0f%%" \
+    [expr {100 * $slvt_share}] $logic_cells [expr {100 * $slvt_limit}]]
 
 # ----------------------------------------------------------------------------
 # SRAM placement and orientation
