@@ -82,17 +82,27 @@ ci:
 # Sign-off of the final layout
 # ----------------------------------------------------------------------------
 
-FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/base
+FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/eco
 
+# Every step runs, and the target fails at the end if any of them failed.
 signoff: handoff
-	signoff run signoff/oeiras_xsf.toml --out build/signoff/oeiras_xsf
-	$(MAKE) fourstate
-	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb
-	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final
-	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl
+	status=0; \
+	signoff run signoff/oeiras_xsf.toml -D variant=eco --out build/signoff/oeiras_xsf || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# The project's own checks of the final database
+.PHONY: signoff-scripts
+signoff-scripts:
+	status=0; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final || status=1; \
+	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \
 	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_RESULTS)/6_final.odb \
 	    CLOCK_REPORT_SDC=flow/constraints/func.sdc CLOCK_REPORT_SPEF=build/flow/handoff/oeiras_xsf_$$corner.spef \
-	      openroad -exit -no_splash flow/report_clocks.tcl || exit 1; \
-	  done
+	      openroad -exit -no_splash flow/report_clocks.tcl || status=1; \
+	  done; \
+	exit $$status

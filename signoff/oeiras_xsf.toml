@@ -7,12 +7,13 @@ design  = "design.json"
 patience = 4
 
 [vars]
-work = "flow"
+work    = "flow"
+variant = "base"
 
 [files]
 synth = "build/$work/results/asap7/oeiras_xsf/base/1_2_yosys.v"
-odb   = "build/$work/results/asap7/oeiras_xsf/base/6_final.odb"
-gds   = "build/$work/results/asap7/oeiras_xsf/base/6_final.gds"
+odb   = "build/$work/results/asap7/oeiras_xsf/$variant/6_final.odb"
+gds   = "build/$work/results/asap7/oeiras_xsf/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Macros
