@@ -421,8 +421,21 @@ covers the macro input hold of 55 ps (estimate, derated) without a chain of
 hold buffers on each of the 1,500 macro input pins. The read path keeps
 about 196 ps less the lead of hold slack (estimate), because the early
 access time is 196 ps, so the lead must stay well under 196 ps against the
-latest wrapper register too. The lead costs the write path its own length
-of setup, which the registered macro inputs can give (section 9.2).
+latest wrapper register too. The tap is therefore taken early enough for
+the input lead and late enough that the lead over the latest read-data
+capture register stays under 140 ps. The lead costs the write path its own
+length of setup, which the registered macro inputs can give (section 9.2).
+
+The tree builder puts the clock gates on a tree of their own, which left
+the gated registers 80 to 110 ps ahead of the others at SS, so every short
+path out of an engine, the expander or the tweak unit needed hold buffers.
+After CTS each gate's clock pin is moved to the tree net whose arrival puts
+the mean arrival of its registers on the mean of the ungated registers.
+Port budgets count from the mean arrival over the registers at the ports,
+and each of those must lie within 5% of the period (47 ps) of it. The chain
+heads and tails at the scan ports sit in the macro channels, late in the
+tree, so a port register more than 30 ps from the mean is moved to a
+nearby leaf or tree net that arrives within 15 ps of the mean.
 
 
 =========================================
@@ -439,12 +452,16 @@ M1, M2    Standard-cell rails
 M5 to M7  Straps, with a macro grid over each macro that reaches its M4
           power pins
 M8, M9    Mesh, power only
-M9        Straps under the bump columns, VDD and VSS each at 50 um pitch and
-          offset from each other by 25 um
+M8        Straps of 1.8 um every 12.5 um for each net
+M9        A bus of four 1.8 um straps at 4 um pitch under each bump column,
+          VDD and VSS each at 50 um pitch and offset from each other by 25 um
 ========  ====================================================================
 
-Across the 218.6 um core width the bump pitch gives four columns of each
-net.
+Across the 218.6 um core width the bump pitch gives four VDD and five VSS
+columns, each with four bumps. M8 and M9 have a sheet resistance of about
+0.4 ohm and a maximum width of 2 um, so a single 1.6 um strap under each
+column dropped 12% of the supply, most of it along M9 and M8 near the bumps.
+Each bump is taken as a 14 um pad that touches all four straps of its bus.
 
 The IR budget of the grid is derived in section 9.4.
 
@@ -559,7 +576,10 @@ sustained-encryption power. Static drop scales with current, so at the
 power of the workload run the limit is 3% / 1.25 = 2.4%, the figure that
 sign-off checks. Each macro counts 2.5 mW, as if it were accessed in each
 cycle, which MBIST does, so the ten macros count 25 mW (estimate). The
-limit covers the drop inside the slice, from its bumps to the cell rails.
+macros' Liberty views already give 5.5 mW each on the workload run (54.8 mW
+for the ten), so no power is added for them and the drop is on the safe
+side. The limit covers the drop inside the slice, from its bumps to the
+cell rails.
 
 9.5  Ports
 ----------

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ###########################
-M1, M2: Mutants
+M1 to M3: Mutants
 ###########################
 
 The sign-off mutation check draws 30 mutants over all modules and 20 more in
@@ -58,3 +58,26 @@ No.    Place                     Why no test at the ports catches it
 The reasons for 7, 14, 18, 19 and 22 come from reading the RTL; the tool's
 own proofs of them timed out, so they stay survivors. A new draw
 (``--seed``) was not tried.
+
+M3 answered survivor 3 with a better test. The mutant holds the whole core
+in reset while scan_mode is 1, not only one bank. The resets run now sets
+scan_mode to 1 with the slice idle, checks that both tready outputs stay
+high while rst_n is high, pulses rst_n and checks that the core follows it
+directly, then returns to functional mode and checks the post-reset state
+with traffic (an undefined format, an unloaded slot, a slot revalidated by
+its flags). It failed with 17 errors on a copy of the RTL with the mutation
+and passes on the RTL. The run of ``signoff run --only
+design,bench,coverage,mutants`` at commit 61c8828 read:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  bench        16 of 16 items passed, 299 s
+   OPEN  mutants      1 of 2 items passed, 697 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Lines and branches are covered at 98.9% each. The five remaining survivors
+were each run again on the tool's mutated netlist with 42 runs of other
+seeds and tests, and all passed, which agrees with the reasons in the table
+above. They stay open in signoff/pending, one mutant short of the bar.
