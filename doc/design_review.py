@@ -17,7 +17,7 @@ ROWS = [
      'Serious',
      'trst_n clears the TAP controller, IR and run bit asynchronously on DFFASRHQNx1 flops, with release synchronized to tck and tms held at 1 for two tck edges.',
      'fourstate (trst_n with tck at 0), tap on the final netlist',
-     'fourstate pass, F1; final netlist not yet run'),
+     'pass, F1 and R4 (tap and mbist runs on the final netlist of R2)'),
     ('R3',
      'With m_meta stalled and 32 sectors of one format in the egress, a rewrite of that format makes the egress frame them anew, and m_meta falls out of step with m_data.',
      'Serious',
@@ -35,7 +35,7 @@ ROWS = [
      'Minor',
      'A tck holding register loads the results when the synchronized done rises (pass bits, S6).',
      'mbist (status poll during the run), sign-off crossings',
-     'mbist pass, S1; crossings not yet run'),
+     'pass, S1 and R4 (crossings, qualified by the synchronized done)'),
     ('R6',
      "With 8-byte protection information and interleaved output, clear metadata reaches the output buffer about 28 cycles before the sector's last ciphertext blocks and leaves inside the data.",
      'Serious',
@@ -126,6 +126,7 @@ RUNS = [
     ("P3", "Flow to global placement at E = 2 on the present outline (runs/README.rst)"),
     ("P5", "Flow to global placement with the scan chains stitched (runs/README.rst)"),
     ("R1", "Clock tree and global route of P5 (runs/README.rst)"),
+    ("R4", "Sign-off function, logic, power and deck groups on the routed database R2"),
 ]
 
 

@@ -33,9 +33,9 @@ their ``+test=NAME`` plusarg.
 |      | valid. An rst_n pulse with run held      |          | table and staging pointers.          |                                |                        |
 |      | restarts March C- with the inputs open.  |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R2   | A trst_n sampled at tck does nothing     | Serious  | trst_n clears the TAP controller, IR | fourstate (trst_n with tck at  | fourstate pass, F1;    |
-|      | while tck is stopped, so the run bit     |          | and run bit asynchronously on        | 0), tap on the final netlist   | final netlist not yet  |
-|      | keeps its power-up value and March C-    |          | DFFASRHQNx1 flops, with release      |                                | run                    |
+| R2   | A trst_n sampled at tck does nothing     | Serious  | trst_n clears the TAP controller, IR | fourstate (trst_n with tck at  | pass, F1 and R4 (tap   |
+|      | while tck is stopped, so the run bit     |          | and run bit asynchronously on        | 0), tap on the final netlist   | and mbist runs on the  |
+|      | keeps its power-up value and March C-    |          | DFFASRHQNx1 flops, with release      |                                | final netlist of R2)   |
 |      | can start by itself after rst_n.         |          | synchronized to tck and tms held at  |                                |                        |
 |      |                                          |          | 1 for two tck edges.                 |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
@@ -51,10 +51,10 @@ their ``+test=NAME`` plusarg.
 |      | sector's key. A tkeep hole needs two     |          | feeds zero past the received bytes   | every bank)                    |                        |
 |      | shift amounts in one beat.               |          | (S5).                                |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R5   | The fail flags cross to tck with nothing | Minor    | A tck holding register loads the     | mbist (status poll during the  | mbist pass, S1;        |
-|      | to qualify the capture, so a poll during |          | results when the synchronized done   | run), sign-off crossings       | crossings not yet run  |
-|      | a run samples changing bits and the      |          | rises (pass bits, S6).               |                                |                        |
-|      | crossing check finds no qualifier.       |          |                                      |                                |                        |
+| R5   | The fail flags cross to tck with nothing | Minor    | A tck holding register loads the     | mbist (status poll during the  | pass, S1 and R4        |
+|      | to qualify the capture, so a poll during |          | results when the synchronized done   | run), sign-off crossings       | (crossings, qualified  |
+|      | a run samples changing bits and the      |          | rises (pass bits, S6).               |                                | by the synchronized    |
+|      | crossing check finds no qualifier.       |          |                                      |                                | done)                  |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | R6   | With 8-byte protection information and   | Serious  | Clear metadata is parked in a        | formats (every clear-metadata  | pass, S1               |
 |      | interleaved output, clear metadata       |          | 64-byte register at the output       | format, both sizes, both       |                        |
@@ -160,4 +160,5 @@ P2     Flow to global placement at E = 2 on the first outline (runs/README.rst)
 P3     Flow to global placement at E = 2 on the present outline (runs/README.rst)
 P5     Flow to global placement with the scan chains stitched (runs/README.rst)
 R1     Clock tree and global route of P5 (runs/README.rst)
+R4     Sign-off function, logic, power and deck groups on the routed database R2
 =====  ======================================================================
