@@ -426,6 +426,12 @@ proc register_arrivals {corner} {
   return $arrivals
 }
 
+# The repeaters that the macro rounds added are taps too from here on.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+
 set arrivals [register_arrivals $slow_corner]
 set target   [mean_of [dict get $arrivals clk]]
 set taps     [timed_taps clk $existing $slow_corner]
@@ -564,6 +570,9 @@ proc port_spread {registers corner} {
 
 set ports_registers [port_registers]
 lassign [port_spread $ports_registers $slow_corner] mean worst
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 set leaves [leaf_nets $slow_corner]
 set taps   [timed_taps clk $existing $slow_corner]
 set added  [dict create]
