@@ -69,20 +69,22 @@ final: route
 	$(FLOW_MAKE) finish
 
 # Hold and setup repair on the routed database, as the flow variant eco,
-# then its final database and GDS
+# then its final database and GDS. The variant holds no earlier stage, so
+# its last steps are called by their do- targets, which check no inputs.
 .PHONY: eco
 ECO_DIR         = $(FLOW_WORK)/results/asap7/oeiras_xsf/eco
 ECO_HOLD_MARGIN ?= 10
 eco: route
 	$(FLOW_MAKE) vars
-	mkdir -p $(ECO_DIR) $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
+	mkdir -p $(ECO_DIR) $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco $(FLOW_WORK)/objects/asap7/oeiras_xsf/eco \
+	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/eco
 	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  ECO_RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco.tcl \
 	    > $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco/5_4_eco.log 2>&1
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.sdc $(ECO_DIR)/5_route.sdc
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains.txt $(ECO_DIR)/scan_chains.txt
-	$(FLOW_MAKE) FLOW_VARIANT=eco finish
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 # Hand-off views of the final database: GDS, LEF, netlist, SPEF and Liberty
 # by corner, SDC by mode and the scan chain definition
