@@ -90,8 +90,8 @@ eco: route
 # by corner, SDC by mode and the scan chain definition
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-FINAL_DIR    = $(ECO_DIR)
-handoff: eco
+FINAL_DIR    = $(FLOW_WORK)/results/asap7/oeiras_xsf/base
+handoff: final
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/oeiras_xsf.gds
 	cp $(FINAL_DIR)/scan_chains.txt $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
