@@ -325,15 +325,30 @@ foreach inst $cells {
       lappend loose [$inst getName]
     }
   } elseif {[regexp {^DFFASRHQN} $master]} {
+    # The scan mux ahead of D, through any repair buffers. Timing repair may
+    # swap the mux's like pins, so scan_en may sit on either pin of a pair.
     set driver ""
     set data [[$inst findITerm D] getNet]
-    if {$data ne "NULL"} {
+    while {$data ne "NULL" && $driver eq ""} {
+      set next "NULL"
       foreach iterm [$data getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        if {[regexp {^BUF} [[$source getMaster] getName]]} {
+          set next [[$source findITerm A] getNet]
+        } else {
+          set driver $source
+        }
+      }
+      if {$driver eq ""} { set data $next }
+    }
+    set muxed 0
+    if {$driver ne "" && [regexp {^AO22} [[$driver getMaster] getName]]} {
+      foreach pin {A1 A2 B1 B2} {
+        if {[dict exists $enable_nets [[$driver findITerm $pin] getNet]]} { set muxed 1 }
       }
     }
-    if {$driver ne "" && [regexp {^AO22} [[$driver getMaster] getName]] \
-        && [dict exists $enable_nets [[$driver findITerm B2] getNet]]} {
+    if {$muxed} {
       incr scan_flops
     } else {
       lappend plain [$inst getName]
