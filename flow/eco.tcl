@@ -39,10 +39,27 @@ remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# Slew first: R6 left five pins over the 320 ps limit at SS.
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $margin
 
+# Only new and resized cells may move in legalization, so that few wires are
+# touched. A first version let every cell move, lost the wires of 5,207 nets
+# and stopped in detailed routing on a port net.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are rebuilt.
