@@ -27,6 +27,10 @@ P5    Global placement     9cefd93     +35.4     0         -13.0     \-        \
 R1    Global route         9cefd93     -13.5     -13.5     0         0         \-         54.3  21,553        r1_clock_tree.rst
 R2    Detailed route, GDS  9cefd93     \-        \-        \-        0         0 (router) \-    \-            r2_routed.rst
 R3    Sign-off, R2         9cefd93     +9.3      0         -23.6     \-        \-         \-    \-            r3_first_signoff.rst
+R4    Sign-off rest, R2    9cefd93     \-        \-        \-        \-        0          \-    \-            r4_remaining_groups.rst
+R5    Tree balance, R2     5a19721     \-        \-        \-        \-        \-         \-    \-            r5_clock_balance.rst
+M3    Mutants, coverage    61c8828     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
+R6    Sign-off, full pass  5a19721     +13.9     0         -11.6     0         0          54.1  21,447        r6_second_pass.rst
 ====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
@@ -35,4 +39,7 @@ the placed utilization of cells and SRAMs over the core, from
 flow/check_placed.tcl. Hold WNS is the fast-corner hold slack before the
 clock tree is built, all of it at SRAM input pins (design review R10).
 P1 and P2 ran from the working tree before the first commit of the full
-RTL. The Commit column gives the commit whose files a run used.
+RTL. The Commit column gives the commit whose files a run used. For R6,
+WNS is the flow's setup slack on the extracted final database, Hold WNS the
+sign-off's worst hold slack (SS), Util the routed utilization from
+flow/check_placed.tcl and Area the design area at global route.

@@ -10,56 +10,63 @@ tweak unit, 64 key slots and ten SRAM macros, full scan, an IEEE 1149.1 TAP
 and March C- memory BIST. It is built in SystemVerilog and hardened flat on
 ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 
-![Placed slice](runs/placed.png)
+![Routed slice](runs/routed.png)
 
-The picture shows run P5 after global placement and scan stitching: the three data banks in
-the south row, the metadata, key and egress macros in the north row, and
-the logic in the corridor between them.
+The picture shows run R6 after detailed routing (M3 to M6): the three data
+banks in the south row, the metadata, key and egress macros in the north
+row, and the logic in the corridor between them.
 
 ## Targets and results
 
-The figures below come from commit 9cefd93 (runs P5, R1, R2 and R3) and, for the testbench and mutants, from commit 62b4801 (run M2), whose RTL and bench are unchanged since. Runs are recorded in
-[runs/](runs/README.rst). Figures that rest on the typical-only SRAM views
-are estimates. Timing is at SS with ideal clocks, since the clock tree is
-not built yet.
+The figures below come from commit 5a19721 (run R6: a clean clone rebuilt
+to GDS by `make signoff`, whose ECO stage stopped, after which the sign-off
+command and the own scripts ran on the base variant) and, for the mutants,
+from commit 61c8828 (run M3), whose RTL and bench are those of R6. The RTL
+is frozen at commit a1d6d90 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+Runs are recorded in [runs/](runs/README.rst). Figures that rest on the
+typical-only SRAM views are estimates.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in every mode after routing, func and bist +9.3 ps at SS (sign-off, extracted) | R3 | met for setup, sign-off open |
-| Hold at FF | no violation | -20.7 ps at scan_in ports (func), -139.7 ps on the run-bit crossing (shift, capture) | R3 | open |
-| TCK | 20 ns, asynchronous | +1.69 ns setup slack after routing | R3 | met for setup |
-| Constraints in five modes | lock, sdc, constrained, exceptions | early run passes | P5 | passed early |
-| Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | M2 | met on RTL |
-| Cells | about 50,000, ceiling 100,000 | 76,172 at two engines | P5 | within ceiling, 52% over the estimate |
-| Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 52.2% placed, 54% at global route | P5, R1 | open (routing) |
-| Pins | inputs west, outputs east, scan and TAP south | check passes | P5 | met placed |
-| Signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7 with no router violation, M8 and M9 grid only | R2 | met by the router, sign-off routing check open |
-| SLVT share | at most 25% of cells | 4.6% placed | P5 | open until sign-off |
-| Static IR drop | 2.4% at workload power | not run | | open |
-| Hold buffers | under 8% of cell area, by class | 3.82% in all, other paths 2.96% against 2% | R1 | open (class over) |
-| Scan | 24 chains within one flop | 24 chains of 469 to 470, shift simulation passes | P5 | met placed (final netlist not run) |
-| Testbench on RTL | every run passes | 12 of 12 | M2 | met |
-| Coverage | 90% of lines and branches | passes, in CI | M2 | met on RTL |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control 20 of 20 | M2 | open |
-| BIST on the final netlist | all ten pass through the TAP | passes on RTL only | M2 | open |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF (sign-off, extracted) | R6 | met |
+| Hold at every corner | no violation | one scan_in port path -11.6 ps at SS, -4.8 ps at FF (94 endpoints, 149 ps in all) | R6 | open |
+| TCK | 20 ns, asynchronous | met in every mode | R6 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | five pins over 320 ps at SS (worst 344 ps) | R6 | open |
+| Port-register skew | 5% of the period (47 ps) | passes in every mode and corner | R6 | met |
+| Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | R6 | met on RTL |
+| Cells | about 50,000 | 76,162 at two engines | R6 | 52% over the estimate, within the 1.5 times ceiling |
+| Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 54.1% routed | R6 | met |
+| Pins | inputs west, outputs east, scan and TAP south | check passes | R6 | met |
+| Signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 0 router violations, routing check passes | R6 | met |
+| SLVT share | at most 25% of cells | 4.6% of 78,851 cells | R6 | met |
+| Static IR drop | 2.4% at workload power | 1.33% (9.3 mV), 99.2 mW | R6 | met (estimate) |
+| Hold buffers | under 8% of cell area, by class | 3.05% in all, every class within its share | R6 | met |
+| Scan | 24 chains within one flop | 24 chains of 469 and 470, shift simulation of the final netlist passes | R6 | met |
+| DRC, LVS | no error beyond a stock block's | both pass | R6 | met |
+| Equivalence, netlist against RTL | proved | equiv and rtl pass | R6 | met |
+| Testbench on RTL and netlists | every run passes | bench and gatesim pass | R6 | met |
+| Coverage | 90% of lines and branches | 98.9% and 98.9%, in CI | M3 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, control 20 of 20 | M3 | open |
+| BIST on the final netlist | all ten pass through the TAP | passes (gatesim of the mbist runs) | R6 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the review table, the
-reference model, the full RTL at two engines, the testbench on RTL (twelve
-runs, bit-exact), coverage on RTL, the four-state run, the constraints of the
-five modes (early sign-off passes), the flow through global placement
-with its own floorplan, pin, power-grid, scan-swap and scan-stitch scripts,
-and a first routed database and GDS with the SRAM clocks hung ahead of their
-wrapper registers (R1, R2).
+reference model, the full RTL at two engines (frozen), the testbench,
+coverage in CI, the four-state run, the constraints of the five modes, the
+flow from synthesis to GDS with its own floorplan, pin, power-grid,
+scan-swap, scan-stitch and clock-tree scripts, the hand-off views, and
+every sign-off group but the three below. R6 ran every check of the
+sign-off command and every own script on the routed database.
 
-Open: the sign-off misses of the first routed pass (R3: hold at the scan_in
-ports and on the run-bit crossing in test modes, slew on the unbuffered
-scan_mode net, port-register skew), the function, logic, power, drop and
-deck groups on the routed database and GDS, the scan shift simulation of the final netlist, the
-hold-buffer class of other paths and the IR budget, the final-netlist BIST
-simulation, RTL freeze, and two mutants short of the bar (signoff/pending
-lists it with its figure). The design is not signed off.
+Open, each in signoff/pending with its figure: hold on one scan_in port
+path and a few picoseconds at FF on others, five pins over the slew limit,
+and one mutant short of the bar (five survivors that no port shows). The
+ECO stage that repairs the first two on the routed database
+(`make eco`, flow/eco.tcl) stopped in detailed routing on R6 and is being
+brought up (R7). The plan's own clock trunk and quadrant branches are not
+built; the tree is the builder's, with the clock gates, SRAM clocks and
+port registers moved by flow/cts_post.tcl. The design is not signed off.
 
 ## Using the repository
 
@@ -80,12 +87,13 @@ Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL), `make fourstate`, `make synth`, `make floorplan`, `make place`,
 `make check-placed`, `make report-placed` (placed timing by mode, the
 stage-A endpoints and the SLVT share), `make scan-shift` (a pattern through
-every chain of the stitched netlist) and, beyond placement, `make cts`,
-`make groute`, `make route` and `make final`. Results go under `build/`.
-`make handoff` (GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode,
-chain definition) and `make signoff` (the whole rebuild, the sign-off
-command with every group, and the project's own scripts) are first versions
-that have not yet run to the end.
+every chain of the stitched netlist), `make cts`, `make groute`, `make
+route`, `make final`, `make eco` (hold and slew repair on the routed
+database), `make handoff` (GDS, LEF, netlist, SPEF and Liberty by corner,
+SDC by mode, chain definition) and `make signoff` (the whole rebuild, the
+sign-off command with every group, and the project's own scripts through
+`make signoff-scripts`; it takes about three hours at eight threads).
+Results go under `build/`.
 
 ## Documents
 
