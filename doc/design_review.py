@@ -59,13 +59,13 @@ ROWS = [
      'Serious',
      'scan_en is free and timed in capture.',
      'report_checks from scan_en in capture at SS and FF',
-     'pass, R1: +4.93 ns setup at SS, +61 ps hold at FF'),
+     'pass, R1: +4.93 ns setup at SS, +61 ps hold at FF; R6: constrained and setup pass in capture at every corner'),
     ('R10',
      'Each of the 1,500 macro input pins needs about 55 ps of hold at FF, about five buffers a pin. That is 4 to 7% of the cell area, and with port and shift repair it breaks the 8% limit.',
      'Serious',
      'Macro clocks lead their wrapper registers by at least 55 ps at FF, and the 8% is shared out by path class.',
      'hold-buffer area by class and macro-pin hold at FF after the clock tree',
-     'open, R1: leads 65 to 127 ps at FF, but the class of other paths is 2.96% against 2%'),
+     'pass, R6: leads 70.8 to 142.8 ps at FF, no macro hold buffer, 3.05% in all with every class within its share'),
     ('R11',
      'The stage-A budget of about 780 ps leaves out clock-to-QN of 77 to 94 ps at SS under the 5% derate. An S-box sized to it misses by about 50 ps on every engine, and repair pushes S-boxes to SLVT past the 25% cap.',
      'Serious',
@@ -77,7 +77,7 @@ ROWS = [
      'Minor',
      'In shift and capture both clocks come from one tester edge and are timed together.',
      'shift-mode timing through DLLx1 at SS and FF, scan shift simulation',
-     'shift simulation pass, R1; shift-mode timing not yet run'),
+     'R6: shift simulation of the final netlist passes, shift-mode setup met; hold open on one scan_in path (-11.6 ps at SS), no lockup-latch miss'),
     ('S1',
      'A change of input layout on an empty ring (separated A with late s_meta, interleaved B, separated C, or s_meta running ahead) pairs metadata with the wrong sector or hangs.',
      'Serious',
@@ -127,6 +127,7 @@ RUNS = [
     ("P5", "Flow to global placement with the scan chains stitched (runs/README.rst)"),
     ("R1", "Clock tree and global route of P5 (runs/README.rst)"),
     ("R4", "Sign-off function, logic, power and deck groups on the routed database R2"),
+    ("R6", "Second full pass to GDS, every sign-off group and the own scripts on its routed database"),
 ]
 
 

@@ -79,14 +79,17 @@ their ``+test=NAME`` plusarg.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | R9   | scan_en held constant in all five modes  | Serious  | scan_en is free and timed in         | report_checks from scan_en in  | pass, R1: +4.93 ns     |
 |      | leaves its net to every SE pin untimed,  |          | capture.                             | capture at SS and FF           | setup at SS, +61 ps    |
-|      | and sign-off rejects an inserted enable  |          |                                      |                                | hold at FF             |
-|      | that keeps one value in every mode.      |          |                                      |                                |                        |
+|      | and sign-off rejects an inserted enable  |          |                                      |                                | hold at FF; R6:        |
+|      | that keeps one value in every mode.      |          |                                      |                                | constrained and setup  |
+|      |                                          |          |                                      |                                | pass in capture at     |
+|      |                                          |          |                                      |                                | every corner           |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R10  | Each of the 1,500 macro input pins needs | Serious  | Macro clocks lead their wrapper      | hold-buffer area by class and  | open, R1: leads 65 to  |
-|      | about 55 ps of hold at FF, about five    |          | registers by at least 55 ps at FF,   | macro-pin hold at FF after the | 127 ps at FF, but the  |
-|      | buffers a pin. That is 4 to 7% of the    |          | and the 8% is shared out by path     | clock tree                     | class of other paths   |
-|      | cell area, and with port and shift       |          | class.                               |                                | is 2.96% against 2%    |
-|      | repair it breaks the 8% limit.           |          |                                      |                                |                        |
+| R10  | Each of the 1,500 macro input pins needs | Serious  | Macro clocks lead their wrapper      | hold-buffer area by class and  | pass, R6: leads 70.8   |
+|      | about 55 ps of hold at FF, about five    |          | registers by at least 55 ps at FF,   | macro-pin hold at FF after the | to 142.8 ps at FF, no  |
+|      | buffers a pin. That is 4 to 7% of the    |          | and the 8% is shared out by path     | clock tree                     | macro hold buffer,     |
+|      | cell area, and with port and shift       |          | class.                               |                                | 3.05% in all with      |
+|      | repair it breaks the 8% limit.           |          |                                      |                                | every class within its |
+|      |                                          |          |                                      |                                | share                  |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | R11  | The stage-A budget of about 780 ps       | Serious  | Stage A is restated as about 730 ps  | stage-A endpoints at SS after  | pass, P5: +38.9 ps on  |
 |      | leaves out clock-to-QN of 77 to 94 ps at |          | for the S-box and its wires, and     | placement, with the SLVT share | 256 endpoints, SLVT    |
@@ -95,10 +98,13 @@ their ``+test=NAME`` plusarg.
 |      | engine, and repair pushes S-boxes to     |          |                                      |                                |                        |
 |      | SLVT past the 25% cap.                   |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| R12  | With clk and tck asynchronous in every   | Minor    | In shift and capture both clocks     | shift-mode timing through      | shift simulation pass, |
-|      | mode, the lockup-latch links where a     |          | come from one tester edge and are    | DLLx1 at SS and FF, scan shift | R1; shift-mode timing  |
-|      | chain changes clock are never timed or   |          | timed together.                      | simulation                     | not yet run            |
-|      | repaired for hold.                       |          |                                      |                                |                        |
+| R12  | With clk and tck asynchronous in every   | Minor    | In shift and capture both clocks     | shift-mode timing through      | R6: shift simulation   |
+|      | mode, the lockup-latch links where a     |          | come from one tester edge and are    | DLLx1 at SS and FF, scan shift | of the final netlist   |
+|      | chain changes clock are never timed or   |          | timed together.                      | simulation                     | passes, shift-mode     |
+|      | repaired for hold.                       |          |                                      |                                | setup met; hold open   |
+|      |                                          |          |                                      |                                | on one scan_in path    |
+|      |                                          |          |                                      |                                | (-11.6 ps at SS), no   |
+|      |                                          |          |                                      |                                | lockup-latch miss      |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | S1   | A change of input layout on an empty     | Serious  | s_meta is taken only while a started | review (layout change with     | pass, S1               |
 |      | ring (separated A with late s_meta,      |          | separated packet awaits its s_meta   | s_meta early and late), stalls |                        |
@@ -161,4 +167,5 @@ P3     Flow to global placement at E = 2 on the present outline (runs/README.rst
 P5     Flow to global placement with the scan chains stitched (runs/README.rst)
 R1     Clock tree and global route of P5 (runs/README.rst)
 R4     Sign-off function, logic, power and deck groups on the routed database R2
+R6     Second full pass to GDS, every sign-off group and the own scripts on its routed database
 =====  ======================================================================
