@@ -77,8 +77,8 @@ database gave the following lines.
 
 Setup is met in every mode at every corner. The hold misses are one
 scan_in port path at SS and TT and a spread of port and chain-head paths of
-a few picoseconds at FF, in every mode, 82 of the 94 from the s_data and
-s_meta input ports and none through a lockup latch. The TAP run-bit crossing of R3 is
+a few picoseconds at FF, in every mode, 75 of the 94 from the stream
+input ports and none through a lockup latch. The TAP run-bit crossing of R3 is
 met, since the flow now times clk and tck together. scan_mode is buffered,
 and five pins remain over the 320 ps slew limit at SS (worst 344 ps).
 
