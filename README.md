@@ -63,8 +63,8 @@ Open, each in signoff/pending with its figure: hold on one scan_in port
 path and a few picoseconds at FF on others, five pins over the slew limit,
 and one mutant short of the bar (five survivors that no port shows). The
 ECO stage that repairs the first two on the routed database
-(`make eco`, flow/eco.tcl) stopped in detailed routing on R6 and is being
-brought up (R7). The plan's own clock trunk and quadrant branches are not
+(`make eco`, flow/eco.tcl) did not route cleanly in two tries on R6's
+database (R7), so `make signoff` signs off the base variant. The plan's own clock trunk and quadrant branches are not
 built; the tree is the builder's, with the clock gates, SRAM clocks and
 port registers moved by flow/cts_post.tcl. The design is not signed off.
 
