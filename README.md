@@ -34,7 +34,7 @@ typical-only SRAM views are estimates.
 | Slew, capacitance, fanout | Liberty and SDC limits | five pins over 320 ps at SS (worst 344 ps) | R6 | open |
 | Port-register skew | 5% of the period (47 ps) | passes in every mode and corner | R6 | met |
 | Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | R6 | met on RTL |
-| Cells | about 50,000 | 76,162 at two engines | R6 | 52% over the estimate, within the 1.5 times ceiling |
+| Cells | about 50,000 | 76,162 at two engines, 68,838 without buffers and ties | R6 | over the estimate, size check passes |
 | Outline | 1.2:1 at 56% after routing | 222.912 x 185.760 um die, 54.1% routed | R6 | met |
 | Pins | inputs west, outputs east, scan and TAP south | check passes | R6 | met |
 | Signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 0 router violations, routing check passes | R6 | met |
@@ -64,9 +64,10 @@ path and a few picoseconds at FF on others, five pins over the slew limit,
 and one mutant short of the bar (five survivors that no port shows). The
 ECO stage that repairs the first two on the routed database
 (`make eco`, flow/eco.tcl) did not route cleanly in two tries on R6's
-database (R7), so `make signoff` signs off the base variant. The plan's own clock trunk and quadrant branches are not
-built; the tree is the builder's, with the clock gates, SRAM clocks and
-port registers moved by flow/cts_post.tcl. The design is not signed off.
+database (R7), so `make signoff` signs off the base variant. The plan's
+own clock trunk and quadrant branches are not built; the tree is the
+builder's, with the clock gates, SRAM clocks and port registers moved by
+flow/cts_post.tcl. The design is not signed off.
 
 ## Using the repository
 
