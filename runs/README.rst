@@ -32,6 +32,7 @@ R5    Tree balance, R2     5a19721     \-        \-        \-        \-        \
 M3    Mutants, coverage    61c8828     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
 R6    Sign-off, full pass  5a19721     +13.9     0         -11.6     0         0          54.1  21,447        r6_second_pass.rst
 R7    ECO on R6            7dc8ee5     \-        \-        \-        \-        \-         \-    \-            r7_eco.rst
+R8    make signoff, R6     9041235     +13.9     0         -11.6     0         0          54.1  21,447        r6_second_pass.rst
 ====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for

@@ -105,3 +105,24 @@ ps at FF, macro leads of 70.8 to 142.8 ps at FF and no clock pin over 60
 ps of slew at TT (worst 43.6 ps). The hand-off views (GDS, LEF, netlist,
 SPEF and Liberty at three corners, five SDC files and the chain file) were
 written from the same database.
+
+R8: make signoff to the end
+===========================
+
+R8 ran ``make signoff`` at commit 9041235 in R6's clone, after
+runs/signoff.csv was recorded from R6 (``signoff run --record``). The flow
+stages were up to date, since their inputs are those of R6, so the run
+merged the GDS again, wrote the hand-off views and ran the sign-off command
+and every own script. It took 37 minutes and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF OPEN oeiras_xsf (not signed off): 25 passed; open: mutants, slack, electrical
+   PASS  record       18 of 18 items passed
+   SCAN SHIFT PASS: 24 chains, 11279 flops, 1004 shift cycles
+   check_placed: all passed, 11279 scan flops
+   hold_classes: every class within its share
+   CLOCK REPORT PASS at the slow, typical and fast corners
+
+Every figure equals R6's (setup +13.9 ps, hold -11.6 ps at SS, IR drop
+1.33%, power 99.2 mW).

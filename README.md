@@ -20,9 +20,12 @@ row, and the logic in the corridor between them.
 
 The figures below come from commit 5a19721 (run R6: a clean clone rebuilt
 to GDS by `make signoff`, whose ECO stage stopped, after which the sign-off
-command and the own scripts ran on the base variant) and, for the mutants,
-from commit 61c8828 (run M3), whose RTL and bench are those of R6. The RTL
-is frozen at commit a1d6d90 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+command and the own scripts ran on the base variant). `make signoff` at
+commit 9041235 then ran to the end on that build (run R8, SIGNOFF OPEN with
+25 checks passed, every own script passed) with the same figures. The
+mutants come from commit 61c8828 (run M3), whose RTL and bench are those
+of R6. The RTL is frozen at commit a1d6d90
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 Runs are recorded in [runs/](runs/README.rst). Figures that rest on the
 typical-only SRAM views are estimates.
 
