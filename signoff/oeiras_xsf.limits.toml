@@ -85,3 +85,19 @@ fakeram7_64x256 = 2.5
 figure = "sector_cycles_at_three_engines"
 value  = "bench_sector_cycles * bench_engines / 3"
 max    = 1340
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Cells, taps and SRAMs fill 56% of the core after routing. At the 21,447 um2
+# of run R6 and a 2.16 um core margin that is a 219.0 x 182.5 um die.
+[[goal]]
+figure = "die_area_um2"
+max    = 40000
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.19
+max    = 1.21
