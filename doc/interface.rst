@@ -615,5 +615,63 @@ Both together    Each has the effect, minimum length and release behaviour
 
 Neither input stream takes a transfer while the logic behind it is in
 reset, and the TAP ignores ``tms`` and ``tdi`` while ``trst_n`` or its release
-synchronizer holds it in reset. In scan mode (``scan_mode`` = 1) the
-``rst_n`` synchronizer is bypassed and ``trst_n`` is held inactive.
+synchronizer holds it in reset. Section 10 gives both resets in scan mode.
+
+
+=========================================
+10  Scan mode
+=========================================
+
+With ``scan_mode`` = 1 and ``scan_en`` = 0 the slice is in the capture
+setting of the tester. The clk domain takes its reset straight from
+``rst_n``, the TAP reset is held inactive so that the TAP flops stay on the
+chains, and each memory wrapper returns its registered write data in place
+of the macro output, which keeps unknown values out of capture. Every flop
+keeps its function, so the streams and the TAP still operate. With
+``scan_en`` = 1 every flop of the netlist takes its scan input, and nothing
+else in this document applies.
+
+``scan_mode`` must change only while the slice is empty and ``rst_n`` has
+been high for at least three clk edges. Entering and leaving scan mode then
+changes no state, and traffic resumes with the keys, slot flags and formats
+that the slice holds.
+
+The following table gives what the ports do while ``scan_mode`` is 1.
+
+==================  ==========================================================
+Port                Behaviour with scan_mode = 1
+==================  ==========================================================
+rst_n               Resets the clk domain at every clk edge at which it is
+                    low, without the synchronizer, and clears what section 9
+                    lists. One clk edge low is enough.
+s_data_tready,      0 at every clk edge at which rst_n is low and up to the
+s_meta_tready,      second clk edge after rst_n rises, so that no transfer
+m_data_tvalid,      takes place while the core is in reset. A source may
+m_meta_tvalid       present tvalid from the first cycle after rst_n rises, and
+                    the transfer takes place at the first edge at which tready
+                    is 1. Both tready outputs are 1 after the second edge
+                    unless run is 1. Otherwise as in section 2.
+m_data, m_meta      The beat count, tkeep, tlast and m_data_tuser, error flag
+                    included, are those of functional use (section 2.7). The
+                    payload of a sector on a loaded slot and of every m_meta
+                    beat is undefined, because every macro read returns the
+                    wrapper's write data. On m_data a sector on an unloaded
+                    slot and the beat of an undefined format carry zeros as in
+                    section 5.
+Configuration       Applied as in section 4. Key writes reach the macros, and
+                    keys written in scan mode are used after scan_mode returns
+                    to 0.
+trst_n              No effect. The controller state, IR, run bit, done
+                    synchronizer, holding register and tdo keep their values,
+                    a March C- in progress goes on, and the TAP follows tck
+                    and tms while trst_n is low. A trst_n that is still low
+                    when scan_mode falls resets the TAP at that moment, and
+                    its release then follows section 9.
+tck, tms, tdi, tdo  As in section 7.
+Memory BIST         Runs and sets done as in section 8. Every pass bit reads 0
+                    after the run, whatever the macros hold, because the reads
+                    see the wrappers' write data in place of the macros.
+scan_in, scan_out   Chain inputs and outputs of the netlist, used with
+                    scan_en = 1. The RTL leaves scan_in open and ties scan_out
+                    to 0.
+==================  ==========================================================

@@ -71,15 +71,22 @@ module oeiras_xsf
 
   // The stream handshakes are masked by the synchronized reset itself, so no
   // port takes or offers a beat at the edge where the units are being reset.
+  // In scan mode the units leave reset with the pin, two edges before the
+  // mask opens, so the mask also closes with the pin and holds both sides of
+  // each handshake. Otherwise a unit would take a beat that its port had not
+  // accepted.
+  logic ports_open;
   logic s_data_ready_unit;
   logic s_meta_ready_unit;
   logic m_data_valid_unit;
   logic m_meta_valid_unit;
 
-  assign s_data_tready = s_data_ready_unit & rst_n_sync;
-  assign s_meta_tready = s_meta_ready_unit & rst_n_sync;
-  assign m_data_tvalid = m_data_valid_unit & rst_n_sync;
-  assign m_meta_tvalid = m_meta_valid_unit & rst_n_sync;
+  assign ports_open = rst_n_sync & (rst_n | ~scan_mode);
+
+  assign s_data_tready = s_data_ready_unit & ports_open;
+  assign s_meta_tready = s_meta_ready_unit & ports_open;
+  assign m_data_tvalid = m_data_valid_unit & ports_open;
+  assign m_meta_tvalid = m_meta_valid_unit & ports_open;
 
   // ==========================================================================
   // Unit connections
@@ -184,12 +191,12 @@ module oeiras_xsf
     .s_data_tkeep      (s_data_tkeep),
     .s_data_tlast      (s_data_tlast),
     .s_data_tuser      (s_data_tuser),
-    .s_data_tvalid     (s_data_tvalid),
+    .s_data_tvalid     (s_data_tvalid & ports_open),
     .s_data_tready     (s_data_ready_unit),
     .s_meta_tdata      (s_meta_tdata),
     .s_meta_tkeep      (s_meta_tkeep),
     .s_meta_tlast      (s_meta_tlast),
-    .s_meta_tvalid     (s_meta_tvalid),
+    .s_meta_tvalid     (s_meta_tvalid & ports_open),
     .s_meta_tready     (s_meta_ready_unit),
     .lookup_fmt        (lookup_fmt),
     .lookup_slot       (lookup_slot),
@@ -370,12 +377,12 @@ module oeiras_xsf
     .m_data_tlast  (m_data_tlast),
     .m_data_tuser  (m_data_tuser),
     .m_data_tvalid (m_data_valid_unit),
-    .m_data_tready (m_data_tready),
+    .m_data_tready (m_data_tready & ports_open),
     .m_meta_tdata  (m_meta_tdata),
     .m_meta_tkeep  (m_meta_tkeep),
     .m_meta_tlast  (m_meta_tlast),
     .m_meta_tvalid (m_meta_valid_unit),
-    .m_meta_tready (m_meta_tready),
+    .m_meta_tready (m_meta_tready & ports_open),
     .egress_idle   (egress_idle),
     .bist64        (bist64),
     .bist_clear    (bist_clear),

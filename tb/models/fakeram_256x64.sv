@@ -21,10 +21,12 @@ module fakeram_256x64 (
   // ==========================================================================
 
   // +stuck_macro=<part of the instance path> +stuck_bit=<n> +stuck_value=<0|1>
-  // holds one read bit of every matching instance at a fixed value.
+  // holds one read bit of every matching instance at a fixed value, in every
+  // word or, with +stuck_addr=<n>, in one word only.
   bit stuck_enable;
   int stuck_bit;
   int stuck_value;
+  int stuck_addr;
 
   initial begin : fault_setup
     string target;
@@ -46,15 +48,20 @@ module fakeram_256x64 (
     if (!$value$plusargs("stuck_value=%d", stuck_value)) begin
       stuck_value = 0;
     end
-    if (stuck_enable) begin
+    if (!$value$plusargs("stuck_addr=%d", stuck_addr)) begin
+      stuck_addr = -1;
+    end
+    if (stuck_enable && stuck_addr < 0) begin
       $display("fakeram_256x64 %s: bit %0d stuck at %0d", path, stuck_bit, stuck_value);
+    end else if (stuck_enable) begin
+      $display("fakeram_256x64 %s: bit %0d of word %0d stuck at %0d", path, stuck_bit, stuck_addr, stuck_value);
     end
   end
 
-  function automatic logic [WIDTH-1:0] faulty(input logic [WIDTH-1:0] word);
+  function automatic logic [WIDTH-1:0] faulty(input int address, input logic [WIDTH-1:0] word);
     logic [WIDTH-1:0] result;
     result = word;
-    if (stuck_enable) begin
+    if (stuck_enable && (stuck_addr < 0 || stuck_addr == address)) begin
       result[stuck_bit % WIDTH] = (stuck_value != 0);
     end
     return result;
@@ -77,7 +84,7 @@ module fakeram_256x64 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
-      rd_out <= faulty(memory[addr_in]);
+      rd_out <= faulty(int'(addr_in), memory[addr_in]);
     end else if (ce_in !== 1'b0) begin
       if (control_known) begin
         $display("fakeram_256x64 %m: unknown control at %0t", $time);
