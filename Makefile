@@ -71,6 +71,7 @@ include flow/flow.mk
 PLACED_ODB := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 
 ci:
+	python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
 	$(MAKE) model
 	$(MAKE) fourstate
 	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -96,7 +97,7 @@ signoff: handoff
 signoff-scripts:
 	status=0; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb SCAN_CHAINS=$(FINAL_RESULTS)/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final || status=1; \
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \

@@ -354,11 +354,20 @@ follows as
 
     (9,253 x 1.15 + 10,438) / 0.56 = 37,640 um2
 
-The core is made 218.592 x 181.440 um (39,661 um2), 672 rows of 0.27 um,
-inside a die of 222.912 x 185.760 um with a margin of 2.16 um, a multiple
-of the row height and of the M4 pitch. It leaves about 5% of room for
-growth beyond the estimate, and the outline is fixed at RTL freeze from the
-routed utilization.
+The first outline, a core of 218.592 x 181.440 um (39,661 um2), held that
+estimate with about 5% of room. At RTL freeze the routed cells, taps and
+SRAMs of run R6 took 21,447 um2, 54.1% of it, so the outline was fixed
+from that figure as
+
+    21,447 / 0.56 = 38,298 um2 of core
+
+The core is 214.704 x 178.200 um (38,260 um2, 660 rows of 0.27 um), which
+gives 56.1% at R6's area. It sits inside a die of 219.024 x 182.520 um
+(39,976 um2, aspect 1.200) with a margin of 2.16 um, a multiple of the row
+height and of the M4 pitch. The die width is 507 times 0.432 um, the
+common multiple of the site width and the M4 pitch. The specification's
+goals hold the die at most 40,000 um2 with an aspect of 1.19 to 1.21, and
+the routed utilization must come out between 55.5% and 57%.
 
 Each macro faces its pins, across a channel, to the logic that uses it.
 The regions are given in the following table.
@@ -379,15 +388,19 @@ Corridor                Ingress (west), loader and tweak, engine row with the
 ======================  ======================================================
 
 The south row is 6 x 16.72 + 3 x 14 = 142.3 um wide and the north row
-4 x 33.25 + 24 = 157.0 um, both inside 218.6 um. The corridor between them is
-181.4 - 42.0 - 46.8 = 92.6 um high. Macros sit flush with the core edge and
+4 x 33.25 + 24 = 157.0 um, both inside 214.7 um. The corridor between them is
+178.2 - 42.0 - 46.8 = 89.4 um high. Macros sit flush with the core edge and
 are placed by a script that finds them by master name. A macro with its
 pins east is placed mirrored about the y axis. Soft blockages keep cells
 out of channel mouths that overflow.
 
 Pins are placed by interface, as in the following table. The west and east
 pins use the horizontal layers and the south pins the vertical ones. The
-299 west pins spread over 181 um leave about 0.6 um to each pin.
+299 west pins spread over 178 um leave about 0.6 um to each pin. The TAP
+pins, scan_en and scan_mode sit west of the bank row. Each scan_in and
+scan_out pin is moved by the scan stitch to the south edge below the first
+and last flop of its chain (section 8), over the banks where the chain
+lies above them, since the banks block only M1 to M4.
 
 ==========  ================================================  ======
 Edge        Ports                                             Pins
@@ -405,16 +418,28 @@ Signals are routed on M1 to M7. M8 and M9 carry power only.
 6  Clock tree
 =========================================
 
-The clk trunk runs from the west pin to the core centre and splits into four
-quadrant branches, which are the top-level branches of the tree. Clock gates
-(ICGx2, with the test enable SE driven by ``scan_en``) sit at each engine,
-the expander, the tweak unit and the MBIST sequencers. The tck tree is
-small and serves the TAP from the south edge.
+The tree is built by the flow's tree builder, an H-tree over clustered
+registers, on the clock wire model of M5. Clock gates (ICGx2, with the
+test enable SE driven by ``scan_en``) sit at each engine, the expander, the
+tweak unit and the MBIST sequencers. The tck tree is small and serves the
+TAP from the south edge.
+
+The top-level branches of a tree are the loads of its first net that feeds
+more than one branch with registers below it. Repeaters with one such load
+form the trunk, and loads that reach no register (macro taps, dummy loads)
+are left out. For clk these are the two halves of the builder's H-tree,
+and for tck the eight buffers of its single level. The plan's own trunk to
+the core centre with four quadrant branches is not built. The builder
+balances the levels of its own tree, whereas four separately built
+quadrant trees would have to be balanced against each other by hand, on
+top of the gate balance below. The lockup latches therefore follow the
+branches as built (section 8).
 
 Macro clock pins are taken off the tree before CTS and hung on the register
 tree after it, so that each macro clock leads its wrapper registers by at
-least 55 ps at FF. Each macro gets a buffer of its own beside its clock pin,
-fed from the tree net whose arrival gives that lead. One or two levels above
+least 55 ps at FF. Each macro gets a buffer of its own, halfway between its
+clock pin and the tree net whose arrival gives that lead, so that the tree
+net carries only half the wire to the macro. One or two levels above
 the leaves give only 20 to 40 ps on this tree, because a level adds about
 20 ps at FF, so the tap is chosen by arrival and lies 4 to 9 levels up. This
 covers the macro input hold of 55 ps (estimate, derated) without a chain of
@@ -457,8 +482,12 @@ M9        A bus of four 1.8 um straps at 4 um pitch under each bump column,
           VDD and VSS each at 50 um pitch and offset from each other by 25 um
 ========  ====================================================================
 
-Across the 218.6 um core width the bump pitch gives four VDD and five VSS
-columns, each with four bumps. M8 and M9 have a sheet resistance of about
+Across the 214.7 um core width the bump pitch gives four VDD and five VSS
+columns, each with four bumps, and the easternmost VSS bus keeps three of
+its straps inside the core. The bump grid (pitch, column and row offsets,
+bus offsets) is written once, in the flow's bump file, from which the grid
+script draws the M9 buses and a generator writes the sign-off feed points,
+so both follow the die. M8 and M9 have a sheet resistance of about
 0.4 ohm and a maximum width of 2 um, so a single 1.6 um strap under each
 column dropped 12% of the supply, most of it along M9 and M8 near the bumps.
 Each bump is taken as a 14 um pad that touches all four straps of its bus.
@@ -473,9 +502,26 @@ The IR budget of the grid is derived in section 9.4.
 Full scan uses SDFH flops, which have only a QN output, so the chains
 invert. The 24 chains match the scan channels that the DPU top gives each
 slice, and their lengths are within one flop of each other. They are
-stitched in placement order by an odb script. A DLLx1 lockup latch is
-placed wherever a chain changes clock or quadrant branch. Shift and capture
-run at 100 MHz.
+stitched in placement order by an odb script after global placement. The
+scan ports lie on the south edge, so each chain takes a vertical strip of
+the core with an equal share of the flops, west to east. It runs north
+through the western half of its strip and back south through the eastern
+half, and its scan_in and scan_out pins are moved to the south edge below
+its first and last flop. Head and tail then lie within half the core
+height (89 um) of their pins, where chains cut in horizontal bands reached
+across the whole core. Within each half the flops of one clock gate are
+visited in one run, so that a gated branch is entered and left once. The falling-edge TAP flops
+lead the chain whose strip holds the TAP, ahead of its tck flops.
+
+A lockup latch (DLLx1 behind a rising-edge flop, DHLx1 behind a falling
+one) is placed wherever a chain changes clock or top-level branch of the
+clock tree. The stitch places those at clock changes. The top-level
+branches are those of the tree as built (section 6), so the clock-tree
+step reads them from the tree once it is final, adds a lockup at every
+link between two flops on different branches, clocked with the launching
+flop, and writes the chain definition again. A check on the database then
+follows each chain through the netlist and fails on any such link without
+a lockup. Shift and capture run at 100 MHz.
 
 Memory BIST runs March C- on all ten macros in parallel at clk, with two
 sequencers (256 and 64 words). The algorithm is the following sequence of

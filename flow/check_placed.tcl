@@ -78,13 +78,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The specification's 56% holds after routing. Placement sits below it by the
-# growth still to come from the tree, hold buffers and repair (up to 8 points).
+# The specification's 56% holds after routing, within half a point below and
+# one above. Placement sits below it by the growth still to come from the
+# tree, hold buffers and repair (up to 8 points).
 set stage       [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-set lowest      [expr {$stage eq "final" ? 0.50 : 0.48}]
-check [expr {$utilization >= $lowest && $utilization <= 0.56}] \
-  [format "%s utilization %.1f%% within %.0f%% to 56%% (cells %.0f um2, SRAMs %.0f um2)" \
+set lowest      [expr {$stage eq "final" ? 0.555 : 0.48}]
+check [expr {$utilization >= $lowest && $utilization <= 0.57}] \
+  [format "%s utilization %.1f%% within %.1f%% to 57%% (cells %.0f um2, SRAMs %.0f um2)" \
     $stage [expr {100 * $utilization}] [expr {100 * $lowest}] $cell_area $macro_area]
 
 # The specification allows SLVT on at most a quarter of the cells.
@@ -353,7 +354,7 @@ foreach inst $cells {
     } else {
       lappend plain [$inst getName]
     }
-  } elseif {[regexp {^DFF|^DH|^DL} $master] && ![regexp {^DLLx} $master]} {
+  } elseif {[regexp {^DFF|^DH|^DL} $master] && ![regexp {^(DLLx|DHLx)} $master]} {
     lappend plain [$inst getName]
   }
 }
@@ -365,16 +366,27 @@ check [expr {[llength $loose] == 0}] "every SE pin on scan_en ([llength $loose] 
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The stitch writes the chain definition beside the database. Each chain
-# must run from its scan_in to its scan_out along SI pins, and the lengths
-# may differ by one flop at most.
-set chain_file [file join [file dirname $placed] scan_chains.txt]
-set lengths {}
+# The stitch writes the chain definition beside the database, and the clock
+# tree step writes it again with its lockups. Each chain must run from its
+# scan_in to its scan_out along SI pins, and the lengths may differ by one
+# flop at most.
+set chain_name [expr {$stage in {cts final} ? "scan_chains_cts.txt" : "scan_chains.txt"}]
+set chain_file [file join [file dirname $placed] $chain_name]
+set lengths  {}
+set ports    [dict create]
+set elements [dict create]
 if {[file exists $chain_file]} {
   set handle [open $chain_file]
   foreach line [split [read $handle] "\n"] {
-    if {[lindex $line 0] eq "chain"} {
-      lappend lengths [lindex $line 4]
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      chain {
+        lappend lengths [lindex $fields 4]
+        dict set ports [lindex $fields 1] [lrange $fields 2 3]
+      }
+      flop - lockup {
+        dict lappend elements [lindex $fields 1] [list [lindex $fields 0] [lindex $fields 3] [lindex $fields 5]]
+      }
     }
   }
   close $handle
@@ -405,6 +417,202 @@ for {set c 0} {$c < 24} {incr c} {
   }
 }
 check [expr {[llength $tied] == 0}] "every scan_out driven by its chain [lrange $tied 0 4]"
+
+# ----------------------------------------------------------------------------
+# Chain ends against their ports
+# ----------------------------------------------------------------------------
+
+# Each chain starts and ends next to its own ports on the south edge, so no
+# scan wire crosses the corridor to reach them. Over the bank row the first
+# flops lie 44 um up at best. The bound is half the core height, against up
+# to the whole of it for chains cut in horizontal bands.
+proc pin_centre {name} {
+  lassign [microns [[[ord::get_db_block] findBTerm $name] getBBox]] lx ly ux uy
+  return [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+}
+
+proc inst_centre {name} {
+  lassign [microns [[[ord::get_db_block] findInst $name] getBBox]] lx ly ux uy
+  return [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+}
+
+set end_limit [expr {($core_uy - $core_ly) / 2}]
+set far_ends  {}
+set longest   0.0
+dict for {chain list} $elements {
+  lassign [dict get $ports $chain] scan_in scan_out
+  set flops {}
+  foreach item $list {
+    if {[lindex $item 0] eq "flop"} { lappend flops [lindex $item 1] }
+  }
+  foreach {port flop} [list $scan_in [lindex $flops 0] $scan_out [lindex $flops end]] {
+    lassign [pin_centre $port] px py
+    lassign [inst_centre $flop] fx fy
+    set distance [expr {abs($px - $fx) + abs($py - $fy)}]
+    set longest  [expr {max($longest, $distance)}]
+    if {$distance > $end_limit} {
+      lappend far_ends [format "%s %.0f um" $port $distance]
+    }
+  }
+  lassign [pin_centre $scan_in] ix iy
+  lassign [pin_centre $scan_out] ox oy
+  puts [format "chain %2d  head %6.1f um from %s, tail %6.1f um from %s" $chain \
+    [expr {abs($ix - [lindex [inst_centre [lindex $flops 0]] 0]) + abs($iy - [lindex [inst_centre [lindex $flops 0]] 1])}] $scan_in \
+    [expr {abs($ox - [lindex [inst_centre [lindex $flops end]] 0]) + abs($oy - [lindex [inst_centre [lindex $flops end]] 1])}] $scan_out]
+}
+check [expr {[dict size $elements] == 24 && [llength $far_ends] == 0}] \
+  [format "chain heads and tails within %.0f um of their ports (longest %.1f um) %s" $end_limit $longest [lrange $far_ends 0 3]]
+
+# ----------------------------------------------------------------------------
+# Lockups against the built tree
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, each chain is followed pin by pin through the
+# netlist, and every link between flops of different clocks or different
+# top-level branches of the built tree must pass a lockup latch, unless it
+# runs from a falling-edge flop to a rising-edge one, which is half a cycle
+# long already. The branches
+# are read from the tree: below each clock port the single-load repeaters are
+# the trunk, and each load of the first net that fans out starts a branch.
+proc passes_through {inst} {
+  return [regexp {^(BUF|HB|INV|CLKBUF)} [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} { return [$inst findITerm GCLK] }
+  if {[passes_through $inst]} { return [$inst findITerm Y] }
+  return NULL
+}
+
+# Register sinks below a clock pin
+proc sinks_below {load} {
+  set found   {}
+  set pending [list [$load getInst]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending inst]
+    set output [clock_output $inst]
+    if {$output eq "NULL"} {
+      if {![[$inst getMaster] isBlock]} { lappend found [$inst getName] }
+      continue
+    }
+    if {[$output getNet] eq "NULL"} continue
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal]} { lappend pending [$next getInst] }
+    }
+  }
+  return $found
+}
+
+# Loads that reach no register (macro taps, dummy loads) are left out, so
+# the trunk ends at the first net with two loads that reach registers.
+proc tree_of {port} {
+  set found [dict create]
+  set net   [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set live {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sinks [sinks_below $iterm]
+      if {[llength $sinks] > 0} { lappend live [list $iterm $sinks] }
+    }
+    if {[llength $live] != 1} break
+    set output [clock_output [[lindex $live 0 0] getInst]]
+    if {$output eq "NULL"} break
+    set net [$output getNet]
+  }
+  foreach item $live {
+    lassign $item load sinks
+    foreach name $sinks {
+      dict set found $name "$port/[[$load getInst] getName]"
+    }
+  }
+  return $found
+}
+
+# Instance that drives a pin through buffers and inverters, or the port name
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {![passes_through $inst]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Scan input pins of an element: SI, D of a lockup, or the scan mux inputs
+proc scan_inputs {name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  if {$inst eq "NULL"} { return {} }
+  if {[$inst findITerm SI] ne "NULL"} { return [list [$inst findITerm SI]] }
+  if {[regexp {^DLL|^DHL} [[$inst getMaster] getName]]} { return [list [$inst findITerm D]] }
+  set mux [$block findInst "${name}_scan_mux"]
+  if {$mux eq "NULL"} { return {} }
+  return [lmap pin {A1 A2 B1 B2} {$mux findITerm $pin}]
+}
+
+if {$stage in {cts final}} {
+  set branch_of [dict merge [tree_of clk] [tree_of tck]]
+  set branches  [lsort -unique [dict values $branch_of]]
+  puts "top-level branches of the built tree: [join $branches {, }]"
+
+  set broken    {}
+  set unlatched {}
+  set crossings 0
+  dict for {chain list} $elements {
+    lassign [dict get $ports $chain] scan_in scan_out
+    set source  $scan_in
+    set last    {}
+    set latched 0
+    foreach item $list {
+      lassign $item kind name edge
+      set linked [lmap pin [scan_inputs $name] {scan_source $pin}]
+      if {$source ni $linked} {
+        lappend broken "$name (not after $source)"
+      }
+      if {$kind eq "lockup"} {
+        set latched 1
+      } else {
+        set here [expr {[dict exists $branch_of $name] ? [dict get $branch_of $name] : "none"}]
+        set half [expr {[lindex $last 2] eq "fall" && $edge eq "rise"}]
+        if {$last ne "" && $here ne [lindex $last 1]} {
+          incr crossings
+          if {!$latched && !$half} {
+            lappend unlatched "[lindex $last 0] -> $name"
+          }
+        }
+        set last    [list $name $here $edge]
+        set latched 0
+      }
+      set source $name
+    }
+    set pad [[[ord::get_db_block] findBTerm $scan_out] getNet]
+    set tail_source {}
+    foreach iterm [$pad getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tail_source [scan_source [[$iterm getInst] findITerm A]]
+        if {![passes_through [$iterm getInst]]} { set tail_source [[$iterm getInst] getName] }
+      }
+    }
+    if {$tail_source ne $source} {
+      lappend broken "$scan_out (not after $source)"
+    }
+  }
+  check [expr {[llength $branches] > 1 && [llength $broken] == 0}] \
+    "chain definition matches the netlist link by link ([llength $broken] broken) [lrange $broken 0 3]"
+  check [expr {[llength $unlatched] == 0}] \
+    "every link across clocks or top-level branches passes a lockup ($crossings crossings, [llength $unlatched] without) [lrange $unlatched 0 3]"
+}
 
 puts ""
 if {$failures} {

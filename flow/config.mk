@@ -27,6 +27,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The stock stage reports time the whole design at two corners, eight minutes
+# at the floorplan alone. The project's own reports take their place.
+export SKIP_REPORT_METRICS = 1
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -46,13 +50,12 @@ export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die 1.2:1, 688 rows high. The core sits 2.16 um inside it, a multiple of
-# both the row height and the M4 pitch, so rows and the SRAMs' M4 pins share
-# one grid. The core (39,661 um2) holds the first synthesis at two engines
-# (9,253 um2 of cells) with 15% growth to routing and the 10,438 um2 of SRAMs
-# at 56%.
-export DIE_AREA  = 0 0 222.912 185.760
-export CORE_AREA = 2.160 2.160 220.752 183.600
+# Die 1.2:1, 676 rows high and 507 times 0.432 um wide, so that rows, sites
+# and the SRAMs' M4 pins share one grid. The core sits 2.16 um inside it. The
+# core (38,260 um2) holds R6's routed 21,447 um2 of cells, taps and SRAMs at
+# 56.1%.
+export DIE_AREA  = 0 0 219.024 182.520
+export CORE_AREA = 2.160 2.160 216.864 180.360
 
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -67,6 +70,18 @@ export PDN_TCL             = flow/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# R6 left five pins over the 320 ps slew limit at SS once routed wires took
+# the place of the estimate, so slew and capacitance are repaired with 20% to
+# spare. Hold is repaired to 4 ps past zero, which covers the step from
+# estimated to extracted wires that left 94 endpoints a few ps short at FF.
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
+export HOLD_SLACK_MARGIN = 4
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -209,12 +209,40 @@ proc drop_idle_repeaters {} {
   }
 }
 
+# No repeaters go into the builder's nets after CTS. repair_clock_nets at
+# 40 um put 19 of them into the H-tree's upper levels and spread the
+# register arrivals from 45 to 165 ps at SS.
 proc settle_clock_nets {} {
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 40
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The builder's trunk, from the clk port down to the first net that feeds
+# both its register tree and its gate tree, is driven by one BUFx6f over
+# the long net to the two roots, which left 90 ps of slew at TT there. Each
+# driver on the trunk takes the largest buffer, which speeds both roots
+# alike and so keeps the tree's balance.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_net    [[[ord::get_db_block] findBTerm clk] getNet]
+while {$trunk_net ne "NULL"} {
+  set loads {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} break
+  set repeater [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$repeater getMaster] getName]]} break
+  set trunk_net [[$repeater findITerm Y] getNet]
+  puts "Clock tree: trunk repeater [$repeater getName] [[$repeater getMaster] getName] -> [$trunk_master getName]"
+  $repeater swapMaster $trunk_master
+}
+settle_clock_nets
 
 # ----------------------------------------------------------------------------
 # Macro clocks
@@ -324,24 +352,28 @@ for {set round 0} {$round < 5} {incr round} {
       if {$time > $ceiling} continue
       set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
       if {$time >= $floor && ($best eq "" || $distance < [lindex $best 1])} {
-        set best [list $net $distance]
+        set best [list $net $distance $tap_x $tap_y]
       }
       set cost [expr {$ceiling - $time + $distance / 10.0}]
       if {$fallback eq "" || $cost < [lindex $fallback 1]} {
-        set fallback [list $net $cost]
+        set fallback [list $net $cost $tap_x $tap_y]
       }
     }
     if {$best eq ""} {
       set best $fallback
     }
     if {$best eq ""} {
-      set best [list [lindex [lindex [lsort -real -index 1 $taps] 0] 0] 0]
+      set best [list {*}[lindex [lsort -real -index 1 $taps] 0 0] 0 $x $y]
     }
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect [lindex $best 0]
+
+    # Halfway between tap and pin, so that the tree net carries only half
+    # the wire to the macro
+    $buffer setLocation [expr {([lindex $best 2] + $x) / 2}] [expr {([lindex $best 3] + $y) / 2}]
   }
 
   drop_idle_repeaters
@@ -475,7 +507,9 @@ dict for {name times} $arrivals {
 # A port register more than 30 ps from the mean at SS moves to the nearest
 # leaf net within 40 um whose registers arrive within 15 ps of the mean, at
 # most four to a leaf so that its arrival stays put, else to the nearest
-# tree net within 40 um that arrives that close to the mean.
+# tree net within 40 um that arrives that close to the mean. Tighter
+# windows moved 200 to 400 registers and left the worst further out (51 to
+# 105 ps), because the added loads and repeaters moved the leaves.
 set port_window 30
 set leaf_window 15
 set leaf_reach  40
@@ -618,6 +652,25 @@ settle_clock_nets
 lassign [port_spread $ports_registers $slow_corner] mean worst
 puts [format "Clock tree: %d port registers, %d moved, mean %.1f ps, worst %.1f ps from it at %s" \
         [llength $ports_registers] $moved $mean $worst $slow_corner]
+set outliers {}
+foreach register $ports_registers {
+  set time [clock_arrival [sta_pin [$register findITerm CLK]] $slow_corner]
+  if {$time ne ""} {
+    lappend outliers [list [expr {$time - $mean}] [$register getName] [clock_source $register]]
+  }
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $outliers] 0 2] {
+  puts [format "Clock tree: port register %+6.1f ps  %s (%s)" {*}$item]
+}
+foreach item [lrange [lsort -real -increasing -index 0 $outliers] 0 2] {
+  puts [format "Clock tree: port register %+6.1f ps  %s (%s)" {*}$item]
+}
+
+# ----------------------------------------------------------------------------
+# Lockups at the tree's branches
+# ----------------------------------------------------------------------------
+
+source flow/scan_lockups.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -627,4 +680,5 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement

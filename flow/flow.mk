@@ -46,13 +46,14 @@ report-placed: place
 
 # Scan shift simulation of the stitched placed netlist
 .PHONY: scan-shift
-SCAN_DB ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+SCAN_DB     ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
 scan-shift: place
 	mkdir -p $(FLOW_WORK)/shift
 	DB_IN=$(SCAN_DB) NETLIST_OUT=$(FLOW_WORK)/shift/netlist.v \
 	  openroad -exit -no_splash scripts/write_netlist.tcl > $(FLOW_WORK)/shift/write.log 2>&1
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_WORK)/shift/netlist.v \
-	  --chains $(dir $(SCAN_DB))scan_chains.txt --work $(FLOW_WORK)/shift
+	  --chains $(SCAN_CHAINS) --work $(FLOW_WORK)/shift
 
 # Clock tree, routing and the final database with its GDS
 .PHONY: cts groute route final
@@ -83,7 +84,7 @@ eco: route
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco.tcl \
 	    > $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco/5_4_eco.log 2>&1
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.sdc $(ECO_DIR)/5_route.sdc
-	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains_cts.txt $(ECO_DIR)/scan_chains_cts.txt
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 # Hand-off views of the final database: GDS, LEF, netlist, SPEF and Liberty
@@ -94,7 +95,7 @@ FINAL_DIR    = $(FLOW_WORK)/results/asap7/oeiras_xsf/base
 handoff: final
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/oeiras_xsf.gds
-	cp $(FINAL_DIR)/scan_chains.txt $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
+	cp $(FINAL_DIR)/scan_chains_cts.txt $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
 	for mode in func bist shift capture jtag; do \
 	  cp flow/constraints/$$mode.sdc $(HANDOFF_DIR)/oeiras_xsf_$$mode.sdc; done
 	cp flow/constraints/xsf_common.sdc $(HANDOFF_DIR)/
@@ -105,3 +106,13 @@ handoff: final
 	      openroad -exit -no_splash -threads $(FLOW_CORES) flow/handoff.tcl \
 	      > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
 	  done
+
+# Floorplan picture of a database: outlines, rows, cells, macros and mesh
+.PHONY: layout-png
+LAYOUT_DB    ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/6_final.odb
+LAYOUT_PNG   ?= runs/routed.png
+LAYOUT_JSON   = build/picture/$(notdir $(LAYOUT_DB:.odb=.json))
+layout-png:
+	mkdir -p $(dir $(LAYOUT_JSON))
+	openroad -python -no_splash scripts/layout_shapes.py $(LAYOUT_DB) $(LAYOUT_JSON)
+	klayout -zz -r scripts/layout_png.py -rd shapes=$(LAYOUT_JSON) -rd out=$(LAYOUT_PNG)

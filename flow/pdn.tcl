@@ -32,9 +32,15 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # bring the drop along the mesh under a tenth of that. pdngen drops the
 # middle straps of a bus at gaps under 2.2 um, hence the 4 um strap pitch.
 add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 4.450  -pitch 12.5 -offset 6.000
-foreach offset {5.200 9.200 13.200 17.200} {
-  add_pdn_stripe -grid core -layer M9 -nets VSS -width 1.800 -pitch 50.0 -offset $offset
-  add_pdn_stripe -grid core -layer M9 -nets VDD -width 1.800 -pitch 50.0 -offset [expr {$offset + 25.0}]
+# The buses sit under the bump columns of flow/bumps.tcl, whose grid is in die
+# coordinates, while pdngen counts offsets from the core edge.
+source flow/bumps.tcl
+set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach offset $bus_offsets {
+  add_pdn_stripe -grid core -layer M9 -nets VSS -width $bus_width -pitch $bump_pitch \
+    -offset [expr {$bump_vss_x + $offset - $core_lx}]
+  add_pdn_stripe -grid core -layer M9 -nets VDD -width $bus_width -pitch $bump_pitch \
+    -offset [expr {$bump_vdd_x + $offset - $core_lx}]
 }
 
 # Vias

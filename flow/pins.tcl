@@ -59,6 +59,9 @@ set_io_pin_constraint -region right:[expr {$middle + 0.5}]-$side_top \
 # South: scan and TAP
 # ----------------------------------------------------------------------------
 
+# The scan stitch moves each scan_in and scan_out pin along the south edge to
+# below its chain's first and last flop.
+
 set_io_pin_constraint -region bottom:[expr {$die_lx + 1}]-$south_lx \
   -pin_names [get_ports {scan_en scan_mode scan_in[*] tck tms tdi trst_n}]
 set_io_pin_constraint -region bottom:$south_ux-[expr {$die_ux - 1}] \

@@ -132,6 +132,63 @@ dict for {port times} $registers {
           [lindex $early 0] [lindex $late 0] [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}]]
 }
 
+# Late latency by the clock gate above each clk register, which shows how
+# far the gated branches sit from the ungated tree
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+
+set groups [dict create]
+foreach item $sinks {
+  lassign $item port iterm
+  if {$port ne "clk" || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+  set times [latency [sta_pin $iterm]]
+  if {[dict exists $times max]} {
+    dict lappend groups [gate_above $iterm] [dict get $times max]
+  }
+}
+puts ""
+puts [format "%-44s %9s %8s %8s %8s" "clk registers by gate" registers "min ps" "mean ps" "max ps"]
+dict for {gate times} $groups {
+  set sorted [lsort -real $times]
+  puts [format "%-44s %9d %8.1f %8.1f %8.1f" $gate [llength $times] [lindex $sorted 0] \
+          [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $sorted end]]
+}
+
+# Launch-to-capture skew of the worst setup paths between clk registers,
+# late latency at both ends, against the 30 ps of the stage budget
+set skew_limit 30
+set local_skews {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set from [get_property $path startpoint]
+  set to   [get_property $path endpoint]
+  if {[get_property $from direction] ne "output" || [get_property [get_property $path endpoint_clock] name] ne "clk"} continue
+  set launch  [sta::sta_to_db_inst [get_cells -of_objects $from]]
+  set capture [sta::sta_to_db_inst [get_cells -of_objects $to]]
+  if {[$launch findITerm CLK] eq "NULL" || [$capture findITerm CLK] eq "NULL"} continue
+  set early [latency [sta_pin [$launch findITerm CLK]]]
+  set late  [latency [sta_pin [$capture findITerm CLK]]]
+  if {![dict exists $early max] || ![dict exists $late max] || [dict get $early clock] ne "clk"} continue
+  lappend local_skews [list [expr {[dict get $early max] - [dict get $late max]}] \
+    [get_property $path slack] [get_full_name $from] [get_full_name $to]]
+}
+set local_skews [lsort -real -decreasing -index 0 $local_skews]
+puts ""
+puts [format "Launch after capture on the %d worst setup paths between clk registers, the worst:" [llength $local_skews]]
+foreach item [lrange $local_skews 0 4] {
+  puts [format "  %6.1f ps  slack %7.1f ps  %s -> %s" {*}$item]
+}
+
 # ----------------------------------------------------------------------------
 # Macro lead
 # ----------------------------------------------------------------------------

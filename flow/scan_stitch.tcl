@@ -5,11 +5,8 @@
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
 set chains 24
-
-set core      [$block getCoreArea]
-set centre_x  [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y  [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # ----------------------------------------------------------------------------
 # Net tracing
@@ -125,14 +122,6 @@ foreach inst [$block getInsts] {
     incr inversions
   }
 
-  # The quadrant is that of the outermost clock gate, which is where the
-  # register's branch leaves the top of the tree.
-  set anchor [expr {$gate eq "NULL" ? $inst : $gate}]
-  set box    [$anchor getBBox]
-  set x      [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y      [expr {([$box yMin] + [$box yMax]) / 2}]
-  set quadrant [expr {$y < $centre_y ? "S" : "N"}][expr {$x < $centre_x ? "W" : "E"}]
-
   set box [$inst getBBox]
   set cell [dict create \
     inst      $inst \
@@ -141,8 +130,8 @@ foreach inst [$block getInsts] {
     output    [$inst findITerm QN] \
     clock     [[$inst findITerm CLK] getNet] \
     root      $root \
+    gate      [expr {$gate eq "NULL" ? "" : [$gate getName]}] \
     edge      [expr {$inversions % 2 ? "fall" : "rise"}] \
-    quadrant  $quadrant \
     x         [expr {([$box xMin] + [$box xMax]) / 2}] \
     y         [expr {([$box yMin] + [$box yMax]) / 2}]]
   lappend cells $cell
@@ -157,7 +146,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The main clock has quadrant branches, every other clock is one group.
+# Lockups go in here only where a chain changes clock. Where it crosses a
+# top-level branch of the built tree, the clock-tree hook adds them.
 set population [dict create]
 foreach cell $cells {
   dict incr population [dict get $cell root]
@@ -166,11 +156,7 @@ set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $populatio
 
 set index 0
 foreach cell $cells {
-  if {[dict get $cell root] eq $main_clock} {
-    dict set cell group "$main_clock/[dict get $cell quadrant]"
-  } else {
-    dict set cell group [dict get $cell root]
-  }
+  dict set cell group [dict get $cell root]
   lset cells $index $cell
   incr index
 }
@@ -310,6 +296,44 @@ proc snake {members west_to_east} {
   return $ordered
 }
 
+proc sort_by {members key order} {
+  set keyed {}
+  foreach cell $members {
+    lappend keyed [list [dict get $cell $key] $cell]
+  }
+  return [lmap item [lsort -integer $order -index 0 $keyed] {lindex $item 1}]
+}
+
+# Half a strip: the group (ungated, or one gate's flops) of the lowest flop
+# first, going up, then each other group in turn, coming down and going up
+# again. The half going down is the same sequence reversed, so either way
+# the half's outer end is its lowest flop.
+proc strip_half {members direction} {
+  set groups [dict create]
+  set lowest {}
+  foreach cell $members {
+    dict lappend groups [dict get $cell gate] $cell
+    if {$lowest eq "" || [dict get $cell y] < [dict get $lowest y]} {
+      set lowest $cell
+    }
+  }
+  if {$lowest eq ""} {
+    return {}
+  }
+  set first    [dict get $lowest gate]
+  set sequence [sort_by [dict get $groups $first] y -increasing]
+  set order    -decreasing
+  foreach gate [lsort [dict keys $groups]] {
+    if {$gate eq $first} continue
+    set sequence [concat $sequence [sort_by [dict get $groups $gate] y $order]]
+    set order    [expr {$order eq "-decreasing" ? "-increasing" : "-decreasing"}]
+  }
+  if {$direction eq "up"} {
+    return $sequence
+  }
+  return [lreverse $sequence]
+}
+
 # Chain lengths
 set total  [llength $cells]
 set base   [expr {$total / $chains}]
@@ -323,30 +347,26 @@ if {$lead_count > $base} {
   utl::error FLW 24 "$lead_count falling-edge and side-clock flops do not fit one chain of $base."
 }
 
-# The main clock's flops are cut into horizontal bands of equal count, south
-# to north. The band nearest the side clocks' flops starts with them.
-set keyed {}
-foreach cell $main {
-  lappend keyed [list [dict get $cell y] $cell]
-}
-set main {}
-foreach item [lsort -integer -index 0 $keyed] {
-  lappend main [lindex $item 1]
-}
-set side_band 0
+# The scan ports sit on the south edge, so each chain is a vertical strip of
+# equal count, west to east. It runs north up the western half of its strip
+# and back south down the eastern half, so that both ends lie at the strip's
+# southern end, next to the ports that the stitch places there. The strip
+# nearest the side clocks' flops starts with them.
+set main [sort_by $main x -increasing]
+set side_strip 0
 if {$lead_count > 0} {
   set sum 0
   foreach cell [concat $heads $side] {
-    incr sum [dict get $cell y]
+    incr sum [dict get $cell x]
   }
-  set mean_y [expr {$sum / $lead_count}]
-  set below 0
+  set mean_x [expr {$sum / $lead_count}]
+  set west 0
   foreach cell $main {
-    if {[dict get $cell y] < $mean_y} {
-      incr below
+    if {[dict get $cell x] < $mean_x} {
+      incr west
     }
   }
-  set side_band [expr {min($chains - 1, $below / $base)}]
+  set side_strip [expr {min($chains - 1, $west / $base)}]
 }
 
 set bands {}
@@ -354,28 +374,20 @@ set start 0
 for {set c 0} {$c < $chains} {incr c} {
   set count [lindex $lengths $c]
   set band  {}
-  if {$c == $side_band} {
+  if {$c == $side_strip} {
     set count [expr {$count - $lead_count}]
     set band  [concat $heads [snake $side 1]]
   }
   set members [lrange $main $start [expr {$start + $count - 1}]]
   incr start $count
 
-  # Within a band the quadrant segments run south-west, north-west,
-  # north-east, south-east. A band across the centre line runs its western
-  # segments east then west and its eastern ones likewise, so that it turns
-  # back at the centre and at the east edge.
-  set segments [dict create SW {} NW {} NE {} SE {}]
-  foreach cell $members {
-    dict lappend segments [dict get $cell quadrant] $cell
-  }
-  set straddle [expr {[llength [concat [dict get $segments SW] [dict get $segments SE]]] > 0
-                   && [llength [concat [dict get $segments NW] [dict get $segments NE]]] > 0}]
-  dict for {quadrant segment} $segments {
-    set eastward [expr {!$straddle || $quadrant in {SW NE}}]
-    set band [concat $band [snake $segment $eastward]]
-  }
-  lappend bands $band
+  # Each gated branch is visited in one run, so that the chain enters and
+  # leaves it once and a gate hung on another top-level branch costs two
+  # lockups, not one at every step between gated and ungated neighbours.
+  set half  [expr {[llength $members] / 2}]
+  set north [strip_half [lrange $members 0 [expr {$half - 1}]] up]
+  set south [strip_half [lrange $members $half end] down]
+  lappend bands [concat $band $north $south]
 }
 
 # ----------------------------------------------------------------------------
@@ -419,7 +431,58 @@ for {set c 0} {$c < $chains} {incr c} {
 # Ports
 # ----------------------------------------------------------------------------
 
-# Each band takes the free port pair nearest its two ends.
+# Strips take the port pairs in order from west to east. Each port then moves
+# on the south edge to below its chain's end, on the edge's pin layer, so the
+# scan wires run straight north and cross no other strip.
+set port_of [dict create]
+for {set b 0} {$b < $chains} {incr b} {
+  dict set port_of $b $b
+}
+
+set pin_layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+set pin_pitch [$pin_layer getPitchX]
+set die       [$block getDieArea]
+set pin_used  [dict create]
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] == [$die yMin] && ![string match scan_in* [$port getName]]
+        && ![string match scan_out* [$port getName]]} {
+      set track [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $pin_pitch)}]
+      foreach near [list [expr {$track - 1}] $track [expr {$track + 1}]] {
+        dict set pin_used $near 1
+      }
+    }
+  }
+}
+
+proc move_pin {name x} {
+  upvar pin_layer layer pin_pitch pitch die die core core pin_used used
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set box    [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set size   [list [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double([$box yMax] - [$box yMin]) / $dbu}]]
+  set track  [expr {round(double(max([$core xMin], min([$core xMax], $x))) / $pitch)}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+      if {[dict exists $used $candidate]} continue
+      dict set used $candidate 1
+      dict set used [expr {$candidate + 1}] 1
+      dict set used [expr {$candidate - 1}] 1
+      place_pin -pin_name $name -layer [$layer getName] -pin_size $size -force_to_die_boundary \
+        -location [list [expr {double($candidate * $pitch) / $dbu}] [expr {double([$die yMin]) / $dbu}]]
+      return
+    }
+  }
+  utl::error FLW 27 "No free track on the south edge for $name."
+}
+
+dict for {b c} $port_of {
+  move_pin "scan_in\[$c\]" [dict get [lindex $bands $b 0] x]
+  move_pin "scan_out\[$c\]" [dict get [lindex $bands $b end] x]
+}
+
+# Each band's ports, with their distance from the chain ends
 proc pin_point {port} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -428,28 +491,6 @@ proc pin_point {port} {
   set y     [expr {([$box yMin] + [$box yMax]) / 2}]
   return [list [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}] \
                [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]]
-}
-
-set costs {}
-for {set b 0} {$b < $chains} {incr b} {
-  set band  [lindex $bands $b]
-  set first [lindex $band 0]
-  set final [lindex $band end]
-  for {set c 0} {$c < $chains} {incr c} {
-    lassign [pin_point "scan_in\[$c\]"] in_x in_y
-    lassign [pin_point "scan_out\[$c\]"] out_x out_y
-    set cost [expr {abs([dict get $first x] - $in_x) + abs([dict get $first y] - $in_y)
-                  + abs([dict get $final x] - $out_x) + abs([dict get $final y] - $out_y)}]
-    lappend costs [list $cost $b $c]
-  }
-}
-set port_of [dict create]
-set taken   [dict create]
-foreach item [lsort -integer -index 0 $costs] {
-  lassign $item cost b c
-  if {[dict exists $port_of $b] || [dict exists $taken $c]} continue
-  dict set port_of $b $c
-  dict set taken $c 1
 }
 
 # ----------------------------------------------------------------------------
@@ -525,7 +566,7 @@ dict for {b c} $port_of {
       [$latch findITerm Q] connect $latched
       place_at $latch [list [dict get $previous x] [dict get $previous y]]
       lappend lines [list lockup $c $position [$latch getName] [dict get $previous root] \
-                       [expr {[dict get $previous edge] eq "rise" ? "low" : "high"}] [dict get $previous quadrant] $parity]
+                       [expr {[dict get $previous edge] eq "rise" ? "low" : "high"}] - $parity]
       set net $latched
       incr lockups
     }
@@ -539,7 +580,7 @@ dict for {b c} $port_of {
 
     set parity [expr {!$parity}]
     lappend lines [list flop $c $position [dict get $cell name] [dict get $cell root] \
-                     [dict get $cell edge] [dict get $cell quadrant] $parity]
+                     [dict get $cell edge] - $parity]
     incr position
     set previous $cell
   }
@@ -590,17 +631,21 @@ if {[info exists ::env(SCAN_CHAINS_FILE)]} {
 }
 set file [open $path w]
 puts $file "# chain   index  scan_in  scan_out  length  inverting"
-puts $file "# flop    chain  position  instance  clock  edge  quadrant  parity"
-puts $file "# lockup  chain  position  instance  clock  phase  quadrant  parity"
+puts $file "# flop    chain  position  instance  clock  edge  branch  parity"
+puts $file "# lockup  chain  position  instance  clock  phase  branch  parity"
+puts $file "# first   instance  source (a synchronizer first stage)"
 for {set c 0} {$c < $chains} {incr c} {
   lassign [dict get $summary $c] length parity
   puts $file [format "chain   %-2d  scan_in\[%d\]  scan_out\[%d\]  %d  %d" $c $c $c $length $parity]
 }
 for {set c 0} {$c < $chains} {incr c} {
   foreach line [dict get $records $c] {
-    lassign $line kind chain position name root edge quadrant parity
-    puts $file [format "%-7s %-2d %4d  %s  %s  %s  %s  %d" $kind $chain $position $name $root $edge $quadrant $parity]
+    lassign $line kind chain position name root edge branch parity
+    puts $file [format "%-7s %-2d %4d  %s  %s  %s  %s  %d" $kind $chain $position $name $root $edge $branch $parity]
   }
+}
+dict for {name source} $first_stages {
+  puts $file [format "first   %s  %s" $name $source]
 }
 close $file
 

@@ -2,7 +2,7 @@
 # oeiras_xsf.toml   sign-off configuration of the slice
 # ------------------------------------------------------------------
 
-include = "signoff/oeiras_xsf.limits.toml"
+include = ["signoff/oeiras_xsf.limits.toml", "signoff/oeiras_xsf.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -55,88 +55,12 @@ sdc  = ["flow/constraints/jtag.sdc"]
 # Power
 # ------------------------------------------------------------------
 
-# Each bump is a 14 um pad over the four-strap M9 bus of its net (flow/pdn.tcl),
-# VSS columns at x = 13.36 + 50k um and VDD columns 25 um east of them, rows at
-# y = 25 + 50k um. A pad touches every strap of its bus, so each bump feeds
-# the grid at four straps by three rows 5 um apart.
+# Each bump is a 14 um pad over the four-strap M9 bus of its net. The bump grid
+# is flow/bumps.tcl, and scripts/power_sources.py writes the feed points of
+# each pad (every strap of its bus, three rows 5 um apart) into
+# signoff/oeiras_xsf.power.toml.
 [power]
 mode = "func"
-sources.VDD = [
-    ["M9", 32.36, 20.0], ["M9", 32.36, 25.0], ["M9", 32.36, 30.0], ["M9", 36.36, 20.0], ["M9", 36.36, 25.0], ["M9", 36.36, 30.0],
-    ["M9", 40.36, 20.0], ["M9", 40.36, 25.0], ["M9", 40.36, 30.0], ["M9", 44.36, 20.0], ["M9", 44.36, 25.0], ["M9", 44.36, 30.0],
-    ["M9", 32.36, 70.0], ["M9", 32.36, 75.0], ["M9", 32.36, 80.0], ["M9", 36.36, 70.0], ["M9", 36.36, 75.0], ["M9", 36.36, 80.0],
-    ["M9", 40.36, 70.0], ["M9", 40.36, 75.0], ["M9", 40.36, 80.0], ["M9", 44.36, 70.0], ["M9", 44.36, 75.0], ["M9", 44.36, 80.0],
-    ["M9", 32.36, 120.0], ["M9", 32.36, 125.0], ["M9", 32.36, 130.0], ["M9", 36.36, 120.0], ["M9", 36.36, 125.0], ["M9", 36.36, 130.0],
-    ["M9", 40.36, 120.0], ["M9", 40.36, 125.0], ["M9", 40.36, 130.0], ["M9", 44.36, 120.0], ["M9", 44.36, 125.0], ["M9", 44.36, 130.0],
-    ["M9", 32.36, 170.0], ["M9", 32.36, 175.0], ["M9", 32.36, 180.0], ["M9", 36.36, 170.0], ["M9", 36.36, 175.0], ["M9", 36.36, 180.0],
-    ["M9", 40.36, 170.0], ["M9", 40.36, 175.0], ["M9", 40.36, 180.0], ["M9", 44.36, 170.0], ["M9", 44.36, 175.0], ["M9", 44.36, 180.0],
-    ["M9", 82.36, 20.0], ["M9", 82.36, 25.0], ["M9", 82.36, 30.0], ["M9", 86.36, 20.0], ["M9", 86.36, 25.0], ["M9", 86.36, 30.0],
-    ["M9", 90.36, 20.0], ["M9", 90.36, 25.0], ["M9", 90.36, 30.0], ["M9", 94.36, 20.0], ["M9", 94.36, 25.0], ["M9", 94.36, 30.0],
-    ["M9", 82.36, 70.0], ["M9", 82.36, 75.0], ["M9", 82.36, 80.0], ["M9", 86.36, 70.0], ["M9", 86.36, 75.0], ["M9", 86.36, 80.0],
-    ["M9", 90.36, 70.0], ["M9", 90.36, 75.0], ["M9", 90.36, 80.0], ["M9", 94.36, 70.0], ["M9", 94.36, 75.0], ["M9", 94.36, 80.0],
-    ["M9", 82.36, 120.0], ["M9", 82.36, 125.0], ["M9", 82.36, 130.0], ["M9", 86.36, 120.0], ["M9", 86.36, 125.0], ["M9", 86.36, 130.0],
-    ["M9", 90.36, 120.0], ["M9", 90.36, 125.0], ["M9", 90.36, 130.0], ["M9", 94.36, 120.0], ["M9", 94.36, 125.0], ["M9", 94.36, 130.0],
-    ["M9", 82.36, 170.0], ["M9", 82.36, 175.0], ["M9", 82.36, 180.0], ["M9", 86.36, 170.0], ["M9", 86.36, 175.0], ["M9", 86.36, 180.0],
-    ["M9", 90.36, 170.0], ["M9", 90.36, 175.0], ["M9", 90.36, 180.0], ["M9", 94.36, 170.0], ["M9", 94.36, 175.0], ["M9", 94.36, 180.0],
-    ["M9", 132.36, 20.0], ["M9", 132.36, 25.0], ["M9", 132.36, 30.0], ["M9", 136.36, 20.0], ["M9", 136.36, 25.0], ["M9", 136.36, 30.0],
-    ["M9", 140.36, 20.0], ["M9", 140.36, 25.0], ["M9", 140.36, 30.0], ["M9", 144.36, 20.0], ["M9", 144.36, 25.0], ["M9", 144.36, 30.0],
-    ["M9", 132.36, 70.0], ["M9", 132.36, 75.0], ["M9", 132.36, 80.0], ["M9", 136.36, 70.0], ["M9", 136.36, 75.0], ["M9", 136.36, 80.0],
-    ["M9", 140.36, 70.0], ["M9", 140.36, 75.0], ["M9", 140.36, 80.0], ["M9", 144.36, 70.0], ["M9", 144.36, 75.0], ["M9", 144.36, 80.0],
-    ["M9", 132.36, 120.0], ["M9", 132.36, 125.0], ["M9", 132.36, 130.0], ["M9", 136.36, 120.0], ["M9", 136.36, 125.0], ["M9", 136.36, 130.0],
-    ["M9", 140.36, 120.0], ["M9", 140.36, 125.0], ["M9", 140.36, 130.0], ["M9", 144.36, 120.0], ["M9", 144.36, 125.0], ["M9", 144.36, 130.0],
-    ["M9", 132.36, 170.0], ["M9", 132.36, 175.0], ["M9", 132.36, 180.0], ["M9", 136.36, 170.0], ["M9", 136.36, 175.0], ["M9", 136.36, 180.0],
-    ["M9", 140.36, 170.0], ["M9", 140.36, 175.0], ["M9", 140.36, 180.0], ["M9", 144.36, 170.0], ["M9", 144.36, 175.0], ["M9", 144.36, 180.0],
-    ["M9", 182.36, 20.0], ["M9", 182.36, 25.0], ["M9", 182.36, 30.0], ["M9", 186.36, 20.0], ["M9", 186.36, 25.0], ["M9", 186.36, 30.0],
-    ["M9", 190.36, 20.0], ["M9", 190.36, 25.0], ["M9", 190.36, 30.0], ["M9", 194.36, 20.0], ["M9", 194.36, 25.0], ["M9", 194.36, 30.0],
-    ["M9", 182.36, 70.0], ["M9", 182.36, 75.0], ["M9", 182.36, 80.0], ["M9", 186.36, 70.0], ["M9", 186.36, 75.0], ["M9", 186.36, 80.0],
-    ["M9", 190.36, 70.0], ["M9", 190.36, 75.0], ["M9", 190.36, 80.0], ["M9", 194.36, 70.0], ["M9", 194.36, 75.0], ["M9", 194.36, 80.0],
-    ["M9", 182.36, 120.0], ["M9", 182.36, 125.0], ["M9", 182.36, 130.0], ["M9", 186.36, 120.0], ["M9", 186.36, 125.0], ["M9", 186.36, 130.0],
-    ["M9", 190.36, 120.0], ["M9", 190.36, 125.0], ["M9", 190.36, 130.0], ["M9", 194.36, 120.0], ["M9", 194.36, 125.0], ["M9", 194.36, 130.0],
-    ["M9", 182.36, 170.0], ["M9", 182.36, 175.0], ["M9", 182.36, 180.0], ["M9", 186.36, 170.0], ["M9", 186.36, 175.0], ["M9", 186.36, 180.0],
-    ["M9", 190.36, 170.0], ["M9", 190.36, 175.0], ["M9", 190.36, 180.0], ["M9", 194.36, 170.0], ["M9", 194.36, 175.0], ["M9", 194.36, 180.0],
-]
-sources.VSS = [
-    ["M9", 7.36, 20.0], ["M9", 7.36, 25.0], ["M9", 7.36, 30.0], ["M9", 11.36, 20.0], ["M9", 11.36, 25.0], ["M9", 11.36, 30.0],
-    ["M9", 15.36, 20.0], ["M9", 15.36, 25.0], ["M9", 15.36, 30.0], ["M9", 19.36, 20.0], ["M9", 19.36, 25.0], ["M9", 19.36, 30.0],
-    ["M9", 7.36, 70.0], ["M9", 7.36, 75.0], ["M9", 7.36, 80.0], ["M9", 11.36, 70.0], ["M9", 11.36, 75.0], ["M9", 11.36, 80.0],
-    ["M9", 15.36, 70.0], ["M9", 15.36, 75.0], ["M9", 15.36, 80.0], ["M9", 19.36, 70.0], ["M9", 19.36, 75.0], ["M9", 19.36, 80.0],
-    ["M9", 7.36, 120.0], ["M9", 7.36, 125.0], ["M9", 7.36, 130.0], ["M9", 11.36, 120.0], ["M9", 11.36, 125.0], ["M9", 11.36, 130.0],
-    ["M9", 15.36, 120.0], ["M9", 15.36, 125.0], ["M9", 15.36, 130.0], ["M9", 19.36, 120.0], ["M9", 19.36, 125.0], ["M9", 19.36, 130.0],
-    ["M9", 7.36, 170.0], ["M9", 7.36, 175.0], ["M9", 7.36, 180.0], ["M9", 11.36, 170.0], ["M9", 11.36, 175.0], ["M9", 11.36, 180.0],
-    ["M9", 15.36, 170.0], ["M9", 15.36, 175.0], ["M9", 15.36, 180.0], ["M9", 19.36, 170.0], ["M9", 19.36, 175.0], ["M9", 19.36, 180.0],
-    ["M9", 57.36, 20.0], ["M9", 57.36, 25.0], ["M9", 57.36, 30.0], ["M9", 61.36, 20.0], ["M9", 61.36, 25.0], ["M9", 61.36, 30.0],
-    ["M9", 65.36, 20.0], ["M9", 65.36, 25.0], ["M9", 65.36, 30.0], ["M9", 69.36, 20.0], ["M9", 69.36, 25.0], ["M9", 69.36, 30.0],
-    ["M9", 57.36, 70.0], ["M9", 57.36, 75.0], ["M9", 57.36, 80.0], ["M9", 61.36, 70.0], ["M9", 61.36, 75.0], ["M9", 61.36, 80.0],
-    ["M9", 65.36, 70.0], ["M9", 65.36, 75.0], ["M9", 65.36, 80.0], ["M9", 69.36, 70.0], ["M9", 69.36, 75.0], ["M9", 69.36, 80.0],
-    ["M9", 57.36, 120.0], ["M9", 57.36, 125.0], ["M9", 57.36, 130.0], ["M9", 61.36, 120.0], ["M9", 61.36, 125.0], ["M9", 61.36, 130.0],
-    ["M9", 65.36, 120.0], ["M9", 65.36, 125.0], ["M9", 65.36, 130.0], ["M9", 69.36, 120.0], ["M9", 69.36, 125.0], ["M9", 69.36, 130.0],
-    ["M9", 57.36, 170.0], ["M9", 57.36, 175.0], ["M9", 57.36, 180.0], ["M9", 61.36, 170.0], ["M9", 61.36, 175.0], ["M9", 61.36, 180.0],
-    ["M9", 65.36, 170.0], ["M9", 65.36, 175.0], ["M9", 65.36, 180.0], ["M9", 69.36, 170.0], ["M9", 69.36, 175.0], ["M9", 69.36, 180.0],
-    ["M9", 107.36, 20.0], ["M9", 107.36, 25.0], ["M9", 107.36, 30.0], ["M9", 111.36, 20.0], ["M9", 111.36, 25.0], ["M9", 111.36, 30.0],
-    ["M9", 115.36, 20.0], ["M9", 115.36, 25.0], ["M9", 115.36, 30.0], ["M9", 119.36, 20.0], ["M9", 119.36, 25.0], ["M9", 119.36, 30.0],
-    ["M9", 107.36, 70.0], ["M9", 107.36, 75.0], ["M9", 107.36, 80.0], ["M9", 111.36, 70.0], ["M9", 111.36, 75.0], ["M9", 111.36, 80.0],
-    ["M9", 115.36, 70.0], ["M9", 115.36, 75.0], ["M9", 115.36, 80.0], ["M9", 119.36, 70.0], ["M9", 119.36, 75.0], ["M9", 119.36, 80.0],
-    ["M9", 107.36, 120.0], ["M9", 107.36, 125.0], ["M9", 107.36, 130.0], ["M9", 111.36, 120.0], ["M9", 111.36, 125.0], ["M9", 111.36, 130.0],
-    ["M9", 115.36, 120.0], ["M9", 115.36, 125.0], ["M9", 115.36, 130.0], ["M9", 119.36, 120.0], ["M9", 119.36, 125.0], ["M9", 119.36, 130.0],
-    ["M9", 107.36, 170.0], ["M9", 107.36, 175.0], ["M9", 107.36, 180.0], ["M9", 111.36, 170.0], ["M9", 111.36, 175.0], ["M9", 111.36, 180.0],
-    ["M9", 115.36, 170.0], ["M9", 115.36, 175.0], ["M9", 115.36, 180.0], ["M9", 119.36, 170.0], ["M9", 119.36, 175.0], ["M9", 119.36, 180.0],
-    ["M9", 157.36, 20.0], ["M9", 157.36, 25.0], ["M9", 157.36, 30.0], ["M9", 161.36, 20.0], ["M9", 161.36, 25.0], ["M9", 161.36, 30.0],
-    ["M9", 165.36, 20.0], ["M9", 165.36, 25.0], ["M9", 165.36, 30.0], ["M9", 169.36, 20.0], ["M9", 169.36, 25.0], ["M9", 169.36, 30.0],
-    ["M9", 157.36, 70.0], ["M9", 157.36, 75.0], ["M9", 157.36, 80.0], ["M9", 161.36, 70.0], ["M9", 161.36, 75.0], ["M9", 161.36, 80.0],
-    ["M9", 165.36, 70.0], ["M9", 165.36, 75.0], ["M9", 165.36, 80.0], ["M9", 169.36, 70.0], ["M9", 169.36, 75.0], ["M9", 169.36, 80.0],
-    ["M9", 157.36, 120.0], ["M9", 157.36, 125.0], ["M9", 157.36, 130.0], ["M9", 161.36, 120.0], ["M9", 161.36, 125.0], ["M9", 161.36, 130.0],
-    ["M9", 165.36, 120.0], ["M9", 165.36, 125.0], ["M9", 165.36, 130.0], ["M9", 169.36, 120.0], ["M9", 169.36, 125.0], ["M9", 169.36, 130.0],
-    ["M9", 157.36, 170.0], ["M9", 157.36, 175.0], ["M9", 157.36, 180.0], ["M9", 161.36, 170.0], ["M9", 161.36, 175.0], ["M9", 161.36, 180.0],
-    ["M9", 165.36, 170.0], ["M9", 165.36, 175.0], ["M9", 165.36, 180.0], ["M9", 169.36, 170.0], ["M9", 169.36, 175.0], ["M9", 169.36, 180.0],
-    ["M9", 207.36, 20.0], ["M9", 207.36, 25.0], ["M9", 207.36, 30.0], ["M9", 211.36, 20.0], ["M9", 211.36, 25.0], ["M9", 211.36, 30.0],
-    ["M9", 215.36, 20.0], ["M9", 215.36, 25.0], ["M9", 215.36, 30.0], ["M9", 219.36, 20.0], ["M9", 219.36, 25.0], ["M9", 219.36, 30.0],
-    ["M9", 207.36, 70.0], ["M9", 207.36, 75.0], ["M9", 207.36, 80.0], ["M9", 211.36, 70.0], ["M9", 211.36, 75.0], ["M9", 211.36, 80.0],
-    ["M9", 215.36, 70.0], ["M9", 215.36, 75.0], ["M9", 215.36, 80.0], ["M9", 219.36, 70.0], ["M9", 219.36, 75.0], ["M9", 219.36, 80.0],
-    ["M9", 207.36, 120.0], ["M9", 207.36, 125.0], ["M9", 207.36, 130.0], ["M9", 211.36, 120.0], ["M9", 211.36, 125.0], ["M9", 211.36, 130.0],
-    ["M9", 215.36, 120.0], ["M9", 215.36, 125.0], ["M9", 215.36, 130.0], ["M9", 219.36, 120.0], ["M9", 219.36, 125.0], ["M9", 219.36, 130.0],
-    ["M9", 207.36, 170.0], ["M9", 207.36, 175.0], ["M9", 207.36, 180.0], ["M9", 211.36, 170.0], ["M9", 211.36, 175.0], ["M9", 211.36, 180.0],
-    ["M9", 215.36, 170.0], ["M9", 215.36, 175.0], ["M9", 215.36, 180.0], ["M9", 219.36, 170.0], ["M9", 219.36, 175.0], ["M9", 219.36, 180.0],
-]
 
 # ------------------------------------------------------------------
 # Test logic
@@ -151,7 +75,7 @@ reason = "scan chains are stitched after global placement, and scan_en is 0 in f
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain changes clock or clock-tree quadrant"
+reason = "DLLx1 and DHLx1 lockup latches where a scan chain changes clock or top-level branch of the clock tree"
 
 [[allow]]
 what   = "constant_output"
