@@ -507,9 +507,10 @@ scan ports lie on the south edge, so each chain takes a vertical strip of
 the core with an equal share of the flops, west to east. It runs north
 through the western half of its strip and back south through the eastern
 half, and its scan_in and scan_out pins are moved to the south edge below
-its first and last flop. Head and tail then lie within half the core
-height (89 um) of their pins, where chains cut in horizontal bands reached
-across the whole core. Within each half the flops of one clock gate are
+its first and last flop. Head and tail then lie within 60% of the core
+height (107 um) of their pins, most of them within 60 um, where chains cut
+in horizontal bands reached across the whole core. The strip over the
+east bank's wrapper logic has no flop below 94 um. Within each half the flops of one clock gate are
 visited in one run, so that a gated branch is entered and left once. The falling-edge TAP flops
 lead the chain whose strip holds the TAP, ahead of its tck flops.
 

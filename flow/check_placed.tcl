@@ -424,8 +424,9 @@ check [expr {[llength $tied] == 0}] "every scan_out driven by its chain [lrange 
 
 # Each chain starts and ends next to its own ports on the south edge, so no
 # scan wire crosses the corridor to reach them. Over the bank row the first
-# flops lie 44 um up at best. The bound is half the core height, against up
-# to the whole of it for chains cut in horizontal bands.
+# flops lie 44 um up at best, and the strip over the east bank's wrapper
+# logic has none below 94 um. The bound is 60% of the core height, against
+# up to the whole of it for chains cut in horizontal bands.
 proc pin_centre {name} {
   lassign [microns [[[ord::get_db_block] findBTerm $name] getBBox]] lx ly ux uy
   return [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
@@ -436,7 +437,7 @@ proc inst_centre {name} {
   return [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
 }
 
-set end_limit [expr {($core_uy - $core_ly) / 2}]
+set end_limit [expr {0.6 * ($core_uy - $core_ly)}]
 set far_ends  {}
 set longest   0.0
 dict for {chain list} $elements {

@@ -221,27 +221,78 @@ proc settle_clock_nets {} {
 # Trunk
 # ----------------------------------------------------------------------------
 
-# The builder's trunk, from the clk port down to the first net that feeds
-# both its register tree and its gate tree, is driven by one BUFx6f over
-# the long net to the two roots, which left 90 ps of slew at TT there. Each
-# driver on the trunk takes the largest buffer, which speeds both roots
-# alike and so keeps the tree's balance.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set trunk_net    [[[ord::get_db_block] findBTerm clk] getNet]
-while {$trunk_net ne "NULL"} {
+# The builder hangs the roots of its register tree and its gate tree on one
+# net from the west clk pin to the core centre, about 100 um unbuffered,
+# which left 88 ps of slew at TT at the roots. That net becomes the trunk:
+# repeaters at most 40 um apart from the pin to the roots, which delays both
+# roots alike and so keeps the tree's balance.
+set ::repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_spacing     40
+set macro_spacing     60
+
+proc location_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Repeaters from (x0, y0) to (x1, y1), at most spacing um apart, fed from a
+# net; returns the net that the last one drives
+proc repeater_chain {feed x0 y0 x1 y1 spacing prefix} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $micron}]
+  set count  [expr {max(1, int(ceil($length / $spacing)))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set fraction [expr {double($k) / $count}]
+    set repeater [odb::dbInst_create $block $::repeater_master "${prefix}_$k"]
+    set output   [odb::dbNet_create $block "${prefix}_${k}_net"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set feed $output
+  }
+  return $feed
+}
+
+set trunk_net [[[ord::get_db_block] findBTerm clk] getNet]
+while {1} {
   set loads {}
   foreach iterm [$trunk_net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] != 1} break
-  set repeater [[lindex $loads 0] getInst]
-  if {![regexp {^BUF} [[$repeater getMaster] getName]]} break
-  set trunk_net [[$repeater findITerm Y] getNet]
-  puts "Clock tree: trunk repeater [$repeater getName] [[$repeater getMaster] getName] -> [$trunk_master getName]"
-  $repeater swapMaster $trunk_master
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+  set trunk_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
 }
+if {[llength [$trunk_net getBTerms]] > 0} {
+  set source [[lindex [[lindex [$trunk_net getBTerms] 0] getBPins] 0] getBBox]
+  set x0 [expr {([$source xMin] + [$source xMax]) / 2}]
+  set y0 [expr {([$source yMin] + [$source yMax]) / 2}]
+} else {
+  set driver {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [location_of $driver] x0 y0
+}
+set x1 0
+set y1 0
+foreach iterm $loads {
+  lassign [location_of $iterm] x y
+  set x1 [expr {$x1 + $x / [llength $loads]}]
+  set y1 [expr {$y1 + $y / [llength $loads]}]
+}
+set trunk_end [repeater_chain $trunk_net $x0 $y0 $x1 $y1 $trunk_spacing clock_trunk]
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $trunk_end
+}
+puts "Clock tree: trunk of [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / [[ord::get_db_block] getDbUnitsPerMicron] / $trunk_spacing)))}] repeaters to [llength $loads] roots"
 settle_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -365,15 +416,24 @@ for {set round 0} {$round < 5} {incr round} {
     if {$best eq ""} {
       set best [list {*}[lindex [lsort -real -index 1 $taps] 0 0] 0 $x $y]
     }
+    # A repeater at the tap takes the wire off the tree net, and more every
+    # 60 um carry it to the macro's own buffer beside the pin. At 40 um the
+    # five repeaters to the far corner left the egress macro 52.9 ps ahead
+    # of its registers at FF, under the 55 ps it needs.
+    regsub -all {[^A-Za-z0-9]+} $name _ prefix
+    set prefix "macro_clock_repeater_$prefix"
+    foreach inst [$block getInsts] {
+      if {[string match "${prefix}_*" [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+      }
+    }
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect [lindex $best 0]
-
-    # Halfway between tap and pin, so that the tree net carries only half
-    # the wire to the macro
-    $buffer setLocation [expr {([lindex $best 2] + $x) / 2}] [expr {([lindex $best 3] + $y) / 2}]
+    $input connect [repeater_chain [lindex $best 0] [lindex $best 2] [lindex $best 3] $x $y $macro_spacing $prefix]
   }
 
   drop_idle_repeaters

@@ -166,9 +166,12 @@ dict for {gate times} $groups {
 }
 
 # Launch-to-capture skew of the worst setup paths between clk registers,
-# late latency at both ends, against the 30 ps of the stage budget
-set skew_limit 30
-set local_skews {}
+# late latency at both ends, against the 30 ps of the stage budget. The
+# spread over all clk registers is held to 5% of the period, the window of
+# the port registers.
+set local_limit  30
+set global_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set local_skews  {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
   set from [get_property $path startpoint]
   set to   [get_property $path endpoint]
@@ -281,9 +284,22 @@ foreach item [lrange $slews 0 [expr {max(4, min($over, 20) - 1)}]] {
 # Verdict
 # ----------------------------------------------------------------------------
 
-# The lead is judged at the fast corner and the slew at the typical one,
-# where the specification sets them.
+# The lead is judged at the fast corner, the slew at the typical one and
+# the skew at the slow one, where the specification sets them.
 set failures 0
+if {$corner eq "slow"} {
+  set clk_times [lsort -real [lmap time [dict get $registers clk] {lindex $time 1}]]
+  set global    [expr {[lindex $clk_times end] - [lindex $clk_times 0]}]
+  set local     [expr {[llength $local_skews] ? [lindex $local_skews 0 0] : 1e9}]
+  if {$global > $global_limit} {
+    puts [format "CLOCK REPORT FAIL: clk skew %.1f ps over %.1f ps" $global $global_limit]
+    incr failures
+  }
+  if {$local > $local_limit} {
+    puts [format "CLOCK REPORT FAIL: launch after capture by %.1f ps on a worst setup path, over %d ps" $local $local_limit]
+    incr failures
+  }
+}
 if {$corner eq "fast" && [llength $short] > 0} {
   puts "CLOCK REPORT FAIL: [llength $short] macros lead their registers by under $lead_limit ps: [join $short {, }]"
   incr failures

@@ -118,8 +118,8 @@ set falling_lockup [$db findMaster DHLx1_ASAP7_75t_L]
 # ----------------------------------------------------------------------------
 
 # A link between two flops of one clock and one edge on different branches
-# gets a lockup clocked with the launching flop, placed beside the capturing
-# one. A link from a falling-edge flop to a rising-edge one is already half a
+# gets a lockup clocked with the launching flop and placed beside it, so
+# that its clock pin adds little wire to the launching flop's leaf. A link from a falling-edge flop to a rising-edge one is already half a
 # cycle long and needs none, and a link that has a lockup (a clock change)
 # keeps it. A synchronizer first stage must not launch a lockup, so such a
 # flop first trades places with the flop before it when that one is of the
@@ -265,7 +265,7 @@ dict for {chain elements} $chains {
     [$latch findITerm Q] connect $output
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
     $input connect $output
-    lassign [[$block findInst [dict get $to name]] getLocation] x y
+    lassign [$launch getLocation] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     set elements [linsert $elements $index [dict create kind lockup name "scan_lockup_$number" \
