@@ -632,7 +632,9 @@ keeps its function, so the streams and the TAP still operate. With
 else in this document applies.
 
 ``scan_mode`` must change only while the slice is empty and ``rst_n`` has
-been high for at least three clk edges. Entering and leaving scan mode then
+been high for at least three clk edges, and may rise only while
+``trst_n`` is high, because a rising ``scan_mode`` releases a TAP reset
+that ``trst_n`` still asserts. Entering and leaving scan mode then
 changes no state, and traffic resumes with the keys, slot flags and formats
 that the slice holds.
 

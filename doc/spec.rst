@@ -347,8 +347,9 @@ counting standard cells and macros. The plan estimated the cells at 7,500
 um2 (about 50,000 cells), which gave a core of 196 x 163 um. The first
 synthesis replaced that estimate. At E = 3 it gave 90,060 cells and
 10,800 um2, and at E = 2 it gives 76,037 cells and 9,253 um2, so E = 2 is
-the engine count nearest the planned 50,000 cells, with 1,850 cycles a
-4,096 + 64 sector against the limit of 2,010 (section 2.1). With 15% growth
+the engine count nearest the planned 50,000 cells. The bench measures
+1,850 cycles a 4,096 + 64 sector at E = 2, under the bound of 1,852 and the
+limit of 2,010 (section 2.1). With 15% growth
 of the cell area from scan, clock tree and repair to routing, the core area
 follows as
 
@@ -364,8 +365,10 @@ from that figure as
 The core is 214.704 x 178.200 um (38,260 um2, 660 rows of 0.27 um), which
 gives 56.1% at R6's area. It sits inside a die of 219.024 x 182.520 um
 (39,976 um2, aspect 1.200) with a margin of 2.16 um, a multiple of the row
-height and of the M4 pitch. The die width is 507 times 0.432 um, the
-common multiple of the site width and the M4 pitch. The specification's
+height and of the M4 pitch, so that the south macros' M4 pins lie on the
+M4 tracks. The die width is 507 times 0.432 um, the common multiple of the
+site width and the M5 pitch. The north row's top is the core's, 180.36 um,
+which puts its M4 pins half a pitch off the M4 tracks. The specification's
 goals hold the die at most 40,000 um2 with an aspect of 1.19 to 1.21, and
 the routed utilization must come out between 55.5% and 57%.
 
@@ -437,9 +440,10 @@ branches as built (section 8).
 
 Macro clock pins are taken off the tree before CTS and hung on the register
 tree after it, so that each macro clock leads its wrapper registers by at
-least 55 ps at FF. Each macro gets a buffer of its own, halfway between its
-clock pin and the tree net whose arrival gives that lead, so that the tree
-net carries only half the wire to the macro. One or two levels above
+least 55 ps at FF. Each macro gets a buffer of its own beside its clock
+pin, fed from the tree net whose arrival gives that lead through a chain of
+repeaters, the first at the tap and the others at most 60 um apart. One or
+two levels above
 the leaves give only 20 to 40 ps on this tree, because a level adds about
 20 ps at FF, so the tap is chosen by arrival and lies 4 to 9 levels up. This
 covers the macro input hold of 55 ps (estimate, derated) without a chain of
@@ -448,8 +452,13 @@ about 196 ps less the lead of hold slack (estimate), because the early
 access time is 196 ps, so the lead must stay well under 196 ps against the
 latest wrapper register too. The tap is therefore taken early enough for
 the input lead and late enough that the lead over the latest read-data
-capture register stays under 140 ps. The lead costs the write path its own
-length of setup, which the registered macro inputs can give (section 9.2).
+capture register stays under 140 ps at FF. The macro's access time comes
+from a typical-only view and does not slow at SS, while the tree buffers
+do, so the leads grow by about a half from FF to SS (R9's tree step: 62 to
+102 ps at FF, 91 to 147 ps at SS). The read paths' hold at SS is therefore
+checked by the flow's repair and by sign-off at both corners, not by the
+lead alone. The lead costs the write path its own length of setup, which
+the registered macro inputs can give (section 9.2).
 
 The tree builder puts the clock gates on a tree of their own, which left
 the gated registers 80 to 110 ps ahead of the others at SS, so every short
@@ -457,10 +466,34 @@ path out of an engine, the expander or the tweak unit needed hold buffers.
 After CTS each gate's clock pin is moved to the tree net whose arrival puts
 the mean arrival of its registers on the mean of the ungated registers.
 Port budgets count from the mean arrival over the registers at the ports,
-and each of those must lie within 5% of the period (47 ps) of it. The chain
-heads and tails at the scan ports sit in the macro channels, late in the
-tree, so a port register more than 30 ps from the mean is moved to a
-nearby leaf or tree net that arrives within 15 ps of the mean.
+and each of those must lie within 5% of the period (47 ps) of it. A port
+register more than 30 ps from the mean is moved to a nearby leaf or tree
+net that arrives within 15 ps of the mean.
+
+The builder's nets are left as built. Every wire added after CTS (the
+trunk, each macro branch) is carried by repeaters of its own, at most 40
+um apart on the trunk and 60 um on a macro branch, with the first one at
+the tap, so that no tree net takes a long stub. Repeaters that
+repair_clock_nets had put into the builder's upper levels spread the
+register arrivals from 45 ps to 165 ps at SS, which is why run R6 showed
+124 ps of skew.
+
+The skew budget follows from the stage budget of section 9.1 and the port
+window. The following table gives it with the figures of run R9 after the
+tree step (SS, estimated wires).
+
+==========================================  ==========  ==============
+Figure                                      Budget      R9, tree step
+==========================================  ==========  ==============
+Spread of the clk register arrivals         47 ps (5%)  30.3 ps
+Launch after capture, 200 worst setup       30 ps       13.5 ps
+paths between clk registers
+Port registers from their mean              47 ps (5%)  13.0 ps
+Macro clock lead at FF                      55 ps min   64.1 ps min
+Clock pin slew at TT                        60 ps max   57.4 ps max
+==========================================  ==========  ==============
+
+The clock report of the flow checks each of these on the final database.
 
 
 =========================================
@@ -516,13 +549,18 @@ lead the chain whose strip holds the TAP, ahead of its tck flops.
 
 A lockup latch (DLLx1 behind a rising-edge flop, DHLx1 behind a falling
 one) is placed wherever a chain changes clock or top-level branch of the
-clock tree. The stitch places those at clock changes. The top-level
-branches are those of the tree as built (section 6), so the clock-tree
-step reads them from the tree once it is final, adds a lockup at every
-link between two flops on different branches, clocked with the launching
-flop, and writes the chain definition again. A check on the database then
-follows each chain through the netlist and fails on any such link without
-a lockup. Shift and capture run at 100 MHz.
+clock tree between two flops of the same edge. A link from a falling-edge
+flop to a rising-edge one is half a period long already, and a latch there
+would add a shift stage. The stitch places the lockups at clock changes.
+The top-level branches are those of the tree as built (section 6), so the
+clock-tree step reads them from the tree once it is final, adds a lockup
+at every link between two flops of one edge on different branches, clocked
+with the launching flop, and writes the chain definition again. A
+synchronizer first stage launches no lockup, and is moved to a link
+between two flops of its own branch where one would be needed. A check on
+the database then follows each chain through the netlist and fails on any
+such link without a lockup, and the scan shift simulation checks each
+chain's length against the definition. Shift and capture run at 100 MHz.
 
 Memory BIST runs March C- on all ten macros in parallel at clk, with two
 sequencers (256 and 64 words). The algorithm is the following sequence of
@@ -566,12 +604,15 @@ Clock skew                             -30
 SDFHx1 setup                           -25
 Remaining                              858
 After the 5% late derate               817
-SDFHx1 clock to QN                     -77 to -94
-S-box and wires                        about 730
+SDFHx1 clock to QN                     -77 to -100
+S-box and wires                        717 to 740
 =====================================  ========
 
-The clock-to-QN range is the LVT SS table at a clock slew of 40 ps and a
-load of 2.9 to 5.8 fF. Whitening and the load mux stay in stage B. Stage B,
+The clock-to-QN range is the LVT SS table at a clock slew of 40 to 80 ps
+and a load of 2.9 to 5.8 fF. The engine leaves reach about 60 ps of clock
+slew at SS (R9's tree step), so the S-box and its wires get about 720 ps.
+The skew term is the launch-after-capture figure of the skew budget
+(section 6), which R9's tree step held to 13.5 ps on the worst paths. Whitening and the load mux stay in stage B. Stage B,
 the expander's XOR chain and the macro read paths have more room. LVT is
 the default flavour and SLVT is kept under 25% of the cells.
 
@@ -623,9 +664,9 @@ sustained-encryption power. Static drop scales with current, so at the
 power of the workload run the limit is 3% / 1.25 = 2.4%, the figure that
 sign-off checks. Each macro counts 2.5 mW, as if it were accessed in each
 cycle, which MBIST does, so the ten macros count 25 mW (estimate). The
-macros' Liberty views already give 5.5 mW each on the workload run (54.8 mW
-for the ten), so no power is added for them and the drop is on the safe
-side. The limit covers the drop inside the slice, from its bumps to the
+macros' Liberty views give 5.5 mW each on the workload run (54.8 mW for
+the ten), and sign-off adds the 2.5 mW of each macro on top, so the macros
+count 79.8 mW in the drop, which is on the safe side. The limit covers the drop inside the slice, from its bumps to the
 cell rails.
 
 9.5  Ports
@@ -653,4 +694,6 @@ The stream outputs are the tready of the inputs and the payload and tvalid
 of the outputs, and the stream inputs are the reverse. Scan and TAP ports
 take 40% of their clock period in all modes. ``tdo`` is launched on the
 falling edge of ``tck`` and captured outside on the next rising edge, so it
-gets half a period less the output delay.
+gets half a period less the output delay. The chain that starts with the
+falling-edge TAP flops takes its scan_in on that falling edge, which also
+leaves 10 / 2 - 4 - 0.03 = 0.97 ns inside.

@@ -1,0 +1,153 @@
+.. ----------------------------------------------------------------------------
+.. r9_outline.rst    Third full pass on the locked outline
+.. ----------------------------------------------------------------------------
+
+###############################
+R9: Locked Outline, Chains, Tree
+###############################
+
+R9 rebuilt the slice on the outline that the specification's goals lock
+(die at most 40,000 um2, aspect 1.19 to 1.21): a die of 219.024 x 182.520
+um (39,976 um2, aspect 1.200), with the RTL change of commit e442da3 (scan
+mode handshake mask, runs/rtl_freeze.rst). Synthesis to placement ran at
+commit 3638901 and the clock tree onward at commit 1667801, at eight
+threads (placement at six). It also changed the scan stitch, the lockup
+latches and the clock-tree hook, each decided by the tries below.
+
+Outline and chains
+==================
+
+The narrowed final window of check_placed (55.5% to 57%) was first run on
+the routed database of R2, whose die is R6's:
+
+.. code-block:: text
+
+   FAIL  die is DIE_AREA (0 0 219.024 182.520)
+   FAIL  final utilization 54.3% within 55.5% to 57% (cells 11115 um2, SRAMs 10438 um2)
+
+On the new die the placement check passed at 54.1% placed. The chains are
+now vertical strips with their scan pins moved under their ends. R6's
+chains were horizontal bands, and the northern bands' heads lay up to the
+core height from their pins. R9's placed chain ends lie 8.5 to 99.8 um
+from their pins, most within 60 um. The one over 60 um per end (chain 20,
+94 and 100 um) is the strip over the east bank's wrapper logic, which has
+no flop below 94 um.
+
+Clock tree
+==========
+
+The tree step was run seven times. The following table gives what each try
+changed and what it showed (SS, estimated wires, after the hook).
+
+=====  ==========================================  =========  ============  ==========
+Try    Change                                      Hold       Port regs,    Lockups
+                                                   buffers    worst ps
+=====  ==========================================  =========  ============  ==========
+a      lockups from the built tree; port window    \-         59.9 (398     \-
+       15 ps, reach 40 um                                     moved)
+b      parasitics updated after the lockups;       4,000,     104.9 (90     413
+       window 20 ps, reach 25 um; second gate      stopped    moved)
+       pass                                        at -123 ps
+c      gated flops in one run each; chain index    3,669      50.7 (197     61
+       reset per chain; gate offset corrected                 moved)
+d      windows back to R6's (30 ps, 40 um); one    \-         44.4 (156     133
+       gate pass; lockups by edge                             moved)
+e      RTL change; no repeaters in the builder's   1,310      8.5 (none     89
+       nets; macro buffer halfway to its tap                  moved)
+f      trunk of repeaters; macro branches of       1,144      13.0          76
+       repeaters every 40 um
+g      macro branches every 60 um                  1,123      13.0          76
+=====  ==========================================  =========  ============  ==========
+
+Try a stopped on ``EST-0104 inconsistent parasitics state``, because the
+lockups were created after the parasitics had been estimated. In try b the
+lockup pass carried the last flop of one chain over to the first of the
+next, and so put a lockup at the head of 23 chains, one of which the hold
+repair could not mend:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4000 hold buffers.
+       final |       0 |    4000 |            0 |    +1.4% | -123.186 | -123.186 | scan_lockup_256/D
+
+The tighter port windows of tries a to c moved more registers, and the
+long leaf wires they added left the worst one further out, so try d went
+back to R6's windows. Try d's database routed globally with no overflow
+(copy of the flow, R9 GRT test):
+
+.. code-block:: text
+
+   Total          4735693        953491           20.13%             0 /  0 /  0
+
+The skew of try d was 173.7 ps at SS (clock report), against 45.5 ps on
+the builder's tree before the hook. Repair of the builder's tree alone
+showed the cause, the repeaters that the hook's ``repair_clock_nets
+-max_wire_length 40`` put into the upper levels of the H-tree:
+
+==========================================  ==========  ==========  =============
+Builder's tree, then                        Skew SS     Skew TT     Pins over 60
+                                                                    ps at TT
+==========================================  ==========  ==========  =============
+nothing                                     45.5 ps     46.3 ps     2 (root net)
+repair_clock_nets -max_wire_length 80       85.1 ps     73.7 ps     0
+repair_clock_nets -max_wire_length 40       164.6 ps    123.4 ps    \-
+==========================================  ==========  ==========  =============
+
+From try e the hook leaves the builder's nets as built. The two pins over
+the slew limit were the roots of the register and gate trees, which the
+builder had hung on the clk port net, 100 um unbuffered. Try f gives that
+net a trunk of repeaters 40 um apart, which delays both roots alike. With
+its buffer halfway to the tap, a macro's clock pin saw up to 163 ps of slew
+at TT in try e, so from try f each macro branch is a chain of repeaters
+from a repeater at the tap to the macro's own buffer beside its pin. At 40
+um spacing the egress metadata macro led its registers by only 52.9 ps at
+FF, under the 55 ps it needs, and try g spaces them 60 um apart.
+
+Try g gave the following clock report (flow/report_clocks.tcl on the tree
+step's database, estimated wires):
+
+.. code-block:: text
+
+   clk        11206      301.8      347.4      377.6       30.3      (slow)
+   Launch after capture on the 94 worst setup paths between clk registers, the worst:
+       13.5 ps  slack    50.3 ps  u_meta_stage.head_q[2]$_SDFFE_PP0P_/QN -> u_ingress.data_entry0_q[121]$_DFFE_PP_/D
+   clk        11206      229.8      263.1      298.2       35.1      (typical)
+   Clock tree pins 12498, 0 over 60 ps of slew, the worst:
+       57.4 ps  clkbuf_leaf_7_u_cipher.g_engine\[1\].engine_clk/A
+   clk        11206      188.4      215.4      252.3       37.0      (fast)
+   macro leads at FF 64.1 to 102.0 ps
+
+The gated groups lie within 6 ps of the ungated mean at SS (R6: 377 to 434
+against 393 ps), and the tree step took 1,123 hold buffers (R6: 4,028).
+The lockup pass found the top-level branches
+``clk/clkbuf_regs_0_clk``, ``clk/delaybuf_4_clk`` and eight of tck, added
+76 lockups and moved two synchronizer first stages to links between flops
+of their own branch. check_placed then followed every chain through the
+netlist:
+
+.. code-block:: text
+
+   pass  chain definition matches the netlist link by link (0 broken)
+   pass  every link across clocks or top-level branches passes a lockup (78 crossings, 0 without)
+
+The lockup check was seen to fail once. On a copy of try g's database with
+the lockup ``scan_lockup_1`` taken out (its capturing flop fed straight
+from its launching one, and its line dropped from the chain definition)
+it read:
+
+.. code-block:: text
+
+   pass  chain definition matches the netlist link by link (0 broken)
+   FAIL  every link across clocks or top-level branches passes a lockup (78 crossings, 1 without) {u_tap.state\[14\]$_DFF_PN0_ -> u_tap.state\[12\]$_DFF_PN0_}
+
+Global route
+============
+
+.. code-block:: text
+
+   Total          4736126        934658           19.73%             0 /  0 /  0
+   [INFO RSZ-0094] Found 45 endpoints with setup violations.
+          0* | ... |  -17.247 | ...
+       final | ... |    1.252 | ...
+   [INFO RSZ-0032] Inserted 260 hold buffers.
