@@ -50,12 +50,14 @@ export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die 1.2:1, 676 rows high and 507 times 0.432 um wide, so that rows, sites
-# and the SRAMs' M4 pins share one grid. The core sits 2.16 um inside it. The
-# core (38,260 um2) holds R6's routed 21,447 um2 of cells, taps and SRAMs at
-# 56.1%.
+# Die 1.2:1, 676 rows high and 507 times 0.432 um wide. The core sits
+# 2.16 um inside it, but its top edge is 180.336 um, on the M4 track grid, so
+# that the north SRAMs, flush with it, have their M4 pins on tracks. At
+# 180.360 they sat half a pitch off, and detailed routing found no path to
+# them (DRT-0255). The core (38,255 um2) holds R6's routed 21,447 um2 of
+# cells, taps and SRAMs at 56.1%.
 export DIE_AREA  = 0 0 219.024 182.520
-export CORE_AREA = 2.160 2.160 216.864 180.360
+export CORE_AREA = 2.160 2.160 216.864 180.336
 
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
