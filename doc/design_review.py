@@ -195,7 +195,7 @@ ROWS = [
     ('D7',
      'Section 5 quotes 1,850 cycles where section 2.1 derives 1,852, the falling-edge TAP chain head has 0.97 ns inside, not 5.97, and the die width grid is the M5 pitch, not M4, while the north macros\' M4 pins sit half a pitch off the M4 tracks.',
      'Minor',
-     '1,850 is the bench figure and 1,852 the bound. The core top moves to 180.336 um, on the M4 grid, after detailed routing found no path to the north macros\' pins.',
+     '1,850 is the bench figure and 1,852 the bound. The core is 656 rows high, so its top (179.28 um) lies on the M4 grid, and the M5 straps keep 0.35 um from every macro pin edge, after detailed routing found no path to two north macros\' pins.',
      'review of sections 5 and 9.5, routing',
      'R9: DRT_RESULT'),
 ]

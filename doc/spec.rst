@@ -362,15 +362,18 @@ from that figure as
 
     21,447 / 0.56 = 38,298 um2 of core
 
-The core is 214.704 x 178.176 um (38,255 um2, 659 rows of 0.27 um), which
-gives 56.1% at R6's area. It sits inside a die of 219.024 x 182.520 um
+The core is 214.704 x 177.120 um (38,028 um2, 656 rows of 0.27 um), which
+gives 56.4% at R6's area. It sits inside a die of 219.024 x 182.520 um
 (39,976 um2, aspect 1.200) with a margin of 2.16 um, a multiple of the row
 height and of the M4 pitch, so that the south macros' M4 pins lie on the
 M4 tracks. The die width is 507 times 0.432 um, the common multiple of the
-site width and the M5 pitch. The core's top edge is 180.336 um, so its top
-margin is 2.184 um: the north macros sit flush with it, and their M4 pins
-then lie on the M4 tracks. With the top at 180.360 um they sat half a pitch
-off, and detailed routing found no path to them (run R9). The specification's
+site width and the M5 pitch. The core's top edge is 179.280 um, a whole
+number of rows and of M4 pitches, so the top margin is 3.24 um. The north
+macros sit flush with it, and their M4 pins then lie on the M4 tracks.
+With 659 rows (top at 180.090 um) they sat off the tracks, and detailed
+routing found no path to the pins of two of them (run R9). The M5 strap
+pairs keep at least 0.35 um from every macro pin edge for the same
+reason. The specification's
 goals hold the die at most 40,000 um2 with an aspect of 1.19 to 1.21, and
 the routed utilization must come out between 55.5% and 57%.
 
@@ -394,7 +397,7 @@ Corridor                Ingress (west), loader and tweak, engine row with the
 
 The south row is 6 x 16.72 + 3 x 14 = 142.3 um wide and the north row
 4 x 33.25 + 24 = 157.0 um, both inside 214.7 um. The corridor between them is
-178.18 - 42.0 - 46.8 = 89.4 um high. Macros sit flush with the core edge and
+177.12 - 42.0 - 46.8 = 88.3 um high. Macros sit flush with the core edge and
 are placed by a script that finds them by master name. A macro with its
 pins east is placed mirrored about the y axis. Soft blockages keep cells
 out of channel mouths that overflow.

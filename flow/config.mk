@@ -51,13 +51,15 @@ export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 # ----------------------------------------------------------------------------
 
 # Die 1.2:1, 676 rows high and 507 times 0.432 um wide. The core sits
-# 2.16 um inside it, but its top edge is 180.336 um, on the M4 track grid, so
-# that the north SRAMs, flush with it, have their M4 pins on tracks. At
-# 180.360 they sat half a pitch off, and detailed routing found no path to
-# them (DRT-0255). The core (38,255 um2) holds R6's routed 21,447 um2 of
-# cells, taps and SRAMs at 56.1%.
+# 2.16 um inside it at the west, south and east, and is 656 rows high, so
+# that its top edge (179.280 um) lies on the M4 track grid as well as on a
+# row. The north SRAMs sit flush with it and so have their M4 pins on
+# tracks. With 659 rows (top at 180.090 um) they sat off the tracks, and
+# detailed routing found no path to the pins of two of them (DRT-0255). The
+# core (38,028 um2) holds R6's routed 21,447 um2 of cells, taps and SRAMs
+# at 56.4%.
 export DIE_AREA  = 0 0 219.024 182.520
-export CORE_AREA = 2.160 2.160 216.864 180.336
+export CORE_AREA = 2.160 2.160 216.864 179.280
 
 export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2

@@ -4,70 +4,174 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
-set out    $::env(ECO_RESULTS_DIR)
-set margin $::env(ECO_HOLD_MARGIN)
+set out       $::env(ECO_RESULTS_DIR)
+set margin    $::env(ECO_HOLD_MARGIN)
+set slew_nets [expr {[info exists ::env(ECO_SLEW_NETS)] ? $::env(ECO_SLEW_NETS) : ""}]
+set block     [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
+# The SPEF is written by eco_extract.tcl in a session of its own. Extraction
+# rewrites the wires that it reads, and detailed_route then met about 28
+# violations for every net of the unchanged design, broke the connections of
+# one net in seven and crashed, as in both tries of R7.
 # The kit has one extraction rule set, so both corners read one SPEF and
 # differ by their libraries.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/eco_routed.spef
-read_spef -corner slow $out/eco_routed.spef
-read_spef -corner fast $out/eco_routed.spef
+read_spef -corner slow $out/5_route_base.spef
+read_spef -corner fast $out/5_route_base.spef
 set_propagated_clock [all_clocks]
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set before [dict create]
+proc cell_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Drive strength from the kit's cell name (x1p5 for 1.5, xp33 for 0.33)
+proc drive_strength {size} {
+  set value [string map {p .} $size]
+  if {[string index $value 0] eq "."} {
+    set value "0$value"
+  }
+  return $value
+}
+
+# Next stronger cell of the same function and threshold voltage (BUFx2 to
+# BUFx3), skipping dont_use cells
+proc stronger_cell {master} {
+  if {![regexp {^(\w+?)x([0-9p]+)f?(_ASAP7_75t_[A-Z]+)$} $master -> family size suffix]} {
+    return ""
+  }
+  set drive      [drive_strength $size]
+  set best       ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells -quiet */${family}x*$suffix] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x(\[0-9p\]+)f?${suffix}\$" $name -> other]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    set other [drive_strength $other]
+    if {!$barred && $other > $drive && ($best eq "" || $other < $best_drive)} {
+      set best       $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+# State before the repair
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
-source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 
-# Slew first: R6 left five pins over the 320 ps limit at SS.
-repair_design
+# Slew on named nets
+# There is no blanket repair_design here: it rebuffers nets all over the die.
+# The driver of each net in ECO_SLEW_NETS is raised one drive strength.
+foreach name $slew_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 61 "ECO_SLEW_NETS: no net $name."
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 62 "ECO_SLEW_NETS: net $name has no cell driver."
+  }
+  set master   [[$driver getMaster] getName]
+  set stronger [stronger_cell $master]
+  if {$stronger eq ""} {
+    utl::error FLW 63 "ECO_SLEW_NETS: no stronger cell than $master for net $name."
+  }
+  puts "ECO: [$driver getName] $master to $stronger for net $name"
+  replace_cell [$driver getName] $stronger
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $margin
 
-# Only new and resized cells may move in legalization, so that few wires are
-# touched. A first version let every cell move, lost the wires of 5,207 nets
-# and stopped in detailed routing on a port net.
-set held {}
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are LOCKED, so that only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $held {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Wires of every net on a new, moved or resized cell are rebuilt.
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+# Nets on new, moved or resized cells
 set touched [dict create]
+set added   0
+set buffers 0
+set resized 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    if {[regexp {^(BUF|HB)} $master]} {
+      incr buffers
+    }
+  } elseif {[dict get $cells_before $name] eq [cell_state $inst]} {
+    continue
+  } elseif {[lindex [dict get $cells_before $name] 2] ne $master} {
+    incr resized
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -75,6 +179,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets whose pins changed on cells that stayed (swapped pins, removed buffers)
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -85,10 +199,32 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Routing and fill
+# Routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+# Same arguments as the flow's detailed route step. The router keeps the
+# wires of the other nets and reroutes a neighbour only where it must.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $out/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5
+
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $out/eco_antennas.log
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 64 "The ECO route ended with $violations violations."
+}
 if {![design_is_routed]} {
   utl::error FLW 60 "The ECO left nets unrouted."
 }
@@ -98,3 +234,25 @@ global_connect
 check_placement -verbose
 
 write_db $out/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Timing of the new wires
+# ----------------------------------------------------------------------------
+
+# The database is written before this extraction, for the reason above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/5_route.spef
+read_spef -corner slow $out/5_route.spef
+read_spef -corner fast $out/5_route.spef
+
+puts ""
+puts "ECO summary, slack over the slow and fast corners"
+puts [format "  %-24s %9s %9s" "" before after]
+puts [format "  %-24s %9.1f %9.1f" "worst setup slack (ps)" $setup_before [worst_slack -max]]
+puts [format "  %-24s %9.1f %9.1f" "worst hold slack (ps)"  $hold_before  [worst_slack -min]]
+puts [format "  %-24s %9d" "cells added"       $added]
+puts [format "  %-24s %9d" "buffers added"     $buffers]
+puts [format "  %-24s %9d" "cells resized"     $resized]
+puts [format "  %-24s %9d" "nets routed again" [dict size $touched]]
+puts [format "  %-24s %9d" "route violations"  $violations]
