@@ -83,12 +83,12 @@ ci:
 # Sign-off of the final layout
 # ----------------------------------------------------------------------------
 
-FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/base
+FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: handoff
 	status=0; \
-	signoff run signoff/oeiras_xsf.toml --out build/signoff/oeiras_xsf || status=1; \
+	signoff run signoff/oeiras_xsf.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 

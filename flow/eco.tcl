@@ -9,17 +9,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set out       $::env(ECO_RESULTS_DIR)
 set margin    $::env(ECO_HOLD_MARGIN)
-set slew_nets [expr {[info exists ::env(ECO_SLEW_NETS)] ? $::env(ECO_SLEW_NETS) : ""}]
+set slew_nets [env_var_or_empty ECO_SLEW_NETS]
 set block     [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
-# The SPEF is written by eco_extract.tcl in a session of its own. Extraction
-# rewrites the wires that it reads, and detailed_route then met about 28
-# violations for every net of the unchanged design, broke the connections of
-# one net in seven and crashed, as in both tries of R7.
+# The SPEF is written by eco_extract.tcl in a session of its own, because
+# extraction rewrites the wires that it reads. On rewritten wires the router
+# met some 28 violations a net in its first iteration and then crashed.
 # The kit has one extraction rule set, so both corners read one SPEF and
 # differ by their libraries.
 read_spef -corner slow $out/5_route_base.spef
@@ -102,8 +101,8 @@ remove_fillers
 global_route -start_incremental
 
 # Slew on named nets
-# There is no blanket repair_design here: it rebuffers nets all over the die.
-# The driver of each net in ECO_SLEW_NETS is raised one drive strength.
+# The driver of each net in ECO_SLEW_NETS is raised one drive strength. A
+# blanket repair_design would rebuffer nets all over the die.
 foreach name $slew_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {

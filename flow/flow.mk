@@ -72,17 +72,25 @@ final: route
 # Hold and setup repair on the routed database, as the flow variant eco,
 # then its final database and GDS. The variant holds no earlier stage, so
 # its last steps are called by their do- targets, which check no inputs.
+# The base database is extracted in a session of its own, because
+# extraction rewrites the wires that the ECO routes on.
 .PHONY: eco
 ECO_DIR         = $(FLOW_WORK)/results/asap7/oeiras_xsf/eco
+ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
 ECO_HOLD_MARGIN ?= 10
+ECO_SLEW_NETS   ?=
 eco: route
 	$(FLOW_MAKE) vars
-	mkdir -p $(ECO_DIR) $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco $(FLOW_WORK)/objects/asap7/oeiras_xsf/eco \
+	mkdir -p $(ECO_DIR) $(ECO_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/eco \
 	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/eco
 	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  ECO_RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_RESULTS_DIR=$(ECO_DIR) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
+	    > $(ECO_LOGS)/5_4_eco_extract.log 2>&1
+	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  ECO_RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_NETS='$(ECO_SLEW_NETS)' \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco.tcl \
-	    > $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco/5_4_eco.log 2>&1
+	    > $(ECO_LOGS)/5_4_eco.log 2>&1
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.sdc $(ECO_DIR)/5_route.sdc
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains_cts.txt $(ECO_DIR)/scan_chains_cts.txt
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
@@ -91,8 +99,11 @@ eco: route
 # by corner, SDC by mode and the scan chain definition
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-FINAL_DIR    = $(FLOW_WORK)/results/asap7/oeiras_xsf/base
-handoff: final
+# The views and sign-off take the ECO's database, or with
+# SIGNOFF_VARIANT=base the flow's own.
+SIGNOFF_VARIANT ?= eco
+FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
+handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/oeiras_xsf.gds
 	cp $(FINAL_DIR)/scan_chains_cts.txt $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
