@@ -144,10 +144,117 @@ it read:
 Global route
 ============
 
+Global routing of try g had no overflow and left setup at +1.3 ps after
+repair. The final run (below) read as follows, with no setup miss to
+repair:
+
 .. code-block:: text
 
-   Total          4736126        934658           19.73%             0 /  0 /  0
-   [INFO RSZ-0094] Found 45 endpoints with setup violations.
-          0* | ... |  -17.247 | ...
-       final | ... |    1.252 | ...
-   [INFO RSZ-0032] Inserted 260 hold buffers.
+   Total          4738240        938125           19.80%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 222 hold buffers.
+       final |       0 |     222 |            0 |    +0.1% |   4.004 |   0.000 | u_data_stage.u_bank0_hi.macro_wdata[49]$_DFFE_PP_/SI
+
+Detailed route
+==============
+
+The first detailed route (R9b, from the tree step of try g) stopped at 20%
+of its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_meta_stage.u_ram.macro_rdata\[101\] in worker of routeBox ( 31920 135660 ) ( 35910 139650 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net u_key_table.u_k2.macro_rdata\[114\] in worker of routeBox ( 119700 135660 ) ( 123690 139650 ).
+
+Only the pins of the north metadata macro and of K2 were affected. The
+flow snaps the core to whole rows, so with the core top at 180.360 um and
+then 180.336 um the core became 659 rows high, its top 180.090 um, and the
+north row, flush with it at y = 133.290 um, had its M4 pins off the M4
+tracks (R6's north row sat at 136.800 um, on them). Those two macros also
+had a pair of M5 straps within 0.3 um of their pin edge, K2's touching it.
+The core is now 656 rows high (top 179.280 um, on the M4 grid) and the M5
+straps are offset so that every pair keeps 0.35 um from every SRAM pin
+edge. The run from floorplan to GDS then took 71 minutes at ten threads,
+49 of them in detailed routing (31 GB):
+
+.. code-block:: text
+
+   Number of violations = 31054, 3765, 2966, 136, 1, 1, 0
+
+
+Sign-off of the base variant
+============================
+
+``signoff run signoff/oeiras_xsf.toml -D variant=base`` on the base
+variant's final database (commit 4828831, pending rows of R6 still in
+place) read:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, grid, equiv, bench, coverage,
+         lvs, parasitics, corners, crossings, macros, power, gatesim, drc,
+         ir, exceptions, constrained, clocks, sdc, routing, mutants
+   FAIL  electrical   nothing fails under the pending row oeiras_xsf:electrical: remove the row
+   FAIL  slack        nothing fails under the pending row oeiras_xsf:slack: remove the row
+   FAIL  goals        nothing fails under the pending row oeiras_xsf:goals:die_area_um2: remove the row
+   FAIL  rtl          3 of 6 items passed
+         fail outputs: 16 of 297 outputs differ from the RTL: m_data_tkeep[0], ...
+         fail registers: 5840 of 11252 registers' next states differ from the RTL
+         fail macros: 30 of 1510 macro inputs differ from the RTL: u_data_stage.u_bank2_hi.u_macro/addr_in[0], ...
+   FAIL  record       core_area_um2: 38028, recorded as 39661; die_area_um2: 39976, recorded as 41408
+
+R6's three open rows are closed: setup is met in every mode and corner
+(worst +21.3 ps, func at SS), hold too (worst +0.3 ps, func at FF, a scan
+path inside the bank 0 wrapper, and +20.2 ps at SS), no pin is over the
+slew limit (worst 308 ps of 320 at SS), and the die meets both outline
+goals. The rows were taken out. The scan_in hold miss of R6 (-11.6 ps at
+SS on a 180 um wire from scan_in[3] to a head in the north-west corner) is
+gone with the heads beside their pins: the estimate's error grows with the
+wire, and a short wire leaves little for routing to take back. The stream
+inputs' hold at FF is met, with the port registers within 15.2 ps of their
+mean (R6: 22.6 ps) and hold repaired to 4 ps past zero. The five slew
+misses of R6 (worst place9792/A, 344 ps) were placement buffers whose
+routed wires came out longer than the estimate; R6's database is gone, so
+their nets are not named here, and with a 20% slew and capacitance margin
+in repair_design none is left. IR drop is 1.13% on VDD (7.9 mV) at 98.9 mW,
+port skew 15.2 ps at SS.
+
+The rtl check is new in R9's failures. Its points list shows one register
+that differs (m_data_tkeep) and three undecided, with the rest unmatched
+behind them, while equiv passes and gatesim runs every bench run on both
+netlists. It stays open in signoff/pending.
+
+Own scripts
+===========
+
+On the same database:
+
+.. code-block:: text
+
+   pass  final utilization 55.8% within 55.5% to 57% (cells 10797 um2, SRAMs 10438 um2)
+   pass  SLVT share 3.2% of 75731 cells, at most 25%
+   pass  chain heads and tails within 106 um of their ports (longest 75.3 um)
+   pass  every link across clocks or top-level branches passes a lockup (82 crossings, 0 without)
+   check_placed: all passed, 11279 scan flops
+   total                  104.8     0.98     8.0%  pass     (hold classes: macro 0, port 0.37, scan 0.22, other 0.39%)
+   SCAN SHIFT PASS: 24 chains, 11279 flops, 1004 shift cycles
+   clk        11206      287.8      331.4      365.9       34.5      (slow, extracted)
+       10.0 ps  launch after capture, worst of the worst setup paths
+   CLOCK REPORT PASS at the slow, fast and typical corners
+
+The macro leads are 62.7 to 102.2 ps at FF and 87.6 to 146.8 ps at SS,
+and the clock pins reach at most 55.7 ps of slew at TT.
+
+=============================  ===============  ===============
+Figure                         R6               R9
+=============================  ===============  ===============
+Die                            41,408 um2       39,976 um2
+Routed utilization             54.1%            55.8%
+Setup, worst (SS)              +13.9 ps         +21.3 ps
+Hold, worst                    -11.6 ps (SS)    +0.3 ps (FF)
+Pins over the slew limit       5                0
+Clock skew (SS)                124 ps           34.5 ps
+Port-register spread (SS)      22.6 ps          15.2 ps
+Hold buffers, % of cell area   3.05             0.98
+IR drop, VDD                   1.33%            1.13%
+Detailed route                 72 min (8 thr.)  49 min (10 thr.)
+=============================  ===============  ===============
