@@ -10,8 +10,10 @@ Oeiras-XSF Design Review
 The plan of the slice was worked through concrete cases before design work,
 and again after the changes that the first findings caused. Each row of the table gives a case that breaks the
 plan, its severity, the fix now in the design, the test or run that covers
-it, and its result. Rows R1 to R12 are the findings on the first plan and
-rows S1 to S6 those on the revised one. The current rules are those of the
+it, and its result. Rows R1 to R12 are the findings on the first plan,
+rows S1 to S6 those on the revised one, rows C1 to C7 those on the
+first full pass, and rows D1 to D7 those of a review of the revised
+floorplan, clock tree, test and budget sections. The current rules are those of the
 Oeiras-XSF Interface and the Oeiras-XSF Specification.
 
 
@@ -141,6 +143,97 @@ their ``+test=NAME`` plusarg.
 |      | macro read as passed.                    |          | at the start of a run and are set    | stuck macro), mbist with a     |                        |
 |      |                                          |          | only on a clean completion.          | stuck macro                    |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C1   | The routed utilization of R6 is 54.1%,   | Serious  | The die is 219.024 x 182.520 um      | check_placed (final stage),    | R9: the narrowed       |
+|      | under the specification's 56%, while the |          | (39,976 um2, aspect 1.200), inside   | signoff goals                  | window fails on R2's   |
+|      | outline was called met and the placement |          | the locked goals. Pins, grid, M9     |                                | routed database        |
+|      | check accepted 50% to 56% after routing. |          | bump buses and sign-off feed points  |                                | (54.3%) and passes on  |
+|      |                                          |          | follow it by query or from one bump  |                                | R9 (54.3%) and passes  |
+|      |                                          |          | file. The final window of            |                                | on R9 (55.8%)          |
+|      |                                          |          | check_placed is 55.5% to 57%.        |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C2   | Chains cut in horizontal bands put the   | Serious  | Each chain is a vertical strip, up   | check_placed (distance of      | R9: ends 8.5 to 99.8   |
+|      | northern chains' heads and tails up to   |          | its western half and down its        | every chain end from its pin,  | um from their pins at  |
+|      | the core height from their south-edge    |          | eastern half, with its scan pins     | at most 60% of the core        | placement, R9: chain   |
+|      | pins, and the scan_in wires cross the    |          | moved under its ends.                | height), scan shift simulation | ends at most 75.3 um   |
+|      | data corridor (R6: worst hold from       |          |                                      |                                | from their pins on the |
+|      | scan_in[3] to a head in the north-west   |          |                                      |                                | final database         |
+|      | corner).                                 |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C3   | Lockups sat at the quadrant borders of a | Serious  | The clock-tree step reads the top-   | check_placed (each chain       | R9: 78 crossings, none |
+|      | planned trunk that was never built, so   |          | level branches from the built tree   | followed through the netlist;  | without a lockup; the  |
+|      | the top-level branches of the built tree |          | and adds a lockup at every link      | a crossing without a lockup    | check fails with one   |
+|      | were not the ones the chains were        |          | between flops of one clock and edge  | fails)                         | lockup removed         |
+|      | latched against.                         |          | on different branches. The plan's    |                                |                        |
+|      |                                          |          | own trunk is not built.              |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C4   | R6's clk skew was 124 ps at SS (13% of   | Serious  | Skew budget in the specification:    | clock report at SS (fails over | R9: 34.5 ps spread and |
+|      | the period) with setup met by 13.9 ps,   |          | spread 5% of the period, launch      | budget)                        | 10.0 ps launch after   |
+|      | and port hold counts from the mean       |          | after capture 30 ps on the worst     |                                | capture at SS,         |
+|      | arrival of the port registers.           |          | setup paths. The clock-tree hook no  |                                | extracted (R6: 124 ps) |
+|      |                                          |          | longer puts repeaters into the       |                                |                        |
+|      |                                          |          | builder's nets.                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C5   | The ECO stage did not route (R7): a      | Serious  | The cause of both tries was found:   | make eco on the routed         | open: on R9 the router |
+|      | crash on a port net, then a million      |          | extraction in the routing session    | database                       | stops on a pin without |
+|      | violations in the first iteration.       |          | rewrites the routed wires. The ECO   |                                | access point           |
+|      |                                          |          | reads a SPEF from a session of its   |                                | (DRT-1231) in its      |
+|      |                                          |          | own, locks unchanged cells and       |                                | third iteration; sign- |
+|      |                                          |          | reroutes only changed nets and their |                                | off takes the base     |
+|      |                                          |          | neighbours.                          |                                | variant                |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C6   | The layout picture shows the signal      | Minor    | The picture is drawn from the        | make layout-png                | R9: runs/routed.png    |
+|      | wires over everything, so the floorplan  |          | database: die, core, rows, cells,    |                                |                        |
+|      | cannot be read.                          |          | macros with their names and the M8   |                                |                        |
+|      |                                          |          | and M9 mesh, without signal wires.   |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| C7   | The bench does not show that scan_mode   | Serious  | Scan mode is specified port by port  | resets and tap runs            | M4: pass after the RTL |
+|      | holds the TAP reset inactive, and the    |          | (Interface, section 10) and tested   |                                | change, 26 of 30       |
+|      | ports in scan mode were specified only   |          | in the resets and tap runs. The test |                                | mutants                |
+|      | by the reset bypass.                     |          | found that the handshake mask        |                                |                        |
+|      |                                          |          | followed the synchronized reset in   |                                |                        |
+|      |                                          |          | scan mode, and the RTL was changed.  |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D1   | The macro clock lead is bounded at FF    | Serious  | The leads are reported at SS as well | clock report at SS, sign-off   | R9: hold met at SS in  |
+|      | only. The access time is typical-only    |          | (R9 tree step: 91 to 147 ps), and    | hold at SS                     | every mode (worst      |
+|      | while the tree slows at SS, so a 140 ps  |          | the read paths' hold at SS is        |                                | +20.2 ps), leads 87.6  |
+|      | lead at FF is about 235 ps at SS and     |          | repaired by the flow at both corners |                                | to 146.8 ps at SS      |
+|      | read-data capture misses hold there by   |          | and checked by sign-off, not taken   |                                |                        |
+|      | about 60 ps.                             |          | from the lead.                       |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D2   | The stage-A table leaves 723 ps, not     | Serious  | The table takes clock to QN at 40 to | sign-off setup at SS in every  | R9: setup met, worst   |
+|      | about 730, and with the clock slew of    |          | 80 ps of clock slew and gives the    | mode                           | +21.3 ps at SS         |
+|      | the engine leaves at SS (about 60 to 85  |          | S-box 717 to 740 ps. Setup is judged |                                |                        |
+|      | ps) clock to QN is 100 ps, which leaves  |          | by the flow and sign-off at SS.      |                                |                        |
+|      | about 717 ps.                            |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D3   | A lockup between a falling-edge and a    | Serious  | No lockup goes on a link between     | scan shift simulation of the   | R9: shift simulation   |
+|      | rising-edge flop on different tck        |          | opposite edges, which is half a      | final netlist                  | of the final netlist   |
+|      | branches adds a shift stage that the     |          | period already. The scan shift       |                                | passes, 24 chains,     |
+|      | chain definition does not show.          |          | simulation checks every chain's      |                                | 1,004 cycles           |
+|      |                                          |          | length against its definition.       |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D4   | Sign-off adds 2.5 mW to each macro on    | Minor    | Section 9.4 counts 79.8 mW.          | sign-off ir                    | R9: 1.13% (7.9 mV) at  |
+|      | top of its Liberty power, so the macros  |          |                                      |                                | 98.9 mW                |
+|      | count 79.8 mW, not the 54.8 mW of the    |          |                                      |                                |                        |
+|      | budget.                                  |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D5   | scan_mode rising while trst_n is low     | Minor    | scan_mode may rise only while trst_n | tap run (trst_n in scan mode)  | M4: pass               |
+|      | releases the TAP reset, which the scan-  |          | is high (Interface, section 10).     |                                |                        |
+|      | mode section leaves undefined.           |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D6   | Section 6 describes the macro clock      | Minor    | Only the chain of repeaters is       | review of section 6            | fixed in the text      |
+|      | branch both as one buffer halfway to the |          | described.                           |                                |                        |
+|      | tap and as a chain of repeaters from the |          |                                      |                                |                        |
+|      | tap.                                     |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| D7   | Section 5 quotes 1,850 cycles where      | Minor    | 1,850 is the bench figure and 1,852  | review of sections 5 and 9.5,  | R9: 0 router           |
+|      | section 2.1 derives 1,852, the falling-  |          | the bound. The core is 656 rows      | routing                        | violations after the   |
+|      | edge TAP chain head has 0.97 ns inside,  |          | high, so its top (179.28 um) lies on |                                | change                 |
+|      | not 5.97, and the die width grid is the  |          | the M4 grid, and the M5 straps keep  |                                |                        |
+|      | M5 pitch, not M4, while the north        |          | 0.35 um from every macro pin edge,   |                                |                        |
+|      | macros' M4 pins sit half a pitch off the |          | after detailed routing found no path |                                |                        |
+|      | M4 tracks.                               |          | to two north macros' pins.           |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 
 The following were checked and found sound: the cycles per sector (200, 200,
 1,236 and 1,264 at E = 3, and 1,852 and 956 at E = 2 and 4), the hand-off of
@@ -168,4 +261,6 @@ P5     Flow to global placement with the scan chains stitched (runs/README.rst)
 R1     Clock tree and global route of P5 (runs/README.rst)
 R4     Sign-off function, logic, power and deck groups on the routed database R2
 R6     Second full pass to GDS, every sign-off group and the own scripts on its routed database
+M4     signoff run --only lock,design,bench,coverage,mutants after the scan-mode RTL change
+R9     Third full pass on the locked outline, with the tree, chain and lockup changes (runs/r9_outline.rst)
 =====  ======================================================================

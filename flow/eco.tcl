@@ -188,6 +188,44 @@ foreach net [$block getNets] {
   }
 }
 
+# Nets of the unchanged cells beside a new or changed one. A new cell can
+# take the access points of its neighbours' pins, and the router then stops
+# on such a pin (DRT-1231, seen on R9's first ECO on the SE pin of a flop
+# beside a hold buffer).
+set reach   [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set changed {}
+set by_row  [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend changed $box
+  } elseif {![[$inst getMaster] isBlock]} {
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set neighbours [dict create]
+foreach box $changed {
+  dict for {row cells} $by_row {
+    if {$row < [$box yMin] || $row >= [$box yMax]} continue
+    foreach cell $cells {
+      lassign $cell low high inst
+      if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+        dict set neighbours [$inst getName] $inst
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: [dict size $neighbours] unchanged cells beside changed ones"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

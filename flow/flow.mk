@@ -99,9 +99,10 @@ eco: route
 # by corner, SDC by mode and the scan chain definition
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-# The views and sign-off take the ECO's database, or with
-# SIGNOFF_VARIANT=base the flow's own.
-SIGNOFF_VARIANT ?= eco
+# The views and sign-off take the flow's own database, or with
+# SIGNOFF_VARIANT=eco the ECO's, which does not yet route on the slice
+# (runs/r9_outline.rst, ECO).
+SIGNOFF_VARIANT ?= base
 FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	mkdir -p $(HANDOFF_DIR)

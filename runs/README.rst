@@ -35,8 +35,8 @@ R7    ECO on R6            7dc8ee5     \-        \-        \-        \-        \
 R8    make signoff, R6     9041235     +13.9     0         -11.6     0         0          54.1  21,447        r6_second_pass.rst
 M4    Mutants, coverage    e442da3     \-        \-        \-        \-        \-         \-    \-            rtl_freeze.rst
 R9a   Tree step, 7 tries   3638901     \-        \-        \-        \-        \-         \-    \-            r9_outline.rst
-R9b   Detailed route       1667801     \-        \-        \-        0         stopped    \-    \-            r9_outline.rst
-R9    Final, sign-off      R9_COMMIT   R9_WNS    R9_TNS    R9_HOLD   0         R9_DRC     R9_U  R9_AREA       r9_outline.rst
+R9b   Detailed route       6a3f5ee     \-        \-        \-        0         stopped    \-    \-            r9_outline.rst
+R9    Sign-off, base       4828831     +21.3     0         +0.3      0         0          55.8  21,235        r9_outline.rst
 ====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for

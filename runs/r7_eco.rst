@@ -46,3 +46,19 @@ that the SPEF still described. The next try should destroy the wires of
 every touched net and of its neighbours in the same gcells, or all signal
 wires with the global-route guides kept, and run repair_design only on the
 five nets it names.
+
+Cause, found later
+==================
+
+Both tries failed for one reason, which R9 found on a stand-in design (the
+slice's own AES round engine, 10,392 cells, routed by the flow in a scratch
+folder): eco.tcl ran ``extract_parasitics`` in the session that then
+routed, and the extraction rewrites the routed wires. With no edit at all,
+detailed routing after an in-session extraction met 285,573 violations and
+ended in ``checkConnectivity`` breaks and a segmentation fault; without the
+extraction it met 6 and routed clean. Letting every cell move, the guides,
+the fill and the incremental global route made no difference. The
+router's DRC markers on one 15 um window rose from 18 to 24,253 after the
+extraction (rect-only, M2 shorts to the rails and minimum area). The ECO
+now reads a SPEF that flow/eco_extract.tcl writes in a session of its own
+(runs/r9_outline.rst, ECO).

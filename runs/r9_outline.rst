@@ -258,3 +258,61 @@ Hold buffers, % of cell area   3.05             0.98
 IR drop, VDD                   1.33%            1.13%
 Detailed route                 72 min (8 thr.)  49 min (10 thr.)
 =============================  ===============  ===============
+
+ECO
+===
+
+The ECO stage (``make eco``) was rebuilt after the cause of R7's failures
+was found (runs/r7_eco.rst): the routed wires are extracted in a session of
+their own, and the ECO session reads that SPEF, applies the flow's
+dont-use list, repairs setup and then hold with a 10 ps margin against the
+flow SDC at both corners, holds unchanged cells LOCKED in legalization,
+destroys the wires of the nets whose cells or pins changed, ends the
+incremental global route and routes with the flow's arguments. On the
+stand-in design the recipes compared as follows (4 threads).
+
+==========================================  ======  ===================  ======
+Recipe                                      Nets    Violations by        Result
+                                                    iteration
+==========================================  ======  ===================  ======
+R7's script, extraction in session          254     284,252              crash
+No edit, extraction in session              0       285,573              crash
+No edit, no extraction                      0       6, 6, 6, 0           clean
+R7's try 1 (all cells free), SPEF from      541     1041, 45, 28, 0      clean
+another session
+Chosen: LOCKED, incremental global route,   257     69, 8, 7, 0          clean
+flow's arguments
+Every signal wire destroyed, guides kept    10,125  5245, 718, 690,      clean,
+                                                    12, 0                16 min
+==========================================  ======  ===================  ======
+
+The first ECO on R9's routed database repaired 829 hold endpoints with 707
+buffers and rerouted 1,413 nets, then stopped early in its first
+iteration on a pin that had lost its access point beside a new buffer:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_cipher.g_engine\[1\].u_engine.state_b\[102\]$_DFF_P_/SE does not have access point
+
+It was also killed for memory, because the sign-off command ran beside it
+(the ECO's routing alone peaks near 30 GB). The stage now also reroutes
+every net of an unchanged cell that sits within two sites of a new or
+changed one in its row (557 cells, 2,793 nets in all).
+
+The second ECO on R9's database added the same 707 buffers, and its
+routing went further but stopped in the third iteration on another pin
+without access point:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6959.
+   [INFO DRT-0199]   Number of violations = 441.
+       Completing 30% with 370 violations.
+   [ERROR DRT-1231] Pin u_cipher.u_tweak.slot_base\[20\]$_DFFE_PP_/SI does not have access point
+
+So the ECO stage is not yet usable on the slice, and ``make signoff`` signs
+off the base variant, which R9 shows to need no ECO for timing. Two ways
+remain and were not tried in this run: rerouting the net of each pin that
+the router reports without access and routing again, and the stand-in's
+clean fallback of destroying every signal wire with the guides kept, a
+full detailed route (49 minutes on R9).

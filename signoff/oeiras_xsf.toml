@@ -8,7 +8,7 @@ patience = 4
 
 [vars]
 work    = "flow"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/$work/results/asap7/oeiras_xsf/base/1_2_yosys.v"

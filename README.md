@@ -67,9 +67,15 @@ at three corners and the scan shift simulation.
 Open, in signoff/pending with its figure: the rtl check, where the next
 state of m_data_tkeep differs from the RTL after the registers that
 synthesis merged, and three ingress registers are undecided (R6 passed it,
-the cause is not yet found). The record check fails until runs/signoff.csv
-is written from a full run on the new outline. The design is not signed
-off.
+the cause is not yet found). The design is not signed off.
+
+The ECO stage (`make eco`) now extracts in a session of its own, which
+removed the cause of R7's two failures, but on R9's database the router
+still stops on a pin without access point (DRT-1231). `make signoff`
+therefore signs off the base variant, which needs no ECO for timing. The
+plan's own clock trunk to the core centre with quadrant branches is not
+built: the tree is the builder's, and the lockups follow its top-level
+branches as built.
 
 ## Using the repository
 
@@ -93,7 +99,7 @@ RTL), `make fourstate`, `make synth`, `make floorplan`, `make place`,
 stage-A endpoints and the SLVT share), `make scan-shift` (a pattern through
 every chain of the stitched netlist), `make cts`, `make groute`, `make
 route`, `make final`, `make eco` (hold repair on the routed database, with
-its own extraction), `make handoff` (GDS, LEF, netlist, SPEF and Liberty
+its own extraction; not yet routing clean on the slice), `make handoff` (GDS, LEF, netlist, SPEF and Liberty
 by corner, SDC by mode, chain definition), `make layout-png` and `make
 signoff` (the whole rebuild, the sign-off command with every group, and
 the project's own scripts through `make signoff-scripts`). Results go
