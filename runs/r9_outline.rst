@@ -223,6 +223,14 @@ that differs (m_data_tkeep) and three undecided, with the rest unmatched
 behind them, while equiv passes and gatesim runs every bench run on both
 netlists. It stays open in signoff/pending.
 
+With those rows taken out and the rtl row listed, ``signoff run
+signoff/oeiras_xsf.toml -D variant=base --record`` at commit 79609d6 on
+the same database wrote runs/signoff.csv and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN oeiras_xsf (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Own scripts
 ===========
 

@@ -59,9 +59,9 @@ reference model, the RTL at two engines (frozen, with one change for a
 failing scan-mode test), the testbench, coverage and mutants in CI, the
 four-state run, the constraints of the five modes, and the flow from
 synthesis to GDS with its own floorplan, pin, power-grid, scan-swap,
-scan-stitch, lockup and clock-tree scripts. On R9's routed database every
-group of the sign-off command passes but the two below, and every own
-script passes: the placed-design check, the hold classes, the clock report
+scan-stitch, lockup and clock-tree scripts. On R9's routed database the
+sign-off command reads SIGNOFF OPEN with 27 checks passed and one open
+(commit 79609d6, `signoff run --record`), and every own script passes: the placed-design check, the hold classes, the clock report
 at three corners and the scan shift simulation.
 
 Open, in signoff/pending with its figure: the rtl check, where the next
