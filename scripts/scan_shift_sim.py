@@ -14,7 +14,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LIBERTY_DIR = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")) / "lib" / "NLDM"
-PERIOD_NS = 10
 PREAMBLE = [0, 0, 1, 1, 0, 1, 0, 1]
 
 
@@ -39,29 +38,69 @@ def run(command, cwd, log, timeout):
 # Chain definition
 # ----------------------------------------------------------------------------
 
-def read_chains(path):
-    chains = {}
-    cells = {}
-    for line in Path(path).read_text().splitlines():
+FIELDS = {"design": 2, "stage": 2, "clock": 7, "hold": 4, "enable": 3, "lengths": 5, "branch": 3,
+          "cell": 6, "chain": 7, "segment": 6, "flop": 10, "lockup": 11}
+
+
+def read_line(fields, definition, elements):
+    kind = fields[0]
+    if FIELDS[kind] != len(fields):
+        raise ValueError(kind)
+    if kind == "clock" and fields[1] == "shift":
+        definition["clocks"].append((fields[3], float(fields[4]), float(fields[5]), float(fields[6])))
+    elif kind == "hold" and fields[1] == "shift":
+        definition["holds"][fields[2]] = int(fields[3])
+    elif kind == "enable":
+        definition["enable"] = (fields[1], {"high": 1, "low": 0}[fields[2]])
+    elif kind == "chain":
+        index = int(fields[1])
+        definition["chains"][index] = {"scan_in": fields[2], "scan_out": fields[3], "length": int(fields[4]),
+                                       "inverting": int(fields[5])}
+        elements[index] = []
+    elif kind in ("flop", "lockup"):
+        elements.setdefault(int(fields[1]), []).append(
+            {"kind": kind, "position": int(fields[2]), "name": fields[3], "clock": fields[4],
+             "edge": fields[5], "pin": fields[7], "load": int(fields[8]), "unload": int(fields[9])})
+
+
+def read_definition(path):
+    if not Path(path).is_file():
+        fail(f"{path} is missing")
+    definition = {"chains": {}, "clocks": [], "holds": {}, "enable": None}
+    elements = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if fields[0] == "chain":
-            index = int(fields[1])
-            chains[index] = {"scan_in": fields[2], "scan_out": fields[3],
-                             "length": int(fields[4]), "inverting": int(fields[5])}
-            cells[index] = []
-        elif fields[0] in ("flop", "lockup"):
-            cells[int(fields[1])].append({"kind": fields[0], "position": int(fields[2]),
-                                          "name": fields[3], "edge": fields[5]})
+        try:
+            read_line(fields, definition, elements)
+        except (KeyError, ValueError):
+            fail(f"{path}:{number}: line not understood")
+
+    chains = definition["chains"]
     if not chains:
         fail(f"{path} defines no chain")
+    if set(elements) != set(chains):
+        fail(f"{path} lists elements of chains it does not define, or defines chains without elements")
+    if not definition["clocks"]:
+        fail(f"{path} gives no shift clock")
+    if len({clock[1:] for clock in definition["clocks"]}) != 1:
+        fail(f"{path} gives shift clocks of different waveforms, but one tester clock drives them all")
+    enable = definition["enable"]
+    if enable is None or definition["holds"].get(enable[0]) != enable[1]:
+        fail(f"{path} does not hold the scan enable at its active level in shift")
+
     for index, chain in chains.items():
-        flops = [cell for cell in cells[index] if cell["kind"] == "flop"]
+        flops = [element for element in elements[index] if element["kind"] == "flop"]
         if len(flops) != chain["length"]:
             fail(f"chain {index} lists {len(flops)} flops but states {chain['length']}")
-        if chain["inverting"] != len(flops) % 2:
-            fail(f"chain {index} states inverting {chain['inverting']} for {len(flops)} inverting flops")
+        position = 0
+        for element in elements[index]:
+            if element["position"] != position or element["unload"] != element["load"] ^ chain["inverting"]:
+                fail(f"chain {index}: {element['name']} has an inconsistent position or polarity")
+            position += element["kind"] == "flop"
+        if elements[index][0]["kind"] != "flop" or elements[index][-1]["kind"] != "flop":
+            fail(f"chain {index} begins or ends on a lockup")
 
         # Behind a rising-edge flop a falling-edge one would copy it in the
         # same cycle and add no stage.
@@ -71,7 +110,15 @@ def read_chains(path):
         if any(flop["edge"] == "fall" for flop in flops[heads:]):
             fail(f"chain {index} has a falling-edge flop behind a rising-edge one")
         chain["flops"] = flops
-    return chains
+        chain["elements"] = elements[index]
+    return definition
+
+
+def port_bit(name):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    if not match:
+        fail(f"{name} is not a bit of a bus")
+    return match.group(1), int(match.group(2))
 
 
 # ----------------------------------------------------------------------------
@@ -159,36 +206,84 @@ def top_ports(text, top):
     return ports
 
 
-def testbench(path, top, ports, chains, streams):
-    # Shift mode with both resets released
-    held = {"scan_mode": 1, "scan_en": 1, "rst_n": 1, "trst_n": 1, "tms": 1}
-    count = max(chains) + 1
-    cycles = len(streams[0])
+def sampled(chain, phase):
+    """Elements of a chain read before the rising edge (low) or after it (high)"""
+    return [element for element in chain["elements"]
+            if (element["kind"] == "flop" or element["edge"] == "low") == (phase == "low")]
+
+
+def testbench(path, top, ports, definition, streams, snapshots):
+    # Shift mode with both resets released, and the holds of the definition
+    held = {"rst_n": 1, "trst_n": 1, "tms": 1}
+    held.update(definition["holds"])
+    chains = definition["chains"]
+    clocks = [port for port, _, _, _ in definition["clocks"]]
+    period = definition["clocks"][0][1]
+    inputs = {port_bit(chain["scan_in"])[0] for chain in chains.values()}
+    if len(inputs) != 1:
+        fail("the chains take their scan_in from more than one bus")
+    scan_in = inputs.pop()
+    outputs = {port_bit(chain["scan_out"])[0] for chain in chains.values()}
+    if len(outputs) != 1:
+        fail("the chains drive more than one scan_out bus")
+    scan_out = outputs.pop()
+    width = max(port_bit(chain["scan_in"])[1] for chain in chains.values()) + 1
+    names = {name for _, _, name in ports}
+    for port in list(held) + clocks:
+        if port not in names:
+            fail(f"{top} has no port {port}")
+
+    cycles = len(next(iter(streams.values())))
     lines = ["module scan_shift_tb;", "", "  logic tester_clock;"]
-    for direction, width, name in ports:
-        lines.append(f"  logic {width + ' ' if width else ''}{name};")
+    for direction, width_text, name in ports:
+        lines.append(f"  logic {width_text + ' ' if width_text else ''}{name};")
     lines += ["", f"  {top} dut ("]
     lines.append(",\n".join(f"    .{name} ({name})" for _, _, name in ports))
-    lines += ["  );", "", "  assign clk = tester_clock;", "  assign tck = tester_clock;", ""]
-    lines.append(f"  logic [{count - 1}:0] pattern [0:{cycles - 1}];")
+    lines += ["  );", ""]
+    lines += [f"  assign {port} = tester_clock;" for port in clocks]
+    lines.append("")
+    lines.append(f"  logic [{width - 1}:0] pattern [0:{cycles - 1}];")
     lines += ["", "  initial begin"]
     for cycle in range(cycles):
-        word = "".join(str(streams[c][cycle]) for c in reversed(range(count)))
-        lines.append(f"    pattern[{cycle}] = {count}'b{word};")
-    for direction, width, name in ports:
-        if direction == "input" and name not in ("clk", "tck", "scan_in"):
+        bits = ["0"] * width
+        for index, chain in chains.items():
+            bits[width - 1 - port_bit(chain["scan_in"])[1]] = str(streams[index][cycle])
+        lines.append(f"    pattern[{cycle}] = {width}'b{''.join(bits)};")
+    for direction, _, name in ports:
+        if direction == "input" and name not in clocks and name != scan_in:
             lines.append(f"    {name} = '{held.get(name, 0)};")
-    # Return-to-zero tester clock: scan_in is set 3 ns before the rising
-    # edge in the middle of each 10 ns cycle, and scan_out is read 4 ns after it.
+
+    # Every element of a chain is read in the last cycles: flops and
+    # latches transparent while the clock is low just before the rising
+    # edge, latches transparent while it is high just after it.
+    def show(phase):
+        shown = []
+        for index, chain in sorted(chains.items()):
+            members = sampled(chain, phase)
+            if members:
+                references = ", ".join(f"dut.\\{element['name']} .{element['pin']}" for element in members)
+                shown.append(f'        $display("STATE {phase} %0d {index} %b", cycle, {{{references}}});')
+        return shown
+
+    # Return-to-zero tester clock: scan_in is set at a fifth of the period,
+    # the clock rises in the middle, and scan_out is read before it falls.
+    step = period / 10
     lines += [
         "    tester_clock = 1'b0;",
-        "    scan_in = '0;",
+        f"    {scan_in} = '0;",
         f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
-        "      #2 scan_in = pattern[cycle];",
-        "      #3 tester_clock = 1'b1;",
-        "      #4;",
-        '      $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);',
-        "      #1 tester_clock = 1'b0;",
+        f"      #{2 * step:g} {scan_in} = pattern[cycle];",
+        f"      #{2 * step:g};",
+        f"      if (cycle >= {cycles - snapshots}) begin",
+        *show("low"),
+        "      end",
+        f"      #{step:g} tester_clock = 1'b1;",
+        f"      #{4 * step:g};",
+        f'      $display("SHIFT %0d %b", cycle, {scan_out});',
+        f"      if (cycle >= {cycles - snapshots}) begin",
+        *show("high"),
+        "      end",
+        f"      #{step:g} tester_clock = 1'b0;",
         "    end",
         '    $display("SHIFT DONE");',
         "    $finish;",
@@ -229,10 +324,33 @@ def measure(inputs, outputs, limit):
     return None, None
 
 
+def wrong_states(log, chain, index, stream, first):
+    """Elements whose output differs from the definition in a read cycle"""
+    # Before the rising edge of cycle k the flop at position p holds the bit
+    # of cycle k - 1 - p. A lockup at position p copies the flop before it.
+    wrong = []
+    for phase in ("low", "high"):
+        members = sampled(chain, phase)
+        if not members:
+            continue
+        reads = {int(cycle): bits for cycle, bits in
+                 re.findall(r"^STATE " + phase + r" (\d+) " + str(index) + r" (\S+)$", log, re.M)}
+        if sorted(reads) != list(range(first, len(stream))):
+            fail(f"chain {index}: the simulation did not read its {phase}-phase elements in every read cycle")
+        for cycle, bits in sorted(reads.items()):
+            if len(bits) != len(members):
+                fail(f"chain {index}: {len(bits)} bits read for {len(members)} elements")
+            for element, bit in zip(members, bits):
+                source = cycle - 1 - element["position"] + (element["kind"] == "lockup")
+                if bit != str(stream[source] ^ element["load"]) and element["name"] not in wrong:
+                    wrong.append(element["name"])
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--definition", required=True, help="scan chain definition of the hand-off")
     parser.add_argument("--work", default="build/dft/shift")
     parser.add_argument("--top", default="oeiras_xsf")
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
@@ -244,7 +362,8 @@ def main():
 
     work = Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(options.chains)
+    definition = read_definition(options.definition)
+    chains = definition["chains"]
 
     text = Path(options.netlist).read_text()
     if options.swap:
@@ -261,46 +380,54 @@ def main():
         print(f"Scan inputs of {names[0]} and {names[1]} swapped")
     netlist = work / "netlist.v"
     netlist.write_text(text)
-
     ports = top_ports(text, options.top)
-    names = {name for _, _, name in ports}
-    for port in ("clk", "tck", "scan_in", "scan_out", "scan_en", "scan_mode"):
-        if port not in names:
-            fail(f"{options.top} has no port {port}")
 
-    # Pattern: 0011 0101, then random bits, twice the longest chain in all
+    # Pattern: 0011 0101, then random bits, the longest chain and 96 more in
+    # all. Every element is read in the last 32 cycles, which tells apart
+    # any two positions of a chain but for a chance of 2^-32, so no second
+    # chain length of flush is needed to place each flop.
     longest = max(chain["length"] for chain in chains.values())
-    cycles = 2 * longest + 64
+    snapshots = 32
+    cycles = longest + 64 + snapshots
     generator = random.Random(options.seed)
     streams = {}
-    for index in range(max(chains) + 1):
+    for index in sorted(chains):
         streams[index] = PREAMBLE + [generator.randint(0, 1) for _ in range(cycles - len(PREAMBLE))]
 
-    testbench(work / "scan_shift_tb.sv", options.top, ports, chains, streams)
+    testbench(work / "scan_shift_tb.sv", options.top, ports, definition, streams, snapshots)
     sources = cell_models(work, text) + [netlist, work / "scan_shift_tb.sv"]
     log = simulate(work, options.simulator, sources, options.threads)
     if "SHIFT DONE" not in log:
         fail(f"the simulation stopped early, see {work / 'sim.log'}")
 
-    samples = {}
-    for cycle, scan_in, scan_out in re.findall(r"^SHIFT (\d+) (\S+) (\S+)$", log, re.M):
-        samples[int(cycle)] = scan_out[::-1]
-    outputs = {index: [samples[k][index] for k in range(cycles)] for index in chains}
+    samples = {int(cycle): bits for cycle, bits in re.findall(r"^SHIFT (\d+) (\S+)$", log, re.M)}
+    if sorted(samples) != list(range(cycles)):
+        fail(f"the simulation did not report every shift cycle, see {work / 'sim.log'}")
+    outputs = {}
+    for index, chain in chains.items():
+        bit = port_bit(chain["scan_out"])[1]
+        outputs[index] = [samples[k][len(samples[k]) - 1 - bit] for k in range(cycles)]
 
     failures = 0
-    print(f"{'chain':>5}  {'length':>6}  {'measured':>8}  {'inverting':>9}  {'measured':>8}  result")
+    examples = []
+    print(f"{'chain':>5}  {'length':>6}  {'measured':>8}  {'inverting':>9}  {'measured':>8}  {'elements':>8}  {'wrong':>5}  result")
     for index, chain in sorted(chains.items()):
         length, inverting = measure(streams[index], outputs[index], cycles - 16)
-        good = length == chain["length"] and inverting == chain["inverting"]
+        wrong = wrong_states(log, chain, index, streams[index], cycles - snapshots)
+        good = length == chain["length"] and inverting == chain["inverting"] and not wrong
         failures += not good
+        examples += wrong[:2]
         shown = "none" if length is None else str(length)
         polarity = "-" if inverting is None else str(inverting)
-        print(f"{index:>5}  {chain['length']:>6}  {shown:>8}  {chain['inverting']:>9}  {polarity:>8}  {'pass' if good else 'FAIL'}")
+        print(f"{index:>5}  {chain['length']:>6}  {shown:>8}  {chain['inverting']:>9}  {polarity:>8}  "
+              f"{len(chain['elements']):>8}  {len(wrong):>5}  {'pass' if good else 'FAIL'}")
 
     flops = sum(chain["length"] for chain in chains.values())
+    lockups = sum(len(chain["elements"]) - chain["length"] for chain in chains.values())
     if failures:
-        fail(f"{failures} of {len(chains)} chains do not shift as defined")
-    print(f"SCAN SHIFT PASS: {len(chains)} chains, {flops} flops, {cycles} shift cycles")
+        detail = f", elements off their place: {', '.join(examples[:4])}" if examples else ""
+        fail(f"{failures} of {len(chains)} chains do not shift as defined{detail}")
+    print(f"SCAN SHIFT PASS: {len(chains)} chains, {flops} flops and {lockups} lockups in place, {cycles} shift cycles")
 
 
 if __name__ == "__main__":
