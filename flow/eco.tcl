@@ -252,9 +252,48 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $out/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 
-detailed_route {*}$route_args
+# The router can still stop on a pin without access point (DRT-1231) on a
+# net that was not touched, once its neighbour has moved. The wires of every
+# net on that pin's cell are then destroyed and the route is run again.
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 4} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$pins eq ""} {
+      error $message
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 65 "DRT-1231 names $pin, whose cell is not in the design."
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "ECO: route try $try stopped at $pin, net [$net getName] routed again"
+        }
+      }
+    }
+    global_route -end_incremental
+  }
+  utl::error FLW 66 "The ECO route stopped on DRT-1231 in four tries."
+}
+
+route_eco $route_args
 if {[repair_antennas]} {
-  detailed_route {*}$route_args
+  route_eco $route_args
 }
 check_antennas -report_file $out/eco_antennas.log
 
