@@ -72,6 +72,7 @@ PLACED_ODB := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 
 ci:
 	python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
+	$(PYTHON) doc/tap_map.py --check
 	$(MAKE) model
 	$(MAKE) fourstate
 	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -85,10 +86,14 @@ ci:
 
 FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 
-# Every step runs, and the target fails at the end if any of them failed.
-signoff: handoff
+# Every step after the flow runs, and the target fails at the end if any of
+# them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff:
+	$(MAKE) $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	status=0; \
-	signoff run signoff/oeiras_xsf.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf || status=1; \
+	$(MAKE) handoff || status=1; \
+	signoff run signoff/oeiras_xsf.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
@@ -97,8 +102,10 @@ signoff: handoff
 signoff-scripts:
 	status=0; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb SCAN_CHAINS=$(FINAL_RESULTS)/scan_chains_cts.txt || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb SCAN_CHAINS=$(FINAL_RESULTS)/scan_chains_cts.txt \
+	  SCAN_DEFINITION=$(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt || status=1; \
 	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final || status=1; \
+	$(MAKE) handoff-sdc-check || status=1; \
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \

@@ -44,16 +44,21 @@ report-placed: place
 	      > $(FLOW_WORK)/report_$$mode.log 2>&1 || exit 1; \
 	  done
 
-# Scan shift simulation of the stitched placed netlist
+# Scan chain definition of a database, and the shift simulation that reads it
 .PHONY: scan-shift
-SCAN_DB     ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
-SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_DB         ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+SCAN_CHAINS     ?= $(dir $(SCAN_DB))scan_chains.txt
+SCAN_DEFINITION ?= $(FLOW_WORK)/shift/oeiras_xsf_scan_chains.txt
 scan-shift: place
-	mkdir -p $(FLOW_WORK)/shift
+	mkdir -p $(FLOW_WORK)/shift $(dir $(SCAN_DEFINITION))
+	$(FLOW_MAKE) vars
+	export FLOW_HOME=$(FLOW_HOME) && . $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
+	  openroad -python -no_splash scripts/chain_definition.py --db $(SCAN_DB) \
+	    --chains $(SCAN_CHAINS) --out $(SCAN_DEFINITION)
 	DB_IN=$(SCAN_DB) NETLIST_OUT=$(FLOW_WORK)/shift/netlist.v \
 	  openroad -exit -no_splash scripts/write_netlist.tcl > $(FLOW_WORK)/shift/write.log 2>&1
 	python3 scripts/scan_shift_sim.py --netlist $(FLOW_WORK)/shift/netlist.v \
-	  --chains $(SCAN_CHAINS) --work $(FLOW_WORK)/shift
+	  --definition $(SCAN_DEFINITION) --work $(FLOW_WORK)/shift
 
 # Clock tree, routing and the final database with its GDS
 .PHONY: cts groute route final
@@ -107,11 +112,12 @@ FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/oeiras_xsf.gds
-	cp $(FINAL_DIR)/scan_chains_cts.txt $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
-	for mode in func bist shift capture jtag; do \
-	  cp flow/constraints/$$mode.sdc $(HANDOFF_DIR)/oeiras_xsf_$$mode.sdc; done
-	cp flow/constraints/xsf_common.sdc $(HANDOFF_DIR)/
+	python3 scripts/handoff_sdc.py --out $(HANDOFF_DIR)
+	python3 doc/tap_map.py --json $(HANDOFF_DIR)/oeiras_xsf_tap.json
 	$(FLOW_MAKE) vars
+	export FLOW_HOME=$(FLOW_HOME) && . $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
+	  openroad -python -no_splash scripts/chain_definition.py --db $(FINAL_DIR)/6_final.odb \
+	    --chains $(FINAL_DIR)/scan_chains_cts.txt --out $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
 	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
 	  for corner in slow typical fast; do \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL_DIR)/6_final.odb \
@@ -128,3 +134,12 @@ layout-png:
 	mkdir -p $(dir $(LAYOUT_JSON))
 	openroad -python -no_splash scripts/layout_shapes.py $(LAYOUT_DB) $(LAYOUT_JSON)
 	klayout -zz -r scripts/layout_png.py -rd shapes=$(LAYOUT_JSON) -rd out=$(LAYOUT_PNG)
+
+# The hand-off SDC of each mode against the flow's own, on the final database
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	python3 scripts/handoff_sdc.py --out $(HANDOFF_DIR)
+	$(FLOW_MAKE) vars
+	export FLOW_HOME=$(FLOW_HOME) && . $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
+	  python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF_DIR) --db $(FINAL_DIR)/6_final.odb \
+	    --work $(FLOW_WORK)/handoff_check

@@ -131,3 +131,19 @@ registers = ["m_data_tkeep", "u_cipher.block_count", "u_cipher.buffer_read", "u_
              "u_egress.read_ptr", "u_egress.ring_entries", "u_egress.write_ptr",
              "u_ingress.current_sep_q", "u_ingress.outstanding_head_q", "u_ingress.record_head_q", "u_mbist.state"]
 reason = "flat synthesis merges equal registers and recodes small state machines and pointers, so these have no partner by name"
+
+# ------------------------------------------------------------------
+# Hand-off views, committed under handoff/ and rebuilt by make handoff
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf_*.sdc"
+built     = "build/flow/handoff/oeiras_xsf_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf_tap.json"
+built     = "build/flow/handoff/oeiras_xsf_tap.json"
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf_scan_chains.txt"
+built     = "build/flow/handoff/oeiras_xsf_scan_chains.txt"
