@@ -114,48 +114,6 @@ ROWS = [
      'Pass bits cross instead of fail flags. They reset to 0, are cleared at the start of a run and are set only on a clean completion.',
      'reset_cdc (resets across the done and pass transfer with a stuck macro), mbist with a stuck macro',
      'pass, S1'),
-    ('C1',
-     'The routed utilization of R6 is 54.1%, under the specification\'s 56%, while the outline was called met and the placement check accepted 50% to 56% after routing.',
-     'Serious',
-     'The die is 219.024 x 182.520 um (39,976 um2, aspect 1.200), inside the locked goals. Pins, grid, M9 bump buses and sign-off feed points follow it by query or from one bump file. The final window of check_placed is 55.5% to 57%.',
-     'check_placed (final stage), signoff goals',
-     'R9: the narrowed window fails on R2\'s routed database (54.3%) and passes on R9 (54.3%) and passes on R9 (55.8%)'),
-    ('C2',
-     'Chains cut in horizontal bands put the northern chains\' heads and tails up to the core height from their south-edge pins, and the scan_in wires cross the data corridor (R6: worst hold from scan_in[3] to a head in the north-west corner).',
-     'Serious',
-     'Each chain is a vertical strip, up its western half and down its eastern half, with its scan pins moved under its ends.',
-     'check_placed (distance of every chain end from its pin, at most 60% of the core height), scan shift simulation',
-     'R9: ends 8.5 to 99.8 um from their pins at placement, R9: chain ends at most 75.3 um from their pins on the final database'),
-    ('C3',
-     'Lockups sat at the quadrant borders of a planned trunk that was never built, so the top-level branches of the built tree were not the ones the chains were latched against.',
-     'Serious',
-     'The clock-tree step reads the top-level branches from the built tree and adds a lockup at every link between flops of one clock and edge on different branches. The plan\'s own trunk is not built.',
-     'check_placed (each chain followed through the netlist; a crossing without a lockup fails)',
-     'R9: 78 crossings, none without a lockup; the check fails with one lockup removed'),
-    ('C4',
-     'R6\'s clk skew was 124 ps at SS (13% of the period) with setup met by 13.9 ps, and port hold counts from the mean arrival of the port registers.',
-     'Serious',
-     'Skew budget in the specification: spread 5% of the period, launch after capture 30 ps on the worst setup paths. The clock-tree hook no longer puts repeaters into the builder\'s nets.',
-     'clock report at SS (fails over budget)',
-     'R9: 34.5 ps spread and 10.0 ps launch after capture at SS, extracted (R6: 124 ps)'),
-    ('C5',
-     'The ECO stage did not route (R7): a crash on a port net, then a million violations in the first iteration.',
-     'Serious',
-     'The cause of both tries was found: extraction in the routing session rewrites the routed wires. The ECO reads a SPEF from a session of its own, locks unchanged cells and reroutes only changed nets and their neighbours.',
-     'make eco on the routed database',
-     'open: on R9 the router stops on a pin without access point (DRT-1231) in its third iteration; sign-off takes the base variant'),
-    ('C6',
-     'The layout picture shows the signal wires over everything, so the floorplan cannot be read.',
-     'Minor',
-     'The picture is drawn from the database: die, core, rows, cells, macros with their names and the M8 and M9 mesh, without signal wires.',
-     'make layout-png',
-     'R9: runs/routed.png'),
-    ('C7',
-     'The bench does not show that scan_mode holds the TAP reset inactive, and the ports in scan mode were specified only by the reset bypass.',
-     'Serious',
-     'Scan mode is specified port by port (Interface, section 10) and tested in the resets and tap runs. The test found that the handshake mask followed the synchronized reset in scan mode, and the RTL was changed.',
-     'resets and tap runs',
-     'M4: pass after the RTL change, 26 of 30 mutants'),
     ('D1',
      'The macro clock lead is bounded at FF only. The access time is typical-only while the tree slows at SS, so a 140 ps lead at FF is about 235 ps at SS and read-data capture misses hold there by about 60 ps.',
      'Serious',
@@ -175,9 +133,9 @@ ROWS = [
      'scan shift simulation of the final netlist',
      'R9: shift simulation of the final netlist passes, 24 chains, 1,004 cycles'),
     ('D4',
-     'Sign-off adds 2.5 mW to each macro on top of its Liberty power, so the macros count 79.8 mW, not the 54.8 mW of the budget.',
+     'Sign-off adds the 2.5 mW of each macro to the power of its Liberty view, so the macros count more than the 25 mW that the specification asks for.',
      'Minor',
-     'Section 9.4 counts 79.8 mW.',
+     'Kept, because it errs on the safe side. Section 9.4 counts 54.8 mW for the ten macros, 29.8 mW from their Liberty views and 25 mW added.',
      'sign-off ir',
      'R9: 1.13% (7.9 mV) at 98.9 mW'),
     ('D5',
@@ -200,20 +158,68 @@ ROWS = [
      'R9: 0 router violations after the change'),
 ]
 
+LAYOUT_ROWS = [
+    ('L1',
+     "Run R6 routed at 54.1% utilization, under the specification's 56%, and the placed-design check accepted 50% to 56% after routing.",
+     'Serious',
+     'The outline is locked at a die of at most 40,000 um2 with an aspect of 1.19 to 1.21, and the die is now 219.024 x 182.520 um (39,976 um2, aspect 1.200). The final window of flow/check_placed.tcl is 55.5% to 57%.',
+     'flow/check_placed.tcl at the final stage, sign-off goals',
+     "R9: fails on R2's routed database, on the old die (54.3%), passes on R9 (55.8%), goals pass"),
+    ('L2',
+     'Chains cut in south-to-north bands put the heads and tails of the northern chains up to the core height from their scan pins on the south edge. The worst hold path of R6 (-11.6 ps at SS) ran 180 um from scan_in[3] to a head in the north-west corner.',
+     'Serious',
+     'flow/scan_stitch.tcl gives each chain a vertical strip, north up its western half and back south down its eastern half, and moves its scan_in and scan_out pins to the south edge below its first and last flop (Oeiras-XSF Integration Notes, section 1.2).',
+     'flow/check_placed.tcl (every chain end within 60% of the core height of its pin), sign-off hold, scan shift simulation',
+     'R9: ends 8.5 to 99.8 um from their pins at placement and at most 75.3 um on the final database, hold met (worst +0.3 ps at FF, +20.2 ps at SS), shift simulation passes'),
+    ('L3',
+     "Lockup latches were placed at the quadrant borders of the plan's trunk, which was never built, and not at the top-level branches of the built tree.",
+     'Serious',
+     'The stitch places a lockup where a chain changes clock. flow/scan_lockups.tcl, run by the clock-tree hook once the tree is final, reads the top-level branches from the built tree, adds a lockup at every link between flops of one edge on different branches and writes the chain definition again.',
+     'flow/check_placed.tcl, which follows each chain through the netlist and fails on a link across clocks or top-level branches without a lockup',
+     'R9: 78 crossings at the tree step and 82 on the final database, none without a lockup. Fails on a copy with scan_lockup_1 removed (1 without).'),
+    ('L4',
+     'The clk register arrivals of R6 spread over 124 ps at SS, 13% of the period, with setup met by 13.9 ps.',
+     'Serious',
+     "The Oeiras-XSF Specification, section 6, sets a skew budget: a spread of 5% of the period (47 ps), launch after capture of 30 ps on the worst setup paths, and port registers within 47 ps of their mean. The tree hook leaves the builder's nets as built, and the trunk and macro branches have repeaters of their own.",
+     'flow/report_clocks.tcl on the final database at SS, TT and FF, which fails over any budget, and sign-off port skew',
+     'R9: 34.5 ps spread and 10.0 ps launch after capture at SS, extracted (R6: 124 ps), port registers 15.2 ps, clock report passes'),
+    ('L5',
+     "The ECO stage did not route (R7). Both tries on R6's database ended in a crash or a million violations in the first iteration, and on R9's database the router stopped on pins of untouched neighbours without access point (DRT-1231).",
+     'Serious',
+     "Extraction in the routing session rewrote the routed wires, so flow/eco_extract.tcl extracts them in a session of its own. flow/eco.tcl reroutes the nets of every changed cell and of its unchanged neighbours within two sites, and where the router still stops on DRT-1231 it destroys the signal wires of that pin's cell and routes again.",
+     'make eco on the routed database, run R10',
+     'R10: see run record'),
+    ('L6',
+     'The layout picture showed the signal wires over everything, so the floorplan could not be read.',
+     'Minor',
+     'make layout-png draws the die, the macro outlines with their names, the standard-cell area and the M8 and M9 mesh from the database, and leaves the signal wires out (scripts/layout_shapes.py, scripts/layout_png.py).',
+     'make layout-png on the final database',
+     "R9: the routed picture of the README"),
+    ('L7',
+     'The testbench did not show that scan_mode holds the TAP reset inactive, and the ports in scan mode were specified only by the bypass of the rst_n synchronizer.',
+     'Serious',
+     'Scan mode is specified port by port in the Oeiras-XSF Interface, section 10. The new tests showed that the stream handshakes followed the synchronized rst_n in scan mode, and the handshake mask now also closes with rst_n there.',
+     'tap (trst_n with scan_mode 1 keeps the controller, IR, run bit and holding register, BYPASS with trst_n low), resets (traffic, key write and one-edge rst_n in scan mode, access in the first cycle after it)',
+     'M4: pass after the RTL change. R9: bench and gatesim pass (every run on the RTL and both netlists).'),
+]
+
 HEAD   = ("ID", "Failing case", "Severity", "Fix", "Covered by", "Result")
 WIDTHS = [4, 40, 8, 36, 30, 22]
 
 RUNS = [
     ("S1", "signoff run --only lock,design,bench: the twelve bench runs on the RTL"),
     ("F1", "make fourstate: Icarus, trst_n pulsed with tck held at 0"),
-    ("P2", "Flow to global placement at E = 2 on the first outline (runs/README.rst)"),
-    ("P3", "Flow to global placement at E = 2 on the present outline (runs/README.rst)"),
-    ("P5", "Flow to global placement with the scan chains stitched (runs/README.rst)"),
-    ("R1", "Clock tree and global route of P5 (runs/README.rst)"),
+    ("P2", "Flow to global placement at E = 2 on the first outline"),
+    ("P3", "Flow to global placement at E = 2 on the present outline"),
+    ("P5", "Flow to global placement with the scan chains stitched"),
+    ("R1", "Clock tree and global route of P5"),
+    ("R2", "First full pass to GDS, on the first outline"),
     ("R4", "Sign-off function, logic, power and deck groups on the routed database R2"),
     ("R6", "Second full pass to GDS, every sign-off group and the own scripts on its routed database"),
+    ("R7", "First tries of the ECO stage on the routed database of R6"),
     ("M4", "signoff run --only lock,design,bench,coverage,mutants after the scan-mode RTL change"),
-    ("R9", "Third full pass on the locked outline, with the tree, chain and lockup changes (runs/r9_outline.rst)"),
+    ("R9", "Third full pass on the locked outline, with the tree, chain and lockup changes"),
+    ("R10", "ECO stage on the routed database of R9"),
 ]
 
 
@@ -222,7 +228,7 @@ def grid(rows):
     lines = [rule]
 
     def emit(cells):
-        wrapped = [textwrap.wrap(cell, width) or [""] for cell, width in zip(cells, WIDTHS)]
+        wrapped = [textwrap.wrap(cell, width, break_on_hyphens=False) or [""] for cell, width in zip(cells, WIDTHS)]
         for index in range(max(len(column) for column in wrapped)):
             parts = []
             for column, width in zip(wrapped, WIDTHS):
@@ -247,13 +253,14 @@ Oeiras-XSF Design Review
 ###########################
 
 The plan of the slice was worked through concrete cases before design work,
-and again after the changes that the first findings caused. Each row of the table gives a case that breaks the
+and again after the changes that the first findings caused. Each row of the tables gives a case that breaks the
 plan, its severity, the fix now in the design, the test or run that covers
 it, and its result. Rows R1 to R12 are the findings on the first plan,
-rows S1 to S6 those on the revised one, rows C1 to C7 those on the
-first full pass, and rows D1 to D7 those of a review of the revised
-floorplan, clock tree, test and budget sections. The current rules are those of the
-Oeiras-XSF Interface and the Oeiras-XSF Specification.
+rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
+review of the revised floorplan, clock tree, test and budget sections.
+Rows L1 to L7 (section 2) are the findings of the review of the routed
+layout. The current rules are those of the Oeiras-XSF Interface and the
+Oeiras-XSF Specification.
 
 
 =========================================
@@ -274,11 +281,21 @@ power, and the lockup-latch and clock-gate cells.
 
 
 =========================================
-2  Runs
+2  Routed layout
+=========================================
+
+The review of the routed layout of runs R6 to R9 raised the findings of the
+following table.
+""")
+print(grid(LAYOUT_ROWS))
+print("""
+
+=========================================
+3  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is
-recorded in runs/README.rst with its commit.
+listed with its commit in the table of the Oeiras-XSF Runs.
 """)
 print("=====  " + "=" * 70)
 print("Run    Content")

@@ -8,13 +8,14 @@ Oeiras-XSF Design Review
 ###########################
 
 The plan of the slice was worked through concrete cases before design work,
-and again after the changes that the first findings caused. Each row of the table gives a case that breaks the
+and again after the changes that the first findings caused. Each row of the tables gives a case that breaks the
 plan, its severity, the fix now in the design, the test or run that covers
 it, and its result. Rows R1 to R12 are the findings on the first plan,
-rows S1 to S6 those on the revised one, rows C1 to C7 those on the
-first full pass, and rows D1 to D7 those of a review of the revised
-floorplan, clock tree, test and budget sections. The current rules are those of the
-Oeiras-XSF Interface and the Oeiras-XSF Specification.
+rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
+review of the revised floorplan, clock tree, test and budget sections.
+Rows L1 to L7 (section 2) are the findings of the review of the routed
+layout. The current rules are those of the Oeiras-XSF Interface and the
+Oeiras-XSF Specification.
 
 
 =========================================
@@ -132,9 +133,9 @@ their ``+test=NAME`` plusarg.
 |      |                                          |          | a sector starts only after its data  |                                |                        |
 |      |                                          |          | and metadata have fully arrived.     |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| S5   | A 620-byte interleaved packet in a 512 + | Minor    | Every partial last sector is zero-   | errors (620-byte interleaved   | pass, S1               |
-|      | 8 format ends inside its second sector,  |          | filled and flagged. Only surplus     | 512 + 8 packet)                |                        |
-|      | and one rule completes it with zeros     |          | s_meta bytes are dropped.            |                                |                        |
+| S5   | A 620-byte interleaved packet in a 512 + | Minor    | Every partial last sector is         | errors (620-byte interleaved   | pass, S1               |
+|      | 8 format ends inside its second sector,  |          | zero-filled and flagged. Only        | 512 + 8 packet)                |                        |
+|      | and one rule completes it with zeros     |          | surplus s_meta bytes are dropped.    |                                |                        |
 |      | while another drops the bytes after the  |          |                                      |                                |                        |
 |      | last whole sector.                       |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
@@ -142,56 +143,6 @@ their ``+test=NAME`` plusarg.
 |      | BIST results to tck can make a failing   |          | flags. They reset to 0, are cleared  | done and pass transfer with a  |                        |
 |      | macro read as passed.                    |          | at the start of a run and are set    | stuck macro), mbist with a     |                        |
 |      |                                          |          | only on a clean completion.          | stuck macro                    |                        |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C1   | The routed utilization of R6 is 54.1%,   | Serious  | The die is 219.024 x 182.520 um      | check_placed (final stage),    | R9: the narrowed       |
-|      | under the specification's 56%, while the |          | (39,976 um2, aspect 1.200), inside   | signoff goals                  | window fails on R2's   |
-|      | outline was called met and the placement |          | the locked goals. Pins, grid, M9     |                                | routed database        |
-|      | check accepted 50% to 56% after routing. |          | bump buses and sign-off feed points  |                                | (54.3%) and passes on  |
-|      |                                          |          | follow it by query or from one bump  |                                | R9 (54.3%) and passes  |
-|      |                                          |          | file. The final window of            |                                | on R9 (55.8%)          |
-|      |                                          |          | check_placed is 55.5% to 57%.        |                                |                        |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C2   | Chains cut in horizontal bands put the   | Serious  | Each chain is a vertical strip, up   | check_placed (distance of      | R9: ends 8.5 to 99.8   |
-|      | northern chains' heads and tails up to   |          | its western half and down its        | every chain end from its pin,  | um from their pins at  |
-|      | the core height from their south-edge    |          | eastern half, with its scan pins     | at most 60% of the core        | placement, R9: chain   |
-|      | pins, and the scan_in wires cross the    |          | moved under its ends.                | height), scan shift simulation | ends at most 75.3 um   |
-|      | data corridor (R6: worst hold from       |          |                                      |                                | from their pins on the |
-|      | scan_in[3] to a head in the north-west   |          |                                      |                                | final database         |
-|      | corner).                                 |          |                                      |                                |                        |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C3   | Lockups sat at the quadrant borders of a | Serious  | The clock-tree step reads the top-   | check_placed (each chain       | R9: 78 crossings, none |
-|      | planned trunk that was never built, so   |          | level branches from the built tree   | followed through the netlist;  | without a lockup; the  |
-|      | the top-level branches of the built tree |          | and adds a lockup at every link      | a crossing without a lockup    | check fails with one   |
-|      | were not the ones the chains were        |          | between flops of one clock and edge  | fails)                         | lockup removed         |
-|      | latched against.                         |          | on different branches. The plan's    |                                |                        |
-|      |                                          |          | own trunk is not built.              |                                |                        |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C4   | R6's clk skew was 124 ps at SS (13% of   | Serious  | Skew budget in the specification:    | clock report at SS (fails over | R9: 34.5 ps spread and |
-|      | the period) with setup met by 13.9 ps,   |          | spread 5% of the period, launch      | budget)                        | 10.0 ps launch after   |
-|      | and port hold counts from the mean       |          | after capture 30 ps on the worst     |                                | capture at SS,         |
-|      | arrival of the port registers.           |          | setup paths. The clock-tree hook no  |                                | extracted (R6: 124 ps) |
-|      |                                          |          | longer puts repeaters into the       |                                |                        |
-|      |                                          |          | builder's nets.                      |                                |                        |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C5   | The ECO stage did not route (R7): a      | Serious  | The cause of both tries was found:   | make eco on the routed         | open: on R9 the router |
-|      | crash on a port net, then a million      |          | extraction in the routing session    | database                       | stops on a pin without |
-|      | violations in the first iteration.       |          | rewrites the routed wires. The ECO   |                                | access point           |
-|      |                                          |          | reads a SPEF from a session of its   |                                | (DRT-1231) in its      |
-|      |                                          |          | own, locks unchanged cells and       |                                | third iteration; sign- |
-|      |                                          |          | reroutes only changed nets and their |                                | off takes the base     |
-|      |                                          |          | neighbours.                          |                                | variant                |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C6   | The layout picture shows the signal      | Minor    | The picture is drawn from the        | make layout-png                | R9: runs/routed.png    |
-|      | wires over everything, so the floorplan  |          | database: die, core, rows, cells,    |                                |                        |
-|      | cannot be read.                          |          | macros with their names and the M8   |                                |                        |
-|      |                                          |          | and M9 mesh, without signal wires.   |                                |                        |
-+------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| C7   | The bench does not show that scan_mode   | Serious  | Scan mode is specified port by port  | resets and tap runs            | M4: pass after the RTL |
-|      | holds the TAP reset inactive, and the    |          | (Interface, section 10) and tested   |                                | change, 26 of 30       |
-|      | ports in scan mode were specified only   |          | in the resets and tap runs. The test |                                | mutants                |
-|      | by the reset bypass.                     |          | found that the handshake mask        |                                |                        |
-|      |                                          |          | followed the synchronized reset in   |                                |                        |
-|      |                                          |          | scan mode, and the RTL was changed.  |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | D1   | The macro clock lead is bounded at FF    | Serious  | The leads are reported at SS as well | clock report at SS, sign-off   | R9: hold met at SS in  |
 |      | only. The access time is typical-only    |          | (R9 tree step: 91 to 147 ps), and    | hold at SS                     | every mode (worst      |
@@ -212,14 +163,14 @@ their ``+test=NAME`` plusarg.
 |      | chain definition does not show.          |          | simulation checks every chain's      |                                | 1,004 cycles           |
 |      |                                          |          | length against its definition.       |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| D4   | Sign-off adds 2.5 mW to each macro on    | Minor    | Section 9.4 counts 79.8 mW.          | sign-off ir                    | R9: 1.13% (7.9 mV) at  |
-|      | top of its Liberty power, so the macros  |          |                                      |                                | 98.9 mW                |
-|      | count 79.8 mW, not the 54.8 mW of the    |          |                                      |                                |                        |
-|      | budget.                                  |          |                                      |                                |                        |
+| D4   | Sign-off adds the 2.5 mW of each macro   | Minor    | Kept, because it errs on the safe    | sign-off ir                    | R9: 1.13% (7.9 mV) at  |
+|      | to the power of its Liberty view, so the |          | side. Section 9.4 counts 54.8 mW for |                                | 98.9 mW                |
+|      | macros count more than the 25 mW that    |          | the ten macros, 29.8 mW from their   |                                |                        |
+|      | the specification asks for.              |          | Liberty views and 25 mW added.       |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | D5   | scan_mode rising while trst_n is low     | Minor    | scan_mode may rise only while trst_n | tap run (trst_n in scan mode)  | M4: pass               |
-|      | releases the TAP reset, which the scan-  |          | is high (Interface, section 10).     |                                |                        |
-|      | mode section leaves undefined.           |          |                                      |                                |                        |
+|      | releases the TAP reset, which the        |          | is high (Interface, section 10).     |                                |                        |
+|      | scan-mode section leaves undefined.      |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | D6   | Section 6 describes the macro clock      | Minor    | Only the chain of repeaters is       | review of section 6            | fixed in the text      |
 |      | branch both as one buffer halfway to the |          | described.                           |                                |                        |
@@ -227,10 +178,10 @@ their ``+test=NAME`` plusarg.
 |      | tap.                                     |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | D7   | Section 5 quotes 1,850 cycles where      | Minor    | 1,850 is the bench figure and 1,852  | review of sections 5 and 9.5,  | R9: 0 router           |
-|      | section 2.1 derives 1,852, the falling-  |          | the bound. The core is 656 rows      | routing                        | violations after the   |
-|      | edge TAP chain head has 0.97 ns inside,  |          | high, so its top (179.28 um) lies on |                                | change                 |
-|      | not 5.97, and the die width grid is the  |          | the M4 grid, and the M5 straps keep  |                                |                        |
-|      | M5 pitch, not M4, while the north        |          | 0.35 um from every macro pin edge,   |                                |                        |
+|      | section 2.1 derives 1,852, the           |          | the bound. The core is 656 rows      | routing                        | violations after the   |
+|      | falling-edge TAP chain head has 0.97 ns  |          | high, so its top (179.28 um) lies on |                                | change                 |
+|      | inside, not 5.97, and the die width grid |          | the M4 grid, and the M5 straps keep  |                                |                        |
+|      | is the M5 pitch, not M4, while the north |          | 0.35 um from every macro pin edge,   |                                |                        |
 |      | macros' M4 pins sit half a pitch off the |          | after detailed routing found no path |                                |                        |
 |      | M4 tracks.                               |          | to two north macros' pins.           |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
@@ -244,23 +195,105 @@ power, and the lockup-latch and clock-gate cells.
 
 
 =========================================
-2  Runs
+2  Routed layout
+=========================================
+
+The review of the routed layout of runs R6 to R9 raised the findings of the
+following table.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
++======+==========================================+==========+======================================+================================+========================+
+| L1   | Run R6 routed at 54.1% utilization,      | Serious  | The outline is locked at a die of at | flow/check_placed.tcl at the   | R9: fails on R2's      |
+|      | under the specification's 56%, and the   |          | most 40,000 um2 with an aspect of    | final stage, sign-off goals    | routed database, on    |
+|      | placed-design check accepted 50% to 56%  |          | 1.19 to 1.21, and the die is now     |                                | the old die (54.3%),   |
+|      | after routing.                           |          | 219.024 x 182.520 um (39,976 um2,    |                                | passes on R9 (55.8%),  |
+|      |                                          |          | aspect 1.200). The final window of   |                                | goals pass             |
+|      |                                          |          | flow/check_placed.tcl is 55.5% to    |                                |                        |
+|      |                                          |          | 57%.                                 |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| L2   | Chains cut in south-to-north bands put   | Serious  | flow/scan_stitch.tcl gives each      | flow/check_placed.tcl (every   | R9: ends 8.5 to 99.8   |
+|      | the heads and tails of the northern      |          | chain a vertical strip, north up its | chain end within 60% of the    | um from their pins at  |
+|      | chains up to the core height from their  |          | western half and back south down its | core height of its pin),       | placement and at most  |
+|      | scan pins on the south edge. The worst   |          | eastern half, and moves its scan_in  | sign-off hold, scan shift      | 75.3 um on the final   |
+|      | hold path of R6 (-11.6 ps at SS) ran 180 |          | and scan_out pins to the south edge  | simulation                     | database, hold met     |
+|      | um from scan_in[3] to a head in the      |          | below its first and last flop        |                                | (worst +0.3 ps at FF,  |
+|      | north-west corner.                       |          | (Oeiras-XSF Integration Notes,       |                                | +20.2 ps at SS), shift |
+|      |                                          |          | section 1.2).                        |                                | simulation passes      |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| L3   | Lockup latches were placed at the        | Serious  | The stitch places a lockup where a   | flow/check_placed.tcl, which   | R9: 78 crossings at    |
+|      | quadrant borders of the plan's trunk,    |          | chain changes clock.                 | follows each chain through the | the tree step and 82   |
+|      | which was never built, and not at the    |          | flow/scan_lockups.tcl, run by the    | netlist and fails on a link    | on the final database, |
+|      | top-level branches of the built tree.    |          | clock-tree hook once the tree is     | across clocks or top-level     | none without a lockup. |
+|      |                                          |          | final, reads the top-level branches  | branches without a lockup      | Fails on a copy with   |
+|      |                                          |          | from the built tree, adds a lockup   |                                | scan_lockup_1 removed  |
+|      |                                          |          | at every link between flops of one   |                                | (1 without).           |
+|      |                                          |          | edge on different branches and       |                                |                        |
+|      |                                          |          | writes the chain definition again.   |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| L4   | The clk register arrivals of R6 spread   | Serious  | The Oeiras-XSF Specification,        | flow/report_clocks.tcl on the  | R9: 34.5 ps spread and |
+|      | over 124 ps at SS, 13% of the period,    |          | section 6, sets a skew budget: a     | final database at SS, TT and   | 10.0 ps launch after   |
+|      | with setup met by 13.9 ps.               |          | spread of 5% of the period (47 ps),  | FF, which fails over any       | capture at SS,         |
+|      |                                          |          | launch after capture of 30 ps on the | budget, and sign-off port skew | extracted (R6: 124     |
+|      |                                          |          | worst setup paths, and port          |                                | ps), port registers    |
+|      |                                          |          | registers within 47 ps of their      |                                | 15.2 ps, clock report  |
+|      |                                          |          | mean. The tree hook leaves the       |                                | passes                 |
+|      |                                          |          | builder's nets as built, and the     |                                |                        |
+|      |                                          |          | trunk and macro branches have        |                                |                        |
+|      |                                          |          | repeaters of their own.              |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| L5   | The ECO stage did not route (R7). Both   | Serious  | Extraction in the routing session    | make eco on the routed         | R10: see run record    |
+|      | tries on R6's database ended in a crash  |          | rewrote the routed wires, so         | database, run R10              |                        |
+|      | or a million violations in the first     |          | flow/eco_extract.tcl extracts them   |                                |                        |
+|      | iteration, and on R9's database the      |          | in a session of its own.             |                                |                        |
+|      | router stopped on pins of untouched      |          | flow/eco.tcl reroutes the nets of    |                                |                        |
+|      | neighbours without access point          |          | every changed cell and of its        |                                |                        |
+|      | (DRT-1231).                              |          | unchanged neighbours within two      |                                |                        |
+|      |                                          |          | sites, and where the router still    |                                |                        |
+|      |                                          |          | stops on DRT-1231 it destroys the    |                                |                        |
+|      |                                          |          | signal wires of that pin's cell and  |                                |                        |
+|      |                                          |          | routes again.                        |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| L6   | The layout picture showed the signal     | Minor    | make layout-png draws the die, the   | make layout-png on the final   | R9: the routed picture |
+|      | wires over everything, so the floorplan  |          | macro outlines with their names, the | database                       | of the README          |
+|      | could not be read.                       |          | standard-cell area and the M8 and M9 |                                |                        |
+|      |                                          |          | mesh from the database, and leaves   |                                |                        |
+|      |                                          |          | the signal wires out                 |                                |                        |
+|      |                                          |          | (scripts/layout_shapes.py,           |                                |                        |
+|      |                                          |          | scripts/layout_png.py).              |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| L7   | The testbench did not show that          | Serious  | Scan mode is specified port by port  | tap (trst_n with scan_mode 1   | M4: pass after the RTL |
+|      | scan_mode holds the TAP reset inactive,  |          | in the Oeiras-XSF Interface, section | keeps the controller, IR, run  | change. R9: bench and  |
+|      | and the ports in scan mode were          |          | 10. The new tests showed that the    | bit and holding register,      | gatesim pass (every    |
+|      | specified only by the bypass of the      |          | stream handshakes followed the       | BYPASS with trst_n low),       | run on the RTL and     |
+|      | rst_n synchronizer.                      |          | synchronized rst_n in scan mode, and | resets (traffic, key write and | both netlists).        |
+|      |                                          |          | the handshake mask now also closes   | one-edge rst_n in scan mode,   |                        |
+|      |                                          |          | with rst_n there.                    | access in the first cycle      |                        |
+|      |                                          |          |                                      | after it)                      |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+
+
+=========================================
+3  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is
-recorded in runs/README.rst with its commit.
+listed with its commit in the table of the Oeiras-XSF Runs.
 
 =====  ======================================================================
 Run    Content
 =====  ======================================================================
 S1     signoff run --only lock,design,bench: the twelve bench runs on the RTL
 F1     make fourstate: Icarus, trst_n pulsed with tck held at 0
-P2     Flow to global placement at E = 2 on the first outline (runs/README.rst)
-P3     Flow to global placement at E = 2 on the present outline (runs/README.rst)
-P5     Flow to global placement with the scan chains stitched (runs/README.rst)
-R1     Clock tree and global route of P5 (runs/README.rst)
+P2     Flow to global placement at E = 2 on the first outline
+P3     Flow to global placement at E = 2 on the present outline
+P5     Flow to global placement with the scan chains stitched
+R1     Clock tree and global route of P5
+R2     First full pass to GDS, on the first outline
 R4     Sign-off function, logic, power and deck groups on the routed database R2
 R6     Second full pass to GDS, every sign-off group and the own scripts on its routed database
+R7     First tries of the ECO stage on the routed database of R6
 M4     signoff run --only lock,design,bench,coverage,mutants after the scan-mode RTL change
-R9     Third full pass on the locked outline, with the tree, chain and lockup changes (runs/r9_outline.rst)
+R9     Third full pass on the locked outline, with the tree, chain and lockup changes
+R10    ECO stage on the routed database of R9
 =====  ======================================================================

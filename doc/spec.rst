@@ -342,40 +342,57 @@ an inserted port held at 0.
 5  Floorplan
 =========================================
 
-The core is a rectangle of aspect 1.2:1 at 56% utilization after routing,
-counting standard cells and macros. The plan estimated the cells at 7,500
-um2 (about 50,000 cells), which gave a core of 196 x 163 um. The first
-synthesis replaced that estimate. At E = 3 it gave 90,060 cells and
-10,800 um2, and at E = 2 it gives 76,037 cells and 9,253 um2, so E = 2 is
-the engine count nearest the planned 50,000 cells. The bench measures
-1,850 cycles a 4,096 + 64 sector at E = 2, under the bound of 1,852 and the
-limit of 2,010 (section 2.1). With 15% growth
-of the cell area from scan, clock tree and repair to routing, the core area
-follows as
+The die is a rectangle of aspect 1.2:1, and its core comes out at 56%
+utilization after routing, counting standard cells, taps and macros. The
+plan estimated the cells at 7,500 um2 (about 50,000 cells), which gave a
+core of 196 x 163 um. The first synthesis replaced that estimate. At E = 3
+it gave 90,060 cells and 10,800 um2, and at E = 2 it gives 76,037 cells
+and 9,253 um2, so E = 2 is the engine count nearest the planned 50,000
+cells. The bench measures 1,850 cycles a 4,096 + 64 sector at E = 2, under
+the bound of 1,852 and the limit of 2,010 (section 2.1). With 15% growth
+of the cell area from scan, clock tree and repair to routing, the core
+area follows as
 
     (9,253 x 1.15 + 10,438) / 0.56 = 37,640 um2
 
 The first outline, a core of 218.592 x 181.440 um (39,661 um2), held that
 estimate with about 5% of room. At RTL freeze the routed cells, taps and
-SRAMs of run R6 took 21,447 um2, 54.1% of it, so the outline was fixed
-from that figure as
+SRAMs of run R6 took 21,447 um2, 54.1% of it, and the outline was fixed
+from that figure. In run R9, on the fixed outline, the routed cells
+without taps take 10,658 um2, which is 15.2% above the first synthesis,
+as the estimate assumed. Derived again from R9's routed area, the outline
+comes out the same, as the following table shows. The core sits 2.16 um
+inside the die at the west, south and east edges and 3.24 um inside it at
+the north edge, for the grid reasons given below.
 
-    21,447 / 0.56 = 38,298 um2 of core
+==========================================  ==================================
+Item                                        Value
+==========================================  ==================================
+Cells and taps after routing (R9)           10,797 um2
+SRAMs                                       10,438 um2
+Core at 56%                                 21,235 / 0.56 = 37,920 um2
+Die at 1.2:1 around that core               218.72 x 182.27 um
+Die on the grids                            219.024 x 182.520 um (507 x 0.432
+                                            um, 676 rows of 0.27 um)
+Die area and aspect                         39,976 um2, 1.200
+Core (656 rows of 0.27 um)                  214.704 x 177.120 um (38,028 um2)
+Routed utilization (R9)                     21,235 / 38,028 = 55.8%
+==========================================  ==================================
 
-The core is 214.704 x 177.120 um (38,028 um2, 656 rows of 0.27 um), which
-gives 56.4% at R6's area. It sits inside a die of 219.024 x 182.520 um
-(39,976 um2, aspect 1.200) with a margin of 2.16 um, a multiple of the row
-height and of the M4 pitch, so that the south macros' M4 pins lie on the
-M4 tracks. The die width is 507 times 0.432 um, the common multiple of the
-site width and the M5 pitch. The core's top edge is 179.280 um, a whole
-number of rows and of M4 pitches, so the top margin is 3.24 um. The north
-macros sit flush with it, and their M4 pins then lie on the M4 tracks.
-With 659 rows (top at 180.090 um) they sat off the tracks, and detailed
-routing found no path to the pins of two of them (run R9). The M5 strap
-pairs keep at least 0.35 um from every macro pin edge for the same
-reason. The specification's
-goals hold the die at most 40,000 um2 with an aspect of 1.19 to 1.21, and
-the routed utilization must come out between 55.5% and 57%.
+The margin of 2.16 um is a multiple of the row height and of the M4 pitch,
+so that the south macros' M4 pins lie on the M4 tracks. The die width is
+rounded up to a multiple of 0.432 um, the common multiple of the site width
+and the M5 pitch, and the die height to a whole row. The core's top edge
+is 179.280 um, a whole number of rows and of M4 pitches, so the top margin
+is 3.24 um. The north macros sit flush with it, and their M4 pins then lie
+on the M4 tracks. With 659 rows (top at 180.090 um) they sat off the
+tracks, and detailed routing found no path to the pins of two of them (run
+R9b). The M5 strap pairs keep at least 0.35 um from every macro pin edge
+for the same reason. R6's 21,447 um2 fill the same core to 56.4%.
+
+The specification's goals hold the die at most 40,000 um2 with an aspect
+of 1.19 to 1.21, which R9's die meets at 39,976 um2 and 1.200. The routed
+utilization must come out between 55.5% and 57%.
 
 Each macro faces its pins, across a channel, to the logic that uses it.
 The regions are given in the following table.
@@ -396,11 +413,33 @@ Corridor                Ingress (west), loader and tweak, engine row with the
 ======================  ======================================================
 
 The south row is 6 x 16.72 + 3 x 14 = 142.3 um wide and the north row
-4 x 33.25 + 24 = 157.0 um, both inside 214.7 um. The corridor between them is
-177.12 - 42.0 - 46.8 = 88.3 um high. Macros sit flush with the core edge and
-are placed by a script that finds them by master name. A macro with its
-pins east is placed mirrored about the y axis. Soft blockages keep cells
-out of channel mouths that overflow.
+4 x 33.25 + 24 = 157.0 um, both inside 214.7 um. The corridor between them
+is 177.12 - 42.0 - 46.8 = 88.3 um high. Macros sit flush with the core edge
+and are placed by a script that finds them by master name. A macro with its
+pins east is placed mirrored about the y axis. The south row is centred, so
+about 36.2 um are left at each end. The north row leaves 214.7 - 157.0 =
+57.7 um, which form two channels of 28.85 um, one in front of the metadata
+stage's pins and one in front of the egress macro's.
+
+The flow cuts the rows 2 um from every macro edge, so a channel holds 4 um
+less of rows than its width. Each wrapper registers every macro input and
+captures every output beside the pins, 138 flops for a 256x64 macro and 520
+for a 64x256. The following table sizes each channel against those flops,
+counted as SDFHx1 (0.365 um2), and leaves the rest of its rows to the BIST
+compare, the muxes and the buffers.
+
+====================  =====  =====================  =========  ===========  =====
+Channel               Width  Rows                   Pins       Flops        Share
+                      (um)   (um2)                  facing it  (um2)
+====================  =====  =====================  =========  ===========  =====
+Bank, each of three   14.0   10.0 x 42.0 = 420      2 x 139    276 (101)    24.0%
+Key                   24.0   20.0 x 46.8 = 936      2 x 521    1,040 (379)  40.5%
+North, each of two    28.85  24.85 x 46.8 = 1,163   521        520 (190)    16.3%
+====================  =====  =====================  =========  ===========  =====
+
+Run R9 routed the channels with no overflow in global routing and no
+violation left in detailed routing, so the flow sets no placement blockage
+in them.
 
 Pins are placed by interface, as in the following table. The west and east
 pins use the horizontal layers and the south pins the vertical ones. The
@@ -459,21 +498,23 @@ latest wrapper register too. The tap is therefore taken early enough for
 the input lead and late enough that the lead over the latest read-data
 capture register stays under 140 ps at FF. The macro's access time comes
 from a typical-only view and does not slow at SS, while the tree buffers
-do, so the leads grow by about a half from FF to SS (R9's tree step: 62 to
-102 ps at FF, 91 to 147 ps at SS). The read paths' hold at SS is therefore
-checked by the flow's repair and by sign-off at both corners, not by the
-lead alone. The lead costs the write path its own length of setup, which
-the registered macro inputs can give (section 9.2).
+do, so the leads grow by about a half from FF to SS (run R9, final
+database with extracted wires: 62.7 to 102.2 ps at FF and 87.6 to 146.8 ps
+at SS). The read paths' hold at SS is therefore checked by the flow's
+repair and by sign-off at both corners, not by the lead alone. The lead
+costs the write path its own length of setup, which the registered macro
+inputs can give (section 9.2).
 
 The tree builder puts the clock gates on a tree of their own, which left
 the gated registers 80 to 110 ps ahead of the others at SS, so every short
 path out of an engine, the expander or the tweak unit needed hold buffers.
 After CTS each gate's clock pin is moved to the tree net whose arrival puts
-the mean arrival of its registers on the mean of the ungated registers.
-Port budgets count from the mean arrival over the registers at the ports,
-and each of those must lie within 5% of the period (47 ps) of it. A port
-register more than 30 ps from the mean is moved to a nearby leaf or tree
-net that arrives within 15 ps of the mean.
+the mean arrival of its registers on the mean of the ungated registers. On
+R9's final database every gated group's mean lies within 9.2 ps of the
+ungated mean of 347.4 ps at SS. Port budgets count from the mean arrival
+over the registers at the ports, and each of those must lie within 5% of
+the period (47 ps) of it. A port register more than 30 ps from the mean is
+moved to a nearby leaf or tree net that arrives within 15 ps of the mean.
 
 The builder's nets are left as built. Every wire added after CTS (the
 trunk, each macro branch) is carried by repeaters of its own, at most 40
@@ -484,21 +525,30 @@ register arrivals from 45 ps to 165 ps at SS, which is why run R6 showed
 124 ps of skew.
 
 The skew budget follows from the stage budget of section 9.1 and the port
-window. The following table gives it with the figures of run R9 after the
-tree step (SS, estimated wires).
+window. The following table gives it with the figures of run R9, after the
+tree step with estimated wires and on the final database with extracted
+wires.
 
-==========================================  ==========  ==============
-Figure                                      Budget      R9, tree step
-==========================================  ==========  ==============
-Spread of the clk register arrivals         47 ps (5%)  30.3 ps
-Launch after capture, 200 worst setup       30 ps       13.5 ps
-paths between clk registers
-Port registers from their mean              47 ps (5%)  13.0 ps
-Macro clock lead at FF                      55 ps min   64.1 ps min
-Clock pin slew at TT                        60 ps max   57.4 ps max
-==========================================  ==========  ==============
+====================================  ==========  ===========  ===========
+Figure                                Budget      R9, tree     R9, final
+                                                  step
+====================================  ==========  ===========  ===========
+clk register arrival spread at SS     47 ps (5%)  30.3 ps      34.5 ps
+Launch after capture at SS            30 ps       13.5 ps      10.0 ps
+Port registers from their mean at SS  47 ps (5%)  13.0 ps      15.2 ps
+Macro clock lead at FF                55 ps min   64.1 ps min  62.7 ps min
+Clock tree pin slew at TT             60 ps max   57.4 ps max  55.7 ps max
+====================================  ==========  ===========  ===========
 
-The clock report of the flow checks each of these on the final database.
+Launch after capture is the worst over the pairs of clk registers among
+the 200 worst setup paths (94 pairs at the tree step, 162 on the final
+database). The clock report of the flow checks the spread and the launch
+after capture at SS, the lead at FF and the slew at TT on the final
+database, and fails over any budget. Sign-off checks the port registers in
+every mode and corner (in R9 at most 15.4 ps in the 943 ps modes and 16.1
+ps in capture). The slew is judged at TT, where the sign-off's clock rule
+for the kit sets it. At SS the worst tree pin of R9 reaches 61.7 ps, at the
+input of an engine leaf buffer, and five pins are over 60 ps.
 
 
 =========================================
@@ -546,11 +596,14 @@ the core with an equal share of the flops, west to east. It runs north
 through the western half of its strip and back south through the eastern
 half, and its scan_in and scan_out pins are moved to the south edge below
 its first and last flop. Head and tail then lie within 60% of the core
-height (107 um) of their pins, most of them within 60 um, where chains cut
-in horizontal bands reached across the whole core. The strip over the
-east bank's wrapper logic has no flop below 94 um. Within each half the flops of one clock gate are
-visited in one run, so that a gated branch is entered and left once. The falling-edge TAP flops
-lead the chain whose strip holds the TAP, ahead of its tck flops.
+height (106 um) of their pins, where chains cut in horizontal bands reached
+across the whole core. On R9's final database they lie at most 75.3 um
+from their pins (chain 20) and most of them within 60 um. At R9's
+placement the strip of chain 20, over the east bank's wrapper logic, had
+no flop below 94 um. Within each half the flops of one clock gate are
+visited in one run, so that a gated branch is entered and left once. The
+falling-edge TAP flops lead the chain whose strip holds the TAP, ahead of
+its tck flops.
 
 A lockup latch (DLLx1 behind a rising-edge flop, DHLx1 behind a falling
 one) is placed wherever a chain changes clock or top-level branch of the
@@ -592,8 +645,8 @@ simulation passes a pattern through each chain.
 9  Budgets
 =========================================
 
-9.1  Stage A
-------------
+9.1  Round stages
+-----------------
 
 A stage-A path is one S-box in table form, mapped for speed, between two
 engine registers. The budget at SS is derived in the following table. The
@@ -614,52 +667,91 @@ S-box and wires                        717 to 740
 =====================================  ========
 
 The clock-to-QN range is the LVT SS table at a clock slew of 40 to 80 ps
-and a load of 2.9 to 5.8 fF. The engine leaves reach about 60 ps of clock
-slew at SS (R9's tree step), so the S-box and its wires get about 720 ps.
-The skew term is the launch-after-capture figure of the skew budget
-(section 6), which R9's tree step held to 13.5 ps on the worst paths. Whitening and the load mux stay in stage B. Stage B,
-the expander's XOR chain and the macro read paths have more room. LVT is
-the default flavour and SLVT is kept under 25% of the cells.
+and a load of 2.9 to 5.8 fF. At 40 ps it is 77 to 94 ps, which leaves the
+S-box and its wires 723 to 740 ps, about 730 ps. Only 717 ps are left at
+80 ps and the full load. The slew range covers R9's tree. Sign-off reads
+at most 25.3 ps at the register clock pins at TT, and the worst pin of the
+whole tree, a leaf buffer input, reaches 61.7 ps at SS (run R9, final
+database). The slew at the register clock pins at SS is not recorded. The
+skew term is the launch-after-capture figure of the skew budget (section
+6), 10.0 ps at SS on R9's final database.
+
+A stage-B path runs from the engine's ``state_b`` register through
+ShiftRows, which is wiring, MixColumns, the load mux and AddRoundKey to
+``state_a``. Each MixColumns bit is the XOR of five to seven register bits,
+and AddRoundKey adds the round key behind the mux, so the path is at most
+five gate levels (three of XOR2, the mux and one XOR2). It has the same
+817 ps of library delay as stage A and far less logic. Whitening (data XOR
+tweak, one XOR2) enters on the load side of the mux, off the stage-B path.
+The expander's XOR chain has no budget of its own and is held by the
+flow's repair and by sign-off like every other path.
+
+The stage-A endpoints were last reported apart in run P4, at placement
+with ideal clocks (+226.7 ps at SS). No figure is recorded for stage A or
+stage B alone on R9. R9's worst setup path at SS (+21.3 ps, func) runs in
+the ingress, from ``u_meta_stage.tail_q[0]`` to
+``u_ingress.record_q[0][18]``, so every path of both stages has at least
+that slack. LVT is the default flavour and SLVT is kept under 25% of the
+cells (3.2% of 75,731 cells in R9).
 
 9.2  Macro paths
 ----------------
 
-The macro clock leads its wrapper registers by 55 ps (section 6), which the
-write path pays and the read path gains. The following table gives both at
-SS with the derated macro figures, so all values are estimates.
+The macro clock leads its wrapper registers by at least 55 ps at FF
+(section 6), and by 87.6 to 146.8 ps at SS on R9's final database. The
+write path pays the largest lead and the read path gains the smallest. The
+following table gives both at SS with the derated macro figures, so all
+values are estimates. The access time carries its own 10% derate, so the
+5% late derate applies to the rest of the read path. The lead is measured
+against the wrapper's input registers, and the read-data registers are
+taken to sit at the same lead, which R9 does not record apart.
 
 =====================================  ==========  ==========
 Item (ps)                              Write path  Read path
 =====================================  ==========  ==========
 Period                                 943         943
 Setup uncertainty                      -30         -30
-Macro clock lead                       -55         +55
-Launch (SDFHx1 clock to QN, access)    -94         -240
+Macro clock lead at SS (R9)            -147        +88
 Capture setup (macro, SDFHx1)          -55         -25
-Left for wires and buffers             709         703
+Macro access, derated                  \-          -240
+Remaining                              711         736
+After the 5% late derate               677         701
+SDFHx1 clock to QN                     -100        \-
+Left for wires and buffers             577         701
 =====================================  ==========  ==========
+
+Both paths keep over 570 ps for wires and buffers. The largest lead costs
+the write path 92 ps more than the planned 55 ps would.
 
 9.3  Hold buffers
 -----------------
 
 Hold buffers must stay under 8% of the cell area. The limit is shared out
-by path class as in the following table, with the area at the first
-synthesis of 9,253 um2.
+by path class as in the following table. A buffer chain takes the class of
+its ends, macro inputs first, then input ports, then scan shift (SI pins).
+The cell area is that of the standard cells without taps, fill and decaps,
+10,658 um2 on R9's final database, and the buffers are those that the
+database holds (hold-class script, run R9).
 
-==================  ======  ==========
-Class               Share   Area (um2)
-==================  ======  ==========
-Macro inputs        3%      278
-Input ports         1%      93
-Scan shift paths    2%      185
-Elsewhere           2%      185
-Total               8%      740
-==================  ======  ==========
+==================  ======  ==========  =======  ==========  ======
+Class               Share   Limit at    R9       R9 area     R9
+                            R9 (um2)    buffers  (um2)       share
+==================  ======  ==========  =======  ==========  ======
+Macro inputs        3%      320         0        0.0         0.00%
+Input ports         1%      107         543      39.6        0.37%
+Scan shift paths    2%      213         318      23.2        0.22%
+Elsewhere           2%      213         576      42.0        0.39%
+Total               8%      853         1,437    104.8       0.98%
+==================  ======  ==========  =======  ==========  ======
+
+Run R6 held 3.05% in all. The shares were first set at the first
+synthesis's 9,253 um2 (740 um2 for the 8%).
 
 Without the macro clock lead, each of the 1,500 macro input pins would need
 about five hold buffers. At 0.058 um2 for HB1xp67 that is 1,500 x 5 x 0.058
-= 435 um2, or 4.7% of the cells, well over the 3% of the macro class. The
-lead of section 6 removes most of it.
+= 435 um2, or 4.7% of the first synthesis's cell area and 4.1% of R9's,
+well over the 3% of the macro class. With the lead of section 6 R9 has no
+hold buffer at a macro input.
 
 9.4  IR drop
 ------------
@@ -669,10 +761,12 @@ sustained-encryption power. Static drop scales with current, so at the
 power of the workload run the limit is 3% / 1.25 = 2.4%, the figure that
 sign-off checks. Each macro counts 2.5 mW, as if it were accessed in each
 cycle, which MBIST does, so the ten macros count 25 mW (estimate). The
-macros' Liberty views give 5.5 mW each on the workload run (54.8 mW for
-the ten), and sign-off adds the 2.5 mW of each macro on top, so the macros
-count 79.8 mW in the drop, which is on the safe side. The limit covers the drop inside the slice, from its bumps to the
-cell rails.
+macros' Liberty views give about 3.0 mW each on the workload run (29.8 mW
+for the ten), and sign-off adds the 2.5 mW of each macro on top, so the
+macros count 54.8 mW of the 98.9 mW in the drop (run R9), which is on the
+safe side. The limit covers the drop inside the slice, from its bumps to
+the cell rails. R9's drop is 1.13% on VDD (7.9 mV) and 1.07% on VSS
+(7.5 mV), under half of the limit (estimate).
 
 9.5  Ports
 ----------

@@ -1,0 +1,606 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    Integration of the slice as a hard macro
+.. ----------------------------------------------------------------------------
+
+###############################
+Oeiras-XSF Integration Notes
+###############################
+
+Oeiras-XSF (macro ``oeiras_xsf``) is one slice of the host-write path of a
+storage DPU, an XTS-AES-256 sector framer with ten SRAM macros, full scan
+and an IEEE 1149.1 TAP. The DPU top places eight copies of it as a hard
+macro. This document gives what the top needs to place, connect, clock,
+power and test the macro. The behaviour at the ports is specified in the
+Oeiras-XSF Interface and the design in the Oeiras-XSF Specification.
+
+Every figure below names the run that made it. All come from run R9 (run
+record "R9: Locked Outline, Chains, Tree"), the base variant's routed
+database at commit 4828831 and its sign-off. Figures computed from R9's
+are marked as derived. R9's sign-off reads SIGNOFF OPEN
+with the rtl check open, so the slice is not signed off. The views of
+section 8 are built from the final database. Figures that rest on the
+typical-only SRAM views are marked as estimates (section 9).
+
+The macro is summarized in the following table.
+
+================================  ============================================  =====
+Figure                            Value                                         Run
+================================  ============================================  =====
+Macro size                        219.024 x 182.520 um (39,976 um2)             R9
+Core                              214.704 x 177.120 um, origin at (2.160,       R9
+                                  2.160) um
+Contents                          75,731 placed cells and ten SRAM macros       R9
+Signal routing inside             M2 to M7                                      R9
+Supply                            VDD and VSS on the M8 and M9 mesh, one        R9
+                                  domain
+Worst setup slack                 +21.3 ps (func, SS)                           R9
+Worst hold slack                  +0.3 ps (FF)                                  R9
+Power at workload                 98.9 mW at TT (estimate)                      R9
+================================  ============================================  =====
+
+The LEF abstract obstructs M1 to M7 over the core and gives VDD and VSS
+as pins on the M8 and M9 mesh, so the top crosses the slice with power
+only (section 8).
+
+
+=========================================
+1  Pins
+=========================================
+
+1.1  Edges
+----------
+
+The signal pins lie on three edges, as in the following table. Positions
+are in um from the lower left corner of the macro, along the edge.
+
+=====  =====  ====  ===================  =========================================
+Edge   Layer  Pins  Span                 Groups, in order along the edge
+=====  =====  ====  ===================  =========================================
+West   M4     299   y 50.604 to 109.068  s_data_*, rst_n, clk, s_meta_* (south
+                                         to north)
+East   M4     296   y 52.140 to 122.892  m_data_*, m_meta_* (south to north)
+South  M5     55    x 3.180 to 208.524   scan_en, scan pins of chains 0 to 3,
+                                         scan_mode and the TAP inputs, scan pins
+                                         of chains 3 to 20, tdo, scan pins of
+                                         chains 21 to 23 (west to east)
+=====  =====  ====  ===================  =========================================
+
+The north edge has no pins. Each pin is a rectangle 0.024 um wide and
+0.084 um deep at the die edge, on a track of its layer. The M4 and M5
+pitch is 0.048 um, and the pins sit at least 0.096 um apart (two tracks).
+The pin placer orders the bits of a group by wire length, not by index, so
+the spans of the buses overlap as in the following table (R9). The LEF
+abstract of the hand-off gives each bit, and the pin placer and the scan
+stitch move the pins in every run.
+
+=================  =====  ====  ======================
+Port               Edge   Pins  Span
+=================  =====  ====  ======================
+s_data_tuser       West   75    y 50.604 to 89.388
+s_data_tdata       West   128   y 74.220 to 89.676
+s_data_tkeep       West   16    y 75.564 to 88.716
+s_data_tlast       West   1     y 75.468
+s_data_tready      West   1     y 81.612
+s_data_tvalid      West   1     y 82.092
+rst_n              West   1     y 90.348
+clk                West   1     y 92.172
+s_meta_tdata       West   64    y 101.484 to 109.068
+s_meta_tready      West   1     y 101.868
+s_meta_tvalid      West   1     y 101.964
+s_meta_tlast       West   1     y 102.540
+s_meta_tkeep       West   8     y 102.924 to 104.748
+m_data_tuser       East   74    y 52.140 to 73.836
+m_data_tkeep       East   16    y 66.732 to 89.292
+m_data_tlast       East   1     y 74.412
+m_data_tready      East   1     y 76.620
+m_data_tvalid      East   1     y 77.772
+m_data_tdata       East   128   y 77.868 to 90.732
+m_meta_tkeep       East   8     y 91.788 to 92.652
+m_meta_tvalid      East   1     y 92.172
+m_meta_tready      East   1     y 92.556
+m_meta_tdata       East   64    y 112.524 to 122.892
+m_meta_tlast       East   1     y 115.020
+scan_en            South  1     x 3.180
+scan_mode          South  1     x 35.916
+trst_n, tms, tdi,  South  4     x 36.012, 36.108,
+tck                             36.204, 36.300
+tdo                South  1     x 182.892
+scan_in, scan_out  South  48    x 11.532 to 208.524
+=================  =====  ====  ======================
+
+1.2  Scan pins
+--------------
+
+The scan stitch places each chain's scan_in and scan_out pins on the south
+edge below its first and last flop, so the chains run west to east in
+index order. The positions and lengths of R9 are given in the following
+table.
+
+=====  ============  =============  =====
+Chain  scan_in x     scan_out x     Flops
+=====  ============  =============  =====
+0      11.532        15.132         470
+1      17.676        21.084         470
+2      26.988        32.892         470
+3      34.428        38.412         470
+4      43.884        45.324         470
+5      48.636        52.956         470
+6      54.348        57.996         470
+7      64.044        60.012         470
+8      64.524        65.916         470
+9      71.724        78.156         470
+10     85.356        95.436         470
+11     97.500        102.588        470
+12     105.372       105.708        470
+13     107.196       110.364        470
+14     111.708       113.532        470
+15     117.756       119.148        470
+16     126.588       129.084        470
+17     137.820       140.028        470
+18     145.980       152.700        470
+19     155.244       160.332        470
+20     171.900       176.172        470
+21     183.324       183.708        470
+22     189.660       200.124        470
+23     205.212       208.524        469
+=====  ============  =============  =====
+
+
+=========================================
+2  Clocks
+=========================================
+
+2.1  Sources and periods
+------------------------
+
+The slice has two clocks, given in the following table. They are
+asynchronous to each other in func, bist and jtag. In shift and capture
+the tester drives both from one edge, so the top must route the tester
+clock to both pins of every slice in those modes.
+
+=====  ==========  ====================================  ================  ==============
+Clock  Pin         Source at the top                     func, bist, jtag  shift, capture
+=====  ==========  ====================================  ================  ==============
+clk    clk, west   DPU core clock, 1.06 GHz              943 ps            10 ns
+tck    tck, south  DPU test clock, 50 MHz, asynchronous  20 ns             10 ns
+=====  ==========  ====================================  ================  ==============
+
+The constraints define both clocks at their pins with a 50% duty cycle
+and no source latency. Each clock pin is timed driven by a
+BUFx4_ASAP7_75t_L, so the top drives it at least as strongly. The
+uncertainty of 30 ps for setup and 8 ps for hold is all that the slice's
+timing leaves for jitter at its pins. The duty cycle of tck matters,
+because ``tdo`` and the first flop of chain 7 work on its falling edge.
+
+2.2  Insertion delay
+--------------------
+
+The clk tree from the pin to the 11,206 clk registers has the insertion
+delays of the following table (R9, clock report of the flow). The final
+database's report is recorded at SS only, so TT and FF are given from the
+clock-tree step, with wires estimated. The last column is the sign-off's
+mean arrival over the registers, taken midway between each register's
+early and late arrival, with extracted wires at every corner. This mean is
+the reference of the port budgets (section 3).
+
+======  =====================  ========  ==============  ======  ========
+Corner  Wires                  Early ps  Late ps         Spread  Mean ps
+                                                         ps
+======  =====================  ========  ==============  ======  ========
+SS      extracted, final       287.8     331.4 to 365.9  34.5    323.9
+TT      estimated, tree step   229.8     263.1 to 298.2  35.1    252.0
+FF      estimated, tree step   188.4     215.4 to 252.3  37.0    210.9
+======  =====================  ========  ==============  ======  ========
+
+The tck tree reaches 73 registers, with a mean arrival of 92.6 ps at SS,
+70.5 ps at TT and 58.0 ps at FF (R9 sign-off).
+
+2.3  Skew inside the slice
+--------------------------
+
+The slice holds its own tree to the budgets of the following table. The
+top does not add these to its own budgets, because the slice's sign-off
+times every port path to the register that it reaches.
+
+============================================  ==========  ===================
+Figure                                        Budget      R9
+============================================  ==========  ===================
+Spread of the clk register arrivals           47 ps       34.5 ps (SS)
+Launch after capture, worst setup paths       30 ps       10.0 ps (SS)
+Port registers from the mean arrival          47 ps       15.2 ps (SS), 15.4
+                                                          ps (TT, FF)
+Clock pin slew at TT                          60 ps       55.7 ps
+SRAM clock lead over its registers at FF      55 ps min   62.7 ps (estimate)
+============================================  ==========  ===================
+
+
+=========================================
+3  Port budgets
+=========================================
+
+3.1  Budgets by mode
+--------------------
+
+The external delays that the slice's constraints allow are given in the
+following table, with one column for func, bist and jtag, whose budgets
+are the same, and one for shift and capture. Every minimum
+delay is 0, every input is driven by a BUFx4_ASAP7_75t_L and every output
+loads 4 fF. The derivation of the time left inside is in the Oeiras-XSF
+Specification, section 9.5.
+
+==========================  =====  ==========================  ==========================
+Ports                       Dir    func, bist, jtag            shift, capture
+==========================  =====  ==========================  ==========================
+s_data_*, m_data_tready     in     420 ps                      420 ps
+m_data_*, s_data_tready     out    470 ps                      470 ps
+s_meta_*, m_meta_tready     in     380 ps                      380 ps
+m_meta_*, s_meta_tready     out    380 ps                      380 ps
+scan_in                     in     377 ps (40%), unused        4 ns (40%)
+scan_out                    out    377 ps (40%), unused        4 ns (40%)
+scan_en                     in     held at 0                   held at 1 in shift, 4 ns
+                                                               in capture
+scan_mode                   in     held at 0                   held at 1
+tms, tdi                    in     8 ns (40% of tck)           4 ns (40%)
+tdo                         out    8 ns (40% of tck)           4 ns (40%)
+rst_n                       in     asynchronous, at most 943   direct reset, at most
+                                   ps to its synchronizer      10 ns
+trst_n                      in     asynchronous, at most 2 ns  no effect (scan_mode), at
+                                                               most 1 ns
+==========================  =====  ==========================  ==========================
+
+3.2  Reference and skew at the boundary
+---------------------------------------
+
+The budgets count from the slice's mean clock arrival at its registers,
+not from its clk pin. That reference is
+
+    t_S = (arrival at the clk pin) + 323.9 ps at SS, 252.0 ps at TT, 210.9 ps at FF
+
+(R9, section 2.2), and for the TAP ports the tck pin plus 92.6, 70.5 and
+58.0 ps. Let t_N be the clock arrival at the flop outside the slice that
+launches into a port or captures from it, and d = t_N - t_S. The top's
+side of each port path must then meet the conditions of the following
+table at every corner, where B is the budget of section 3.1 and the other
+terms are the outside flop's and wire's delays. The 30 ps and 8 ps of
+uncertainty are already taken inside the slice.
+
+==========  ===========================================  ==================================
+Ports       Setup                                        Hold
+==========  ===========================================  ==================================
+Inputs      d + clock-to-Q + wire <= B                   d + clock-to-Q + wire >= 0
+Outputs     wire + setup - d <= B                        wire - hold - d >= 0
+==========  ===========================================  ==================================
+
+With d = 0, an input has its whole budget for clock-to-Q and wire, and an
+output its whole budget for wire and setup, with nothing to fix for hold.
+The top must therefore balance its tree to the slice's clk pin as to a
+sink with the mean arrival of section 2.2 behind it (323.9 ps at SS). A
+neighbour flop clocked from the net that drives the clk pin has d =
+-210.9 ps at FF, so its path into the slice needs 210.9 ps of delay for
+hold, and a flop that captures from the slice loses 323.9 ps of the
+output budget at SS (derived).
+
+Slices have no port path to each other. Where logic of the top serves
+several slices, each path meets the table against its own slice's t_S, so
+a skew between the clk pins of two slices enters those paths one for one.
+The eight copies have the same tree, so pins driven at one time give the
+same t_S. Chains of two slices on one scan channel meet at a lockup latch
+(section 6.3).
+
+The slice was timed with clk and tck arriving together at its pins in
+shift and capture, so the top must balance the two pins of each slice in
+those modes. How much skew between them the slice tolerates has not been
+measured in a recorded run.
+
+
+=========================================
+4  Resets
+=========================================
+
+Both resets are asynchronous inputs. The slice synchronizes rst_n to clk
+with two flops and releases trst_n through two tck flops, so the top can
+drive either from any domain. The rules are specified in the Oeiras-XSF
+Interface, section 9 (Resets), and in scan mode in section 10 (Scan mode),
+and are summarized in the following table.
+
+===========  ==============================  ===================================
+Reset        Minimum length                  Release
+===========  ==============================  ===================================
+rst_n        4 clk cycles low with clk       Ports closed up to the third clk
+             running (1 clk edge in scan     edge after release. Two slices
+             mode)                           released by one edge can leave
+                                             reset one clk cycle apart.
+trst_n       10 ns low, with or without      tms must be 1 at the first two
+             tck                             tck edges after release
+Both         Each as above                   In either order
+===========  ==============================  ===================================
+
+``scan_mode`` must change only while the slice is empty and rst_n has been
+high for three clk edges, and must rise only while trst_n is high. After
+rst_n all slots are unloaded and all formats undefined, so the top sends
+configuration packets before traffic (Oeiras-XSF Interface, section 4).
+
+
+=========================================
+5  Power
+=========================================
+
+5.1  Bumps and rails
+--------------------
+
+The slice has one supply, VDD and VSS. Cell rails run on M1 and M2, straps
+on M5 to M7 and a mesh on M8 and M9, which carry power only. The supply
+pins of the LEF abstract are the straps of that mesh, 1.8 um wide every
+12.5 um for each net on M8 and in buses on M9 under the bump columns of
+the following table, in macro coordinates.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Bump pitch                     50 um for each net, in x and y
+VSS columns                    x = 13.36, 63.36, 113.36, 163.36, 213.36 um
+VDD columns                    x = 38.36, 88.36, 138.36, 188.36 um, 25 um east
+                               of the VSS columns
+Bump rows                      y = 25, 75, 125, 175 um
+Bumps                          16 VDD, 20 VSS
+Bus under each column          Four M9 straps of 1.8 um at 4 um pitch, at
+                               -6, -2, 2 and 6 um from the column, y 2.151 to
+                               179.289 um. The east VSS bus has three.
+Bump in the IR analysis        A 14 um pad over the four straps, fed at three
+                               rows 5 um apart
+=============================  ==============================================
+
+The macro must be placed so that its bus columns lie under bump columns
+of the chip. On one chip-wide grid of 50 um for each net, two slices side
+by side are therefore a multiple of 50 um apart in x (250 um at the least,
+for a 219.024 um macro), and the R9 drop below holds for bump rows at the
+y of the table. Mirrored about the y axis, the columns lie at x = 5.664 +
+50k (VSS) and 30.664 + 50k (VDD) from the mirrored macro's origin
+(derived).
+
+5.2  Current
+------------
+
+The power and current of one slice on the workload run are given in the
+following table (R9 sign-off, TT at 0.70 V). The currents are derived
+from the power at 0.70 V. The SRAM power comes from their typical-only
+views, so every figure is an estimate.
+
+=========================================  ===========
+Figure                                     Value
+=========================================  ===========
+Power, total                               98.9 mW
+Power of the ten SRAM macros               54.8 mW
+Power of the clock network                 16.2 mW
+Leakage                                    1.40 mW
+Current at workload power                  141 mA
+Current at 1.25 times workload power       177 mA
+Mean current of one VDD bump at workload   8.8 mA
+=========================================  ===========
+
+Eight slices draw 1.13 A at workload power and 1.41 A at 1.25 times it
+(derived).
+The power in shift, capture and BIST has not been measured in a recorded
+run.
+
+5.3  IR drop
+------------
+
+The chip's limit for static IR drop is 3% per rail at 1.25 times the
+power of sustained encryption, which is the workload run. Static drop
+scales with current, so the slice's limit is 2.4% at workload power
+(Oeiras-XSF Specification, section 9.4), counted from its bumps to its
+cell rails. The shares are given in the following table, in percent of
+0.70 V. R9's drop was computed at the workload's 98.9 mW, with the ten
+SRAMs counted as in the Oeiras-XSF Specification, section 9.4. The last
+two rows are derived from it, since the drop scales with current.
+
+==================================  =====================  =====================
+Figure                              VDD                    VSS
+==================================  =====================  =====================
+Chip limit at 1.25 times workload   3% (21.0 mV)           3% (21.0 mV)
+Slice limit at workload             2.4% (16.8 mV)         2.4% (16.8 mV)
+Slice, R9, at workload              1.13% (7.88 mV)        1.07% (7.52 mV)
+Slice, R9, at 1.25 times workload   1.41% (9.85 mV)        1.34% (9.40 mV)
+Left to bumps, package and chip     1.59% (11.2 mV)        1.66% (11.6 mV)
+grid at 1.25 times workload
+==================================  =====================  =====================
+
+The slice's limit equals the whole of the chip's budget, so the
+specification leaves none of it to the levels above the slice. The last
+row is what R9's drop leaves, and holds only while the slice stays at
+that drop. The drops of R9 are estimates, and static only.
+
+
+=========================================
+6  Scan
+=========================================
+
+6.1  Channels and clocks
+------------------------
+
+The slice has 24 scan chains, one for each scan channel that the DPU top
+gives it, on scan_in[i] and scan_out[i]. R9 has 23 chains of 470 flops and
+one of 469 (11,279 flops). The settings of the two test modes are given
+in the following table.
+
+===========  ===================================  ===================================
+Signal       shift                                capture
+===========  ===================================  ===================================
+clk, tck     10 ns, from one tester edge          10 ns, from one tester edge
+scan_mode    1                                    1
+scan_en      1                                    Free, with an input budget of 4 ns
+rst_n        Direct reset, without synchronizer   Direct reset, without synchronizer
+===========  ===================================  ===================================
+
+In R9 shift met setup by +610.6 ps and capture by +317.2 ps at SS, hold
+was met in every mode (worst +0.3 ps, at FF), and the scan shift
+simulation of the final netlist passed through every chain.
+
+6.2  Chain ends
+---------------
+
+The chains are built of SDFH flops, which have only a QN output, so a
+chain inverts at every flop. The chain definition gives the parity of each
+element and whether each chain inverts as a whole (only chain 23 does in
+R9). The first and last elements of the chains are given in the following
+table (R9 chain definition).
+
+==============  ==================================  ===========================
+Chains          First element                       Last element
+==============  ==================================  ===========================
+0 to 6, 8 to    Rising-edge flop on clk             Rising-edge flop on clk
+23
+7               u_tap.tdo, falling-edge flop on     Rising-edge flop on clk
+                tck
+==============  ==================================  ===========================
+
+All clk flops at the chain ends lie on one top-level branch of the slice's
+tree (clk/clkbuf_regs_0_clk). No chain begins or ends at a lockup latch.
+The lockups inside are 82 DLLx1 latches, one at every link that changes
+clock or top-level branch.
+
+6.3  Lockups at the boundary
+----------------------------
+
+The tree of each slice counts as a top-level branch of its own, so a link
+between two slices, or between a slice and scan logic of the top, crosses
+a branch. The top places lockup latches at those links as in the
+following table, clocked with the launching flop. A link from a falling
+edge to a rising edge, or from a rising edge to a falling one, is half a
+period long already and takes no latch, because a latch there would add a
+shift stage.
+
+=====================================================  =================================
+Link at the boundary                                   Lockup at the top
+=====================================================  =================================
+Rising-edge flop outside to scan_in[i], i not 7        DLLx1 behind the outside flop
+Falling-edge flop outside to scan_in[i], i not 7       None
+Rising-edge flop outside to scan_in[7]                 None
+Falling-edge flop outside to scan_in[7]                DHLx1 behind the outside flop
+scan_out[i] to a rising-edge flop outside              DLLx1 behind scan_out[i], clocked
+                                                       from the net of the slice's clk pin
+scan_out[i] to a falling-edge flop outside             None
+=====================================================  =================================
+
+A link without a latch is timed in shift mode at FF with the reference of
+section 3.2.
+
+
+=========================================
+7  Memory BIST
+=========================================
+
+Each slice has its own TAP, which runs March C- on all ten SRAM macros in
+parallel at clk. The TAP instructions, the MBIST registers and the run
+sequence are specified in the Oeiras-XSF Interface, sections 7 (TAP) and
+8 (Memory BIST), and the register map is delivered as
+handoff/oeiras_xsf_tap.json. In short, a BIST run takes these steps:
+
+1. Release trst_n as in section 4, with clk running at its functional
+   period.
+2. Write the run bit through MBIST_CTRL. The slice closes its inputs at the
+   next packet boundary and drains through both outputs, so the sink must
+   keep taking them.
+3. Poll MBIST_STATUS until done reads 1, and read the ten pass bits.
+4. Clear the run bit. Traffic resumes with all slots unloaded and all
+   formats undefined, and the SRAM contents undefined, so the keys are
+   loaded again by configuration packets.
+
+The TAP has no boundary-scan register. ``tdo`` has no enable and is
+driven 0 outside Shift-IR and Shift-DR, so the TAPs of the eight slices
+are chained or selected by the top, never wired together. The
+manufacturer field of IDCODE is a placeholder to be assigned at
+integration. BIST through the TAP passed in the simulation of R9's final
+netlist.
+
+
+=========================================
+8  Views
+=========================================
+
+``make handoff`` builds the views of the following table from the final
+database into build/flow/handoff/. The LEF abstract, the Liberty models,
+the SDC files, the scan chain definition and the TAP register map are
+also committed under handoff/, and sign-off holds each of them equal to
+the one just rebuilt. The GDS, the netlists and the SPEF files are built
+only under build/flow/handoff/ and are never committed.
+
+=========================  ==========================  =====================  =========
+View                       File                        Corners or modes       Committed
+=========================  ==========================  =====================  =========
+GDS with fill              oeiras_xsf.gds              \-                     No
+Netlist                    oeiras_xsf.v                \-                     No
+Netlist with power pins    oeiras_xsf_pg.v             \-                     No
+SPEF                       oeiras_xsf_<corner>.spef    SS, TT, FF             No
+LEF abstract               oeiras_xsf.lef              \-                     Yes
+Liberty model              oeiras_xsf_<corner>.lib     SS, TT, FF             Yes
+Constraints                oeiras_xsf_<mode>.sdc       func, bist, shift,     Yes
+                                                       capture, jtag
+Scan chain definition      oeiras_xsf_scan_chains.txt  shift, capture         Yes
+TAP register map           oeiras_xsf_tap.json         \-                     Yes
+=========================  ==========================  =====================  =========
+
+The views have these properties:
+
+* The GDS is that of the flow's final stage, with filler cells and metal
+  fill. The ten SRAM cells are empty in it, since the kit ships no layout
+  for them.
+* ASAP7 has one set of extraction rules, so the three SPEF files carry the
+  same parasitics (R9: 95.22 pF of wire at every corner).
+* The LEF abstract has the size of the die. Each signal pin lies on its
+  edge and layer as in section 1 (M4 on the west and east edges, M5 on the
+  south edge). M1 to M7 are obstructed over the core, and VDD and VSS are
+  pins on the M8 and M9 mesh (section 5.1).
+* The Liberty models are timing models of func mode, written with the
+  clocks propagated, so their arcs include the insertion delay of section
+  2.2 and the sign-off derates. They must be used with propagated clocks.
+  The clock-to-output arcs give the latest output change only, not the
+  earliest that a hold check at the top needs. The SRAM figures rest on a
+  typical-only view of the macros, so the models are estimates at every
+  corner. Shift, capture, bist and jtag are timed at the top from the
+  netlist, the SPEF and their SDC files.
+* The five SDC files are written by scripts/handoff_sdc.py from the
+  flow's constraints of each mode, as flat files. Their port budgets count
+  from the clock at the pin, whereas sign-off counts them from t_S
+  (section 3.2), so the two differ by the insertion delay of section 2.2.
+* The scan chain definition is written by scripts/chain_definition.py from
+  the final database and its chain file, and the scan shift simulation of
+  ``make signoff`` reads it. It gives each chain's pins, length, inversion and
+  lockups, and each flop and lockup with its clock, edge or phase,
+  top-level branch and polarity.
+* The TAP register map is written by doc/tap_map.py, which also writes the
+  TAP tables of the Oeiras-XSF Interface, sections 7 and 8, so the two
+  agree.
+
+8.1  Port timing of the models
+------------------------------
+
+The following table gives the port arcs of the Liberty models against the
+port budgets of section 3.1 and against the slice's own timing of the same
+ports.
+
+.. arcs table
+
+
+=========================================
+9  Estimates and missing figures
+=========================================
+
+The following R9 figures rest on the typical-only SRAM views and are
+estimates:
+
+* power and current (section 5.2), and the IR drop (section 5.3)
+* the SRAM clock lead (section 2.3) and the hold and setup of the SRAM
+  paths inside the slice
+* the Liberty models at every corner and their port arcs (section 8)
+
+The following figures are not available from a recorded run:
+
+* the clk insertion delay at TT and FF on the final database with
+  extracted wires (section 2.2 gives the tree step's)
+* the skew between the clk and tck pins that the slice tolerates in shift
+  and capture
+* the power in shift, capture and BIST, and any dynamic IR drop
+* the input capacitance of the clk and tck pins, which only the Liberty
+  models give
