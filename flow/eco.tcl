@@ -253,8 +253,10 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $out/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 
 # The router can still stop on a pin without access point (DRT-1231) on a
-# net that was not touched, once its neighbour has moved. The wires of every
-# net on that pin's cell are then destroyed and the route is run again.
+# net that was not touched, once its neighbour has moved. The signal wires
+# of that pin's cell are then destroyed and the route is run again. Its
+# clock net keeps its wires unless the named pin is on it, because a
+# rerouted clock leaf changes the tree's arrivals.
 proc route_eco {route_args} {
   set block [ord::get_db_block]
   for {set try 1} {$try <= 4} {incr try} {
@@ -278,12 +280,13 @@ proc route_eco {route_args} {
       if {$inst eq "NULL"} {
         utl::error FLW 65 "DRT-1231 names $pin, whose cell is not in the design."
       }
+      set pin_name [string range $pin [expr {[string last / $pin] + 1}] end]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "ECO: route try $try stopped at $pin, net [$net getName] routed again"
-        }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO: route try $try stopped at $pin, net [$net getName] routed again"
       }
     }
     global_route -end_incremental

@@ -82,7 +82,9 @@ final: route
 .PHONY: eco
 ECO_DIR         = $(FLOW_WORK)/results/asap7/oeiras_xsf/eco
 ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
-ECO_HOLD_MARGIN ?= 10
+# Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
+# alone, so the ECO leaves 5 ps of hold margin in the slice.
+ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_NETS   ?=
 eco: route
 	$(FLOW_MAKE) vars
@@ -105,8 +107,7 @@ eco: route
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
 # The views and sign-off take the flow's own database, or with
-# SIGNOFF_VARIANT=eco the ECO's, which does not yet route on the slice
-# (runs/r9_outline.rst, ECO).
+# SIGNOFF_VARIANT=eco the ECO's.
 SIGNOFF_VARIANT ?= base
 FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
