@@ -129,7 +129,9 @@ registers = ["m_data_tkeep", "u_cipher.block_count", "u_cipher.buffer_read", "u_
              "u_data_stage.u_bank*_hi.macro_addr", "u_data_stage.u_bank*_hi.macro_ce", "u_data_stage.u_bank*_hi.macro_we",
              "u_egress.data_skid_tkeep", "u_egress.entry_read", "u_egress.entry_write", "u_egress.pending_valid",
              "u_egress.read_ptr", "u_egress.ring_entries", "u_egress.write_ptr",
-             "u_ingress.current_sep_q", "u_ingress.outstanding_head_q", "u_ingress.record_head_q", "u_mbist.state"]
+             "u_ingress.current_sep_q", "u_ingress.outstanding_head_q", "u_ingress.record_head_q", "u_mbist.state",
+             "bist256", "bist64", "u_cipher.pipe_to_meta", "u_cipher.pipe_valid", "u_ingress.bank_next_q",
+             "u_mbist.address", "u_mbist.settle_count"]
 reason = "flat synthesis merges equal registers and recodes small state machines and pointers, so these have no partner by name"
 
 # ------------------------------------------------------------------
@@ -147,3 +149,19 @@ built     = "build/flow/handoff/oeiras_xsf_tap.json"
 [[rebuilt]]
 committed = "handoff/oeiras_xsf_scan_chains.txt"
 built     = "build/flow/handoff/oeiras_xsf_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf.lef"
+built     = "build/flow/handoff/oeiras_xsf.lef"
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf_slow.lib"
+built     = "build/flow/handoff/oeiras_xsf_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf_typical.lib"
+built     = "build/flow/handoff/oeiras_xsf_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/oeiras_xsf_fast.lib"
+built     = "build/flow/handoff/oeiras_xsf_fast.lib"
