@@ -576,11 +576,70 @@ The views have these properties:
 8.1  Port timing of the models
 ------------------------------
 
-The following table gives the port arcs of the Liberty models against the
-port budgets of section 3.1 and against the slice's own timing of the same
-ports.
+The port arcs of the oeiras_xsf Liberty models are compared in the following
+table with the slice's own sign-off timing in func mode, on the same database
+and corner of run R10 (OpenSTA, extracted parasitics, the constraints that sign-off
+reads). Times are in ps. Budget is the external delay of section 3.1, and
+the typical corner is left out here. Arc is the worst port's setup or hold constraint, or its
+clock-to-output delay at 4 fF. Liberty is the slack that the model gives with
+that budget, counted as in sign-off from the clock arrival at the register
+nearest the mean (late for setup, early for hold), with an uncertainty of 30
+ps for setup and 8 ps for hold. Block is the worst sign-off slack in the
+group, and Diff the largest difference of the two (Liberty less Block) over
+the group's ports, which the check holds within 5 ps.
 
-.. arcs table
+========  ===  =======  =====  ======  =================  =====  =======  =======  ====
+Ports     Dir  Corner   Check  Budget  Worst port         Arc    Liberty  Block    Diff
+========  ===  =======  =====  ======  =================  =====  =======  =======  ====
+s_data    in   slow     setup  420.0   s_data_tvalid      111.2  41.9     39.9     +2.1
+s_data    in   slow     hold   0.0     s_data_tdata[101]  257.6  26.0     24.0     +2.1
+s_meta    in   slow     setup  380.0   m_meta_tready      104.3  88.8     86.8     +2.1
+s_meta    in   slow     hold   0.0     s_meta_tdata[5]    247.2  36.5     34.5     +2.1
+m_data    out  slow     setup  470.0   m_data_tvalid      641.3  141.6    141.0    +1.3
+m_data    out  slow     hold   0.0     m_data_tuser[73]                   92.3
+m_meta    out  slow     setup  380.0   m_meta_tvalid      652.4  220.4    219.8    +1.1
+m_meta    out  slow     hold   0.0     m_meta_tdata[33]                   90.0
+scan in   in   slow     setup  377.2   scan_in[8]         -68.5  264.4    262.4    +2.1
+scan in   in   slow     hold   0.0     scan_in[20]        214.3  69.3     67.3     +2.1
+scan out  out  slow     setup  377.2   scan_out[9]        534.2  341.4    341.3    +1.1
+scan out  out  slow     hold   0.0     scan_out[18]                       94.3
+TAP in    in   slow     setup  8000.0  tdi                132.9  11759.0  11756.9  +2.1
+TAP in    in   slow     hold   0.0     tms                6.8    51.1     48.1     +3.0
+TAP out   out  slow     setup  8000.0  tdo                396.8  1651.3   1651.7   -0.4
+TAP out   out  slow     hold   0.0     tdo                                10270.0
+s_data    in   fast     setup  420.0   s_data_tvalid      71.4   199.9    199.3    +0.6
+s_data    in   fast     hold   0.0     s_data_tdata[7]    181.0  3.0      2.4      +0.6
+s_meta    in   fast     setup  380.0   m_meta_tready      43.4   267.9    267.3    +0.6
+s_meta    in   fast     hold   0.0     s_meta_tdata[21]   177.1  6.9      6.2      +0.6
+m_data    out  fast     setup  470.0   m_data_tvalid      383.5  281.1    280.4    +1.4
+m_data    out  fast     hold   0.0     m_data_tuser[73]                   43.5
+m_meta    out  fast     setup  380.0   m_meta_tvalid      389.1  365.6    364.8    +1.2
+m_meta    out  fast     hold   0.0     m_meta_tdata[33]                   42.6
+scan in   in   fast     setup  377.2   scan_in[8]         -78.5  392.6    392.0    +0.6
+scan in   in   fast     hold   0.0     scan_in[20]        156.7  27.3     26.6     +0.6
+scan out  out  fast     setup  377.2   scan_out[5]        325.4  432.1    431.3    +1.3
+scan out  out  fast     hold   0.0     scan_out[18]                       47.2
+TAP in    in   fast     setup  8000.0  tdi                63.4   11852.5  11851.3  +1.2
+TAP in    in   fast     hold   0.0     tms                19.9   18.1     17.1     +0.9
+TAP out   out  fast     setup  8000.0  tdo                221.3  1802.8   1801.9   +0.8
+TAP out   out  fast     hold   0.0     tdo                                10136.2
+========  ===  =======  =====  ======  =================  =====  =======  =======  ====
+
+The models give the latest clock-to-output delay only, so output hold has the
+block's own slack alone. Ports without an arc are held constant or blocked by
+the case analysis of func mode, and have no timed path in the block either.
+Each arc that write_timing_model wrote is moved to give the block's own slack
+under the hand-off SDC (budgets from the clock pin, no output load), because
+it leaves out the derates and the wire of an output's own net. Without the
+derates, its arcs lay up to 10.7 ps from the block's, and the check holds them
+within 20 ps.
+
+The budget references were these registers:
+
+* slow, clk: ``u_cipher.g_engine[1].u_engine.state_a[114]$_DFF_P_/CLK``, late 339.9 ps, early 291.7 ps
+* slow, tck: ``scan_lockup_3/CLK``, late 78.1 ps, early 65.9 ps
+* fast, clk: ``u_ingress.data_entry1_q[199]$_DFFE_PP_/CLK``, late 221.7 ps, early 192.0 ps
+* fast, tck: ``u_tap.dr_shift[31]$_DFFE_PN0P_/CLK``, late 54.1 ps, early 46.0 ps
 
 
 =========================================

@@ -102,8 +102,9 @@ eco: route
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains_cts.txt $(ECO_DIR)/scan_chains_cts.txt
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
-# Hand-off views of the final database: GDS, LEF, netlist, SPEF and Liberty
-# by corner, SDC by mode and the scan chain definition
+# Hand-off views of the final database: GDS, LEF, netlists, SPEF and Liberty
+# by corner, SDC by mode, the scan chain definition and the TAP map. Each
+# corner's timing model is written in an openroad session of its own.
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
 # The views and sign-off take the flow's own database, or with
@@ -119,12 +120,16 @@ handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	export FLOW_HOME=$(FLOW_HOME) && . $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
 	  openroad -python -no_splash scripts/chain_definition.py --db $(FINAL_DIR)/6_final.odb \
 	    --chains $(FINAL_DIR)/scan_chains_cts.txt --out $(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt
-	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
+	export FLOW_HOME=$(FLOW_HOME) && . $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && \
+	  export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL_DIR)/6_final.odb \
 	      openroad -exit -no_splash -threads $(FLOW_CORES) flow/handoff.tcl \
 	      > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
+	    python3 scripts/handoff_views.py liberty $(HANDOFF_DIR) $$corner || exit 1; \
 	  done
+	python3 scripts/handoff_views.py lef $(HANDOFF_DIR)/oeiras_xsf.lef $(HANDOFF_DIR)/oeiras_xsf.v
+	python3 scripts/handoff_views.py arcs $(HANDOFF_DIR) $(HANDOFF_DIR)/arcs.rst --corners slow typical fast
 
 # Floorplan picture of a database: outlines, rows, cells, macros and mesh
 .PHONY: layout-png
