@@ -661,5 +661,7 @@ The following figures are not available from a recorded run:
 * the skew between the clk and tck pins that the slice tolerates in shift
   and capture
 * the power in shift, capture and BIST, and any dynamic IR drop
-* the input capacitance of the clk and tck pins, which only the Liberty
-  models give
+
+The Liberty models give the input capacitance of the clock pins: clk
+2.49, 2.67 and 2.95 fF and tck 10.09, 10.27 and 10.55 fF at SS, TT and FF
+(run R10).
