@@ -188,11 +188,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets of the unchanged cells beside a new or changed one. A new cell can
-# take the access points of its neighbours' pins, and the router then stops
-# on such a pin (DRT-1231, seen on R9's first ECO on the SE pin of a flop
-# beside a hold buffer).
-set reach   [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+# Nets of the unchanged cells beside a new or changed one, in its own row
+# and the rows above and below. A new cell can take the access points of
+# its neighbours' pins, and the router then stops on such a pin (DRT-1231,
+# seen on R9's and R10's ECO on the SE pin of a flop near a hold buffer).
+# Clock nets keep their wires, because a rerouted leaf moves the arrivals.
+set site    [[lindex [$block getRows] 0] getSite]
+set reach   [expr {2 * [$site getWidth]}]
+set rise    [$site getHeight]
 set changed {}
 set by_row  [dict create]
 foreach inst [$block getInsts] {
@@ -207,7 +210,7 @@ foreach inst [$block getInsts] {
 set neighbours [dict create]
 foreach box $changed {
   dict for {row cells} $by_row {
-    if {$row < [$box yMin] || $row >= [$box yMax]} continue
+    if {$row < [$box yMin] - $rise || $row >= [$box yMax] + $rise} continue
     foreach cell $cells {
       lassign $cell low high inst
       if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
@@ -219,7 +222,7 @@ foreach box $changed {
 dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
       dict set touched [$net getName] $net
     }
   }
