@@ -2,9 +2,9 @@
 .. r10_rtl_check.rst    The rtl check against the lockup latches
 .. ----------------------------------------------------------------------------
 
-###########################################
+#########################################
 R10: The rtl Check and the Lockup Latches
-###########################################
+#########################################
 
 Since R9 the sign-off command's rtl check, which proves the final netlist
 against the RTL with scan_en at 0, has failed on the final database while
