@@ -12,32 +12,35 @@ record of its own in this folder. Timing is at SS (0.63 V, 100 C) with the
 otherwise. Figures that rest on the typical-only SRAM views are estimates.
 A dash marks a figure that the stage does not give.
 
-====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
-Run   Stage reached        Commit      WNS (ps)  TNS (ps)  Hold WNS  Overflow  DRC        Util  Area (um2)    Record
+====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
+Run   Stage reached        Commit      WNS (ps)  TNS (ps)  Hold WNS  Overflow  DRC         Util  Area (um2)    Record
                                                            (ps)
-====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
-P1    Global placement     (E = 3)     +80.0     0         -16.0     \-        \-         52.2  21,238        p1_first_synthesis.rst
-P2    Global placement     (E = 2)     +83.2     0         -16.0     \-        \-         48.7  19,691        p1_first_synthesis.rst
-P3    Global placement     a1d6d90     +69.0     0         -16.1     \-        \-         52.1  19,666        p3_placed.rst
-B1    Bench on RTL         a1d6d90     \-        \-        \-        \-        \-         \-    \-            b1_bench.rst
-M1    Mutants, coverage    a1d6d90     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
-P4    Placement, scan      62b4801     +70.8     0         -12.9     \-        \-         52.2  19,666        p4_scan.rst
-M2    Mutants, coverage    62b4801     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
-P5    Global placement     9cefd93     +35.4     0         -13.0     \-        \-         52.2  19,666        r1_clock_tree.rst
-R1    Global route         9cefd93     -13.5     -13.5     0         0         \-         54.3  21,553        r1_clock_tree.rst
-R2    Detailed route, GDS  9cefd93     \-        \-        \-        0         0 (router) \-    \-            r2_routed.rst
-R3    Sign-off, R2         9cefd93     +9.3      0         -23.6     \-        \-         \-    \-            r3_first_signoff.rst
-R4    Sign-off rest, R2    9cefd93     \-        \-        \-        \-        0          \-    \-            r4_remaining_groups.rst
-R5    Tree balance, R2     5a19721     \-        \-        \-        \-        \-         \-    \-            r5_clock_balance.rst
-M3    Mutants, coverage    61c8828     \-        \-        \-        \-        \-         \-    \-            m1_mutants.rst
-R6    Sign-off, full pass  5a19721     +13.9     0         -11.6     0         0          54.1  21,447        r6_second_pass.rst
-R7    ECO on R6            7dc8ee5     \-        \-        \-        \-        \-         \-    \-            r7_eco.rst
-R8    make signoff, R6     9041235     +13.9     0         -11.6     0         0          54.1  21,447        r6_second_pass.rst
-M4    Mutants, coverage    e442da3     \-        \-        \-        \-        \-         \-    \-            rtl_freeze.rst
-R9a   Tree step, 7 tries   3638901     \-        \-        \-        \-        \-         \-    \-            r9_outline.rst
-R9b   Detailed route       6a3f5ee     \-        \-        \-        0         stopped    \-    \-            r9_outline.rst
-R9    Sign-off, base       4828831     +21.3     0         +0.3      0         0          55.8  21,235        r9_outline.rst
-====  ===================  ==========  ========  ========  ========  ========  =========  ====  ============  =========================
+====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
+P1    Global placement     (E = 3)     +80.0     0         -16.0     \-        \-          52.2  21,238        p1_first_synthesis.rst
+P2    Global placement     (E = 2)     +83.2     0         -16.0     \-        \-          48.7  19,691        p1_first_synthesis.rst
+P3    Global placement     a1d6d90     +69.0     0         -16.1     \-        \-          52.1  19,666        p3_placed.rst
+B1    Bench on RTL         a1d6d90     \-        \-        \-        \-        \-          \-    \-            b1_bench.rst
+M1    Mutants, coverage    a1d6d90     \-        \-        \-        \-        \-          \-    \-            m1_mutants.rst
+P4    Placement, scan      62b4801     +70.8     0         -12.9     \-        \-          52.2  19,666        p4_scan.rst
+M2    Mutants, coverage    62b4801     \-        \-        \-        \-        \-          \-    \-            m1_mutants.rst
+P5    Global placement     9cefd93     +35.4     0         -13.0     \-        \-          52.2  19,666        r1_clock_tree.rst
+R1    Global route         9cefd93     -13.5     -13.5     0         0         \-          54.3  21,553        r1_clock_tree.rst
+R2    Detailed route, GDS  9cefd93     \-        \-        \-        0         0 (router)  \-    \-            r2_routed.rst
+R3    Sign-off, R2         9cefd93     +9.3      0         -23.6     \-        \-          \-    \-            r3_first_signoff.rst
+R4    Sign-off rest, R2    9cefd93     \-        \-        \-        \-        0           \-    \-            r4_remaining_groups.rst
+R5    Tree balance, R2     5a19721     \-        \-        \-        \-        \-          \-    \-            r5_clock_balance.rst
+M3    Mutants, coverage    61c8828     \-        \-        \-        \-        \-          \-    \-            m1_mutants.rst
+R6    Sign-off, full pass  5a19721     +13.9     0         -11.6     0         0           54.1  21,447        r6_second_pass.rst
+R7    ECO on R6            7dc8ee5     \-        \-        \-        \-        \-          \-    \-            r7_eco.rst
+R8    make signoff, R6     9041235     +13.9     0         -11.6     0         0           54.1  21,447        r6_second_pass.rst
+M4    Mutants, coverage    e442da3     \-        \-        \-        \-        \-          \-    \-            rtl_freeze.rst
+R9a   Tree step, 7 tries   3638901     \-        \-        \-        \-        \-          \-    \-            r9_outline.rst
+R9b   Detailed route       6a3f5ee     \-        \-        \-        0         stopped     \-    \-            r9_outline.rst
+R9    Sign-off, base       4828831     +21.3     0         +0.3      0         0           55.8  21,235        r9_outline.rst
+R10   Rebuild, rtl check   1048257     +21.3     0         +0.3      0         0           55.8  21,235        r10_rtl_check.rst
+R10e  ECO on R10, 2 tries  596921e     \-        \-        \-        \-        stopped     \-    \-            r10_eco.rst
+R11   make signoff, clean  a6953f5     +21.3     0         +0.3      0         0           55.8  21,235        r11_signoff.rst
+====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
@@ -49,3 +52,6 @@ RTL. The Commit column gives the commit whose files a run used. For R6,
 WNS is the flow's setup slack on the extracted final database, Hold WNS the
 sign-off's worst hold slack (SS), Util the routed utilization from
 flow/check_placed.tcl and Area the design area at global route.
+R10 and R11 ran the same flow inputs as R9 at ten threads and gave the
+same stage databases, so their figures are R9's. R11 is the run of
+Release 1.0 (release_1_0.rst).
