@@ -443,11 +443,13 @@ in them.
 
 Pins are placed by interface, as in the following table. The west and east
 pins use the horizontal layers and the south pins the vertical ones. The
-299 west pins spread over 178 um leave about 0.6 um to each pin. The TAP
-pins, scan_en and scan_mode sit west of the bank row. Each scan_in and
-scan_out pin is moved by the scan stitch to the south edge below the first
-and last flop of its chain (section 8), over the banks where the chain
-lies above them, since the banks block only M1 to M4.
+placer put the 299 west pins in 58.5 um of the edge in run R9 (y 50.6 to
+109.1 um), about 0.2 um a pin. The TAP inputs, scan_en and scan_mode are
+constrained to the west part of the south edge and tdo to its east part,
+with the scan_out pins. Each scan_in and scan_out pin is moved by the scan
+stitch to the south edge below the first and last flop of its chain
+(section 8), over the banks where the chain lies above them, since the
+banks block only M1 to M4.
 
 ==========  ================================================  ======
 Edge        Ports                                             Pins
