@@ -188,7 +188,7 @@ LAYOUT_ROWS = [
      'Serious',
      "Extraction in the routing session rewrote the routed wires, so flow/eco_extract.tcl extracts them in a session of its own. flow/eco.tcl reroutes the nets of every changed cell and of its unchanged neighbours within two sites in its own row and the rows above and below, and where the router still stops on DRT-1231 it destroys the signal wires of that pin's cell and routes again.",
      'make eco on the routed database, runs R9 and R10',
-     'open: the repair adds 186 hold buffers at a 5 ps margin, and both R10 tries stop on DRT-1231 at the same flop pin (the retry would reroute the whole die); make signoff signs off the base database, which needs no ECO'),
+     'open: the repair adds 186 hold buffers at a 5 ps margin, and every R10 try stops on DRT-1231 at the same flop pin, and the whole-die route of the retry had not ended when the work stopped (2,773 violations in its fourth iteration); make signoff signs off the base database, which needs no ECO'),
     ('L6',
      'The layout picture showed the signal wires over everything, so the floorplan could not be read.',
      'Minor',

@@ -244,16 +244,18 @@ following table.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | L5   | The ECO stage did not route (R7). Both   | Serious  | Extraction in the routing session    | make eco on the routed         | open: the repair adds  |
 |      | tries on R6's database ended in a crash  |          | rewrote the routed wires, so         | database, runs R9 and R10      | 186 hold buffers at a  |
-|      | or a million violations in the first     |          | flow/eco_extract.tcl extracts them   |                                | 5 ps margin, and both  |
-|      | iteration, and on R9's database the      |          | in a session of its own.             |                                | R10 tries stop on      |
+|      | or a million violations in the first     |          | flow/eco_extract.tcl extracts them   |                                | 5 ps margin, and every |
+|      | iteration, and on R9's database the      |          | in a session of its own.             |                                | R10 try stops on       |
 |      | router stopped on pins of untouched      |          | flow/eco.tcl reroutes the nets of    |                                | DRT-1231 at the same   |
-|      | neighbours without access point          |          | every changed cell and of its        |                                | flop pin (the retry    |
-|      | (DRT-1231).                              |          | unchanged neighbours within two      |                                | would reroute the      |
-|      |                                          |          | sites in its own row and the rows    |                                | whole die); make       |
-|      |                                          |          | above and below, and where the       |                                | signoff signs off the  |
-|      |                                          |          | router still stops on DRT-1231 it    |                                | base database, which   |
-|      |                                          |          | destroys the signal wires of that    |                                | needs no ECO           |
-|      |                                          |          | pin's cell and routes again.         |                                |                        |
+|      | neighbours without access point          |          | every changed cell and of its        |                                | flop pin, and the      |
+|      | (DRT-1231).                              |          | unchanged neighbours within two      |                                | whole-die route of the |
+|      |                                          |          | sites in its own row and the rows    |                                | retry had not ended    |
+|      |                                          |          | above and below, and where the       |                                | when the work stopped  |
+|      |                                          |          | router still stops on DRT-1231 it    |                                | (2,773 violations in   |
+|      |                                          |          | destroys the signal wires of that    |                                | its fourth iteration); |
+|      |                                          |          | pin's cell and routes again.         |                                | make signoff signs off |
+|      |                                          |          |                                      |                                | the base database,     |
+|      |                                          |          |                                      |                                | which needs no ECO     |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | L6   | The layout picture showed the signal     | Minor    | make layout-png draws the die, the   | make layout-png on the final   | R9: the routed picture |
 |      | wires over everything, so the floorplan  |          | macro outlines with their names, the | database                       | of the README          |

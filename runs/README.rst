@@ -38,7 +38,7 @@ R9a   Tree step, 7 tries   3638901     \-        \-        \-        \-        \
 R9b   Detailed route       6a3f5ee     \-        \-        \-        0         stopped     \-    \-            r9_outline.rst
 R9    Sign-off, base       4828831     +21.3     0         +0.3      0         0           55.8  21,235        r9_outline.rst
 R10   Rebuild, rtl check   1048257     +21.3     0         +0.3      0         0           55.8  21,235        r10_rtl_check.rst
-R10e  ECO on R10, 2 tries  596921e     \-        \-        \-        \-        stopped     \-    \-            r10_eco.rst
+R10e  ECO on R10, 3 tries  596921e     \-        \-        \-        \-        stopped     \-    \-            r10_eco.rst
 R11   make signoff, clean  a6953f5     +21.3     0         +0.3      0         0           55.8  21,235        r11_signoff.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 

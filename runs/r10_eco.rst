@@ -83,6 +83,26 @@ first iteration. The try was stopped there, because its retry would again
 route the whole die, beside R11's sign-off run on a machine with 5 GB
 left.
 
+Third try
+=========
+
+The last try let the retry run to learn whether the whole-die route that
+it falls back to ends clean (same database and script, eight threads,
+started after R11). The repair and the stop were as in the second try,
+and the retry routed every net again:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32259.
+   [INFO DRT-0199]   Number of violations = 4603.
+   [INFO DRT-0199]   Number of violations = 3612.
+       Completing 30% with 2773 violations.
+
+Its iterations took 17, 13 and 11 minutes, and it was still in the fourth
+when the work on this database ended, so whether it ends clean was not
+seen. R10's own detailed route went 31,054, 3,765 and 2,966 in the same
+iterations and ended clean.
+
 Result
 ======
 

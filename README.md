@@ -94,7 +94,9 @@ Open:
 - **ECO stage** (`make eco`). The repair adds 186 hold buffers at a 5 ps
   margin, but both of R10's routes stopped on one flop's scan enable pin
   without access point (DRT-1231), and the retry in the same session
-  reroutes the whole die ([runs/r10_eco.rst](runs/r10_eco.rst)). The base
+  reroutes the whole die. A third try that let the retry run was at its
+  fourth iteration (2,773 violations) when the work stopped
+  ([runs/r10_eco.rst](runs/r10_eco.rst)). The base
   database needs no ECO for sign-off, so `make signoff` signs off the base
   variant and does not run the ECO.
 - The plan's own clock trunk to the core centre with quadrant branches is
