@@ -320,6 +320,7 @@ set plain       {}
 set loose       {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^SDF[HL]x} $master]} {
     incr scan_flops
     if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
@@ -614,6 +615,78 @@ if {$stage in {cts final}} {
   check [expr {[llength $unlatched] == 0}] \
     "every link across clocks or top-level branches passes a lockup ($crossings crossings, [llength $unlatched] without) [lrange $unlatched 0 3]"
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every group holds its full set of kinds, every spare input sits on the
+# group's tie-low net, no spare output is connected, and every flop lies
+# within SPARE_REACH of a group's centre.
+set groups     [dict create]
+set members_of [dict create]
+set spare_area 0.0
+set wired      {}
+foreach inst $cells {
+  if {![regexp {^(spare_g[0-9]+)_([a-z]+)[0-9]*$} [$inst getName] -> group kind]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  dict lappend groups $group $kind
+  dict lappend members_of $group $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $kind ne "tie" && $net ne "NULL"} {
+      lappend wired [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {![$iterm isOutputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
+      lappend wired [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set kinds   {ao aoi buf buf flop inv inv nand nand nor nor oai tie xnor}
+set partial {}
+dict for {group members} $groups {
+  if {[lsort $members] ne $kinds} {
+    lappend partial $group
+  }
+}
+check [expr {[dict size $groups] > 0 && [llength $partial] == 0}] \
+  "spare groups complete ([dict size $groups] groups, [llength $partial] partial) [lrange $partial 0 3]"
+check [expr {[llength $wired] == 0}] "spare inputs tied low and outputs open ([llength $wired] pins off) [lrange $wired 0 3]"
+
+set centres {}
+dict for {group members} $members_of {
+  set lx Inf; set ly Inf; set ux -Inf; set uy -Inf
+  foreach inst $members {
+    set box [$inst getBBox]
+    set lx [expr {min($lx, [$box xMin])}]
+    set ly [expr {min($ly, [$box yMin])}]
+    set ux [expr {max($ux, [$box xMax])}]
+    set uy [expr {max($uy, [$box yMax])}]
+  }
+  lappend centres [list [expr {($lx + $ux) / 2 / $dbu}] [expr {($ly + $uy) / 2 / $dbu}]]
+}
+set reach    $::env(SPARE_REACH)
+set farthest 0.0
+set far_flop ""
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set nearest Inf
+  foreach centre $centres {
+    lassign $centre gx gy
+    set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_flop [$inst getName]
+  }
+}
+check [expr {[llength $centres] > 0 && $farthest <= $reach}] \
+  [format "every flop within %.1f um of a spare group (farthest %.1f um, %s); spares %.1f um2, %.2f%% of cell area" \
+    $reach $farthest $far_flop $spare_area [expr {100 * $spare_area / $cell_area}]]
 
 puts ""
 if {$failures} {

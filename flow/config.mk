@@ -75,6 +75,11 @@ export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 
+# Spare groups take 1% of the standard-cell area, and check_placed.tcl
+# bounds the distance from any flop to the nearest group's centre.
+export SPARE_AREA_SHARE = 0.01
+export SPARE_REACH      = 20
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

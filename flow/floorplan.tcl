@@ -16,6 +16,14 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+proc width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc height_of {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc place_sram {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -53,7 +61,7 @@ if {[dict size $banks] != 3 || [dict size $metadata] != 2 || [dict size $keys] !
 
 # Each bank is a lo and hi pair facing across a 14 um channel for its wrapper.
 # Pairs abut back to back, and the row is centred on the core.
-set bank_width    16.72
+set bank_width    [width_of [dict get $banks 0 lo]]
 set bank_channel  14.0
 set pair_pitch    [expr {2 * $bank_width + $bank_channel}]
 set row_width     [expr {3 * $pair_pitch}]
@@ -71,8 +79,8 @@ foreach bank {0 1 2} {
 
 # Pins face east at the ingress metadata and K1, west at K2 and the egress
 # metadata. K1 and K2 flank a 24 um key channel above the engine row.
-set ram_width    33.25
-set ram_height   46.8
+set ram_width    [width_of [dict get $keys 1]]
+set ram_height   [height_of [dict get $keys 1]]
 set key_channel  24.0
 set north_y      [expr {$core_uy - $ram_height}]
 set centre       [snap [expr {($core_lx + $core_ux) / 2}] $site]
