@@ -190,14 +190,15 @@ proc arrival_range {registers corner} {
   return [list $earliest $latest]
 }
 
-# Repeaters that a moved pin has left driving nothing
+# Repeaters that a moved pin has left driving nothing. Spare buffers drive
+# nothing too, and are dont_touch.
 proc drop_idle_repeaters {} {
   set block   [ord::get_db_block]
   set dropped 1
   while {$dropped} {
     set dropped 0
     foreach inst [$block getInsts] {
-      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
       odb::dbInst_destroy $inst
