@@ -87,13 +87,15 @@ ci:
 FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 
 # Every step after the flow runs, and the target fails at the end if any of
-# them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv. The ECO
+# variant has a configuration of its own, with its frozen table and target.
+SIGNOFF_ARGS   ?=
+SIGNOFF_CONFIG  = signoff/oeiras_xsf$(if $(filter eco,$(SIGNOFF_VARIANT)),_eco).toml
 signoff:
 	$(MAKE) $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/oeiras_xsf.toml -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 

@@ -189,10 +189,9 @@ foreach net [$block getNets] {
 }
 
 # Nets of the unchanged cells beside a new or changed one, in its own row
-# and the rows above and below. A new cell can take the access points of
-# its neighbours' pins, and the router then stops on such a pin (DRT-1231,
-# seen on R9's and R10's ECO on the SE pin of a flop near a hold buffer).
-# Clock nets keep their wires, because a rerouted leaf moves the arrivals.
+# and the rows above and below, so that the router can lay their wires anew
+# around the new pins. Clock nets keep their wires, because a rerouted leaf
+# moves the arrivals.
 set site    [[lindex [$block getRows] 0] getSite]
 set reach   [expr {2 * [$site getWidth]}]
 set rise    [$site getHeight]
@@ -229,6 +228,118 @@ dict for {name inst} $neighbours {
 }
 puts "ECO: [dict size $neighbours] unchanged cells beside changed ones"
 
+# Kept nets ending on a pin at a worker edge
+# The router's first iteration cuts the die into workers of seven gcells,
+# and a kept wire that ends exactly on a worker edge takes the pin under
+# that end into the worker on either side. When every access point of the
+# pin lies on the other side, the route stops (DRT-1231), so such a net is
+# routed again. The rule is read from the one pin where R10's ECO stopped
+# (the SE pin of u_cipher.g_engine[1].u_engine.state_b[102], whose kept M2
+# wire ended at a worker edge with all 31 access points east of it), not
+# from the router's source. Clock nets get no exception here, because a
+# stopped route would be worse than a moved arrival.
+proc worker_edges {lines} {
+  set edges [dict create]
+  set index 0
+  foreach line $lines {
+    if {$index % 7 == 0} {
+      dict set edges $line 1
+    }
+    incr index
+  }
+  return $edges
+}
+
+proc pin_shapes {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      set low_x  [$box xMin]
+      set high_x [$box xMax]
+      set low_y  [$box yMin]
+      set high_y [$box yMax]
+      switch [$inst getOrient] {
+        R0   { }
+        MX   { lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y }
+        MY   { lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x }
+        R180 {
+          lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x
+          lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y
+        }
+        default { utl::error FLW 67 "Orientation [$inst getOrient] of [$inst getName] is not handled." }
+      }
+      lappend shapes [list [$layer getName] [expr {$x + $low_x}] [expr {$y + $low_y}] \
+        [expr {$x + $high_x}] [expr {$y + $high_y}]]
+    }
+  }
+  return $shapes
+}
+
+set grid    [$block getGCellGrid]
+set edges_x [worker_edges [$grid getGridX]]
+set edges_y [worker_edges [$grid getGridY]]
+set walk    [odb::dbWirePathItr]
+set path    [odb::dbWirePath]
+set piece   [odb::dbWirePathShape]
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set ends {}
+  $walk begin [$net getWire]
+  while {[$walk getNextPath $path]} {
+    set point [$path cget -point]
+    lappend ends [list [$point getX] [$point getY] [[$path cget -layer] getName]]
+    while {[$walk getNextShape $piece]} {
+      set point [$piece cget -point]
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend ends [list [$point getX] [$point getY] [$layer getName]]
+        }
+      } else {
+        lappend ends [list [$point getX] [$point getY] [[$shape getTechLayer] getName]]
+      }
+    }
+  }
+  set on_edge {}
+  foreach end $ends {
+    lassign $end x y layer
+    if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+      lappend on_edge $end
+    }
+  }
+  if {$on_edge eq ""} continue
+  set hit ""
+  foreach iterm [$net getITerms] {
+    foreach shape [pin_shapes $iterm] {
+      lassign $shape layer low_x low_y high_x high_y
+      foreach end $on_edge {
+        lassign $end x y end_layer
+        if {$end_layer eq $layer && $x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+          set hit "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at ($x $y) $layer"
+        }
+      }
+    }
+  }
+  if {$hit ne ""} {
+    puts "ECO: [$net getName] ends on a worker edge over $hit, routed again"
+    dict set touched [$net getName] $net
+    incr edge_nets
+  }
+}
+puts "ECO: $edge_nets nets end on a pin at a worker edge"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -255,11 +366,10 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $out/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5
 
-# The router can still stop on a pin without access point (DRT-1231) on a
-# net that was not touched, once its neighbour has moved. The signal wires
-# of that pin's cell are then destroyed and the route is run again. Its
-# clock net keeps its wires unless the named pin is on it, because a
-# rerouted clock leaf changes the tree's arrivals.
+# Should the router still stop on a pin without access point (DRT-1231),
+# the signal wires of that pin's cell are destroyed and the route is run
+# again. Its clock net keeps its wires unless the named pin is on it,
+# because a rerouted clock leaf changes the tree's arrivals.
 proc route_eco {route_args} {
   set block [ord::get_db_block]
   for {set try 1} {$try <= 4} {incr try} {

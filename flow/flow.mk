@@ -82,9 +82,11 @@ final: route
 .PHONY: eco
 ECO_DIR         = $(FLOW_WORK)/results/asap7/oeiras_xsf/eco
 ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
-# Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-# alone, so the ECO leaves 5 ps of hold margin in the slice.
-ECO_HOLD_MARGIN ?= 5
+# The slice keeps 5 ps of hold margin for flat timing at the top level
+# (specification, hold margin), which sign-off holds as the ECO's goal. The
+# repair aims 2 ps higher to cover the step from its own timing of the new
+# wires to sign-off's extraction.
+ECO_HOLD_MARGIN ?= 7
 ECO_SLEW_NETS   ?=
 eco: route
 	$(FLOW_MAKE) vars
@@ -107,9 +109,9 @@ eco: route
 # corner's timing model is written in an openroad session of its own.
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-# The views and sign-off take the flow's own database, or with
-# SIGNOFF_VARIANT=eco the ECO's.
-SIGNOFF_VARIANT ?= base
+# The views and sign-off take the ECO's database, or with
+# SIGNOFF_VARIANT=base the flow's own.
+SIGNOFF_VARIANT ?= eco
 FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	mkdir -p $(HANDOFF_DIR)
