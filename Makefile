@@ -99,6 +99,17 @@ signoff:
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
+# Flat timing of the slice in a one-instance top, against the slice alone,
+# from the hand-off netlist and SPEF
+FLAT_NETLIST  ?= $(HANDOFF_DIR)/oeiras_xsf.v
+FLAT_SPEF_DIR ?= $(HANDOFF_DIR)
+FLAT_WORK     ?= $(BUILD)/flat_top
+
+.PHONY: flat-top
+flat-top:
+	python3 scripts/flat_top.py --netlist $(FLAT_NETLIST) --spef-dir $(FLAT_SPEF_DIR) \
+	  --library-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(FLAT_WORK) --threads 2
+
 # The project's own checks of the final database
 .PHONY: signoff-scripts
 signoff-scripts:
@@ -109,6 +120,7 @@ signoff-scripts:
 	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
+	$(MAKE) flat-top || status=1; \
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \
 	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_RESULTS)/6_final.odb \

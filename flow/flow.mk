@@ -82,11 +82,11 @@ final: route
 .PHONY: eco
 ECO_DIR         = $(FLOW_WORK)/results/asap7/oeiras_xsf/eco
 ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
-# The slice keeps 5 ps of hold margin for flat timing at the top level
+# The slice keeps 6 ps of hold margin for flat timing at the top level
 # (specification, hold margin), which sign-off holds as the ECO's goal. The
 # repair aims 2 ps higher to cover the step from its own timing of the new
 # wires to sign-off's extraction.
-ECO_HOLD_MARGIN ?= 7
+ECO_HOLD_MARGIN ?= 8
 ECO_SLEW_NETS   ?=
 eco: route
 	$(FLOW_MAKE) vars

@@ -19,4 +19,4 @@ reason = "hold repair on the routed database with every existing cell in place; 
 # hold budget)
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.005
+min    = 0.006
