@@ -349,6 +349,25 @@ puts "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
+# With ECO_ROUTE_SCOPE = all, every other signal net loses its wires too and
+# keeps its global-route guides, so the router lays all signal wires anew
+# and no kept wire can end on a pin where a worker has no access point to
+# it (DRT-1231, seen again in R12's second iteration on a net that the
+# worker-edge rule had left alone). Clock nets keep their wires, so the
+# arrivals that the repair timed stay as they are.
+set scope [env_var_or_empty ECO_ROUTE_SCOPE]
+if {$scope eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO: $cleared more signal nets to route again, on their guides"
+} elseif {$scope ne "" && $scope ne "changed"} {
+  utl::error FLW 68 "ECO_ROUTE_SCOPE must be changed or all, not $scope."
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -88,6 +88,11 @@ ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
 # wires to sign-off's extraction.
 ECO_HOLD_MARGIN ?= 8
 ECO_SLEW_NETS   ?=
+# The router stopped on DRT-1231 at a kept wire in two of its iterations
+# (runs R10e and R12e), so the ECO routes every signal net anew on its
+# guides and keeps only the clock wires (ECO_ROUTE_SCOPE = changed routes
+# only what changed).
+ECO_ROUTE_SCOPE ?= all
 eco: route
 	$(FLOW_MAKE) vars
 	mkdir -p $(ECO_DIR) $(ECO_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/eco \
@@ -98,6 +103,7 @@ eco: route
 	    > $(ECO_LOGS)/5_4_eco_extract.log 2>&1
 	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  ECO_RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_NETS='$(ECO_SLEW_NETS)' \
+	  ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco.tcl \
 	    > $(ECO_LOGS)/5_4_eco.log 2>&1
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.sdc $(ECO_DIR)/5_route.sdc
