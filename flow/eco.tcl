@@ -355,9 +355,9 @@ global_route -end_incremental
 # it (DRT-1231, seen again in R12's second iteration on a net that the
 # worker-edge rule had left alone). Clock nets keep their wires, so the
 # arrivals that the repair timed stay as they are.
-set scope [env_var_or_empty ECO_ROUTE_SCOPE]
+set scope   [env_var_or_empty ECO_ROUTE_SCOPE]
+set cleared 0
 if {$scope eq "all"} {
-  set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
@@ -465,5 +465,5 @@ puts [format "  %-24s %9.1f %9.1f" "worst hold slack (ps)"  $hold_before  [worst
 puts [format "  %-24s %9d" "cells added"       $added]
 puts [format "  %-24s %9d" "buffers added"     $buffers]
 puts [format "  %-24s %9d" "cells resized"     $resized]
-puts [format "  %-24s %9d" "nets routed again" [dict size $touched]]
+puts [format "  %-24s %9d" "nets routed again" [expr {[dict size $touched] + $cleared}]]
 puts [format "  %-24s %9d" "route violations"  $violations]
