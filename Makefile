@@ -53,6 +53,30 @@ fourstate: $(RTL_FILES) $(MODELS) $(CELLS) tb/xsf_fourstate_tb.sv
 	grep -q "FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
 
 # ----------------------------------------------------------------------------
+# Proofs that the surviving mutants reach no port (tests/formal)
+# ----------------------------------------------------------------------------
+
+# Each set proves its mutant equal to the RTL at the ports and must fail on
+# its control mutant, which changes a port.
+FORMAL_DIR  := $(BUILD)/formal
+FORMAL_RUNS := mbist_settle:mutant:PASS mbist_settle:control:FAIL \
+               meta_buffer:mutant:PASS meta_buffer:control:FAIL \
+               meta_buffer:rule:PASS meta_buffer:rule_control:FAIL \
+               ingress_writer:mutant:PASS ingress_writer:control:FAIL \
+               format_reset:mutant:PASS format_reset:control:FAIL
+
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL_DIR); fail=0; for run in $(FORMAL_RUNS); do \
+	  set=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; want=$${rest#*:}; \
+	  work=$(abspath $(FORMAL_DIR))/$$set-$$task; \
+	  (cd tests/formal/$$set && sby -f -d $$work $$set.sby $$task) > $$work.log 2>&1; \
+	  got=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
+	  if [ "$$got" = "$$want" ]; then echo "pass  $$set $$task ($$got)"; \
+	  else echo "FAIL  $$set $$task: $${got:-no status}, expected $$want"; fail=1; fi; \
+	done; exit $$fail
+
+# ----------------------------------------------------------------------------
 # Sign-off function checks
 # ----------------------------------------------------------------------------
 
@@ -121,6 +145,7 @@ signoff-scripts:
 	$(MAKE) handoff-sdc-check || status=1; \
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	$(MAKE) flat-top || status=1; \
+	$(MAKE) formal || status=1; \
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \
 	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_RESULTS)/6_final.odb \
