@@ -93,7 +93,15 @@ ECO_SLEW_NETS   ?=
 # guides and keeps only the clock wires (ECO_ROUTE_SCOPE = changed routes
 # only what changed).
 ECO_ROUTE_SCOPE ?= all
+ECO_FINAL        = $(ECO_DIR)/6_final.odb
+BASE_ROUTE       = $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.odb
+
+# The handoff and sign-off targets call eco again, so the stage runs only
+# when its final database is older than the base route or its scripts.
 eco: route
+	$(MAKE) $(ECO_FINAL)
+
+$(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl
 	$(FLOW_MAKE) vars
 	mkdir -p $(ECO_DIR) $(ECO_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/eco \
 	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/eco
