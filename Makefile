@@ -145,11 +145,11 @@ signoff-scripts:
 	$(MAKE) handoff-sdc-check || status=1; \
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	$(MAKE) flat-top || status=1; \
-	$(MAKE) formal || status=1; \
 	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
 	  for corner in slow typical fast; do \
 	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_RESULTS)/6_final.odb \
 	    CLOCK_REPORT_SDC=flow/constraints/func.sdc CLOCK_REPORT_SPEF=build/flow/handoff/oeiras_xsf_$$corner.spef \
 	      openroad -exit -no_splash flow/report_clocks.tcl || status=1; \
 	  done; \
+	$(MAKE) formal || status=1; \
 	exit $$status
