@@ -756,10 +756,13 @@ def main():
     if lengths[-1] - lengths[0] > 1:
         fail(f"chain lengths {lengths[0]} to {lengths[-1]} are not within one flop")
 
-    # Every flop on a chain, and every latch besides the clock gates a lockup
+    # Every flop on a chain, and every latch besides the clock gates a lockup.
+    # The spare flops (spare_g*) are on no chain by design.
     missing = []
     for inst in block.getInsts():
         cell = library.cells.get(inst.getMaster().getName())
+        if inst.getName().startswith("spare_g"):
+            continue
         if cell and cell["kind"] in ("ff", "latch") and inst.getName() not in elements:
             missing.append(inst.getName())
     if missing:
