@@ -12,8 +12,7 @@ name    = "oeiras_xsf-eco"
 [frozen]
 start  = "build/$work/results/asap7/oeiras_xsf/base/5_route.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
-except = ["FILLER_*"]
-reason = "hold repair on the routed database with every existing cell in place; fill cells are removed before legalization and placed again after routing"
+reason = "hold repair on the routed database with every existing cell in place"
 
 # Hold margin left for flat timing at the top level (specification,
 # hold budget)
