@@ -203,6 +203,63 @@ LAYOUT_ROWS = [
      'M4: pass after the RTL change. R9: bench and gatesim pass (every run on the RTL and both netlists).'),
 ]
 
+RELEASE_ROWS = [
+    ('E1',
+     'Flat timing of the slice inside its top reads hold worse than the slice alone, so the top sees misses that the slice\'s sign-off does not. R11 left +0.3 ps at FF, and its flat view reads -1.6 ps.',
+     'Serious',
+     'The loss was measured in a one-instance top (make flat-top): -1.9 ps at the worst endpoint in func at FF, up to 5.4 ps at a port-fed endpoint near the limit, because the port nets lose their parasitics when the SPEF is read under the instance path. The slice keeps 6 ps of hold margin at every corner and mode (Oeiras-XSF Specification, section 9.6).',
+     'make flat-top in make signoff, the goal hold_slack_ns of signoff/oeiras_xsf_eco.toml',
+     'R11f: flat hold -1.6 ps (func) and -0.7 ps (shift) at FF, SS unchanged. R12: sign-off hold +7.2 ps at FF, +14.7 ps at TT, +21.9 ps at SS, goal met; flat-top on R12 in the make signoff record'),
+    ('E2',
+     'The ECO stage never routed: every try on R10 stopped on DRT-1231 at state_b[102]/SE.',
+     'Serious',
+     'The access points were read before and after legalization (R12a): no cell takes the pin\'s access, but a kept wire ends on the pin at a worker edge where the worker has no access point to it. A rule routes such nets again, and since the router then stopped on another kept wire in its third iteration (R12e, try 1), the ECO routes every signal net anew on its guides and keeps the clock wires.',
+     'make eco in make signoff, sign-off of the eco variant',
+     'R12: 275 hold buffers, route 1 h 08 min at ten threads, 32.1 GB, 0 violations, setup +16.9 to +14.0 ps in the ECO\'s timing. Open: three high-fanout nets now exceed the slew limit (337.5 ps at SS against 320), see signoff/pending'),
+    ('E3',
+     'Nothing held the ECO to its discipline, so a repair could move cells, change logic or the tree unseen.',
+     'Serious',
+     'signoff/oeiras_xsf_eco.toml has a [frozen] table that starts from the base\'s routed database and keeps placement, pins, pin order, outline, clock tree and logic. Fill cells, which the ECO removes and places again, are excepted.',
+     'sign-off frozen check of the eco variant',
+     'R12: frozen passes placement, pins, pin order, outline, clock tree and logic (275 cells added, 0 moved, removed or resized, 54,606 nets rerouted)'),
+    ('E4',
+     'Hold repair to a margin could grow the hold buffers past their share.',
+     'Minor',
+     'The ECO repairs to 8 ps and the hold-class script checks every class of the final database.',
+     'flow/hold_classes.tcl in make signoff',
+     'R12: 1.26% of the cell area in all (port 0.46%, scan 0.39%, other 0.40%, macro 0), every class within its share (R11: 0.98%)'),
+    ('E5',
+     'The slice had no spare cells, so any fix after tape-out needed new base layers.',
+     'Serious',
+     'flow/spare_cells.tcl places 67 groups of 14 cells (1% of the standard-cell area) after global placement, at flops chosen in farthest-point order, inputs tied low, outputs open, dont_touch but for the flop, off the chains, named by group (Oeiras-XSF Specification, section 5).',
+     'flow/check_placed.tcl (groups complete, inputs tied, outputs open, every flop within 20 um of a group, utilization with spares), every sign-off check of the eco variant',
+     'R12: 67 groups, every flop within 15.3 um of one, 56.2% routed with spares, all sign-off checks but the open ones pass with them'),
+    ('E6',
+     'Mutants 14, 18, 20 and 23 survived in R11 and had no better test.',
+     'Minor',
+     'Each was shown to reach no port in any cycle, so no bench run can catch it: an own SBY proof compares the patched RTL with the RTL at the ports (18 on xsf_mbist from a free start state, 23 on xsf_meta_stage under a proved ingress write rule, 20 on xsf_ingress and 14 on the whole slice by k-induction with lemmas), and fails on a control mutant of the same statement (of line 821 for 20) that changes a port. The command\'s own proofs of the four stopped at their frame limit, so they stay survivors in its report.',
+     'make formal (tests/formal), run by make signoff',
+     'Ten tasks, all as expected (four mutants proved, six controls failed), 22 min 42 s at four cores; the command reads 26 of 30 and 20 of 20 as before'),
+    ('E7',
+     "The rtl row named only unmatched points, while the check's points file also reads one register that differs (m_data_tkeep), one undecided (u_ingress.bank_wr_req) and lockups only in the final netlist.",
+     'Minor',
+     'The pending row states what the points file says.',
+     'signoff/pending, sign-off rtl check',
+     'R12: the points file equals R11\'s line for line; the row stays open, starting with tool:'),
+    ('E8',
+     "The command's clock_skew figure (53.5 ps) and the clock report's 34.5 ps spread disagreed with no reason given.",
+     'Minor',
+     'The command counts the lockup latches at their falling edge and takes the midpoint of early and late latency. Section 6 of the Oeiras-XSF Specification gives the pins and the reason.',
+     'reproduction on R11 in OpenSTA',
+     'R11: both figures reproduced, 53.5 ps from u_cipher.buffer_data[82] (rising, 309.6 ps) to scan_lockup_69 (falling, 363.1 ps)'),
+    ('E9',
+     'flow/floorplan.tcl typed the SRAM widths and heights.',
+     'Minor',
+     'The sizes are read from the masters.',
+     'floorplan stage',
+     'R12: the ten SRAMs are placed as in R11'),
+]
+
 HEAD   = ("ID", "Failing case", "Severity", "Fix", "Covered by", "Result")
 WIDTHS = [4, 40, 8, 36, 30, 22]
 
@@ -220,6 +277,9 @@ RUNS = [
     ("M4", "signoff run --only lock,design,bench,coverage,mutants after the scan-mode RTL change"),
     ("R9", "Third full pass on the locked outline, with the tree, chain and lockup changes"),
     ("R10", "ECO stage on the routed database of R9"),
+    ("R11f", "Flat timing of R11's final netlist in a one-instance top"),
+    ("R12a", "Access points of the ECO's stopping pin on R10's database, before and after legalization"),
+    ("R12", "Fourth full pass with spare cells, and the ECO variant's make signoff"),
 ]
 
 
@@ -259,7 +319,7 @@ it, and its result. Rows R1 to R12 are the findings on the first plan,
 rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
-layout. The current rules are those of the Oeiras-XSF Interface and the
+layout, and rows E1 to E9 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
 Oeiras-XSF Specification.
 
 
@@ -291,7 +351,17 @@ print(grid(LAYOUT_ROWS))
 print("""
 
 =========================================
-3  Runs
+3  Release 1.1
+=========================================
+
+The items raised for release 1.1, on hold margin, the ECO, spare cells and
+the misses left in release 1.0, are given in the following table.
+""")
+print(grid(RELEASE_ROWS))
+print("""
+
+=========================================
+4  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is

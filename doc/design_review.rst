@@ -14,7 +14,7 @@ it, and its result. Rows R1 to R12 are the findings on the first plan,
 rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
-layout. The current rules are those of the Oeiras-XSF Interface and the
+layout, and rows E1 to E9 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
 Oeiras-XSF Specification.
 
 
@@ -277,7 +277,103 @@ following table.
 
 
 =========================================
-3  Runs
+3  Release 1.1
+=========================================
+
+The items raised for release 1.1, on hold margin, the ECO, spare cells and
+the misses left in release 1.0, are given in the following table.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
++======+==========================================+==========+======================================+================================+========================+
+| E1   | Flat timing of the slice inside its top  | Serious  | The loss was measured in a           | make flat-top in make signoff, | R11f: flat hold -1.6   |
+|      | reads hold worse than the slice alone,   |          | one-instance top (make flat-top):    | the goal hold_slack_ns of      | ps (func) and -0.7 ps  |
+|      | so the top sees misses that the slice's  |          | -1.9 ps at the worst endpoint in     | signoff/oeiras_xsf_eco.toml    | (shift) at FF, SS      |
+|      | sign-off does not. R11 left +0.3 ps at   |          | func at FF, up to 5.4 ps at a        |                                | unchanged. R12:        |
+|      | FF, and its flat view reads -1.6 ps.     |          | port-fed endpoint near the limit,    |                                | sign-off hold +7.2 ps  |
+|      |                                          |          | because the port nets lose their     |                                | at FF, +14.7 ps at TT, |
+|      |                                          |          | parasitics when the SPEF is read     |                                | +21.9 ps at SS, goal   |
+|      |                                          |          | under the instance path. The slice   |                                | met; flat-top on R12   |
+|      |                                          |          | keeps 6 ps of hold margin at every   |                                | in the make signoff    |
+|      |                                          |          | corner and mode (Oeiras-XSF          |                                | record                 |
+|      |                                          |          | Specification, section 9.6).         |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E2   | The ECO stage never routed: every try on | Serious  | The access points were read before   | make eco in make signoff,      | R12: 275 hold buffers, |
+|      | R10 stopped on DRT-1231 at               |          | and after legalization (R12a): no    | sign-off of the eco variant    | route 1 h 08 min at    |
+|      | state_b[102]/SE.                         |          | cell takes the pin's access, but a   |                                | ten threads, 32.1 GB,  |
+|      |                                          |          | kept wire ends on the pin at a       |                                | 0 violations, setup    |
+|      |                                          |          | worker edge where the worker has no  |                                | +16.9 to +14.0 ps in   |
+|      |                                          |          | access point to it. A rule routes    |                                | the ECO's timing.      |
+|      |                                          |          | such nets again, and since the       |                                | Open: three            |
+|      |                                          |          | router then stopped on another kept  |                                | high-fanout nets now   |
+|      |                                          |          | wire in its third iteration (R12e,   |                                | exceed the slew limit  |
+|      |                                          |          | try 1), the ECO routes every signal  |                                | (337.5 ps at SS        |
+|      |                                          |          | net anew on its guides and keeps the |                                | against 320), see      |
+|      |                                          |          | clock wires.                         |                                | signoff/pending        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E3   | Nothing held the ECO to its discipline,  | Serious  | signoff/oeiras_xsf_eco.toml has a    | sign-off frozen check of the   | R12: frozen passes     |
+|      | so a repair could move cells, change     |          | [frozen] table that starts from the  | eco variant                    | placement, pins, pin   |
+|      | logic or the tree unseen.                |          | base's routed database and keeps     |                                | order, outline, clock  |
+|      |                                          |          | placement, pins, pin order, outline, |                                | tree and logic (275    |
+|      |                                          |          | clock tree and logic. Fill cells,    |                                | cells added, 0 moved,  |
+|      |                                          |          | which the ECO removes and places     |                                | removed or resized,    |
+|      |                                          |          | again, are excepted.                 |                                | 54,606 nets rerouted)  |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E4   | Hold repair to a margin could grow the   | Minor    | The ECO repairs to 8 ps and the      | flow/hold_classes.tcl in make  | R12: 1.26% of the cell |
+|      | hold buffers past their share.           |          | hold-class script checks every class | signoff                        | area in all (port      |
+|      |                                          |          | of the final database.               |                                | 0.46%, scan 0.39%,     |
+|      |                                          |          |                                      |                                | other 0.40%, macro 0), |
+|      |                                          |          |                                      |                                | every class within its |
+|      |                                          |          |                                      |                                | share (R11: 0.98%)     |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E5   | The slice had no spare cells, so any fix | Serious  | flow/spare_cells.tcl places 67       | flow/check_placed.tcl (groups  | R12: 67 groups, every  |
+|      | after tape-out needed new base layers.   |          | groups of 14 cells (1% of the        | complete, inputs tied, outputs | flop within 15.3 um of |
+|      |                                          |          | standard-cell area) after global     | open, every flop within 20 um  | one, 56.2% routed with |
+|      |                                          |          | placement, at flops chosen in        | of a group, utilization with   | spares, all sign-off   |
+|      |                                          |          | farthest-point order, inputs tied    | spares), every sign-off check  | checks but the open    |
+|      |                                          |          | low, outputs open, dont_touch but    | of the eco variant             | ones pass with them    |
+|      |                                          |          | for the flop, off the chains, named  |                                |                        |
+|      |                                          |          | by group (Oeiras-XSF Specification,  |                                |                        |
+|      |                                          |          | section 5).                          |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E6   | Mutants 14, 18, 20 and 23 survived in    | Minor    | Each was shown to reach no port in   | make formal (tests/formal),    | Ten tasks, all as      |
+|      | R11 and had no better test.              |          | any cycle, so no bench run can catch | run by make signoff            | expected (four mutants |
+|      |                                          |          | it: an own SBY proof compares the    |                                | proved, six controls   |
+|      |                                          |          | patched RTL with the RTL at the      |                                | failed), 22 min 42 s   |
+|      |                                          |          | ports (18 on xsf_mbist from a free   |                                | at four cores; the     |
+|      |                                          |          | start state, 23 on xsf_meta_stage    |                                | command reads 26 of 30 |
+|      |                                          |          | under a proved ingress write rule,   |                                | and 20 of 20 as before |
+|      |                                          |          | 20 on xsf_ingress and 14 on the      |                                |                        |
+|      |                                          |          | whole slice by k-induction with      |                                |                        |
+|      |                                          |          | lemmas), and fails on a control      |                                |                        |
+|      |                                          |          | mutant of the same statement (of     |                                |                        |
+|      |                                          |          | line 821 for 20) that changes a      |                                |                        |
+|      |                                          |          | port. The command's own proofs of    |                                |                        |
+|      |                                          |          | the four stopped at their frame      |                                |                        |
+|      |                                          |          | limit, so they stay survivors in its |                                |                        |
+|      |                                          |          | report.                              |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E7   | The rtl row named only unmatched points, | Minor    | The pending row states what the      | signoff/pending, sign-off rtl  | R12: the points file   |
+|      | while the check's points file also reads |          | points file says.                    | check                          | equals R11's line for  |
+|      | one register that differs                |          |                                      |                                | line; the row stays    |
+|      | (m_data_tkeep), one undecided            |          |                                      |                                | open, starting with    |
+|      | (u_ingress.bank_wr_req) and lockups only |          |                                      |                                | tool:                  |
+|      | in the final netlist.                    |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E8   | The command's clock_skew figure (53.5    | Minor    | The command counts the lockup        | reproduction on R11 in OpenSTA | R11: both figures      |
+|      | ps) and the clock report's 34.5 ps       |          | latches at their falling edge and    |                                | reproduced, 53.5 ps    |
+|      | spread disagreed with no reason given.   |          | takes the midpoint of early and late |                                | from u_cipher.buffer_d |
+|      |                                          |          | latency. Section 6 of the Oeiras-XSF |                                | ata[82] (rising, 309.6 |
+|      |                                          |          | Specification gives the pins and the |                                | ps) to scan_lockup_69  |
+|      |                                          |          | reason.                              |                                | (falling, 363.1 ps)    |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E9   | flow/floorplan.tcl typed the SRAM widths | Minor    | The sizes are read from the masters. | floorplan stage                | R12: the ten SRAMs are |
+|      | and heights.                             |          |                                      |                                | placed as in R11       |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+
+
+=========================================
+4  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is
@@ -299,4 +395,7 @@ R7     First tries of the ECO stage on the routed database of R6
 M4     signoff run --only lock,design,bench,coverage,mutants after the scan-mode RTL change
 R9     Third full pass on the locked outline, with the tree, chain and lockup changes
 R10    ECO stage on the routed database of R9
+R11f   Flat timing of R11's final netlist in a one-instance top
+R12a   Access points of the ECO's stopping pin on R10's database, before and after legalization
+R12    Fourth full pass with spare cells, and the ECO variant's make signoff
 =====  ======================================================================

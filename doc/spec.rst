@@ -462,6 +462,44 @@ South       scan_en, scan_mode, scan_in, scan_out, tck, tms,  55
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
+Spare cells are placed for metal-only fixes after tape-out. They come in
+groups, each of which holds the cells of the following table, all LVT
+kinds that the design already uses. The AO22 is the scan mux of the flops
+with a reset.
+
+======================  ======  =========================================
+Cell                    Count   Use
+======================  ======  =========================================
+INVx1_ASAP7_75t_L       2       inversion, polarity fixes
+BUFx2_ASAP7_75t_L       2       buffering, delay
+NAND2x1_ASAP7_75t_L     2       gating
+NOR2x1_ASAP7_75t_L      2       gating
+AOI21x1_ASAP7_75t_L     1       and-or terms
+OAI21x1_ASAP7_75t_L     1       or-and terms
+XNOR2x2_ASAP7_75t_L     1       compare, parity
+AO22x1_ASAP7_75t_L      1       2:1 mux
+SDFHx1_ASAP7_75t_L      1       state bit
+TIELOx1_ASAP7_75t_L     1       ties every input of the group low
+======================  ======  =========================================
+
+A group is 104 sites wide (5.6 um) and covers 1.516 um2. The flow places
+the groups after global placement, at 1% of the standard-cell area, which
+gives 67 groups of 14 cells, 938 cells and 101.6 um2 in all (run R12). The group centres are chosen
+among the placed flops, each next one the flop farthest from every centre
+chosen so far, so that every flop has a group near it, those in the
+channels between the SRAMs too. With 27,590 um2 of core outside the SRAMs
+the mean pitch is about 20 um. Every flop must lie within 20 um of a
+group's centre, which flow/check_placed.tcl checks at every stage, and on
+the final database of run R12 the farthest lies 15.3 um away. The
+outputs are open. Every spare but the flop is dont_touch, so repair and
+resizing leave them alone, and the flop has its clock tied, so it is no
+clock sink and no timing path reaches it. The groups are created after the
+scan stitch and are on no chain. Their names are ``spare_gNNN_KINDi`` (for
+example ``spare_g012_nand1``) and each group's tie net is
+``spare_gNNN_low``, so an ECO script finds them by query. The spares take
+0.92 uW of leakage at TT, against 100.3 uW for all standard cells
+(Liberty leakage of R12's final netlist in OpenSTA, an estimate).
+
 
 =========================================
 6  Clock tree
@@ -551,6 +589,20 @@ every mode and corner (in R9 at most 15.4 ps in the 943 ps modes and 16.1
 ps in capture). The slew is judged at TT, where the sign-off's clock rule
 for the kit sets it. At SS the worst tree pin of R9 reaches 61.7 ps, at the
 input of an engine leaf buffer, and five pins are over 60 ps.
+
+The sign-off command's clock_skew figure is a different measure and has no
+bar. It is the spread of clock arrival over the register clock pins of one
+clock, each taken midway between its early and late latency, with the SRAM
+clock pins left out and the lockup latches counted at their opening edge.
+The DLLx1 lockups open on the falling edge of clk, which reaches each clk
+pin 27 to 38 ps after the rising edge at SS, because every tree buffer
+falls 2 to 4 ps more slowly than it rises, so all 56 clk lockups arrive
+later than any flop. In run R11 the figure is 53.5 ps, from
+``u_cipher.buffer_data[82]`` (309.6 ps, rising) to ``scan_lockup_69``
+(363.1 ps, falling), two pins with no timed path between them in func. The
+same measure over the 11,206 clk flops alone reads 30.3 ps, and the clock
+report reads 34.5 ps because it takes the late latency, which carries the
+5% late derate, at both ends. Run R12's ECO database reads 55.5 ps.
 
 
 =========================================
@@ -798,3 +850,41 @@ falling edge of ``tck`` and captured outside on the next rising edge, so it
 gets half a period less the output delay. The chain that starts with the
 falling-edge TAP flops takes its scan_in on that falling edge, which also
 leaves 10 / 2 - 4 - 0.03 = 0.97 ns inside.
+
+9.6  Hold margin
+----------------
+
+The slice is timed flat inside the DPU top, and there its hold can read
+worse than in its own sign-off. It therefore keeps a hold margin of 6 ps
+at every corner and in every mode, which the ECO stage repairs to and the
+ECO's sign-off holds as a goal. The margin is the larger of 5 ps and the
+worst loss that flat timing showed at an endpoint near the limit.
+
+The loss was measured with ``make flat-top`` (scripts/flat_top.py) on the
+final netlist and SPEF of run R11. A one-instance top wires each of its
+ports to the same-named slice port, reads the slice's SPEF under the
+instance path and takes the mode's constraints at its ports. The following
+table compares it with the slice alone, at FF and SS in func and shift
+(run R11f).
+
+======  =====  ===========  ===========  ===========  ===========
+Corner  Mode   Hold, slice  Hold, flat   Setup,       Setup, flat
+                                         slice
+======  =====  ===========  ===========  ===========  ===========
+FF      func   +0.3 ps      -1.6 ps      +199.2 ps    +205.3 ps
+FF      shift  +0.3 ps      -0.7 ps      +743.2 ps    +727.6 ps
+SS      func   +20.2 ps     +20.2 ps     +21.3 ps     +21.3 ps
+SS      shift  +20.2 ps     +20.2 ps     +610.9 ps    +588.6 ps
+======  =====  ===========  ===========  ===========  ===========
+
+The loss comes from the port nets. With the SPEF read under the instance
+path, each port net's parasitics belong to the instance pin, so the timer
+drops the wire between the top port and the slice's first cell. An input
+then arrives about 4.7 ps early at FF (``s_data_tdata[6]``, 3.4 fF and 3.5
+ps of wire in the slice, 0.5 fF flat), and ``tck`` loses 7.8 fF, which moves
+its arrival at ``u_tap.tdo`` 23.5 ps earlier at SS. Register paths inside
+the slice do not change. Over the 5,000 worst hold endpoints at FF the
+largest loss at an endpoint with under 10 ps of slack was 5.4 ps
+(``u_ingress.data_count_q[1]``), which sets the margin at 6 ps. A SPEF with
+the port nets named at the top level gave the slice's own figures, so a
+top that stitches the port nets needs no margin.

@@ -40,6 +40,10 @@ R9    Sign-off, base       4828831     +21.3     0         +0.3      0         0
 R10   Rebuild, rtl check   1048257     +21.3     0         +0.3      0         0           55.8  21,235        r10_rtl_check.rst
 R10e  ECO on R10, 3 tries  596921e     \-        \-        \-        \-        stopped     \-    \-            r10_eco.rst
 R11   make signoff, clean  a6953f5     +21.3     0         +0.3      0         0           55.8  21,235        r11_signoff.rst
+R11f  Flat top, R11        8e2ad2c     \-        \-        -1.6      \-        \-          \-    \-            r12_eco.rst
+R12a  Access points, R10   ec6203d     \-        \-        \-        \-        \-          \-    \-            r12_eco.rst
+R12   Base with spares     749b206     +16.9     0         +0.4      0         0           56.1  21,352        r12_eco.rst
+R12e  ECO and sign-off     34753fa     +14.0     0         +7.2      \-        0           56.2  21,372        r12_eco.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
@@ -55,3 +59,10 @@ flow/check_placed.tcl and Area the design area at global route.
 R10 and R11 ran the same flow inputs as R9 at ten threads and gave the
 same stage databases, so their figures are R9's. R11 is the run of
 Release 1.0 (release_1_0.rst).
+R11f is flat timing of R11's final netlist in a one-instance top (Hold
+WNS the flat view's at FF in func). For R12 WNS and Hold WNS are the ECO's
+own figures before the repair (slow and fast corners), for R12e the
+sign-off's of the ECO database (setup at SS, hold at FF); Util is the
+routed utilization with the spare cells, and Area the cells, taps and
+SRAMs of the final database from flow/check_placed.tcl. R12 ran synthesis
+to placement at cbb8a79.
