@@ -888,3 +888,11 @@ largest loss at an endpoint with under 10 ps of slack was 5.4 ps
 (``u_ingress.data_count_q[1]``), which sets the margin at 6 ps. A SPEF with
 the port nets named at the top level gave the slice's own figures, so a
 top that stitches the port nets needs no margin.
+
+On run R12's ECO database the same comparison reads +6.8 ps flat against
++7.2 ps alone at FF in func, but -5.1 ps flat against +7.2 ps alone at FF
+in shift. The endpoint is ``u_mbist.u_run_sync.sample``, the first stage
+of the MBIST run synchronizer, whose data is launched on ``tck``. The
+``tck`` port net loses its wire in the flat view, its launch moves earlier
+and the endpoint loses 14.6 ps, more than the margin covers. This is open
+(signoff/pending, flat-top).

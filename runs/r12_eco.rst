@@ -247,3 +247,24 @@ ECO detailed route                 \-                 1 h 08 min, 32.1 GB
 
 The frozen check counts 54,606 rerouted nets, fewer than the 76,771 that
 lost their wires, because many were laid again on the same tracks.
+
+The own scripts on the ECO database passed (four-state run, chain
+definition, scan shift simulation, check_placed at the final stage with
+56.2% routed and every flop within 15.3 um of a spare group, hand-off SDC
+check, hold classes at 1.26% of the cell area), except ``make flat-top``:
+
+.. code-block:: text
+
+   corner  mode   check  block (ps)  flat (ps)  flat - block (ps)
+   FF      func   hold        7.248      6.815             -0.433
+   FF      shift  hold        7.248     -5.101            -12.349
+   SS      func   hold       21.933     21.933             +0.000
+   SS      shift  hold       27.020     27.020             +0.000
+   FF      shift  u_mbist.u_run_sync.sample$_DFF_P_/D   9.461  -5.101  -14.562
+   FAIL FF shift: flat hold slack -5.101 ps is negative
+
+The endpoint is the first stage of the MBIST run synchronizer, whose data
+is launched on tck, and shift times clk and tck together. The tck port net
+loses its 7.8 fF of wire in the flat view, so the launch comes early. The
+margin of 6 ps, set from R11's endpoints, does not cover this loss; it
+stays open in signoff/pending.

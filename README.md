@@ -66,7 +66,7 @@ are estimates.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.0 ps (func, bist and jtag at SS), shift +615.1 ps, capture +317.3 ps | met |
 | Hold at every corner | no violation | worst +7.2 ps at FF, +14.7 ps at TT, +21.9 ps at SS | met |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +7.2 ps at FF (sign-off goal passes); R11 in a one-instance top read -1.6 ps flat against +0.3 ps alone (R11f) | met |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +7.2 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.8 ps in func but -5.1 ps in shift at FF, at the tck-launched MBIST run synchronizer (R11f: -1.6 ps) | **open** |
 | TCK | 20 ns, asynchronous | met in every mode | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | capacitance met; slew over 320 ps on three high-fanout nets after the ECO's route, worst 337.5 ps at SS and 332.4 ps at FF (48 pins at FF) | **open** |
 | Port-register skew | 5% of the period (47.2 ps) | 18.4 ps at most | met |
@@ -108,6 +108,11 @@ Open:
   and three high-fanout nets then exceed the 320 ps slew limit (worst
   337.5 ps at SS). The fix to try is a slew repair with margin on the base
   wires ahead of the ECO's route.
+- **flat-top** (signoff/pending, own script). In a one-instance top the
+  slice reads -5.1 ps of hold at FF in shift, at the first stage of the
+  MBIST run synchronizer, whose data the tck port launches: the tck port
+  net loses its parasitics when the SPEF is read under the instance path,
+  and the endpoint loses 14.6 ps, more than the 6 ps margin.
 - **rtl** (signoff/pending, reason starting with 'tool:'). The command's
   proof of the final netlist against the RTL loses its register pairing
   once the clock-tree stage has put the 82 scan lockup latches into the
