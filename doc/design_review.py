@@ -209,7 +209,7 @@ RELEASE_ROWS = [
      'Serious',
      'The loss was measured in a one-instance top (make flat-top): -1.9 ps at the worst endpoint in func at FF, up to 5.4 ps at a port-fed endpoint near the limit, because the port nets lose their parasitics when the SPEF is read under the instance path. The slice keeps 6 ps of hold margin at every corner and mode (Oeiras-XSF Specification, section 9.6).',
      'make flat-top in make signoff, the goal hold_slack_ns of signoff/oeiras_xsf_eco.toml',
-     'R11f: flat hold -1.6 ps (func) and -0.7 ps (shift) at FF, SS unchanged. R12: sign-off hold +7.2 ps at FF, +14.7 ps at TT, +21.9 ps at SS, goal met; flat-top on R12 in the make signoff record'),
+     'R11f: flat hold -1.6 ps (func) and -0.7 ps (shift) at FF, SS unchanged. R12: sign-off hold +7.2 ps at FF, +14.7 ps at TT, +21.9 ps at SS, goal met; flat +6.8 ps in func but -5.1 ps in shift at FF (u_mbist.u_run_sync.sample, launched on tck, 14.6 ps lost): open'),
     ('E2',
      'The ECO stage never routed: every try on R10 stopped on DRT-1231 at state_b[102]/SE.',
      'Serious',

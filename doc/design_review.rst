@@ -293,10 +293,12 @@ the misses left in release 1.0, are given in the following table.
 |      | FF, and its flat view reads -1.6 ps.     |          | port-fed endpoint near the limit,    |                                | sign-off hold +7.2 ps  |
 |      |                                          |          | because the port nets lose their     |                                | at FF, +14.7 ps at TT, |
 |      |                                          |          | parasitics when the SPEF is read     |                                | +21.9 ps at SS, goal   |
-|      |                                          |          | under the instance path. The slice   |                                | met; flat-top on R12   |
-|      |                                          |          | keeps 6 ps of hold margin at every   |                                | in the make signoff    |
-|      |                                          |          | corner and mode (Oeiras-XSF          |                                | record                 |
-|      |                                          |          | Specification, section 9.6).         |                                |                        |
+|      |                                          |          | under the instance path. The slice   |                                | met; flat +6.8 ps in   |
+|      |                                          |          | keeps 6 ps of hold margin at every   |                                | func but -5.1 ps in    |
+|      |                                          |          | corner and mode (Oeiras-XSF          |                                | shift at FF (u_mbist.u |
+|      |                                          |          | Specification, section 9.6).         |                                | _run_sync.sample,      |
+|      |                                          |          |                                      |                                | launched on tck, 14.6  |
+|      |                                          |          |                                      |                                | ps lost): open         |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E2   | The ECO stage never routed: every try on | Serious  | The access points were read before   | make eco in make signoff,      | R12: 275 hold buffers, |
 |      | R10 stopped on DRT-1231 at               |          | and after legalization (R12a): no    | sign-off of the eco variant    | route 1 h 08 min at    |
