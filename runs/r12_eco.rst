@@ -268,3 +268,19 @@ is launched on tck, and shift times clk and tck together. The tck port net
 loses its 7.8 fF of wire in the flat view, so the launch comes early. The
 margin of 6 ps, set from R11's endpoints, does not cover this loss; it
 stays open in signoff/pending.
+
+The clock report (flow/report_clocks.tcl) passed at SS (spread 34.5 ps,
+launch after capture 2.0 ps, macro leads 83.6 to 149.4 ps) and failed at
+TT:
+
+.. code-block:: text
+
+   Clock tree pins 12505, 11 over 60 ps of slew, the worst:
+       67.6 ps  clkbuf_leaf_466_clk_regs/A
+   CLOCK REPORT FAIL: 11 clock tree pins over 60 ps of slew
+
+Run on the base database before the ECO, with its own extraction, the
+report reads 10 pins over at TT, so the change came with the spare cells'
+placement and not with the ECO (R11: 55.7 ps at most). It stays open in
+signoff/pending. The mutant proofs (make formal) ran last; they had passed
+on their own at 66833d9 (22 min 42 s at four cores).

@@ -70,7 +70,8 @@ are estimates.
 | TCK | 20 ns, asynchronous | met in every mode | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | capacitance met; slew over 320 ps on three high-fanout nets after the ECO's route, worst 337.5 ps at SS and 332.4 ps at FF (48 pins at FF) | **open** |
 | Port-register skew | 5% of the period (47.2 ps) | 18.4 ps at most | met |
-| Clock skew (own budget, specification section 6) | 47 ps spread, 30 ps launch after capture | 34.5 ps and 10.0 ps in R11 (own clock report); the command's clock_skew, which it does not bar, reads 55.5 ps, explained in section 6 | met (R11) |
+| Clock skew (own budget, specification section 6) | 47 ps spread, 30 ps launch after capture | 34.5 ps and 2.0 ps at SS (own clock report); the command's clock_skew, which it does not bar, reads 55.5 ps, explained in section 6 | met |
+| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 67.6 ps, 11 pins over (10 on the base before the ECO; R11: 55.7 ps) | **open** |
 | Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | met on RTL |
 | Cells | about 50,000 | 76,211 at two engines (synthesis), 77,122 placed with 938 spare cells | over the estimate, size check passes |
 | Outline | 1.2:1 at 56% after routing; die at most 40,000 um2, aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% routed with spares | met |
@@ -113,6 +114,10 @@ Open:
   MBIST run synchronizer, whose data the tck port launches: the tck port
   net loses its parasitics when the SPEF is read under the instance path,
   and the endpoint loses 14.6 ps, more than the 6 ps margin.
+- **clock-report** (signoff/pending, own script). At TT 11 clock-tree
+  pins, inputs of leaf buffers, exceed the 60 ps slew budget (worst 67.6
+  ps). The base database before the ECO has 10, so the spare cells'
+  placement brought it; R11 read 55.7 ps.
 - **rtl** (signoff/pending, reason starting with 'tool:'). The command's
   proof of the final netlist against the RTL loses its register pairing
   once the clock-tree stage has put the 82 scan lockup latches into the
