@@ -498,7 +498,7 @@ scan stitch and are on no chain. Their names are ``spare_gNNN_KINDi`` (for
 example ``spare_g012_nand1``) and each group's tie net is
 ``spare_gNNN_low``, so an ECO script finds them by query. The spares take
 0.92 uW of leakage at TT, against 100.3 uW for all standard cells
-(Liberty leakage of R12's final netlist in OpenSTA, an estimate).
+(Liberty leakage of R12's base final netlist in OpenSTA, an estimate).
 
 
 =========================================
@@ -856,8 +856,9 @@ leaves 10 / 2 - 4 - 0.03 = 0.97 ns inside.
 
 The slice is timed flat inside the DPU top, and there its hold can read
 worse than in its own sign-off. It therefore keeps a hold margin of 6 ps
-at every corner and in every mode, which the ECO stage repairs to and the
-ECO's sign-off holds as a goal. The margin is the larger of 5 ps and the
+at every corner and in every mode. The ECO stage repairs hold to 8 ps,
+2 ps over the margin for the step to sign-off's extraction of the new
+wires, and the ECO's sign-off holds the 6 ps as a goal. The margin is the larger of 5 ps and the
 worst loss that flat timing showed at an endpoint near the limit.
 
 The loss was measured with ``make flat-top`` (scripts/flat_top.py) on the
