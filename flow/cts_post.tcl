@@ -297,6 +297,103 @@ puts "Clock tree: trunk of [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y
 settle_clock_nets
 
 # ----------------------------------------------------------------------------
+# Heavy tree nets
+# ----------------------------------------------------------------------------
+
+# The builder ends each H-tree branch on up to 15 leaf buffers. Where those
+# spread over 50 um, the far leaf buffers' inputs reached 68 ps of slew at
+# TT on the routed database of R12, over the 60 ps budget. The driver of a
+# tree net whose slowest load is over the target here (estimated wires, slow
+# corner) is cloned on its own input net, and each copy drives the loads on
+# its side of the net's longer axis, so both halves keep the tree's depth.
+# The split comes ahead of the macro taps, which are chosen by arrival, and
+# again after the gate and port moves and the lockups, which add loads.
+# The target leaves room for the step to extracted wires: on one R12 net the
+# estimate at SS read 16 ps under the extracted slew at TT.
+set ::tree_slew_target 42
+set ::tree_split_index 0
+
+proc tree_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc split_tree_net {net} {
+  set block  [ord::get_db_block]
+  set driver [[net_driver $net] getInst]
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [location_of $iterm] [list $iterm]]
+    }
+  }
+  set box   [$net getTermBBox]
+  set index [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set loads [lsort -integer -index $index $loads]
+  set half  [expr {[llength $loads] / 2}]
+  incr ::tree_split_index
+  set clone [odb::dbInst_create $block [$driver getMaster] "clock_split_$::tree_split_index"]
+  set split [odb::dbNet_create $block "clock_split_${::tree_split_index}_net"]
+  $split setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $split setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $split
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] inst [list $clone $driver] {
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + double([lindex $load 0]) / [llength $group]}]
+      set y [expr {$y + double([lindex $load 1]) / [llength $group]}]
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  foreach load [lrange $loads 0 [expr {$half - 1}]] {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $split
+  }
+}
+
+proc split_heavy_tree_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set round 0} {$round < 3} {incr round} {
+    settle_clock_nets
+    set heavy {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+          || [[$driver getInst] isDoNotTouch]} continue
+      if {[llength [$net getITerms]] < 5} continue
+      set slew [tree_slew $net]
+      if {$slew > $::tree_slew_target} {
+        lappend heavy [list $slew $net]
+      }
+    }
+    if {[llength $heavy] == 0} break
+    foreach item $heavy {
+      lassign $item slew net
+      puts [format "Clock tree: %s, %.1f ps at the slow corner, split in two" [$net getName] $slew]
+      split_tree_net $net
+      incr count
+    }
+  }
+  settle_clock_nets
+  puts "Clock tree: $count heavy tree nets split"
+}
+
+split_heavy_tree_nets
+
+# ----------------------------------------------------------------------------
 # Macro clocks
 # ----------------------------------------------------------------------------
 
@@ -376,15 +473,19 @@ foreach inst [$block getInsts] {
 
 # The tap must be early enough for the input lead and late enough for the
 # read lead, each with an allowance for the macro branch. The allowance
-# starts at 20 ps and grows by each shortfall, since repeaters on a long
-# branch add delay. Inside that window the nearest tap wins. With no tap in
-# it, the input lead wins and the latest early-enough tap is taken, with one
-# picosecond counted against ten microns of distance.
+# starts at 20 ps. For a macro that falls short it becomes the larger of the
+# old allowance plus the shortfall and the delay that the branch from the
+# tap just tried has shown, so that tap is not taken again. In trial R13a
+# a growth by the shortfall alone chose the same tap in all five rounds and
+# left u_bank2_hi 5 ps short. Inside the window the nearest tap wins. With
+# no tap in it, the input lead wins and the latest early-enough tap is
+# taken, with one picosecond counted against ten microns of distance.
 set allowance [dict create]
+set tried     [dict create]
 foreach item $macros {
   dict set allowance [[lindex $item 0] getName] 20
 }
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set taps [timed_taps clk $existing $fast_corner]
 
   foreach item $macros {
@@ -393,7 +494,8 @@ for {set round 0} {$round < 5} {incr round} {
     lassign [macro_leads $macro $registers $captures $fast_corner] lead read_lead earliest latest
     if {$round > 0 && $lead >= $lead_target} continue
     if {$round > 0} {
-      dict set allowance $name [expr {[dict get $allowance $name] + $lead_target - $lead}]
+      set branch [expr {$earliest - $lead - [dict get $tried $name]}]
+      dict set allowance $name [expr {max([dict get $allowance $name] + $lead_target - $lead, $branch + 1)}]
     }
     set ceiling [expr {$earliest - $lead_target - [dict get $allowance $name]}]
     set floor   [expr {$latest - $read_lead_max - [dict get $allowance $name]}]
@@ -404,19 +506,21 @@ for {set round 0} {$round < 5} {incr round} {
       if {$time > $ceiling} continue
       set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $micron}]
       if {$time >= $floor && ($best eq "" || $distance < [lindex $best 1])} {
-        set best [list $net $distance $tap_x $tap_y]
+        set best [list $net $distance $tap_x $tap_y $time]
       }
       set cost [expr {$ceiling - $time + $distance / 10.0}]
       if {$fallback eq "" || $cost < [lindex $fallback 1]} {
-        set fallback [list $net $cost $tap_x $tap_y]
+        set fallback [list $net $cost $tap_x $tap_y $time]
       }
     }
     if {$best eq ""} {
       set best $fallback
     }
     if {$best eq ""} {
-      set best [list {*}[lindex [lsort -real -index 1 $taps] 0 0] 0 $x $y]
+      lassign [lindex [lsort -real -index 1 $taps] 0] net time
+      set best [list $net 0 $x $y $time]
     }
+    dict set tried $name [lindex $best 4]
     # A repeater at the tap takes the wire off the tree net, and more every
     # 60 um carry it to the macro's own buffer beside the pin. At 40 um the
     # five repeaters to the far corner left the egress macro 52.9 ps ahead
@@ -732,6 +836,8 @@ foreach item [lrange [lsort -real -increasing -index 0 $outliers] 0 2] {
 # ----------------------------------------------------------------------------
 
 source flow/scan_lockups.tcl
+split_heavy_tree_nets
+
 
 # ----------------------------------------------------------------------------
 # Timing repair

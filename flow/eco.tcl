@@ -9,7 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set out       $::env(ECO_RESULTS_DIR)
 set margin    $::env(ECO_HOLD_MARGIN)
-set slew_nets [env_var_or_empty ECO_SLEW_NETS]
+set slew_margin $::env(ECO_SLEW_MARGIN)
 set block     [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -32,6 +32,15 @@ set hold_before  [worst_slack -min]
 # Repair
 # ----------------------------------------------------------------------------
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc cell_state {inst} {
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
@@ -45,44 +54,6 @@ proc net_pins {net} {
     lappend pins [$bterm getName]
   }
   return [lsort $pins]
-}
-
-# Drive strength from the kit's cell name (x1p5 for 1.5, xp33 for 0.33)
-proc drive_strength {size} {
-  set value [string map {p .} $size]
-  if {[string index $value 0] eq "."} {
-    set value "0$value"
-  }
-  return $value
-}
-
-# Next stronger cell of the same function and threshold voltage (BUFx2 to
-# BUFx3), skipping dont_use cells
-proc stronger_cell {master} {
-  if {![regexp {^(\w+?)x([0-9p]+)f?(_ASAP7_75t_[A-Z]+)$} $master -> family size suffix]} {
-    return ""
-  }
-  set drive      [drive_strength $size]
-  set best       ""
-  set best_drive 0
-  foreach lib_cell [get_lib_cells -quiet */${family}x*$suffix] {
-    set name [get_name $lib_cell]
-    if {![regexp "^${family}x(\[0-9p\]+)f?${suffix}\$" $name -> other]} {
-      continue
-    }
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
-        set barred 1
-      }
-    }
-    set other [drive_strength $other]
-    if {!$barred && $other > $drive && ($best eq "" || $other < $best_drive)} {
-      set best       $name
-      set best_drive $other
-    }
-  }
-  return $best
 }
 
 # State before the repair
@@ -100,31 +71,97 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Slew on named nets
-# The driver of each net in ECO_SLEW_NETS is raised one drive strength. A
-# blanket repair_design would rebuffer nets all over the die.
-foreach name $slew_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 61 "ECO_SLEW_NETS: no net $name."
-  }
-  set driver ""
+# ----------------------------------------------------------------------------
+# Slew with margin
+# ----------------------------------------------------------------------------
+
+# Every signal net is routed anew below, and in R12 that took three
+# high-fanout nets from 308 to 318 ps of slew on the base wires to 337.5
+# ps, over the 320 ps limit. A net whose slowest load is within
+# ECO_SLEW_MARGIN percent of the limit on the base's extracted wires gets a
+# copy of its driving buffer, on the same input, for the loads farther from
+# it. repair_design would resize the drivers, which the frozen logic forbids.
+set slew_limit  320
+set slew_target [expr {$slew_limit * (1 - $slew_margin / 100.0)}]
+
+proc worst_load_slew {net} {
+  set worst 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
     }
   }
-  if {$driver eq ""} {
-    utl::error FLW 62 "ECO_SLEW_NETS: net $name has no cell driver."
-  }
-  set master   [[$driver getMaster] getName]
-  set stronger [stronger_cell $master]
-  if {$stronger eq ""} {
-    utl::error FLW 63 "ECO_SLEW_NETS: no stronger cell than $master for net $name."
-  }
-  puts "ECO: [$driver getName] $master to $stronger for net $name"
-  replace_cell [$driver getName] $stronger
+  return $worst
 }
+
+proc clone_driver {driver net} {
+  set block [ord::get_db_block]
+  set inst  [$driver getInst]
+  lassign [$inst getLocation] x0 y0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+    }
+  }
+  set loads [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew"]
+  set split [odb::dbNet_create $block "[$net getName]_slew"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$clone findITerm [[$driver getMTerm] getName]] connect $split
+  set x 0
+  set y 0
+  foreach load $loads {
+    set x [expr {$x + double([lindex $load 1]) / [llength $loads]}]
+    set y [expr {$y + double([lindex $load 2]) / [llength $loads]}]
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $split
+  }
+  $clone setLocation [expr {round($x)}] [expr {round($y)}]
+  $clone setPlacementStatus PLACED
+  return [llength $loads]
+}
+
+set slew_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 3} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]
+      || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} continue
+  set slew [worst_load_slew $net]
+  if {$slew <= $slew_target} continue
+  if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    lappend slew_nets [list $net $driver $slew]
+  } else {
+    utl::warn FLW 69 [format "%s at %.1f ps is driven by %s, which is no buffer, and is not split." \
+      [$net getName] $slew [[[$driver getInst] getMaster] getName]]
+  }
+}
+foreach item $slew_nets {
+  lassign $item net driver slew
+  set moved [clone_driver $driver $net]
+  puts [format "ECO: %s at %.1f ps, %d of its loads to a copy of %s" [$net getName] $slew $moved [[$driver getInst] getName]]
+}
+puts [format "ECO: %d nets over %.0f ps of slew split" [llength $slew_nets] $slew_target]
+
+# Hold from tck to clk
+# Flat timing of the slice in a one-instance top (make flat-top) read the
+# tck-launched MBIST run synchronizer 14.6 ps worse than the slice alone in
+# shift at FF (R12), because the tck port net's parasitics are lost when the
+# SPEF is read under the instance path. Hold from tck to clk is repaired
+# with that loss added to the SDC's 8 ps of uncertainty.
+set_clock_uncertainty -hold [expr {8 + 15}] -from [get_clocks tck] -to [get_clocks clk]
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $margin

@@ -87,7 +87,10 @@ ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
 # repair aims 2 ps higher to cover the step from its own timing of the new
 # wires to sign-off's extraction.
 ECO_HOLD_MARGIN ?= 8
-ECO_SLEW_NETS   ?=
+# R12's route of every signal net raised the slew of the worst high-fanout
+# nets by up to 10% over the base wires, so nets within 15% of the limit are
+# split ahead of the route.
+ECO_SLEW_MARGIN ?= 15
 # The router stopped on DRT-1231 at a kept wire in two of its iterations
 # (runs R10e and R12e), so the ECO routes every signal net anew on its
 # guides and keeps only the clock wires (ECO_ROUTE_SCOPE = changed routes
@@ -110,7 +113,7 @@ $(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
 	    > $(ECO_LOGS)/5_4_eco_extract.log 2>&1
 	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  ECO_RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_NETS='$(ECO_SLEW_NETS)' \
+	  ECO_RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco.tcl \
 	    > $(ECO_LOGS)/5_4_eco.log 2>&1
