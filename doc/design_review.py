@@ -209,43 +209,43 @@ RELEASE_ROWS = [
      'Serious',
      'The loss was measured in a one-instance top (make flat-top): -1.9 ps at the worst endpoint in func at FF, up to 5.4 ps at a port-fed endpoint near the limit, because the port nets lose their parasitics when the SPEF is read under the instance path. The slice keeps 6 ps of hold margin at every corner and mode (Oeiras-XSF Specification, section 9.6).',
      'make flat-top in make signoff, the goal hold_slack_ns of signoff/oeiras_xsf_eco.toml',
-     'R11f: flat hold -1.6 ps (func) and -0.7 ps (shift) at FF, SS unchanged. R12: sign-off hold +7.2 ps at FF, +14.7 ps at TT, +21.9 ps at SS, goal met; flat +6.8 ps in func but -5.1 ps in shift at FF (u_mbist.u_run_sync.sample, launched on tck, 14.6 ps lost): open'),
+     'R11f: flat hold -1.6 ps (func) and -0.7 ps (shift) at FF, SS unchanged. R12: sign-off hold +7.2 ps at FF, +14.7 ps at TT, +21.9 ps at SS, goal met; flat +6.8 ps in func but -5.1 ps in shift at FF (u_mbist.u_run_sync.sample, launched on tck, 14.6 ps lost). R13, with hold from tck to clk repaired with 15 ps more (section 9.6): sign-off hold +7.8 ps at FF, +14.2 ps at TT, +17.0 ps at SS, goal met; flat +5.4 ps in func and +6.8 ps in shift at FF, SS unchanged, make flat-top passes'),
     ('E2',
      'The ECO stage never routed: every try on R10 stopped on DRT-1231 at state_b[102]/SE.',
      'Serious',
      'The access points were read before and after legalization (R12a): no cell takes the pin\'s access, but a kept wire ends on the pin at a worker edge where the worker has no access point to it. A rule routes such nets again, and since the router then stopped on another kept wire in its third iteration (R12e, try 1), the ECO routes every signal net anew on its guides and keeps the clock wires.',
      'make eco in make signoff, sign-off of the eco variant',
-     'R12: 275 hold buffers, route 1 h 08 min at ten threads, 32.1 GB, 0 violations, setup +16.9 to +14.0 ps in the ECO\'s timing. Open: three high-fanout nets now exceed the slew limit (337.5 ps at SS against 320), see signoff/pending'),
+     'R12: 275 hold buffers, route 1 h 08 min at ten threads, 32.1 GB, 0 violations, setup +16.9 to +14.0 ps in the ECO\'s timing, three high-fanout nets over the slew limit (row E11). R13: 270 hold buffers and 7 buffer copies, route 1 h 15 min at ten threads, 32.3 GB, 0 violations, setup +12.6 to +19.0 ps in the ECO\'s timing'),
     ('E3',
      'Nothing held the ECO to its discipline, so a repair could move cells, change logic or the tree unseen.',
      'Serious',
      'signoff/oeiras_xsf_eco.toml has a [frozen] table that starts from the base\'s routed database and keeps placement, pins, pin order, outline, clock tree and logic. Fill cells, which the ECO removes and places again, are excepted.',
      'sign-off frozen check of the eco variant',
-     'R12: frozen passes placement, pins, pin order, outline, clock tree and logic (275 cells added, 0 moved, removed or resized, 54,606 nets rerouted)'),
+     'R12: frozen passes placement, pins, pin order, outline, clock tree and logic (275 cells added, 0 moved, removed or resized, 54,606 nets rerouted). R13: passes, 277 cells added, 0 moved, removed or resized, 54,701 nets rerouted'),
     ('E4',
      'Hold repair to a margin could grow the hold buffers past their share.',
      'Minor',
      'The ECO repairs to 8 ps and the hold-class script checks every class of the final database.',
      'flow/hold_classes.tcl in make signoff',
-     'R12: 1.26% of the cell area in all (port 0.46%, scan 0.39%, other 0.40%, macro 0), every class within its share (R11: 0.98%)'),
+     'R12: 1.26% of the cell area in all (port 0.46%, scan 0.39%, other 0.40%, macro 0), every class within its share (R11: 0.98%). R13: 1.24% (port 0.47%, scan 0.36%, other 0.41%, macro 0)'),
     ('E5',
      'The slice had no spare cells, so any fix after tape-out needed new base layers.',
      'Serious',
      'flow/spare_cells.tcl places 67 groups of 14 cells (1% of the standard-cell area) after global placement, at flops chosen in farthest-point order, inputs tied low, outputs open, dont_touch but for the flop, off the chains, named by group (Oeiras-XSF Specification, section 5).',
      'flow/check_placed.tcl (groups complete, inputs tied, outputs open, every flop within 20 um of a group, utilization with spares), every sign-off check of the eco variant',
-     'R12: 67 groups, every flop within 15.3 um of one, 56.2% routed with spares, all sign-off checks but the open ones pass with them'),
+     'R12: 67 groups, every flop within 15.3 um of one, 56.2% routed with spares. R13: the same, and every sign-off check passes with them'),
     ('E6',
      'Mutants 14, 18, 20 and 23 survived in R11 and had no better test.',
      'Minor',
      'Each was shown to reach no port in any cycle, so no bench run can catch it: an own SBY proof compares the patched RTL with the RTL at the ports (18 on xsf_mbist from a free start state, 23 on xsf_meta_stage under a proved ingress write rule, 20 on xsf_ingress and 14 on the whole slice by k-induction with lemmas), and fails on a control mutant of the same statement (of line 821 for 20) that changes a port. The command\'s own proofs of the four stopped at their frame limit, so they stay survivors in its report.',
      'make formal (tests/formal), run by make signoff',
-     'Ten tasks, all as expected (four mutants proved, six controls failed), 22 min 42 s at four cores; the command reads 26 of 30 and 20 of 20 as before'),
+     'Ten tasks, all as expected (four mutants proved, six controls failed), 22 min 42 s at four cores; the command reads 26 of 30 and 20 of 20 as before. R13: the proof of 18 (abc pdr) did not converge in 19 minutes on the same model and was stopped, so it is open; each proof now fails after 30 minutes'),
     ('E7',
      "The rtl row named only unmatched points, while the check's points file also reads one register that differs (m_data_tkeep), one undecided (u_ingress.bank_wr_req) and lockups only in the final netlist.",
      'Minor',
      'The pending row states what the points file says.',
      'signoff/pending, sign-off rtl check',
-     'R12: the points file equals R11\'s line for line; the row stays open, starting with tool:'),
+     'R12: the points file equals R11\'s line for line. R13, with 50 lockups in place of 82: rtl passes (7 of 7) and the row is removed'),
     ('E8',
      "The command's clock_skew figure (53.5 ps) and the clock report's 34.5 ps spread disagreed with no reason given.",
      'Minor',
@@ -258,6 +258,18 @@ RELEASE_ROWS = [
      'The sizes are read from the masters.',
      'floorplan stage',
      'R12: the ten SRAMs are placed as in R11'),
+    ('E10',
+     'With the spare cells the placement moved, and leaf-buffer inputs on H-tree branches 54 um long reached 67.6 ps of clock slew at TT, over the 60 ps budget (R12, 11 pins).',
+     'Minor',
+     'After CTS each tree net over 42 ps at SS with estimated wires gets a copy of its driver on the same input, each copy driving the loads on one side; the macro tap search takes the measured branch delay as its allowance (Oeiras-XSF Specification, section 6).',
+     'flow/report_clocks.tcl at SS, TT and FF in make signoff',
+     'R13a: 14 nets split, worst clk tree pin 34.6 ps at TT (estimated). R13: see the clock report row of runs/r13_release.rst'),
+    ('E11',
+     'The ECO routes every signal net anew, and three high-fanout nets that the base left near the limit rose to 337.5 ps of slew at SS (R12), over 320 ps.',
+     'Serious',
+     'Ahead of its repair the ECO gives each net within 15% of the limit on the base wires a copy of its driving buffer for the farther half of its loads, which adds cells and resizes none (Oeiras-XSF Specification, section 9.7).',
+     'sign-off electrical and frozen checks of the eco variant',
+     'R13: 7 nets split, worst slew 282.7 ps at SS and 284.0 ps at FF, electrical and frozen pass'),
 ]
 
 HEAD   = ("ID", "Failing case", "Severity", "Fix", "Covered by", "Result")
@@ -280,6 +292,8 @@ RUNS = [
     ("R11f", "Flat timing of R11's final netlist in a one-instance top"),
     ("R12a", "Access points of the ECO's stopping pin on R10's database, before and after legalization"),
     ("R12", "Fourth full pass with spare cells, and the ECO variant's make signoff"),
+    ("R13a", "Tree step of the flow on R12's placement with the split of heavy tree nets"),
+    ("R13", "Release 1.1: make signoff from a fresh clone at 2c05562, and signoff run --release"),
 ]
 
 
@@ -319,7 +333,7 @@ it, and its result. Rows R1 to R12 are the findings on the first plan,
 rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
-layout, and rows E1 to E9 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
+layout, and rows E1 to E11 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
 Oeiras-XSF Specification.
 
 

@@ -14,7 +14,7 @@ it, and its result. Rows R1 to R12 are the findings on the first plan,
 rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
-layout, and rows E1 to E9 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
+layout, and rows E1 to E11 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
 Oeiras-XSF Specification.
 
 
@@ -298,20 +298,35 @@ the misses left in release 1.0, are given in the following table.
 |      |                                          |          | corner and mode (Oeiras-XSF          |                                | shift at FF (u_mbist.u |
 |      |                                          |          | Specification, section 9.6).         |                                | _run_sync.sample,      |
 |      |                                          |          |                                      |                                | launched on tck, 14.6  |
-|      |                                          |          |                                      |                                | ps lost): open         |
+|      |                                          |          |                                      |                                | ps lost). R13, with    |
+|      |                                          |          |                                      |                                | hold from tck to clk   |
+|      |                                          |          |                                      |                                | repaired with 15 ps    |
+|      |                                          |          |                                      |                                | more (section 9.6):    |
+|      |                                          |          |                                      |                                | sign-off hold +7.8 ps  |
+|      |                                          |          |                                      |                                | at FF, +14.2 ps at TT, |
+|      |                                          |          |                                      |                                | +17.0 ps at SS, goal   |
+|      |                                          |          |                                      |                                | met; flat +5.4 ps in   |
+|      |                                          |          |                                      |                                | func and +6.8 ps in    |
+|      |                                          |          |                                      |                                | shift at FF, SS        |
+|      |                                          |          |                                      |                                | unchanged, make        |
+|      |                                          |          |                                      |                                | flat-top passes        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E2   | The ECO stage never routed: every try on | Serious  | The access points were read before   | make eco in make signoff,      | R12: 275 hold buffers, |
 |      | R10 stopped on DRT-1231 at               |          | and after legalization (R12a): no    | sign-off of the eco variant    | route 1 h 08 min at    |
 |      | state_b[102]/SE.                         |          | cell takes the pin's access, but a   |                                | ten threads, 32.1 GB,  |
 |      |                                          |          | kept wire ends on the pin at a       |                                | 0 violations, setup    |
 |      |                                          |          | worker edge where the worker has no  |                                | +16.9 to +14.0 ps in   |
-|      |                                          |          | access point to it. A rule routes    |                                | the ECO's timing.      |
-|      |                                          |          | such nets again, and since the       |                                | Open: three            |
-|      |                                          |          | router then stopped on another kept  |                                | high-fanout nets now   |
-|      |                                          |          | wire in its third iteration (R12e,   |                                | exceed the slew limit  |
-|      |                                          |          | try 1), the ECO routes every signal  |                                | (337.5 ps at SS        |
-|      |                                          |          | net anew on its guides and keeps the |                                | against 320), see      |
-|      |                                          |          | clock wires.                         |                                | signoff/pending        |
+|      |                                          |          | access point to it. A rule routes    |                                | the ECO's timing,      |
+|      |                                          |          | such nets again, and since the       |                                | three high-fanout nets |
+|      |                                          |          | router then stopped on another kept  |                                | over the slew limit    |
+|      |                                          |          | wire in its third iteration (R12e,   |                                | (row E11). R13: 270    |
+|      |                                          |          | try 1), the ECO routes every signal  |                                | hold buffers and 7     |
+|      |                                          |          | net anew on its guides and keeps the |                                | buffer copies, route 1 |
+|      |                                          |          | clock wires.                         |                                | h 15 min at ten        |
+|      |                                          |          |                                      |                                | threads, 32.3 GB, 0    |
+|      |                                          |          |                                      |                                | violations, setup      |
+|      |                                          |          |                                      |                                | +12.6 to +19.0 ps in   |
+|      |                                          |          |                                      |                                | the ECO's timing       |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E3   | Nothing held the ECO to its discipline,  | Serious  | signoff/oeiras_xsf_eco.toml has a    | sign-off frozen check of the   | R12: frozen passes     |
 |      | so a repair could move cells, change     |          | [frozen] table that starts from the  | eco variant                    | placement, pins, pin   |
@@ -319,21 +334,28 @@ the misses left in release 1.0, are given in the following table.
 |      |                                          |          | placement, pins, pin order, outline, |                                | tree and logic (275    |
 |      |                                          |          | clock tree and logic. Fill cells,    |                                | cells added, 0 moved,  |
 |      |                                          |          | which the ECO removes and places     |                                | removed or resized,    |
-|      |                                          |          | again, are excepted.                 |                                | 54,606 nets rerouted)  |
+|      |                                          |          | again, are excepted.                 |                                | 54,606 nets rerouted). |
+|      |                                          |          |                                      |                                | R13: passes, 277 cells |
+|      |                                          |          |                                      |                                | added, 0 moved,        |
+|      |                                          |          |                                      |                                | removed or resized,    |
+|      |                                          |          |                                      |                                | 54,701 nets rerouted   |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E4   | Hold repair to a margin could grow the   | Minor    | The ECO repairs to 8 ps and the      | flow/hold_classes.tcl in make  | R12: 1.26% of the cell |
 |      | hold buffers past their share.           |          | hold-class script checks every class | signoff                        | area in all (port      |
 |      |                                          |          | of the final database.               |                                | 0.46%, scan 0.39%,     |
 |      |                                          |          |                                      |                                | other 0.40%, macro 0), |
 |      |                                          |          |                                      |                                | every class within its |
-|      |                                          |          |                                      |                                | share (R11: 0.98%)     |
+|      |                                          |          |                                      |                                | share (R11: 0.98%).    |
+|      |                                          |          |                                      |                                | R13: 1.24% (port       |
+|      |                                          |          |                                      |                                | 0.47%, scan 0.36%,     |
+|      |                                          |          |                                      |                                | other 0.41%, macro 0)  |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E5   | The slice had no spare cells, so any fix | Serious  | flow/spare_cells.tcl places 67       | flow/check_placed.tcl (groups  | R12: 67 groups, every  |
 |      | after tape-out needed new base layers.   |          | groups of 14 cells (1% of the        | complete, inputs tied, outputs | flop within 15.3 um of |
 |      |                                          |          | standard-cell area) after global     | open, every flop within 20 um  | one, 56.2% routed with |
-|      |                                          |          | placement, at flops chosen in        | of a group, utilization with   | spares, all sign-off   |
-|      |                                          |          | farthest-point order, inputs tied    | spares), every sign-off check  | checks but the open    |
-|      |                                          |          | low, outputs open, dont_touch but    | of the eco variant             | ones pass with them    |
+|      |                                          |          | placement, at flops chosen in        | of a group, utilization with   | spares. R13: the same, |
+|      |                                          |          | farthest-point order, inputs tied    | spares), every sign-off check  | and every sign-off     |
+|      |                                          |          | low, outputs open, dont_touch but    | of the eco variant             | check passes with them |
 |      |                                          |          | for the flop, off the chains, named  |                                |                        |
 |      |                                          |          | by group (Oeiras-XSF Specification,  |                                |                        |
 |      |                                          |          | section 5).                          |                                |                        |
@@ -344,23 +366,24 @@ the misses left in release 1.0, are given in the following table.
 |      |                                          |          | patched RTL with the RTL at the      |                                | failed), 22 min 42 s   |
 |      |                                          |          | ports (18 on xsf_mbist from a free   |                                | at four cores; the     |
 |      |                                          |          | start state, 23 on xsf_meta_stage    |                                | command reads 26 of 30 |
-|      |                                          |          | under a proved ingress write rule,   |                                | and 20 of 20 as before |
-|      |                                          |          | 20 on xsf_ingress and 14 on the      |                                |                        |
-|      |                                          |          | whole slice by k-induction with      |                                |                        |
-|      |                                          |          | lemmas), and fails on a control      |                                |                        |
-|      |                                          |          | mutant of the same statement (of     |                                |                        |
-|      |                                          |          | line 821 for 20) that changes a      |                                |                        |
-|      |                                          |          | port. The command's own proofs of    |                                |                        |
-|      |                                          |          | the four stopped at their frame      |                                |                        |
-|      |                                          |          | limit, so they stay survivors in its |                                |                        |
+|      |                                          |          | under a proved ingress write rule,   |                                | and 20 of 20 as        |
+|      |                                          |          | 20 on xsf_ingress and 14 on the      |                                | before. R13: the proof |
+|      |                                          |          | whole slice by k-induction with      |                                | of 18 (abc pdr) did    |
+|      |                                          |          | lemmas), and fails on a control      |                                | not converge in 19     |
+|      |                                          |          | mutant of the same statement (of     |                                | minutes on the same    |
+|      |                                          |          | line 821 for 20) that changes a      |                                | model and was stopped, |
+|      |                                          |          | port. The command's own proofs of    |                                | so it is open; each    |
+|      |                                          |          | the four stopped at their frame      |                                | proof now fails after  |
+|      |                                          |          | limit, so they stay survivors in its |                                | 30 minutes             |
 |      |                                          |          | report.                              |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E7   | The rtl row named only unmatched points, | Minor    | The pending row states what the      | signoff/pending, sign-off rtl  | R12: the points file   |
 |      | while the check's points file also reads |          | points file says.                    | check                          | equals R11's line for  |
-|      | one register that differs                |          |                                      |                                | line; the row stays    |
-|      | (m_data_tkeep), one undecided            |          |                                      |                                | open, starting with    |
-|      | (u_ingress.bank_wr_req) and lockups only |          |                                      |                                | tool:                  |
-|      | in the final netlist.                    |          |                                      |                                |                        |
+|      | one register that differs                |          |                                      |                                | line. R13, with 50     |
+|      | (m_data_tkeep), one undecided            |          |                                      |                                | lockups in place of    |
+|      | (u_ingress.bank_wr_req) and lockups only |          |                                      |                                | 82: rtl passes (7 of   |
+|      | in the final netlist.                    |          |                                      |                                | 7) and the row is      |
+|      |                                          |          |                                      |                                | removed                |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E8   | The command's clock_skew figure (53.5    | Minor    | The command counts the lockup        | reproduction on R11 in OpenSTA | R11: both figures      |
 |      | ps) and the clock report's 34.5 ps       |          | latches at their falling edge and    |                                | reproduced, 53.5 ps    |
@@ -371,6 +394,23 @@ the misses left in release 1.0, are given in the following table.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E9   | flow/floorplan.tcl typed the SRAM widths | Minor    | The sizes are read from the masters. | floorplan stage                | R12: the ten SRAMs are |
 |      | and heights.                             |          |                                      |                                | placed as in R11       |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E10  | With the spare cells the placement       | Minor    | After CTS each tree net over 42 ps   | flow/report_clocks.tcl at SS,  | R13a: 14 nets split,   |
+|      | moved, and leaf-buffer inputs on H-tree  |          | at SS with estimated wires gets a    | TT and FF in make signoff      | worst clk tree pin     |
+|      | branches 54 um long reached 67.6 ps of   |          | copy of its driver on the same       |                                | 34.6 ps at TT          |
+|      | clock slew at TT, over the 60 ps budget  |          | input, each copy driving the loads   |                                | (estimated). R13: see  |
+|      | (R12, 11 pins).                          |          | on one side; the macro tap search    |                                | the clock report row   |
+|      |                                          |          | takes the measured branch delay as   |                                | of                     |
+|      |                                          |          | its allowance (Oeiras-XSF            |                                | runs/r13_release.rst   |
+|      |                                          |          | Specification, section 6).           |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| E11  | The ECO routes every signal net anew,    | Serious  | Ahead of its repair the ECO gives    | sign-off electrical and frozen | R13: 7 nets split,     |
+|      | and three high-fanout nets that the base |          | each net within 15% of the limit on  | checks of the eco variant      | worst slew 282.7 ps at |
+|      | left near the limit rose to 337.5 ps of  |          | the base wires a copy of its driving |                                | SS and 284.0 ps at FF, |
+|      | slew at SS (R12), over 320 ps.           |          | buffer for the farther half of its   |                                | electrical and frozen  |
+|      |                                          |          | loads, which adds cells and resizes  |                                | pass                   |
+|      |                                          |          | none (Oeiras-XSF Specification,      |                                |                        |
+|      |                                          |          | section 9.7).                        |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 
 
@@ -400,4 +440,6 @@ R10    ECO stage on the routed database of R9
 R11f   Flat timing of R11's final netlist in a one-instance top
 R12a   Access points of the ECO's stopping pin on R10's database, before and after legalization
 R12    Fourth full pass with spare cells, and the ECO variant's make signoff
+R13a   Tree step of the flow on R12's placement with the split of heavy tree nets
+R13    Release 1.1: make signoff from a fresh clone at 2c05562, and signoff run --release
 =====  ======================================================================

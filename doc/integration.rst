@@ -13,29 +13,35 @@ macro. This document gives what the top needs to place, connect, clock,
 power and test the macro. The behaviour at the ports is specified in the
 Oeiras-XSF Interface and the design in the Oeiras-XSF Specification.
 
-Every figure below names the run that made it. All come from run R9 (run
-record "R9: Locked Outline, Chains, Tree"), the base variant's routed
-database at commit 4828831 and its sign-off. Figures computed from R9's
-are marked as derived. R9's sign-off reads SIGNOFF OPEN
-with the rtl check open, so the slice is not signed off. The views of
-section 8 are built from the final database. Figures that rest on the
-typical-only SRAM views are marked as estimates (section 9).
+Every figure below names the run that made it. They come from run R13 (run
+record "R13: Tree Slew, ECO Slew and tck Hold, Release 1.1"), the ECO
+variant's final database at commit 2c05562 and its sign-off, which is the
+layout of release 1.1. Figures computed from R13's are marked as derived.
+The sign-off within R13's make signoff read SIGNOFF FAIL, with only the
+rebuilt check failed, because the three Liberty models and the scan chain
+definition committed at 2c05562 were R12's. Those four views were then
+committed from R13's build (commit 74a1234, release 1.1), and the release
+run of the sign-off command on the same build read SIGNOFF PASS. The
+project's own checks of the final database (flat timing, clock reports,
+scan shift, four-state run, placement and hold classes) passed.
+The views of section 8 are built from the final database. Figures that
+rest on the typical-only SRAM views are marked as estimates (section 9).
 
 The macro is summarized in the following table.
 
 ================================  ============================================  =====
 Figure                            Value                                         Run
 ================================  ============================================  =====
-Macro size                        219.024 x 182.520 um (39,976 um2)             R9
-Core                              214.704 x 177.120 um, origin at (2.160,       R9
+Macro size                        219.024 x 182.520 um (39,976 um2)             R13
+Core                              214.704 x 177.120 um, origin at (2.160,       R13
                                   2.160) um
-Contents                          75,731 placed cells and ten SRAM macros       R9
-Signal routing inside             M2 to M7                                      R9
-Supply                            VDD and VSS on the M8 and M9 mesh, one        R9
+Contents                          77,085 placed cells and ten SRAM macros       R13
+Signal routing inside             M2 to M7                                      R13
+Supply                            VDD and VSS on the M8 and M9 mesh, one        R13
                                   domain
-Worst setup slack                 +21.3 ps (func, SS)                           R9
-Worst hold slack                  +0.3 ps (FF)                                  R9
-Power at workload                 98.9 mW at TT (estimate)                      R9
+Worst setup slack                 +14.2 ps (func, SS)                           R13
+Worst hold slack                  +7.8 ps (FF)                                  R13
+Power at workload                 99.0 mW at TT (estimate)                      R13
 ================================  ============================================  =====
 
 The LEF abstract obstructs M1 to M7 over the core and gives VDD and VSS
@@ -69,7 +75,7 @@ The north edge has no pins. Each pin is a rectangle 0.024 um wide and
 0.084 um deep at the die edge, on a track of its layer. The M4 and M5
 pitch is 0.048 um, and the pins sit at least 0.096 um apart (two tracks).
 The pin placer orders the bits of a group by wire length, not by index, so
-the spans of the buses overlap as in the following table (R9). The LEF
+the spans of the buses overlap as in the following table (R13). The LEF
 abstract of the hand-off gives each bit, and the pin placer and the scan
 stitch move the pins in every run.
 
@@ -113,7 +119,7 @@ scan_in, scan_out  South  48    x 11.532 to 208.524
 
 The scan stitch places each chain's scan_in and scan_out pins on the south
 edge below its first and last flop, so the chains run west to east in
-index order. The positions and lengths of R9 are given in the following
+index order. The positions and lengths of R13 are given in the following
 table.
 
 =====  ============  =============  =====
@@ -176,24 +182,23 @@ because ``tdo`` and the first flop of chain 7 work on its falling edge.
 --------------------
 
 The clk tree from the pin to the 11,206 clk registers has the insertion
-delays of the following table (R9, clock report of the flow). The final
-database's report is recorded at SS only, so TT and FF are given from the
-clock-tree step, with wires estimated. The last column is the sign-off's
-mean arrival over the registers, taken midway between each register's
-early and late arrival, with extracted wires at every corner. This mean is
-the reference of the port budgets (section 3).
+delays of the following table (R13, clock report of the flow on the final
+database, with extracted wires at every corner). The last column is the
+sign-off's mean arrival over the registers, taken midway between each
+register's early and late arrival. This mean is the reference of the port
+budgets (section 3).
 
 ======  =====================  ========  ==============  ======  ========
 Corner  Wires                  Early ps  Late ps         Spread  Mean ps
                                                          ps
 ======  =====================  ========  ==============  ======  ========
-SS      extracted, final       287.8     331.4 to 365.9  34.5    323.9
-TT      estimated, tree step   229.8     263.1 to 298.2  35.1    252.0
-FF      estimated, tree step   188.4     215.4 to 252.3  37.0    210.9
+SS      extracted, final       288.5     332.4 to 366.9  34.5    325.0
+TT      extracted, final       221.3     256.3 to 287.3  31.0    252.9
+FF      extracted, final       182.5     210.7 to 241.6  30.9    211.6
 ======  =====================  ========  ==============  ======  ========
 
-The tck tree reaches 73 registers, with a mean arrival of 92.6 ps at SS,
-70.5 ps at TT and 58.0 ps at FF (R9 sign-off).
+The tck tree reaches 73 registers, with a mean arrival of 93.0 ps at SS,
+70.8 ps at TT and 58.2 ps at FF (R13 sign-off).
 
 2.3  Skew inside the slice
 --------------------------
@@ -202,16 +207,16 @@ The slice holds its own tree to the budgets of the following table. The
 top does not add these to its own budgets, because the slice's sign-off
 times every port path to the register that it reaches.
 
-============================================  ==========  ===================
-Figure                                        Budget      R9
-============================================  ==========  ===================
+============================================  ==========  =====================
+Figure                                        Budget      R13
+============================================  ==========  =====================
 Spread of the clk register arrivals           47 ps       34.5 ps (SS)
-Launch after capture, worst setup paths       30 ps       10.0 ps (SS)
-Port registers from the mean arrival          47 ps       15.2 ps (SS), 15.4
-                                                          ps (TT, FF)
-Clock pin slew at TT                          60 ps       55.7 ps
-SRAM clock lead over its registers at FF      55 ps min   62.7 ps (estimate)
-============================================  ==========  ===================
+Launch after capture, worst setup paths       30 ps       5.5 ps (SS)
+Port registers from the mean arrival          47 ps       10.1 ps (SS), 11.0 ps
+                                                          (TT), 11.6 ps (FF)
+Clock pin slew at TT                          60 ps       39.9 ps
+SRAM clock lead over its registers at FF      55 ps min   62.8 ps (estimate)
+============================================  ==========  =====================
 
 
 =========================================
@@ -254,10 +259,10 @@ trst_n                      in     asynchronous, at most 2 ns  no effect (scan_m
 The budgets count from the slice's mean clock arrival at its registers,
 not from its clk pin. That reference is
 
-    t_S = (arrival at the clk pin) + 323.9 ps at SS, 252.0 ps at TT, 210.9 ps at FF
+    t_S = (arrival at the clk pin) + 325.0 ps at SS, 252.9 ps at TT, 211.6 ps at FF
 
-(R9, section 2.2), and for the TAP ports the tck pin plus 92.6, 70.5 and
-58.0 ps. Let t_N be the clock arrival at the flop outside the slice that
+(R13, section 2.2), and for the TAP ports the tck pin plus 93.0, 70.8 and
+58.2 ps. Let t_N be the clock arrival at the flop outside the slice that
 launches into a port or captures from it, and d = t_N - t_S. The top's
 side of each port path must then meet the conditions of the following
 table at every corner, where B is the budget of section 3.1 and the other
@@ -274,11 +279,11 @@ Outputs     wire + setup - d <= B                        wire - hold - d >= 0
 With d = 0, an input has its whole budget for clock-to-Q and wire, and an
 output its whole budget for wire and setup, with nothing to fix for hold.
 The top must therefore balance its tree to the slice's clk pin as to a
-sink with the mean arrival of section 2.2 behind it (323.9 ps at SS). A
-neighbour flop clocked from the net that drives the clk pin has d =
--210.9 ps at FF, so its path into the slice needs 210.9 ps of delay for
-hold, and a flop that captures from the slice loses 323.9 ps of the
-output budget at SS (derived).
+sink with the mean arrival of section 2.2 behind it (325.0 ps at SS). A
+neighbour flop clocked from the net that drives the clk pin has d = -211.6
+ps at FF, so its path into the slice needs 211.6 ps of delay for hold, and
+a flop that captures from the slice loses 325.0 ps of the output budget at
+SS (derived).
 
 Slices have no port path to each other. Where logic of the top serves
 several slices, each path meets the table against its own slice's t_S, so
@@ -291,6 +296,32 @@ The slice was timed with clk and tck arriving together at its pins in
 shift and capture, so the top must balance the two pins of each slice in
 those modes. How much skew between them the slice tolerates has not been
 measured in a recorded run.
+
+3.3  Hold margin for flat timing
+--------------------------------
+
+The slice keeps 6 ps of hold margin at every corner and in every mode, so
+that it can be timed flat at the top (Oeiras-XSF Specification, section
+9.6). Hold from tck to clk is repaired with 15 ps more, for the wire of
+the tck port net that a flat view drops when the slice's SPEF is read
+under the instance path. A top that reads the parasitics of the port nets
+at the top level needs no margin.
+
+In run R13 the slice in a one-instance top, read with its hand-off netlist
+and SPEF under the instance path, gives the hold slack of the following
+table against the slice alone (``make flat-top``).
+
+======  =====  ===========  ===========
+Corner  Mode   Hold, slice  Hold, flat
+======  =====  ===========  ===========
+FF      func   +7.8 ps      +5.4 ps
+FF      shift  +7.8 ps      +6.8 ps
+SS      func   +17.0 ps     +17.0 ps
+SS      shift  +26.4 ps     +26.4 ps
+======  =====  ===========  ===========
+
+The flat hold stays positive at every corner and mode of the table, and
+``make flat-top`` passed.
 
 
 =========================================
@@ -353,7 +384,7 @@ Bump in the IR analysis        A 14 um pad over the four straps, fed at three
 The macro must be placed so that its bus columns lie under bump columns
 of the chip. On one chip-wide grid of 50 um for each net, two slices side
 by side are therefore a multiple of 50 um apart in x (250 um at the least,
-for a 219.024 um macro), and the R9 drop below holds for bump rows at the
+for a 219.024 um macro), and the R13 drop below holds for bump rows at the
 y of the table. Mirrored about the y axis, the columns lie at x = 5.664 +
 50k (VSS) and 30.664 + 50k (VDD) from the mirrored macro's origin
 (derived).
@@ -362,16 +393,16 @@ y of the table. Mirrored about the y axis, the columns lie at x = 5.664 +
 ------------
 
 The power and current of one slice on the workload run are given in the
-following table (R9 sign-off, TT at 0.70 V). The currents are derived
+following table (R13 sign-off, TT at 0.70 V). The currents are derived
 from the power at 0.70 V. The SRAM power comes from their typical-only
 views, so every figure is an estimate.
 
 =========================================  ===========
 Figure                                     Value
 =========================================  ===========
-Power, total                               98.9 mW
+Power, total                               99.0 mW
 Power of the ten SRAM macros               54.8 mW
-Power of the clock network                 16.2 mW
+Power of the clock network                 16.4 mW
 Leakage                                    1.40 mW
 Current at workload power                  141 mA
 Current at 1.25 times workload power       177 mA
@@ -386,30 +417,30 @@ run.
 5.3  IR drop
 ------------
 
-The chip's limit for static IR drop is 3% per rail at 1.25 times the
-power of sustained encryption, which is the workload run. Static drop
-scales with current, so the slice's limit is 2.4% at workload power
-(Oeiras-XSF Specification, section 9.4), counted from its bumps to its
-cell rails. The shares are given in the following table, in percent of
-0.70 V. R9's drop was computed at the workload's 98.9 mW, with the ten
-SRAMs counted as in the Oeiras-XSF Specification, section 9.4. The last
-two rows are derived from it, since the drop scales with current.
+The chip's limit for static IR drop is 3% per rail at 1.25 times the power
+of sustained encryption, which is the workload run. Static drop scales
+with current, so the slice's limit is 2.4% at workload power (Oeiras-XSF
+Specification, section 9.4), counted from its bumps to its cell rails. The
+shares are given in the following table, in percent of 0.70 V. R13's drop
+was computed at the workload's 99.0 mW, with the ten SRAMs counted as in
+the Oeiras-XSF Specification, section 9.4. The last two rows are derived
+from it, since the drop scales with current.
 
 ==================================  =====================  =====================
 Figure                              VDD                    VSS
 ==================================  =====================  =====================
 Chip limit at 1.25 times workload   3% (21.0 mV)           3% (21.0 mV)
 Slice limit at workload             2.4% (16.8 mV)         2.4% (16.8 mV)
-Slice, R9, at workload              1.13% (7.88 mV)        1.07% (7.52 mV)
-Slice, R9, at 1.25 times workload   1.41% (9.85 mV)        1.34% (9.40 mV)
-Left to bumps, package and chip     1.59% (11.2 mV)        1.66% (11.6 mV)
+Slice, R13, at workload             1.13% (7.89 mV)        1.07% (7.50 mV)
+Slice, R13, at 1.25 times workload  1.41% (9.86 mV)        1.34% (9.38 mV)
+Left to bumps, package and chip     1.59% (11.1 mV)        1.66% (11.6 mV)
 grid at 1.25 times workload
 ==================================  =====================  =====================
 
 The slice's limit equals the whole of the chip's budget, so the
 specification leaves none of it to the levels above the slice. The last
-row is what R9's drop leaves, and holds only while the slice stays at
-that drop. The drops of R9 are estimates, and static only.
+row is what R13's drop leaves, and holds only while the slice stays at
+that drop. The drops of R13 are estimates, and static only.
 
 
 =========================================
@@ -420,9 +451,9 @@ that drop. The drops of R9 are estimates, and static only.
 ------------------------
 
 The slice has 24 scan chains, one for each scan channel that the DPU top
-gives it, on scan_in[i] and scan_out[i]. R9 has 23 chains of 470 flops and
-one of 469 (11,279 flops). The settings of the two test modes are given
-in the following table.
+gives it, on scan_in[i] and scan_out[i]. R13 has 23 chains of 470 flops
+and one of 469 (11,279 flops). The settings of the two test modes are
+given in the following table.
 
 ===========  ===================================  ===================================
 Signal       shift                                capture
@@ -433,8 +464,8 @@ scan_en      1                                    Free, with an input budget of 
 rst_n        Direct reset, without synchronizer   Direct reset, without synchronizer
 ===========  ===================================  ===================================
 
-In R9 shift met setup by +610.6 ps and capture by +317.2 ps at SS, hold
-was met in every mode (worst +0.3 ps, at FF), and the scan shift
+In R13 shift met setup by +613.3 ps and capture by +295.4 ps at SS, hold
+was met in every mode (worst +7.8 ps, at FF), and the scan shift
 simulation of the final netlist passed through every chain.
 
 6.2  Chain ends
@@ -443,8 +474,8 @@ simulation of the final netlist passed through every chain.
 The chains are built of SDFH flops, which have only a QN output, so a
 chain inverts at every flop. The chain definition gives the parity of each
 element and whether each chain inverts as a whole (only chain 23 does in
-R9). The first and last elements of the chains are given in the following
-table (R9 chain definition).
+R13). The first and last elements of the chains are given in the following
+table (R13 chain definition).
 
 ==============  ==================================  ===========================
 Chains          First element                       Last element
@@ -455,10 +486,11 @@ Chains          First element                       Last element
                 tck
 ==============  ==================================  ===========================
 
-All clk flops at the chain ends lie on one top-level branch of the slice's
-tree (clk/clkbuf_regs_0_clk). No chain begins or ends at a lockup latch.
-The lockups inside are 82 DLLx1 latches, one at every link that changes
-clock or top-level branch.
+The clk flops at the chain ends lie on the top-level branch
+clk/clkbuf_regs_0_clk of the slice's tree, except both ends of chain 16,
+which lie on clk/delaybuf_4_clk. No chain begins or ends at a lockup
+latch. The lockups inside are 50 DLLx1 latches, one at every link that
+changes clock or top-level branch.
 
 6.3  Lockups at the boundary
 ----------------------------
@@ -507,12 +539,11 @@ handoff/oeiras_xsf_tap.json. In short, a BIST run takes these steps:
    formats undefined, and the SRAM contents undefined, so the keys are
    loaded again by configuration packets.
 
-The TAP has no boundary-scan register. ``tdo`` has no enable and is
-driven 0 outside Shift-IR and Shift-DR, so the TAPs of the eight slices
-are chained or selected by the top, never wired together. The
-manufacturer field of IDCODE is a placeholder to be assigned at
-integration. BIST through the TAP passed in the simulation of R9's final
-netlist.
+The TAP has no boundary-scan register. ``tdo`` has no enable and is driven
+0 outside Shift-IR and Shift-DR, so the TAPs of the eight slices are
+chained or selected by the top, never wired together. The manufacturer
+field of IDCODE is a placeholder to be assigned at integration. BIST
+through the TAP passed in the simulation of R13's final netlist.
 
 
 =========================================
@@ -547,7 +578,7 @@ The views have these properties:
   fill. The ten SRAM cells are empty in it, since the kit ships no layout
   for them.
 * ASAP7 has one set of extraction rules, so the three SPEF files carry the
-  same parasitics (R9: 95.22 pF of wire at every corner).
+  same parasitics (R13: 94.68 pF of wire at every corner).
 * The LEF abstract has the size of the die. Each signal pin lies on its
   edge and layer as in section 1 (M4 on the west and east edges, M5 on the
   south edge). M1 to M7 are obstructed over the core, and VDD and VSS are
@@ -578,7 +609,7 @@ The views have these properties:
 
 The port arcs of the oeiras_xsf Liberty models are compared in the following
 table with the slice's own sign-off timing in func mode, on the same database
-and corner of run R10 (OpenSTA, extracted parasitics, the constraints that sign-off
+and corner of run R13 (OpenSTA, extracted parasitics, the constraints that sign-off
 reads). Times are in ps. Budget is the external delay of section 3.1, and
 the typical corner is left out here. Arc is the worst port's setup or hold constraint, or its
 clock-to-output delay at 4 fF. Liberty is the slack that the model gives with
@@ -588,42 +619,42 @@ ps for setup and 8 ps for hold. Block is the worst sign-off slack in the
 group, and Diff the largest difference of the two (Liberty less Block) over
 the group's ports, which the check holds within 5 ps.
 
-========  ===  =======  =====  ======  =================  =====  =======  =======  ====
-Ports     Dir  Corner   Check  Budget  Worst port         Arc    Liberty  Block    Diff
-========  ===  =======  =====  ======  =================  =====  =======  =======  ====
-s_data    in   slow     setup  420.0   s_data_tvalid      111.2  41.9     39.9     +2.1
-s_data    in   slow     hold   0.0     s_data_tdata[101]  257.6  26.0     24.0     +2.1
-s_meta    in   slow     setup  380.0   m_meta_tready      104.3  88.8     86.8     +2.1
-s_meta    in   slow     hold   0.0     s_meta_tdata[5]    247.2  36.5     34.5     +2.1
-m_data    out  slow     setup  470.0   m_data_tvalid      641.3  141.6    141.0    +1.3
-m_data    out  slow     hold   0.0     m_data_tuser[73]                   92.3
-m_meta    out  slow     setup  380.0   m_meta_tvalid      652.4  220.4    219.8    +1.1
-m_meta    out  slow     hold   0.0     m_meta_tdata[33]                   90.0
-scan in   in   slow     setup  377.2   scan_in[8]         -68.5  264.4    262.4    +2.1
-scan in   in   slow     hold   0.0     scan_in[20]        214.3  69.3     67.3     +2.1
-scan out  out  slow     setup  377.2   scan_out[9]        534.2  341.4    341.3    +1.1
-scan out  out  slow     hold   0.0     scan_out[18]                       94.3
-TAP in    in   slow     setup  8000.0  tdi                132.9  11759.0  11756.9  +2.1
-TAP in    in   slow     hold   0.0     tms                6.8    51.1     48.1     +3.0
-TAP out   out  slow     setup  8000.0  tdo                396.8  1651.3   1651.7   -0.4
-TAP out   out  slow     hold   0.0     tdo                                10270.0
-s_data    in   fast     setup  420.0   s_data_tvalid      71.4   199.9    199.3    +0.6
-s_data    in   fast     hold   0.0     s_data_tdata[7]    181.0  3.0      2.4      +0.6
-s_meta    in   fast     setup  380.0   m_meta_tready      43.4   267.9    267.3    +0.6
-s_meta    in   fast     hold   0.0     s_meta_tdata[21]   177.1  6.9      6.2      +0.6
-m_data    out  fast     setup  470.0   m_data_tvalid      383.5  281.1    280.4    +1.4
-m_data    out  fast     hold   0.0     m_data_tuser[73]                   43.5
-m_meta    out  fast     setup  380.0   m_meta_tvalid      389.1  365.6    364.8    +1.2
-m_meta    out  fast     hold   0.0     m_meta_tdata[33]                   42.6
-scan in   in   fast     setup  377.2   scan_in[8]         -78.5  392.6    392.0    +0.6
-scan in   in   fast     hold   0.0     scan_in[20]        156.7  27.3     26.6     +0.6
-scan out  out  fast     setup  377.2   scan_out[5]        325.4  432.1    431.3    +1.3
-scan out  out  fast     hold   0.0     scan_out[18]                       47.2
-TAP in    in   fast     setup  8000.0  tdi                63.4   11852.5  11851.3  +1.2
-TAP in    in   fast     hold   0.0     tms                19.9   18.1     17.1     +0.9
-TAP out   out  fast     setup  8000.0  tdo                221.3  1802.8   1801.9   +0.8
-TAP out   out  fast     hold   0.0     tdo                                10136.2
-========  ===  =======  =====  ======  =================  =====  =======  =======  ====
+========  ===  =======  =====  ======  ================  =====  =======  =======  ====
+Ports     Dir  Corner   Check  Budget  Worst port        Arc    Liberty  Block    Diff
+========  ===  =======  =====  ======  ================  =====  =======  =======  ====
+s_data    in   slow     setup  420.0   s_data_tvalid     135.7  16.2     14.2     +2.1
+s_data    in   slow     hold   0.0     s_data_tdata[77]  246.5  38.4     36.3     +2.1
+s_meta    in   slow     setup  380.0   m_meta_tready     109.8  82.1     80.1     +2.1
+s_meta    in   slow     hold   0.0     s_meta_tdata[60]  244.5  40.3     38.3     +2.1
+m_data    out  slow     setup  470.0   m_data_tvalid     635.5  148.5    148.0    +1.2
+m_data    out  slow     hold   0.0     m_data_tuser[50]                  90.4
+m_meta    out  slow     setup  380.0   m_meta_tvalid     644.2  229.9    229.3    +1.0
+m_meta    out  slow     hold   0.0     m_meta_tdata[44]                  90.3
+scan in   in   slow     setup  377.2   scan_in[19]       -68.1  262.9    260.8    +2.1
+scan in   in   slow     hold   0.0     scan_in[16]       191.2  93.6     91.6     +2.1
+scan out  out  slow     setup  377.2   scan_out[12]      545.8  331.0    330.2    +1.2
+scan out  out  slow     hold   0.0     scan_out[18]                      95.5
+TAP in    in   slow     setup  8000.0  tdi               134.4  11757.6  11755.1  +2.5
+TAP in    in   slow     hold   0.0     tms               2.4    55.5     52.8     +2.7
+TAP out   out  slow     setup  8000.0  tdo               373.7  1674.3   1675.1   -0.8
+TAP out   out  slow     hold   0.0     tdo                               10251.2
+s_data    in   fast     setup  420.0   s_data_tvalid     71.5   199.3    198.5    +0.9
+s_data    in   fast     hold   0.0     s_data_tdata[39]  174.4  10.6     9.7      +0.9
+s_meta    in   fast     setup  380.0   m_meta_tready     48.7   262.2    261.3    +0.9
+s_meta    in   fast     hold   0.0     s_meta_tdata[60]  174.9  10.1     9.2      +0.9
+m_data    out  fast     setup  470.0   m_data_tvalid     380.4  284.7    284.2    +0.9
+m_data    out  fast     hold   0.0     m_data_tuser[50]                  43.3
+m_meta    out  fast     setup  380.0   m_meta_tvalid     384.7  370.4    369.9    +0.9
+m_meta    out  fast     hold   0.0     m_meta_tdata[44]                  43.0
+scan in   in   fast     setup  377.2   scan_in[10]       -75.5  389.2    388.3    +0.9
+scan in   in   fast     hold   0.0     scan_in[13]       143.5  41.5     40.6     +0.9
+scan out  out  fast     setup  377.2   scan_out[12]      329.9  428.0    427.4    +1.0
+scan out  out  fast     hold   0.0     scan_out[18]                      47.7
+TAP in    in   fast     setup  8000.0  tdi               64.8   11851.0  11849.9  +1.1
+TAP in    in   fast     hold   0.0     tms               16.8   21.2     20.3     +0.9
+TAP out   out  fast     setup  8000.0  tdo               208.2  1815.9   1815.1   +0.9
+TAP out   out  fast     hold   0.0     tdo                               10125.2
+========  ===  =======  =====  ======  ================  =====  =======  =======  ====
 
 The models give the latest clock-to-output delay only, so output hold has the
 block's own slack alone. Ports without an arc are held constant or blocked by
@@ -631,22 +662,22 @@ the case analysis of func mode, and have no timed path in the block either.
 Each arc that write_timing_model wrote is moved to give the block's own slack
 under the hand-off SDC (budgets from the clock pin, no output load), because
 it leaves out the derates and the wire of an output's own net. Without the
-derates, its arcs lay up to 10.7 ps from the block's, and the check holds them
+derates, its arcs lay up to 10.4 ps from the block's, and the check holds them
 within 20 ps.
 
 The budget references were these registers:
 
-* slow, clk: ``u_cipher.g_engine[1].u_engine.state_a[114]$_DFF_P_/CLK``, late 339.9 ps, early 291.7 ps
-* slow, tck: ``scan_lockup_3/CLK``, late 78.1 ps, early 65.9 ps
-* fast, clk: ``u_ingress.data_entry1_q[199]$_DFFE_PP_/CLK``, late 221.7 ps, early 192.0 ps
-* fast, tck: ``u_tap.dr_shift[31]$_DFFE_PN0P_/CLK``, late 54.1 ps, early 46.0 ps
+* slow, clk: ``u_cipher.u_expander.last_key[2]$_DFFE_PP_/CLK``, late 341.1 ps, early 292.8 ps
+* slow, tck: ``u_tap.state[9]$_DFF_PN0_/CLK``, late 78.0 ps, early 65.9 ps
+* fast, clk: ``u_key_table.u_k1.macro_wdata[24]$_DFFE_PP_/CLK``, late 222.1 ps, early 193.0 ps
+* fast, tck: ``u_tap.ir_shift[0]$_DFFE_PN1P_/CLK``, late 54.1 ps, early 46.1 ps
 
 
 =========================================
 9  Estimates and missing figures
 =========================================
 
-The following R9 figures rest on the typical-only SRAM views and are
+The following R13 figures rest on the typical-only SRAM views and are
 estimates:
 
 * power and current (section 5.2), and the IR drop (section 5.3)
@@ -656,12 +687,10 @@ estimates:
 
 The following figures are not available from a recorded run:
 
-* the clk insertion delay at TT and FF on the final database with
-  extracted wires (section 2.2 gives the tree step's)
 * the skew between the clk and tck pins that the slice tolerates in shift
   and capture
 * the power in shift, capture and BIST, and any dynamic IR drop
 
-The Liberty models give the input capacitance of the clock pins: clk
-2.49, 2.67 and 2.95 fF and tck 10.09, 10.27 and 10.55 fF at SS, TT and FF
-(run R10).
+The Liberty models give the input capacitance of the clock pins: clk 2.48,
+2.66 and 2.94 fF and tck 10.20, 10.38 and 10.66 fF at SS, TT and FF (run
+R13).

@@ -358,25 +358,27 @@ area follows as
 The first outline, a core of 218.592 x 181.440 um (39,661 um2), held that
 estimate with about 5% of room. At RTL freeze the routed cells, taps and
 SRAMs of run R6 took 21,447 um2, 54.1% of it, and the outline was fixed
-from that figure. In run R9, on the fixed outline, the routed cells
-without taps take 10,658 um2, which is 15.2% above the first synthesis,
-as the estimate assumed. Derived again from R9's routed area, the outline
-comes out the same, as the following table shows. The core sits 2.16 um
-inside the die at the west, south and east edges and 3.24 um inside it at
-the north edge, for the grid reasons given below.
+from that figure. In run R13, on the fixed outline, the routed cells
+without taps take 10,793 um2, which is 16.6% above the first synthesis, a
+little over the 15% that the estimate assumed. Derived again from R13's
+routed area, the die would come out 0.37 um wider and 0.31 um taller than
+the fixed one, as the following table shows, and the fixed outline holds
+that area at 56.2% routed utilization, inside the goal of 55.5% to 57%.
+The core sits 2.16 um inside the die at the west, south and east edges and
+3.24 um inside it at the north edge, for the grid reasons given below.
 
 ==========================================  ==================================
 Item                                        Value
 ==========================================  ==================================
-Cells and taps after routing (R9)           10,797 um2
+Cells and taps after routing (R13)          10,932 um2
 SRAMs                                       10,438 um2
-Core at 56%                                 21,235 / 0.56 = 37,920 um2
-Die at 1.2:1 around that core               218.72 x 182.27 um
-Die on the grids                            219.024 x 182.520 um (507 x 0.432
+Core at 56%                                 21,370 / 0.56 = 38,161 um2
+Die at 1.2:1 around that core               219.40 x 182.83 um
+Die on the grids, as fixed                  219.024 x 182.520 um (507 x 0.432
                                             um, 676 rows of 0.27 um)
 Die area and aspect                         39,976 um2, 1.200
 Core (656 rows of 0.27 um)                  214.704 x 177.120 um (38,028 um2)
-Routed utilization (R9)                     21,235 / 38,028 = 55.8%
+Routed utilization (R13)                    21,370 / 38,028 = 56.2%
 ==========================================  ==================================
 
 The margin of 2.16 um is a multiple of the row height and of the M4 pitch,
@@ -391,7 +393,7 @@ R9b). The M5 strap pairs keep at least 0.35 um from every macro pin edge
 for the same reason. R6's 21,447 um2 fill the same core to 56.4%.
 
 The specification's goals hold the die at most 40,000 um2 with an aspect
-of 1.19 to 1.21, which R9's die meets at 39,976 um2 and 1.200. The routed
+of 1.19 to 1.21, which R13's die meets at 39,976 um2 and 1.200. The routed
 utilization must come out between 55.5% and 57%.
 
 Each macro faces its pins, across a channel, to the logic that uses it.
@@ -437,13 +439,13 @@ Key                   24.0   20.0 x 46.8 = 936      2 x 521    1,040 (379)  40.5
 North, each of two    28.85  24.85 x 46.8 = 1,163   521        520 (190)    16.3%
 ====================  =====  =====================  =========  ===========  =====
 
-Run R9 routed the channels with no overflow in global routing and no
-violation left in detailed routing, so the flow sets no placement blockage
-in them.
+Run R13 routed the channels with no overflow in global routing and no
+violation left in detailed routing, in the base variant's route and again
+in the ECO's, so the flow sets no placement blockage in them.
 
 Pins are placed by interface, as in the following table. The west and east
 pins use the horizontal layers and the south pins the vertical ones. The
-placer put the 299 west pins in 58.5 um of the edge in run R9 (y 50.6 to
+placer put the 299 west pins in 58.5 um of the edge in run R13 (y 50.6 to
 109.1 um), about 0.2 um a pin. The TAP inputs, scan_en and scan_mode are
 constrained to the west part of the south edge and tdo to its east part,
 with the scan_out pins. Each scan_in and scan_out pin is moved by the scan
@@ -484,21 +486,22 @@ TIELOx1_ASAP7_75t_L     1       ties every input of the group low
 
 A group is 104 sites wide (5.6 um) and covers 1.516 um2. The flow places
 the groups after global placement, at 1% of the standard-cell area, which
-gives 67 groups of 14 cells, 938 cells and 101.6 um2 in all (run R12). The group centres are chosen
-among the placed flops, each next one the flop farthest from every centre
-chosen so far, so that every flop has a group near it, those in the
-channels between the SRAMs too. With 27,590 um2 of core outside the SRAMs
-the mean pitch is about 20 um. Every flop must lie within 20 um of a
-group's centre, which flow/check_placed.tcl checks at every stage, and on
-the final database of run R12 the farthest lies 15.3 um away. The
-outputs are open. Every spare but the flop is dont_touch, so repair and
-resizing leave them alone, and the flop has its clock tied, so it is no
-clock sink and no timing path reaches it. The groups are created after the
-scan stitch and are on no chain. Their names are ``spare_gNNN_KINDi`` (for
-example ``spare_g012_nand1``) and each group's tie net is
-``spare_gNNN_low``, so an ECO script finds them by query. The spares take
-0.92 uW of leakage at TT, against 100.3 uW for all standard cells
-(Liberty leakage of R12's base final netlist in OpenSTA, an estimate).
+gives 67 groups of 14 cells, 938 cells and 101.6 um2 in all (run R13). The
+group centres are chosen among the placed flops, each next one the flop
+farthest from every centre chosen so far, so that every flop has a group
+near it, those in the channels between the SRAMs too. With 27,590 um2 of
+core outside the SRAMs the mean pitch is about 20 um. Every flop must lie
+within 20 um of a group's centre, which flow/check_placed.tcl checks at
+every stage, and on the final database of run R13 the farthest lies 15.3
+um away. The outputs are open. Every spare but the flop is dont_touch, so
+repair and resizing leave them alone, and the flop has its clock tied, so
+it is no clock sink and no timing path reaches it. The groups are created
+after the scan stitch and are on no chain. Their names are
+``spare_gNNN_KINDi`` (for example ``spare_g012_nand1``) and each group's
+tie net is ``spare_gNNN_low``, so an ECO script finds them by query. The
+spares take 0.92 uW of leakage at TT, against 100.6 uW for all 77,085
+standard cells (Liberty leakage of run R13's hand-off netlist in OpenSTA,
+``make spare-leakage``, an estimate).
 
 
 =========================================
@@ -522,39 +525,39 @@ quadrant trees would have to be balanced against each other by hand, on
 top of the gate balance below. The lockup latches therefore follow the
 branches as built (section 8).
 
-Macro clock pins are taken off the tree before CTS and hung on the register
-tree after it, so that each macro clock leads its wrapper registers by at
-least 55 ps at FF. Each macro gets a buffer of its own beside its clock
-pin, fed from the tree net whose arrival gives that lead through a chain of
-repeaters, the first at the tap and the others at most 60 um apart. One or
-two levels above
-the leaves give only 20 to 40 ps on this tree, because a level adds about
-20 ps at FF, so the tap is chosen by arrival and lies 4 to 9 levels up. This
-covers the macro input hold of 55 ps (estimate, derated) without a chain of
-hold buffers on each of the 1,500 macro input pins. The read path keeps
-about 196 ps less the lead of hold slack (estimate), because the early
-access time is 196 ps, so the lead must stay well under 196 ps against the
-latest wrapper register too. The tap is therefore taken early enough for
-the input lead and late enough that the lead over the latest read-data
-capture register stays under 140 ps at FF. The macro's access time comes
-from a typical-only view and does not slow at SS, while the tree buffers
-do, so the leads grow by about a half from FF to SS (run R9, final
-database with extracted wires: 62.7 to 102.2 ps at FF and 87.6 to 146.8 ps
-at SS). The read paths' hold at SS is therefore checked by the flow's
-repair and by sign-off at both corners, not by the lead alone. The lead
-costs the write path its own length of setup, which the registered macro
-inputs can give (section 9.2).
+Macro clock pins are taken off the tree before CTS and hung on the
+register tree after it, so that each macro clock leads its wrapper
+registers by at least 55 ps at FF. Each macro gets a buffer of its own
+beside its clock pin, fed from the tree net whose arrival gives that lead
+through a chain of repeaters, the first at the tap and the others at most
+60 um apart. One or two levels above the leaves give only 20 to 40 ps on
+this tree, because a level adds about 20 ps at FF, so the tap is chosen by
+arrival and lies 4 to 9 levels up. This covers the macro input hold of 55
+ps (estimate, derated) without a chain of hold buffers on each of the
+1,500 macro input pins. The read path keeps about 196 ps less the lead of
+hold slack (estimate), because the early access time is 196 ps, so the
+lead must stay well under 196 ps against the latest wrapper register too.
+The tap is therefore taken early enough for the input lead and late enough
+that the lead over the latest read-data capture register stays under 140
+ps at FF. The macro's access time comes from a typical-only view and does
+not slow at SS, while the tree buffers do, so the leads grow by about a
+half from FF to SS (run R13, final database with extracted wires: 62.8 to
+102.1 ps at FF and 94.2 to 156.9 ps at SS). The read paths' hold at SS is
+therefore checked by the flow's repair and by sign-off at both corners,
+not by the lead alone. The lead costs the write path its own length of
+setup, which the registered macro inputs can give (section 9.2).
 
 The tree builder puts the clock gates on a tree of their own, which left
 the gated registers 80 to 110 ps ahead of the others at SS, so every short
 path out of an engine, the expander or the tweak unit needed hold buffers.
-After CTS each gate's clock pin is moved to the tree net whose arrival puts
-the mean arrival of its registers on the mean of the ungated registers. On
-R9's final database every gated group's mean lies within 9.2 ps of the
-ungated mean of 347.4 ps at SS. Port budgets count from the mean arrival
-over the registers at the ports, and each of those must lie within 5% of
-the period (47 ps) of it. A port register more than 30 ps from the mean is
-moved to a nearby leaf or tree net that arrives within 15 ps of the mean.
+After CTS each gate's clock pin is moved to the tree net whose arrival
+puts the mean arrival of its registers on the mean of the ungated
+registers. On R13's final database every gated group's mean lies within
+8.9 ps of the ungated mean of 349.6 ps at SS. Port budgets count from the
+mean arrival over the registers at the ports, and each of those must lie
+within 5% of the period (47 ps) of it. A port register more than 30 ps
+from the mean is moved to a nearby leaf or tree net that arrives within 15
+ps of the mean.
 
 The builder's nets are left as built. Every wire added after CTS (the
 trunk, each macro branch) is carried by repeaters of its own, at most 40
@@ -564,31 +567,48 @@ repair_clock_nets had put into the builder's upper levels spread the
 register arrivals from 45 ps to 165 ps at SS, which is why run R6 showed
 124 ps of skew.
 
+The builder ends each branch of its H-tree on up to 15 leaf buffers. Where
+these spread over 50 um or more, the input slew of the far ones exceeded
+the 60 ps budget at TT (67.6 ps in run R12). After CTS, the driver of each
+tree net whose slowest load reads over 42 ps at SS with estimated wires is
+copied onto its own input net, and each copy drives the loads on one side
+of the net's longer axis. Both halves keep the tree's depth, so arrivals
+move by a few picoseconds. The split runs ahead of the macro taps, which
+are chosen by arrival, and again after the gate and port moves and the
+lockups, which add loads. The target lies 18 ps under the budget, because
+on one net of R12 the extracted slew at TT read 16 ps more than the
+estimate at SS. On R12's placement (trial R13a) 14 nets were split, and
+the worst clk tree pin went from 67.8 ps to 34.6 ps at TT with estimated
+wires. In run R13 the split took 14 nets ahead of the macro taps and none
+after the lockups, and on the final database with extracted wires the
+worst tree pin reads 39.9 ps at TT, at the input of the tck root buffer,
+within the budget.
+
 The skew budget follows from the stage budget of section 9.1 and the port
-window. The following table gives it with the figures of run R9, after the
-tree step with estimated wires and on the final database with extracted
-wires.
+window. The following table gives it with the figures of run R9 after the
+tree step with estimated wires, which are of the release 1.0 layout, and
+of run R13 on the final database with extracted wires.
 
 ====================================  ==========  ===========  ===========
-Figure                                Budget      R9, tree     R9, final
-                                                  step
+Figure                                Budget      R9, tree     R13, final
+                                                  step (1.0)
 ====================================  ==========  ===========  ===========
 clk register arrival spread at SS     47 ps (5%)  30.3 ps      34.5 ps
-Launch after capture at SS            30 ps       13.5 ps      10.0 ps
-Port registers from their mean at SS  47 ps (5%)  13.0 ps      15.2 ps
-Macro clock lead at FF                55 ps min   64.1 ps min  62.7 ps min
-Clock tree pin slew at TT             60 ps max   57.4 ps max  55.7 ps max
+Launch after capture at SS            30 ps       13.5 ps      5.5 ps
+Port registers from their mean at SS  47 ps (5%)  13.0 ps      10.1 ps
+Macro clock lead at FF                55 ps min   64.1 ps min  62.8 ps min
+Clock tree pin slew at TT             60 ps max   57.4 ps max  39.9 ps max
 ====================================  ==========  ===========  ===========
 
 Launch after capture is the worst over the pairs of clk registers among
-the 200 worst setup paths (94 pairs at the tree step, 162 on the final
+the 200 worst setup paths (94 pairs at R9's tree step, 112 on R13's final
 database). The clock report of the flow checks the spread and the launch
 after capture at SS, the lead at FF and the slew at TT on the final
 database, and fails over any budget. Sign-off checks the port registers in
-every mode and corner (in R9 at most 15.4 ps in the 943 ps modes and 16.1
+every mode and corner (in R13 at most 11.6 ps in the 943 ps modes and 15.8
 ps in capture). The slew is judged at TT, where the sign-off's clock rule
-for the kit sets it. At SS the worst tree pin of R9 reaches 61.7 ps, at the
-input of an engine leaf buffer, and five pins are over 60 ps.
+for the kit sets it. At SS the worst tree pin of R13 reaches 50.3 ps, at
+the input of the tck root buffer, and no pin is over 60 ps.
 
 The sign-off command's clock_skew figure is a different measure and has no
 bar. It is the spread of clock arrival over the register clock pins of one
@@ -596,13 +616,15 @@ clock, each taken midway between its early and late latency, with the SRAM
 clock pins left out and the lockup latches counted at their opening edge.
 The DLLx1 lockups open on the falling edge of clk, which reaches each clk
 pin 27 to 38 ps after the rising edge at SS, because every tree buffer
-falls 2 to 4 ps more slowly than it rises, so all 56 clk lockups arrive
-later than any flop. In run R11 the figure is 53.5 ps, from
+falls 2 to 4 ps more slowly than it rises, so every clk lockup (56 in run
+R11, 24 in run R13) arrives later than any flop. In run R11, of the
+release 1.0 layout, the figure is 53.5 ps, from
 ``u_cipher.buffer_data[82]`` (309.6 ps, rising) to ``scan_lockup_69``
 (363.1 ps, falling), two pins with no timed path between them in func. The
 same measure over the 11,206 clk flops alone reads 30.3 ps, and the clock
 report reads 34.5 ps because it takes the late latency, which carries the
-5% late derate, at both ends. Run R12's ECO database reads 55.5 ps.
+5% late derate, at both ends. Run R12's ECO database reads 55.5 ps, and
+run R13's 51.3 ps.
 
 
 =========================================
@@ -650,14 +672,14 @@ the core with an equal share of the flops, west to east. It runs north
 through the western half of its strip and back south through the eastern
 half, and its scan_in and scan_out pins are moved to the south edge below
 its first and last flop. Head and tail then lie within 60% of the core
-height (106 um) of their pins, where chains cut in horizontal bands reached
-across the whole core. On R9's final database they lie at most 75.3 um
-from their pins (chain 20) and most of them within 60 um. At R9's
-placement the strip of chain 20, over the east bank's wrapper logic, had
-no flop below 94 um. Within each half the flops of one clock gate are
-visited in one run, so that a gated branch is entered and left once. The
-falling-edge TAP flops lead the chain whose strip holds the TAP, ahead of
-its tck flops.
+height (106 um) of their pins, where chains cut in horizontal bands
+reached across the whole core. On R13's final database they lie at most
+75.3 um from their pins (chain 20) and most of them within 60 um. At the
+placement of run R9, of the release 1.0 layout, the strip of chain 20,
+over the east bank's wrapper logic, had no flop below 94 um. Within each
+half the flops of one clock gate are visited in one run, so that a gated
+branch is entered and left once. The falling-edge TAP flops lead the chain
+whose strip holds the TAP, ahead of its tck flops.
 
 A lockup latch (DLLx1 behind a rising-edge flop, DHLx1 behind a falling
 one) is placed wherever a chain changes clock or top-level branch of the
@@ -723,12 +745,12 @@ S-box and wires                        717 to 740
 The clock-to-QN range is the LVT SS table at a clock slew of 40 to 80 ps
 and a load of 2.9 to 5.8 fF. At 40 ps it is 77 to 94 ps, which leaves the
 S-box and its wires 723 to 740 ps, about 730 ps. Only 717 ps are left at
-80 ps and the full load. The slew range covers R9's tree. Sign-off reads
-at most 25.3 ps at the register clock pins at TT, and the worst pin of the
-whole tree, a leaf buffer input, reaches 61.7 ps at SS (run R9, final
-database). The slew at the register clock pins at SS is not recorded. The
-skew term is the launch-after-capture figure of the skew budget (section
-6), 10.0 ps at SS on R9's final database.
+80 ps and the full load. The slew range covers R13's tree. Sign-off reads
+at most 24.8 ps at the register clock pins at TT, and the worst pin of the
+whole tree, the input of the tck root buffer, reaches 50.3 ps at SS (run
+R13, final database). The slew at the register clock pins at SS is not
+recorded. The skew term is the launch-after-capture figure of the skew
+budget (section 6), 5.5 ps at SS on R13's final database.
 
 A stage-B path runs from the engine's ``state_b`` register through
 ShiftRows, which is wiring, MixColumns, the load mux and AddRoundKey to
@@ -742,40 +764,40 @@ flow's repair and by sign-off like every other path.
 
 The stage-A endpoints were last reported apart in run P4, at placement
 with ideal clocks (+226.7 ps at SS). No figure is recorded for stage A or
-stage B alone on R9. R9's worst setup path at SS (+21.3 ps, func) runs in
-the ingress, from ``u_meta_stage.tail_q[0]`` to
-``u_ingress.record_q[0][18]``, so every path of both stages has at least
-that slack. LVT is the default flavour and SLVT is kept under 25% of the
-cells (3.2% of 75,731 cells in R9).
+stage B alone on R13. R13's worst setup path at SS (+14.2 ps, func) runs
+from the input port ``s_data_tvalid`` to ``u_ingress.data_entry0_q[59]``,
+in the ingress, so every path of both stages has at least that slack. LVT
+is the default flavour and SLVT is kept under 25% of the cells (3.1% of
+77,085 cells in R13).
 
 9.2  Macro paths
 ----------------
 
 The macro clock leads its wrapper registers by at least 55 ps at FF
-(section 6), and by 87.6 to 146.8 ps at SS on R9's final database. The
+(section 6), and by 94.2 to 156.9 ps at SS on R13's final database. The
 write path pays the largest lead and the read path gains the smallest. The
 following table gives both at SS with the derated macro figures, so all
 values are estimates. The access time carries its own 10% derate, so the
 5% late derate applies to the rest of the read path. The lead is measured
 against the wrapper's input registers, and the read-data registers are
-taken to sit at the same lead, which R9 does not record apart.
+taken to sit at the same lead, which R13 does not record apart.
 
 =====================================  ==========  ==========
 Item (ps)                              Write path  Read path
 =====================================  ==========  ==========
 Period                                 943         943
 Setup uncertainty                      -30         -30
-Macro clock lead at SS (R9)            -147        +88
+Macro clock lead at SS (R13)           -157        +94
 Capture setup (macro, SDFHx1)          -55         -25
 Macro access, derated                  \-          -240
-Remaining                              711         736
-After the 5% late derate               677         701
+Remaining                              701         742
+After the 5% late derate               668         707
 SDFHx1 clock to QN                     -100        \-
-Left for wires and buffers             577         701
+Left for wires and buffers             568         707
 =====================================  ==========  ==========
 
-Both paths keep over 570 ps for wires and buffers. The largest lead costs
-the write path 92 ps more than the planned 55 ps would.
+Both paths keep over 560 ps for wires and buffers. The largest lead costs
+the write path 102 ps more than the planned 55 ps would.
 
 9.3  Hold buffers
 -----------------
@@ -784,28 +806,28 @@ Hold buffers must stay under 8% of the cell area. The limit is shared out
 by path class as in the following table. A buffer chain takes the class of
 its ends, macro inputs first, then input ports, then scan shift (SI pins).
 The cell area is that of the standard cells without taps, fill and decaps,
-10,658 um2 on R9's final database, and the buffers are those that the
-database holds (hold-class script, run R9).
+10,793 um2 on R13's final database, and the buffers are those that the
+database holds (hold-class script, run R13).
 
 ==================  ======  ==========  =======  ==========  ======
-Class               Share   Limit at    R9       R9 area     R9
-                            R9 (um2)    buffers  (um2)       share
+Class               Share   Limit at    R13      R13 area    R13
+                            R13 (um2)   buffers  (um2)       share
 ==================  ======  ==========  =======  ==========  ======
-Macro inputs        3%      320         0        0.0         0.00%
-Input ports         1%      107         543      39.6        0.37%
-Scan shift paths    2%      213         318      23.2        0.22%
-Elsewhere           2%      213         576      42.0        0.39%
-Total               8%      853         1,437    104.8       0.98%
+Macro inputs        3%      324         0        0.0         0.00%
+Input ports         1%      108         691      50.4        0.47%
+Scan shift paths    2%      216         536      39.1        0.36%
+Elsewhere           2%      216         608      44.3        0.41%
+Total               8%      863         1,835    133.8       1.24%
 ==================  ======  ==========  =======  ==========  ======
 
 Run R6 held 3.05% in all. The shares were first set at the first
 synthesis's 9,253 um2 (740 um2 for the 8%).
 
-Without the macro clock lead, each of the 1,500 macro input pins would need
-about five hold buffers. At 0.058 um2 for HB1xp67 that is 1,500 x 5 x 0.058
-= 435 um2, or 4.7% of the first synthesis's cell area and 4.1% of R9's,
-well over the 3% of the macro class. With the lead of section 6 R9 has no
-hold buffer at a macro input.
+Without the macro clock lead, each of the 1,500 macro input pins would
+need about five hold buffers. At 0.058 um2 for HB1xp67 that is 1,500 x 5 x
+0.058 = 435 um2, or 4.7% of the first synthesis's cell area and 4.0% of
+R13's, well over the 3% of the macro class. With the lead of section 6 R13
+has no hold buffer at a macro input.
 
 9.4  IR drop
 ------------
@@ -817,10 +839,10 @@ sign-off checks. Each macro counts 2.5 mW, as if it were accessed in each
 cycle, which MBIST does, so the ten macros count 25 mW (estimate). The
 macros' Liberty views give about 3.0 mW each on the workload run (29.8 mW
 for the ten), and sign-off adds the 2.5 mW of each macro on top, so the
-macros count 54.8 mW of the 98.9 mW in the drop (run R9), which is on the
+macros count 54.8 mW of the 99.0 mW in the drop (run R13), which is on the
 safe side. The limit covers the drop inside the slice, from its bumps to
-the cell rails. R9's drop is 1.13% on VDD (7.9 mV) and 1.07% on VSS
-(7.5 mV), under half of the limit (estimate).
+the cell rails. R13's drop is 1.13% on VDD (7.9 mV) and 1.07% on VSS (7.5
+mV), under half of the limit (estimate).
 
 9.5  Ports
 ----------
@@ -895,5 +917,44 @@ On run R12's ECO database the same comparison reads +6.8 ps flat against
 in shift. The endpoint is ``u_mbist.u_run_sync.sample``, the first stage
 of the MBIST run synchronizer, whose data is launched on ``tck``. The
 ``tck`` port net loses its wire in the flat view, its launch moves earlier
-and the endpoint loses 14.6 ps, more than the margin covers. This is open
-(signoff/pending, flat-top).
+and the endpoint loses 14.6 ps, more than the margin covers.
+
+Every path launched on ``tck`` and captured on ``clk`` loses the same
+launch wire in the flat view, while paths inside one clock lose it at
+both ends. The ECO therefore repairs hold from ``tck`` to ``clk`` with 15
+ps of uncertainty on top of the SDC's 8 ps. In the ECO's SDC, where both
+clocks are timed together, two endpoints have such a path: the run
+synchronizer and the scan input of ``u_data_stage.u_bank0_lo.rdata[13]``.
+On R12's base database (trial R13b) the repair left the synchronizer at
++13.0 ps under the 23 ps, which is +28.0 ps against the SDC's 8 ps.
+
+Run R13 repeated the comparison on its own ECO database, from the hand-off
+netlist and SPEF, with the results of the following table.
+
+======  =====  ===========  ===========
+Corner  Mode   Hold, slice  Hold, flat
+======  =====  ===========  ===========
+FF      func   +7.8 ps      +5.4 ps
+FF      shift  +7.8 ps      +6.8 ps
+SS      func   +17.0 ps     +17.0 ps
+SS      shift  +26.4 ps     +26.4 ps
+======  =====  ===========  ===========
+
+``make flat-top`` passed on R13. The worst flat hold is +5.4 ps (FF,
+func). In shift at FF the worst flat endpoint is now
+``u_ingress.data_entry0_q[77]`` (+6.8 ps flat against +11.0 ps alone).
+
+9.7  Slew after the ECO
+-----------------------
+
+The ECO routes every signal net anew, and in run R12 that took three
+high-fanout nets from 308 to 318 ps of slew on the base's wires to 337.5
+ps at SS, over the 320 ps limit. Ahead of its repair the ECO therefore
+reads the base's extracted slew, and each net whose slowest load lies
+within 15% of the limit (272 ps) gets a copy of its driving buffer, on the
+same input, for the half of its loads farther from the driver. The copy is
+a new cell, so the frozen placement and sizes stay as they are. Trial R13b
+split seven nets on R12's base database, among them the three of R12. In
+run R13 the ECO split seven nets on its own base database, and sign-off
+reads a worst slew of 282.7 ps at SS and 284.0 ps at FF against the 320 ps
+limit, so the electrical check passed.

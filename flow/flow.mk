@@ -150,6 +150,13 @@ handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
 	python3 scripts/handoff_views.py lef $(HANDOFF_DIR)/oeiras_xsf.lef $(HANDOFF_DIR)/oeiras_xsf.v
 	python3 scripts/handoff_views.py arcs $(HANDOFF_DIR) $(HANDOFF_DIR)/arcs.rst --corners slow typical fast
 
+# Leakage of the spare cells against all standard cells at TT, from the
+# hand-off netlist
+.PHONY: spare-leakage
+spare-leakage:
+	SPARE_NETLIST=$(HANDOFF_DIR)/oeiras_xsf.v FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -exit scripts/spare_leakage.tcl
+
 # Floorplan picture of a database: outlines, rows, cells, macros and mesh
 .PHONY: layout-png
 LAYOUT_DB    ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/6_final.odb

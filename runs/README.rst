@@ -44,6 +44,10 @@ R11f  Flat top, R11        8e2ad2c     \-        \-        -1.6      \-        \
 R12a  Access points, R10   ec6203d     \-        \-        \-        \-        \-          \-    \-            r12_eco.rst
 R12   Base with spares     749b206     +16.9     0         +0.4      0         0           56.1  21,352        r12_eco.rst
 R12e  ECO and sign-off     34753fa     +14.0     0         +7.2      \-        0           56.2  21,372        r12_eco.rst
+R13a  Tree step, R12        cfff2f1     \-        \-        \-        \-        \-          \-    \-            r13_release.rst
+R13b  ECO repair, R12      cfff2f1     +16.9     0         +8.0      \-        \-          \-    \-            r13_release.rst
+R13   Base, release 1.1    2c05562     +12.6     0         +0.5      0         0           \-    \-            r13_release.rst
+R13e  ECO and sign-off     2c05562     +14.2     0         +7.8      \-        0           56.2  21,370        r13_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
@@ -66,3 +70,8 @@ sign-off's of the ECO database (setup at SS, hold at FF); Util is the
 routed utilization with the spare cells, and Area the cells, taps and
 SRAMs of the final database from flow/check_placed.tcl. R12 ran synthesis
 to placement at cbb8a79.
+R13a and R13b ran parts of the flow on R12's databases. For R13b WNS and
+Hold WNS are the ECO's own figures after its repair on the base's wires.
+R13 is the run of release 1.1 (release_1_1.rst), one make signoff from a
+fresh clone. Its rows follow R12's: R13 gives the ECO's figures before the
+repair, R13e the sign-off's of the ECO database.

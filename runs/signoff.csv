@@ -16,3 +16,20 @@ oeiras_xsf,setup_slack_ns,0.021321
 oeiras_xsf,synth_cells,76211
 oeiras_xsf,timed_endpoints,133368
 oeiras_xsf,wire_length_um,549082
+oeiras_xsf-eco,bench_engines,2
+oeiras_xsf-eco,bench_sector_cycles,1850
+oeiras_xsf-eco,cell_area_um2,10793.4
+oeiras_xsf-eco,core_area_um2,38028.4
+oeiras_xsf-eco,die_area_um2,39976.3
+oeiras_xsf-eco,die_aspect,1.2
+oeiras_xsf-eco,excepted_endpoints,7832
+oeiras_xsf-eco,exceptions,27
+oeiras_xsf-eco,hold_slack_ns,0.00778
+oeiras_xsf-eco,max_delays_ns,13.943
+oeiras_xsf-eco,period_ns,0.943
+oeiras_xsf-eco,power_mw,98.9917
+oeiras_xsf-eco,sector_cycles_at_three_engines,1233.33
+oeiras_xsf-eco,setup_slack_ns,0.014156
+oeiras_xsf-eco,synth_cells,76211
+oeiras_xsf-eco,timed_endpoints,133208
+oeiras_xsf-eco,wire_length_um,548453
