@@ -346,17 +346,18 @@ the misses left in release 1.0, are given in the following table.
 |      |                                          |          |                                      |                                | other 0.40%, macro 0), |
 |      |                                          |          |                                      |                                | every class within its |
 |      |                                          |          |                                      |                                | share (R11: 0.98%).    |
-|      |                                          |          |                                      |                                | R13: 1.24% (port       |
-|      |                                          |          |                                      |                                | 0.47%, scan 0.36%,     |
-|      |                                          |          |                                      |                                | other 0.41%, macro 0)  |
+|      |                                          |          |                                      |                                | R13 and R14: 1.24%     |
+|      |                                          |          |                                      |                                | (port 0.47%, scan      |
+|      |                                          |          |                                      |                                | 0.36%, other 0.41%,    |
+|      |                                          |          |                                      |                                | macro 0)               |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E5   | The slice had no spare cells, so any fix | Serious  | flow/spare_cells.tcl places 67       | flow/check_placed.tcl (groups  | R12: 67 groups, every  |
 |      | after tape-out needed new base layers.   |          | groups of 14 cells (1% of the        | complete, inputs tied, outputs | flop within 15.3 um of |
 |      |                                          |          | standard-cell area) after global     | open, every flop within 20 um  | one, 56.2% routed with |
-|      |                                          |          | placement, at flops chosen in        | of a group, utilization with   | spares. R13: the same, |
-|      |                                          |          | farthest-point order, inputs tied    | spares), every sign-off check  | and every sign-off     |
-|      |                                          |          | low, outputs open, dont_touch but    | of the eco variant             | check passes with them |
-|      |                                          |          | for the flop, off the chains, named  |                                |                        |
+|      |                                          |          | placement, at flops chosen in        | of a group, utilization with   | spares. R13 and R14:   |
+|      |                                          |          | farthest-point order, inputs tied    | spares), every sign-off check  | the same, and every    |
+|      |                                          |          | low, outputs open, dont_touch but    | of the eco variant             | sign-off check passes  |
+|      |                                          |          | for the flop, off the chains, named  |                                | with them              |
 |      |                                          |          | by group (Oeiras-XSF Specification,  |                                |                        |
 |      |                                          |          | section 5).                          |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
@@ -368,14 +369,21 @@ the misses left in release 1.0, are given in the following table.
 |      |                                          |          | start state, 23 on xsf_meta_stage    |                                | command reads 26 of 30 |
 |      |                                          |          | under a proved ingress write rule,   |                                | and 20 of 20 as        |
 |      |                                          |          | 20 on xsf_ingress and 14 on the      |                                | before. R13: the proof |
-|      |                                          |          | whole slice by k-induction with      |                                | of 18 (abc pdr) did    |
-|      |                                          |          | lemmas), and fails on a control      |                                | not converge in 19     |
-|      |                                          |          | mutant of the same statement (of     |                                | minutes on the same    |
-|      |                                          |          | line 821 for 20) that changes a      |                                | model and was stopped, |
-|      |                                          |          | port. The command's own proofs of    |                                | so it is open; each    |
-|      |                                          |          | the four stopped at their frame      |                                | proof now fails after  |
-|      |                                          |          | limit, so they stay survivors in its |                                | 30 minutes             |
-|      |                                          |          | report.                              |                                |                        |
+|      |                                          |          | whole slice; 18, 20 and 14 by        |                                | of 18 (abc pdr) did    |
+|      |                                          |          | k-induction with lemmas), and fails  |                                | not converge in 19     |
+|      |                                          |          | on a control mutant of the same      |                                | minutes on the same    |
+|      |                                          |          | statement (of line 821 for 20) that  |                                | model and was stopped; |
+|      |                                          |          | changes a port. The command's own    |                                | each proof now fails   |
+|      |                                          |          | proofs of the four stopped at their  |                                | after 30 minutes. The  |
+|      |                                          |          | frame limit, so they stay survivors  |                                | proof of 18 was        |
+|      |                                          |          | in its report.                       |                                | rewritten for          |
+|      |                                          |          |                                      |                                | k-induction with       |
+|      |                                          |          |                                      |                                | lemmas on the settle   |
+|      |                                          |          |                                      |                                | counter (51eaaa6).     |
+|      |                                          |          |                                      |                                | R14: ten tasks as      |
+|      |                                          |          |                                      |                                | expected, 18 proved in |
+|      |                                          |          |                                      |                                | 7 s, the longest (14)  |
+|      |                                          |          |                                      |                                | in 19 min 29 s         |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | E7   | The rtl row named only unmatched points, | Minor    | The pending row states what the      | signoff/pending, sign-off rtl  | R12: the points file   |
 |      | while the check's points file also reads |          | points file says.                    | check                          | equals R11's line for  |

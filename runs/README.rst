@@ -48,6 +48,8 @@ R13a  Tree step, R12        cfff2f1     \-        \-        \-        \-        
 R13b  ECO repair, R12      cfff2f1     +16.9     0         +8.0      \-        \-          \-    \-            r13_release.rst
 R13   Base, release 1.1    2c05562     +12.6     0         +0.5      0         0           \-    \-            r13_release.rst
 R13e  ECO and sign-off     2c05562     +14.2     0         +7.8      \-        0           56.2  21,370        r13_release.rst
+R14   Base, release 1.1    51eaaa6     +12.6     0         +0.5      0         0           \-    \-            r14_release.rst
+R14e  ECO and sign-off     51eaaa6     +14.2     0         +7.8      \-        0           56.2  21,370        r14_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
@@ -72,6 +74,9 @@ SRAMs of the final database from flow/check_placed.tcl. R12 ran synthesis
 to placement at cbb8a79.
 R13a and R13b ran parts of the flow on R12's databases. For R13b WNS and
 Hold WNS are the ECO's own figures after its repair on the base's wires.
-R13 is the run of release 1.1 (release_1_1.rst), one make signoff from a
-fresh clone. Its rows follow R12's: R13 gives the ECO's figures before the
+R13 is the first run of release 1.1 (release_1_1.rst), one make signoff
+from a fresh clone of 2c05562. Its rows follow R12's: R13 gives the ECO's figures before the
 repair, R13e the sign-off's of the ECO database.
+R14 is the run of release 1.1 at 51eaaa6 (release_1_1.rst), one make
+signoff from a fresh clone. Its stage databases and hand-off views have the
+same hashes as R13's, so its figures are R13's.

@@ -12,8 +12,8 @@ ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 
 ![Routed slice](runs/routed.png)
 
-The picture shows the routed slice of run R13, the release run of 1.1
-(ECO variant): the die and core outlines, the three data banks in the
+The picture shows the routed slice of run R13 (ECO variant), whose
+database the release run of 1.1, R14, rebuilt with the same hash: the die and core outlines, the three data banks in the
 south row and the metadata, key and egress macros in the north row, the
 standard cells in the corridor between them, and the M8 and M9 supply mesh
 (signal wires left out). It is drawn by `make layout-png`.
@@ -25,19 +25,19 @@ Release 1.0 is commit a6953f5 (run R11,
 out that commit in a fresh clone and running `make signoff FLOW_CORES=10`,
 which there signs off the base variant.
 
-Release 1.1 is commit 74a1234 (run R13,
+Release 1.1 is commit 51eaaa6 (run R14,
 [runs/release_1_1.rst](runs/release_1_1.rst) and
-[runs/r13_release.rst](runs/r13_release.rst)). R13 ran one `make signoff
-FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh clone of 2c05562 with an
-empty build folder. Its sign-off of the eco variant read SIGNOFF FAIL with
-one check failed, rebuilt, because four committed hand-off views (three
-Liberty models and the chain definition) were still R12's. 74a1234 commits
-them from R13's build and changes nothing else that the flow reads (the
-commit after it adds the release's records and documents and a make
-target for the spare cells' leakage), and
-`signoff run --release` then ran on R13's build with them and read
-**SIGNOFF PASS** (31 passed, antenna, levels and faults not applicable).
-The figures below are R13's.
+[runs/r14_release.rst](runs/r14_release.rst)). R14 ran one `make signoff
+FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh clone of 51eaaa6 with an
+empty build folder: **SIGNOFF PASS** (30 passed; antenna, levels, faults
+and record not applicable), every own script passing, exit 0 after 4 h 24
+min. `signoff run --release` on the same build then read
+**SIGNOFF PASS** (31 passed; antenna, levels and faults not applicable). Release 1.1 was first named at 74a1234, built by
+run R13 ([runs/r13_release.rst](runs/r13_release.rst)), whose own sign-off
+failed on four views it rebuilt and whose proof of mutant 18 did not
+converge. R14's stage databases and hand-off views have the same hashes as
+R13's, so the figures below are both runs'; they are named R13 where R13's
+record gives them.
 
 Changed since release 1.0:
 
@@ -58,7 +58,8 @@ Changed since release 1.0:
   branch delay into account (specification section 6). The chains now
   carry 50 lockup latches in place of 82.
 - Mutants 14, 18, 20 and 23: own proofs that they reach no port, each seen
-  to fail on a control mutant (`make formal`, tests/formal).
+  to fail on a control mutant (`make formal`, tests/formal); the proof of
+  18 is k-induction with lemmas since 51eaaa6.
 - The command's clock_skew figure is explained (specification section 6),
   and flow/floorplan.tcl reads the SRAM sizes from their masters.
 
@@ -66,10 +67,11 @@ Changed since release 1.0:
 
 The figures are those of R13's ECO database and its sign-off, from the
 sign-off command and the project's own scripts of the same run, unless a
-row names another run. Figures that rest on the typical-only SRAM views
+row names another run. R14 rebuilt the same database and its checks gave
+the same figures. Figures that rest on the typical-only SRAM views
 are estimates.
 
-| Target | Specification | Measured (R13 unless named) | State |
+| Target | Specification | Measured (R13 and R14 unless named) | State |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.2 ps (func, bist and jtag at SS), shift +613.3 ps, capture +295.4 ps | met |
 | Hold at every corner | no violation | worst +7.8 ps at FF, +14.2 ps at TT, +17.0 ps at SS | met |
@@ -94,40 +96,35 @@ are estimates.
 | Equivalence, netlist against RTL | proved | equiv and rtl pass | met |
 | Testbench on RTL and netlists | every run passes | bench (16 items) and gatesim (24 items) pass | met |
 | Coverage | 90% of lines and branches | 99.2% and 99.2% | met |
-| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the survivors reach no port: 14, 20 and 23 proved again in R13, 18 undecided in R13 (proved in R12) | met by the command; one own proof open |
+| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the survivors reach no port: all four proved and all controls failed in R14 (18 in 7 s by k-induction; undecided in R13 under abc pdr) | met |
 | BIST on the final netlist | all ten pass through the TAP | passes (gatesim) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff; committed views equal R13's (rebuilt, 11 of 11, after 74a1234) | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff; committed views equal R14's rebuilt ones (rebuilt, 11 of 11, in R14's make signoff) | met |
 
 ## What is closed and what is open
 
+Figures from R14 at commit 51eaaa6 unless named.
+
 Closed: everything of release 1.0 (README of a6953f5) and every item of
-release 1.1 but the own proof of mutant 18: the spare cells, the
-flat-timing measurement and the hold margin (flat timing now passes in
-shift too), the cause of DRT-1231, an ECO stage that routes with 0
-violations and keeps the frozen kinds, the slew after the ECO's route, the
-clock-tree pin slew, the clock_skew analysis and the SRAM sizes read from
-their masters. The rtl check, open since run R10 for the scan lockup
-latches, passes on R13's database with 50 lockups; which lockups broke it
-before was not found. signoff/pending holds one row, the own proof below,
-and none of the sign-off command's.
+release 1.1: the spare cells, the flat-timing measurement and the hold
+margin (flat timing passes in func and shift), the cause of DRT-1231, an
+ECO stage that routes with 0 violations and keeps the frozen kinds, the
+slew after the ECO's route, the clock-tree pin slew, the clock_skew
+analysis, the SRAM sizes read from their masters, the own proofs of the
+four surviving mutants (mutant 18 by k-induction since 51eaaa6, 7 s in
+R14), and one `make signoff` from a fresh clone of the release commit
+with SIGNOFF PASS. The rtl check, open since run R10 for the scan lockup
+latches, passes with 50 lockups since R13; which lockups broke it before
+was not found. signoff/pending is empty.
 
 Open:
 
-- The release run's own `make signoff` read SIGNOFF FAIL on rebuilt,
-  because the Liberty models and the chain definition that R13 rebuilt
-  differed from the committed ones, and the chain definition had not been
-  foreseen on the pending list. SIGNOFF PASS comes from `signoff run
-  --release` on R13's build with 74a1234's views. `make signoff` from a
-  fresh clone of 74a1234 has not been run.
-- The own proof of mutant 18 (tests/formal/mbist_settle, abc pdr) passed
-  in 18 s in R12 but had not converged after 19 minutes in R13 on the same
-  model, and was stopped by hand, so make formal, and with it make
-  signoff, failed there. Each proof now stops at 30 minutes and then fails.
-  A proof that converges every time is still to be written
-  (runs/r13_release.rst).
-- The ECO's own route takes 1 h 15 min at ten threads, because the
-  incremental route stopped on DRT-1231 (runs/r12_eco.rst).
+- The ECO's own route takes 1 h 08 min at ten threads (R14; 1 h 15 min in
+  R13), because the incremental route stopped on DRT-1231
+  (runs/r12_eco.rst) and every signal net is routed again on its guides.
 - The plan's own clock trunk with quadrant branches is not built.
+- The format_reset mutant proof took 19 min 29 s in R14 (14 min 55 s in
+  R13) against its limit of 30 minutes; reaching the limit would fail make
+  formal and make signoff.
 
 ## Using the repository
 
@@ -157,7 +154,7 @@ the route of the signal nets on their guides), `make handoff` (the views
 below), `make spare-leakage` (the spare cells' leakage at TT), `make
 handoff-sdc-check`, `make flat-top` (the slice in a one-instance top,
 against the slice alone, at FF and SS in func and shift), `make formal`
-(the proofs of tests/formal, about 23 minutes at four cores), `make
+(the proofs of tests/formal, one after another, 26 minutes in R14), `make
 layout-png` and `make signoff` (the whole rebuild with the ECO, the
 hand-off views, the sign-off command with every group on the eco variant,
 and the project's own scripts through `make signoff-scripts`;
