@@ -30,19 +30,61 @@ BENCH_FILES := tb/xsf_tb_ref.sv tb/oeiras_xsf_tb.sv
 BENCH_DIR   := $(BUILD)/bench
 BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' '~')
 
-$(BENCH_DIR)/oeiras_xsf_tb: $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES)
+# Build and run: folder, runs, then the RTL and bench files
+define verilate
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module oeiras_xsf_tb -Mdir $(BENCH_DIR) -o oeiras_xsf_tb \
-	  $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES) > $(BENCH_DIR).build.log 2>&1
+	  --top-module oeiras_xsf_tb -Mdir $(1) -o oeiras_xsf_tb $(2) > $(1).build.log 2>&1
+endef
 
-bench: $(BENCH_DIR)/oeiras_xsf_tb
-	@fail=0; for run in $(BENCH_RUNS); do \
+define run_bench
+	@fail=0; for run in $(2); do \
 	  args=$$(echo $$run | tr '~' ' '); \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '~=' '_.').log; \
-	  $(BENCH_DIR)/oeiras_xsf_tb $$args +period_ns=0.943 > $$log 2>&1; \
+	  log=$(1)/$$(echo $$run | tr -d '+' | tr '~=' '_.').log; \
+	  $(1)/oeiras_xsf_tb $$args +period_ns=0.943 > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$args"; else echo "FAIL  $$args: $$last"; fail=1; fi; \
 	done; exit $$fail
+endef
+
+$(BENCH_DIR)/oeiras_xsf_tb: $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES)
+	$(call verilate,$(BENCH_DIR),$(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES))
+
+bench: $(BENCH_DIR)/oeiras_xsf_tb
+	$(call run_bench,$(BENCH_DIR),$(BENCH_RUNS))
+
+# ----------------------------------------------------------------------------
+# Revision 1: RTL and testbench patched in a copy
+# ----------------------------------------------------------------------------
+
+# The RTL and testbench of releases 1.0 and 1.1 stay frozen. Revision 1 is
+# eco/rtl.patch and eco/tb.patch on copies under build/metal, which
+# eco/design.json names.
+METAL_SRC         := $(BUILD)/metal
+METAL_RTL_FILES   := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
+METAL_BENCH_FILES := $(patsubst tb/%,$(METAL_SRC)/tb/%,$(BENCH_FILES))
+METAL_PATCHED     := $(METAL_SRC)/patched
+METAL_BENCH_DIR   := $(METAL_SRC)/bench
+METAL_BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('eco/design.json'))['bench']['plusargs']))" | tr ' ' '~')
+
+$(METAL_PATCHED): $(RTL_FILES) $(BENCH_FILES) $(MODELS) $(CELLS) eco/rtl.patch eco/tb.patch
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	patch -s -p1 -d $(METAL_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(METAL_SRC) < eco/tb.patch
+	$(PYTHON) doc/tap_map.py --check --rtl $(METAL_SRC)/rtl --rtl-revision 1
+	touch $@
+
+$(METAL_BENCH_DIR)/oeiras_xsf_tb: $(METAL_PATCHED)
+	$(call verilate,$(METAL_BENCH_DIR),$(METAL_RTL_FILES) $(MODELS) $(CELLS) $(METAL_BENCH_FILES))
+
+# Every run of eco/design.json, or those of METAL_RUNS
+.PHONY: metal-src metal-bench
+METAL_RUNS ?= $(METAL_BENCH_RUNS)
+metal-src: $(METAL_PATCHED)
+
+metal-bench: $(METAL_BENCH_DIR)/oeiras_xsf_tb
+	$(call run_bench,$(METAL_BENCH_DIR),$(METAL_RUNS))
 
 FOURSTATE_DIR := $(BUILD)/fourstate
 
@@ -102,7 +144,8 @@ ci:
 	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) check-placed
 	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB) --out build/signoff/ci_early
-	@echo "ci: model, fourstate, function checks, placed design and early sign-off passed"
+	$(MAKE) metal-bench METAL_RUNS="+test=revision +test=tap"
+	@echo "ci: model, fourstate, function checks, placed design, early sign-off and revision 1 bench passed"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final layout
@@ -112,11 +155,12 @@ FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 
 # Every step after the flow runs, and the target fails at the end if any of
 # them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv. The ECO
-# variant has a configuration of its own, with its frozen table and target.
+# variants have configurations of their own, with their frozen tables and
+# targets.
 SIGNOFF_ARGS   ?=
-SIGNOFF_CONFIG  = signoff/oeiras_xsf$(if $(filter eco,$(SIGNOFF_VARIANT)),_eco).toml
+SIGNOFF_CONFIG  = signoff/oeiras_xsf$(if $(filter-out base,$(SIGNOFF_VARIANT)),_$(SIGNOFF_VARIANT)).toml
 signoff:
-	$(MAKE) $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
+	$(MAKE) $(VARIANT_STAGE)
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf $(SIGNOFF_ARGS) || status=1; \
@@ -141,7 +185,8 @@ signoff-scripts:
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb SCAN_CHAINS=$(FINAL_RESULTS)/scan_chains_cts.txt \
 	  SCAN_DEFINITION=$(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt || status=1; \
-	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final || status=1; \
+	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final \
+	  SPARES_USED=$(wildcard $(FINAL_RESULTS)/spares_used.txt) || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
 	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	$(MAKE) flat-top || status=1; \

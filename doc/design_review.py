@@ -272,6 +272,33 @@ RELEASE_ROWS = [
      'R13: 7 nets split, worst slew 282.7 ps at SS and 284.0 ps at FF, electrical and frozen pass'),
 ]
 
+REVISION_ROWS = [
+    ('V1',
+     'Revision 1, format 0 of 512 + 8 bytes interleaved, slot 3 with valid 0 and encrypt 1, one 520-byte packet on slot 3: the new row says ciphertext with the protection information in clear, the unloaded-slot row says S + M zero bytes, and the table does not say which wins.',
+     'Minor',
+     'Interface section 5 now says that an unloaded slot or an undefined format gives its own row whatever the encrypt flag. The RTL already did so (520 zero bytes, error 1, as in revision 0).',
+     'revision (unloaded slot with the flag set, an undefined format and the reserved size code with the flag set)',
+     'pass on the patched RTL (make metal-bench)'),
+    ('V2',
+     'Revision 0, the same misconfigured slot, a 620-byte packet: sector 1 is partial and flagged, which the row text "the same output with error 0" contradicts.',
+     'Minor',
+     'The row now reads "no error from this cause" for revision 0.',
+     'revision (partial last sector with the flag set and clear)',
+     'pass on the patched RTL (make metal-bench)'),
+    ('V3',
+     "The IDCODE field table gave the version reset as 4'h1 only, and named releases where the rest of the document names revisions.",
+     'Minor',
+     "doc/tap_map.py gives the field as 4'h1 in revision 1 and 4'h0 in revision 0, and section 5 maps revisions to releases.",
+     'make ci (doc/tap_map.py --check) and make metal-src (--rtl-revision 1 on the patched copy)',
+     'pass'),
+    ('V4',
+     'A configuration packet that rewrites the slot flags or the format while earlier sectors wait in the egress: a sector leaves the cipher only once m_data has taken it, so its first m_data beat, which carries the flag, always leaves before the rewrite is applied. The case shows stream order only.',
+     'Minor',
+     'None needed, since section 4.3 allows it. The descriptor carries the flag from the packet start in any case.',
+     'revision (rewrites behind sectors held at m_data and at m_meta)',
+     'pass on the patched RTL (make metal-bench)'),
+]
+
 HEAD   = ("ID", "Failing case", "Severity", "Fix", "Covered by", "Result")
 WIDTHS = [4, 40, 8, 36, 30, 22]
 
@@ -333,8 +360,10 @@ it, and its result. Rows R1 to R12 are the findings on the first plan,
 rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
-layout, and rows E1 to E11 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
-Oeiras-XSF Specification.
+layout, and rows E1 to E11 (section 3) the items of release 1.1. Rows V1
+to V4 (section 4) are the findings of the review of revision 1. The
+current rules are those of the Oeiras-XSF Interface and the Oeiras-XSF
+Specification.
 
 
 =========================================
@@ -375,7 +404,27 @@ print(grid(RELEASE_ROWS))
 print("""
 
 =========================================
-4  Runs
+4  Revision 1
+=========================================
+
+Revision 1 (release 1.2) flags encrypt metadata with 8-byte metadata and
+reads version 1 in IDCODE. Its RTL patch and the interface sections were
+worked through cases of configuration changes between a sector's start and
+its last output beat, an unloaded slot and an undefined format with the
+flag set, both layouts, every metadata size, interleaved and separated
+input, multi-sector packets, combined error causes, resets and memory BIST.
+No case broke the patch. A lockstep testbench of the review (not kept in
+the repository) ran revisions 0 and 1 side by
+side on 17 seeds (31,615 sectors, 7,180 of them with the flag set and
+8-byte metadata) with equal outputs except the flag, and caught each of
+four mutants of the patch. The findings on the specification are given in
+the following table.
+""")
+print(grid(REVISION_ROWS))
+print("""
+
+=========================================
+5  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is

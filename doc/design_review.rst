@@ -14,8 +14,10 @@ it, and its result. Rows R1 to R12 are the findings on the first plan,
 rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
-layout, and rows E1 to E11 (section 3) the items of release 1.1. The current rules are those of the Oeiras-XSF Interface and the
-Oeiras-XSF Specification.
+layout, and rows E1 to E11 (section 3) the items of release 1.1. Rows V1
+to V4 (section 4) are the findings of the review of revision 1. The
+current rules are those of the Oeiras-XSF Interface and the Oeiras-XSF
+Specification.
 
 
 =========================================
@@ -423,7 +425,56 @@ the misses left in release 1.0, are given in the following table.
 
 
 =========================================
-4  Runs
+4  Revision 1
+=========================================
+
+Revision 1 (release 1.2) flags encrypt metadata with 8-byte metadata and
+reads version 1 in IDCODE. Its RTL patch and the interface sections were
+worked through cases of configuration changes between a sector's start and
+its last output beat, an unloaded slot and an undefined format with the
+flag set, both layouts, every metadata size, interleaved and separated
+input, multi-sector packets, combined error causes, resets and memory BIST.
+No case broke the patch. A lockstep testbench of the review (not kept in
+the repository) ran revisions 0 and 1 side by
+side on 17 seeds (31,615 sectors, 7,180 of them with the flag set and
+8-byte metadata) with equal outputs except the flag, and caught each of
+four mutants of the patch. The findings on the specification are given in
+the following table.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
++======+==========================================+==========+======================================+================================+========================+
+| V1   | Revision 1, format 0 of 512 + 8 bytes    | Minor    | Interface section 5 now says that an | revision (unloaded slot with   | pass on the patched    |
+|      | interleaved, slot 3 with valid 0 and     |          | unloaded slot or an undefined format | the flag set, an undefined     | RTL (make metal-bench) |
+|      | encrypt 1, one 520-byte packet on slot   |          | gives its own row whatever the       | format and the reserved size   |                        |
+|      | 3: the new row says ciphertext with the  |          | encrypt flag. The RTL already did so | code with the flag set)        |                        |
+|      | protection information in clear, the     |          | (520 zero bytes, error 1, as in      |                                |                        |
+|      | unloaded-slot row says S + M zero bytes, |          | revision 0).                         |                                |                        |
+|      | and the table does not say which wins.   |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| V2   | Revision 0, the same misconfigured slot, | Minor    | The row now reads "no error from     | revision (partial last sector  | pass on the patched    |
+|      | a 620-byte packet: sector 1 is partial   |          | this cause" for revision 0.          | with the flag set and clear)   | RTL (make metal-bench) |
+|      | and flagged, which the row text "the     |          |                                      |                                |                        |
+|      | same output with error 0" contradicts.   |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| V3   | The IDCODE field table gave the version  | Minor    | doc/tap_map.py gives the field as    | make ci (doc/tap_map.py        | pass                   |
+|      | reset as 4'h1 only, and named releases   |          | 4'h1 in revision 1 and 4'h0 in       | --check) and make metal-src    |                        |
+|      | where the rest of the document names     |          | revision 0, and section 5 maps       | (--rtl-revision 1 on the       |                        |
+|      | revisions.                               |          | revisions to releases.               | patched copy)                  |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| V4   | A configuration packet that rewrites the | Minor    | None needed, since section 4.3       | revision (rewrites behind      | pass on the patched    |
+|      | slot flags or the format while earlier   |          | allows it. The descriptor carries    | sectors held at m_data and at  | RTL (make metal-bench) |
+|      | sectors wait in the egress: a sector     |          | the flag from the packet start in    | m_meta)                        |                        |
+|      | leaves the cipher only once m_data has   |          | any case.                            |                                |                        |
+|      | taken it, so its first m_data beat,      |          |                                      |                                |                        |
+|      | which carries the flag, always leaves    |          |                                      |                                |                        |
+|      | before the rewrite is applied. The case  |          |                                      |                                |                        |
+|      | shows stream order only.                 |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+
+
+=========================================
+5  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is

@@ -319,7 +319,8 @@ Bits       Field              Meaning
                               (the entry is written invalid)
 [12]       Output layout      0 interleaved, 1 separated
 [16]       Slot valid         The slot holds keys
-[17]       Encrypt metadata   Encrypt metadata of 16 or 64 bytes
+[17]       Encrypt metadata   Encrypt metadata of 16 or 64 bytes (with 8
+                              bytes, see section 5)
 =========  =================  ================================================
 
 All other bits of beat 0 are reserved, must be written 0 and are ignored.
@@ -412,11 +413,25 @@ Undefined format            Data packet discarded, and its s_meta packet too if
                             tuser[73] = 1. One m_data beat leaves instead,
                             with tdata 0, tkeep 16'hFFFF, tlast 1 and tuser
                             {1, format, slot, LBA}. No m_meta packet.
+Encrypt metadata with       Revision 1: ciphertext of section 3 with the 8
+8-byte metadata             bytes of protection information in clear, as in
+                            the normal case, error 1. Revision 0: no error
+                            from this cause.
 Malformed configuration     No output (section 4.3)
 ==========================  ==================================================
 
 A sector leaves only after its data and metadata have fully arrived, so the
 error flag on its first beat is final.
+
+Every case is judged on the format entry and slot flags that the sector's
+packet started with (section 4.3), never on the tables' entries when the
+sector leaves. An unloaded slot or an undefined format gives the output of
+its own row whatever the slot's encrypt flag.
+
+Revision 0 is the slice of releases 1.0 and 1.1, and revision 1 that of
+release 1.2. They differ only in the row for encrypt metadata with 8-byte
+metadata and in the version field of IDCODE (section 7.1), which tells them
+apart.
 
 
 =========================================
@@ -477,12 +492,15 @@ BYPASS          4'b1111  1       One-bit bypass
 ==============  =======  ======  ==============================================
 
 The fields of the data registers are given in the following table. IDCODE
-reads 32'h0005_F001. Reset values are those after ``trst_n``.
+reads 32'h1005_F001 in revision 1 and 32'h0005_F001 in revision 0, which
+differ only in the version field. Reset values are those after ``trst_n``.
 
 ============  =======  ============  ========  ======  ===========================
 Register      Bits     Field         Reset     Access  Meaning
 ============  =======  ============  ========  ======  ===========================
-IDCODE        [31:28]  version       4'h0      R       Version
+IDCODE        [31:28]  version       4'h1      R       Revision: 4'h1 in revision
+                                                       1, 4'h0 in revision 0
+                                                       (section 5)
 IDCODE        [27:12]  part          16'h005F  R       Part number
 IDCODE        [11:1]   manufacturer  11'h000   R       Manufacturer code, a
                                                        placeholder to be assigned
@@ -637,7 +655,7 @@ Step  Operation               tdi            tdo            Purpose
 1     trst_n low for 10 ns                                  Reset the TAP, which
       or more, then tms = 1                                 selects IDCODE and
       for 2 tck edges                                       clears run
-2     DR scan, 32 bits        32'h0000_0000  32'h0005_F001  Check the IDCODE
+2     DR scan, 32 bits        32'h0000_0000  32'h1005_F001  Check the IDCODE
 3     IR scan, 4 bits         4'b0010        4'b0001        Select MBIST_CTRL
 4     DR scan, 1 bit          1'b1           1'b0           Write run, which starts
                                                             March C- when the slice

@@ -29,7 +29,20 @@ TCK_PERIOD_PS = 20000
 
 IR_LENGTH    = 4
 IR_CAPTURE   = 0b0001
-IDCODE_VALUE = 0x0005F001
+
+# Revision 1 is the metal-only change of release 1.2, and only the IDCODE
+# version field tells the revisions apart. The hand-off map is written for
+# the latest revision.
+REVISIONS    = {0: "release 1.0 and 1.1", 1: "release 1.2"}
+REVISION     = max(REVISIONS)
+IDCODE_PART  = 0x0005F001
+
+
+def idcode(revision):
+    return (revision << 28) | IDCODE_PART
+
+
+IDCODE_VALUE = idcode(REVISION)
 
 INSTRUCTIONS = [
     # name            code    register        content
@@ -57,7 +70,7 @@ ACCESS = {
 REGISTERS = [
     ("IDCODE", 32, [
         # field           msb  lsb  reset   access  meaning
-        ("version",       31,  28,  0x0,    "R",    "Version"),
+        ("version",       31,  28,  REVISION, "R",  "Revision: 4'h1 in revision 1, 4'h0 in revision 0 (section 5)"),
         ("part",          27,  12,  0x005F, "R",    "Part number"),
         ("manufacturer",  11,  1,   0x000,  "R",    "Manufacturer code, a placeholder to be assigned at integration"),
         ("fixed",         0,   0,   1,      "R",    "Fixed 1 of IEEE Std 1149.1"),
@@ -277,6 +290,9 @@ def handoff():
         "generator": GENERATOR,
         "version": VERSION,
         "design": "oeiras_xsf",
+        "revision": REVISION,
+        "idcode": bits(IDCODE_VALUE, 32),
+        "idcode_int": IDCODE_VALUE,
         "conventions": {
             "bit_strings": "MSB first",
             "shift": "LSB first, tdi enters the MSB and tdo is bit 0",
@@ -405,8 +421,10 @@ def instructions_block():
         "",
         table([("Instruction", 14), ("Code", 7), ("Length", 6), ("Data register", 46)], rows),
         "",
-        paragraph("The fields of the data registers are given in the following table. IDCODE reads {}. "
-                  "Reset values are those after ``trst_n``.".format(literal(IDCODE_VALUE, 32, "h"))),
+        paragraph("The fields of the data registers are given in the following table. IDCODE reads {} "
+                  "in revision {} and {} in revision 0, which differ only in the version field. Reset values "
+                  "are those after ``trst_n``.".format(literal(IDCODE_VALUE, 32, "h"), REVISION,
+                                                       literal(idcode(0), 32, "h"))),
         "",
         table([("Register", 12), ("Bits", 7), ("Field", 12), ("Reset", 8), ("Access", 6), ("Meaning", 27)],
               field_rows),
@@ -545,11 +563,11 @@ def fill_document(text):
 # RTL cross-check
 # ============================================================================
 
-def rtl_facts(root):
-    tap = (root / "rtl/xsf_tap.sv").read_text()
-    pkg = (root / "rtl/xsf_pkg.sv").read_text()
-    mbist = (root / "rtl/xsf_mbist.sv").read_text()
-    top = (root / "rtl/oeiras_xsf.sv").read_text()
+def rtl_facts(rtl):
+    tap = (rtl / "xsf_tap.sv").read_text()
+    pkg = (rtl / "xsf_pkg.sv").read_text()
+    mbist = (rtl / "xsf_mbist.sv").read_text()
+    top = (rtl / "oeiras_xsf.sv").read_text()
 
     def find(pattern, text, what):
         match = re.search(pattern, text, re.S)
@@ -586,7 +604,7 @@ def rtl_facts(root):
                                   ("u_meta_stage", "xsf_meta_stage.sv", "64x256"),
                                   ("u_key_table", "xsf_key_table.sv", "64x256"),
                                   ("u_egress", "xsf_egress.sv", "64x256")):
-        text = (root / "rtl" / file_name).read_text()
+        text = (rtl / file_name).read_text()
         found = re.findall(r"xsf_sram_{} (u_\w+) \([^;]*?\.bist_fail\s*\(bist_fail(?:\[(\d+)\])?\)".format(kind),
                            text, re.S)
         if unit not in offsets or not found:
@@ -597,18 +615,19 @@ def rtl_facts(root):
     return facts
 
 
-def check_rtl(root):
-    facts = rtl_facts(root)
+def check_rtl(rtl, revision):
+    facts = rtl_facts(rtl)
     expected = {"code IDCODE": code("IDCODE"), "code MBIST_CTRL": code("MBIST_CTRL"),
                 "code MBIST_STATUS": code("MBIST_STATUS"), "code CAPTURE": IR_CAPTURE,
-                "idcode": IDCODE_VALUE, "length IDCODE": register("IDCODE")[1],
+                "idcode": idcode(revision), "length IDCODE": register("IDCODE")[1],
                 "length MBIST_STATUS": register("MBIST_STATUS")[1], "rd_latency": RD_LATENCY,
                 "settle": dict((name, cycles) for name, cycles, _ in DONE_DELAY)["Settle"],
                 "depths": depths(), "macros": [wrapper for wrapper, _, _ in MACROS]}
     problems = []
     for key, value in expected.items():
         if facts[key] != value:
-            problems.append("RTL {}: {} in the RTL, {} in the map".format(key, facts[key], value))
+            problems.append("RTL {}: {} in {}, {} in the map of revision {}".format(key, facts[key], rtl, value,
+                                                                                  revision))
     return problems
 
 # ============================================================================
@@ -616,7 +635,7 @@ def check_rtl(root):
 # ============================================================================
 
 def consistency():
-    if register_reset("IDCODE") != IDCODE_VALUE:
+    if register_reset("IDCODE") != IDCODE_VALUE or IDCODE_VALUE != idcode(REVISION):
         raise ValueError("IDCODE fields do not add up to the IDCODE value")
     for name, length, fields in REGISTERS:
         covered = sorted(bit for _, msb, lsb, _, _, _ in fields for bit in range(lsb, msb + 1))
@@ -652,8 +671,12 @@ def main():
     parser.add_argument("--json", metavar="PATH", help="write only the hand-off file, to PATH")
     parser.add_argument("--root", default=str(Path(__file__).resolve().parent.parent),
                         help="repository root (default: the one holding this script)")
+    parser.add_argument("--rtl", help="RTL folder that --check compares (default: rtl/ of the root)")
+    parser.add_argument("--rtl-revision", type=int, default=0, choices=sorted(REVISIONS),
+                        help="revision of that RTL (default 0, the frozen RTL; 1 for the patched copy)")
     arguments = parser.parse_args()
     root = Path(arguments.root)
+    rtl = Path(arguments.rtl) if arguments.rtl else root / "rtl"
 
     try:
         consistency()
@@ -670,7 +693,7 @@ def main():
         filled = fill_document(document)
 
         if arguments.check:
-            problems = check_rtl(root)
+            problems = check_rtl(rtl, arguments.rtl_revision)
             if filled != document:
                 problems.append("{} differs from the generated sections 7 and 8".format(DOCUMENT))
                 show_difference(document, filled, DOCUMENT)
@@ -683,7 +706,8 @@ def main():
                 print("tap_map: FAIL " + problem)
             if problems:
                 return 1
-            print("tap_map: PASS, {} and {} match the map and the RTL".format(DOCUMENT, HANDOFF))
+            print("tap_map: PASS, {} and {} match the map, and {} matches revision {}".format(
+                DOCUMENT, HANDOFF, rtl, arguments.rtl_revision))
             return 0
 
         document_path.write_text(filled)

@@ -622,7 +622,18 @@ if {$stage in {cts final}} {
 
 # Every group holds its full set of kinds, every spare input sits on the
 # group's tie-low net, no spare output is connected, and every flop lies
-# within SPARE_REACH of a group's centre.
+# within SPARE_REACH of a group's centre. The spares that a metal ECO has
+# taken, listed one per line in SPARES_USED, are wired and must be.
+set taken [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set file [open $::env(SPARES_USED)]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne ""} {
+      dict set taken [lindex $line 0] 0
+    }
+  }
+  close $file
+}
 set groups     [dict create]
 set members_of [dict create]
 set spare_area 0.0
@@ -633,6 +644,13 @@ foreach inst $cells {
   set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   dict lappend groups $group $kind
   dict lappend members_of $group $inst
+  if {[dict exists $taken [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      dict set taken [$inst getName] 1
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
@@ -653,6 +671,11 @@ dict for {group members} $groups {
 check [expr {[dict size $groups] > 0 && [llength $partial] == 0}] \
   "spare groups complete ([dict size $groups] groups, [llength $partial] partial) [lrange $partial 0 3]"
 check [expr {[llength $wired] == 0}] "spare inputs tied low and outputs open ([llength $wired] pins off) [lrange $wired 0 3]"
+if {[dict size $taken] > 0} {
+  set idle [dict keys [dict filter $taken value 0]]
+  check [expr {[llength $idle] == 0}] \
+    "spares taken by the metal ECO drive logic ([dict size $taken] taken, [llength $idle] idle) [lrange $idle 0 3]"
+}
 
 set centres {}
 dict for {group members} $members_of {

@@ -121,16 +121,59 @@ $(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains_cts.txt $(ECO_DIR)/scan_chains_cts.txt
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
+# Revision 1 (release 1.2), made after tape-out of release 1.1: the patched
+# RTL goes through the frozen synthesis script, and flow/metal_eco.tcl makes
+# the change on the spare cells of the ECO's final database, in metal only.
+# The stage starts from 6_final.odb and writes 6_1_fill.odb, so the flow's
+# final report and GDS steps finish it.
+.PHONY: metal-synth metal
+METAL_DIR   = $(FLOW_WORK)/results/asap7/oeiras_xsf/metal
+METAL_LOGS  = $(FLOW_WORK)/logs/asap7/oeiras_xsf/metal
+METAL_SYNTH = $(METAL_DIR)/1_2_yosys.v
+METAL_FINAL = $(METAL_DIR)/6_final.odb
+
+metal-synth: $(METAL_SYNTH)
+
+$(METAL_SYNTH): $(METAL_PATCHED) flow/synth.tcl flow/config.mk
+	TMPDIR=/tmp $(FLOW_MAKE) FLOW_VARIANT=metal VERILOG_FILES='$(METAL_RTL_FILES)' synth
+
+metal: eco metal-synth
+	$(MAKE) $(METAL_FINAL)
+
+$(METAL_FINAL): $(ECO_FINAL) flow/metal_eco.tcl
+	$(FLOW_MAKE) vars
+	mkdir -p $(METAL_DIR) $(METAL_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/metal \
+	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/metal
+	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  RESULTS_DIR=$(ECO_DIR) METAL_RESULTS_DIR=$(METAL_DIR) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/metal_eco.tcl \
+	    > $(METAL_LOGS)/6_0_metal_eco.log 2>&1
+	cp $(ECO_DIR)/6_final.sdc $(METAL_DIR)/6_1_fill.sdc
+	cp $(ECO_DIR)/6_final.sdc $(METAL_DIR)/6_final.sdc
+	cp $(ECO_DIR)/scan_chains_cts.txt $(METAL_DIR)/scan_chains_cts.txt
+	$(FLOW_MAKE) FLOW_VARIANT=metal do-6_report do-gds
+
+# GDS layers that revision 1 changed against release 1.1, with the mask
+# count. PYTHON_EXE is the Python that holds KLayout's module.
+.PHONY: gds-layers
+GDS_OLD           ?= $(ECO_DIR)/6_final.gds
+GDS_NEW           ?= $(METAL_DIR)/6_final.gds
+GDS_LAYERS_REPORT ?= $(METAL_DIR)/gds_layers.rst
+gds-layers:
+	test -n "$(PYTHON_EXE)"
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_layers.py $(GDS_OLD) $(GDS_NEW) --out $(GDS_LAYERS_REPORT)
+
 # Hand-off views of the final database: GDS, LEF, netlists, SPEF and Liberty
 # by corner, SDC by mode, the scan chain definition and the TAP map. Each
 # corner's timing model is written in an openroad session of its own.
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-# The views and sign-off take the ECO's database, or with
-# SIGNOFF_VARIANT=base the flow's own.
-SIGNOFF_VARIANT ?= eco
+# The views and sign-off take revision 1's database, or with
+# SIGNOFF_VARIANT=eco or base release 1.1's or the flow's own.
+SIGNOFF_VARIANT ?= metal
+VARIANT_STAGE    = $(if $(filter base,$(SIGNOFF_VARIANT)),final,$(SIGNOFF_VARIANT))
 FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
-handoff: $(if $(filter eco,$(SIGNOFF_VARIANT)),eco,final)
+handoff: $(VARIANT_STAGE)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/oeiras_xsf.gds
 	python3 scripts/handoff_sdc.py --out $(HANDOFF_DIR)

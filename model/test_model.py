@@ -565,6 +565,45 @@ class TestCaseFiles(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Revision 1
+# ----------------------------------------------------------------------------
+
+class TestRevision(FramingCase):
+
+    def frame(self, revision, meta_size, encrypt_meta, out_separated):
+        rng = random.Random(meta_size * 2 + encrypt_meta)
+        framer = xm.Framer(revision)
+        keys = key_pair(rng)
+        load_slot(framer, 9, *keys, encrypt_meta=encrypt_meta)
+        load_format(framer, 3, 512, meta_size, out_separated)
+        plain = rng.randbytes(2 * (512 + meta_size))
+        data_out, meta_out = framer.frame(xm.data_packet(plain, xm.s_user(70, 9, 3)))
+        unit = 512 + meta_size
+        sectors = []
+        for j in range(2):
+            data, meta = expected_sector(*keys, 70 + j, plain[j * unit:j * unit + 512],
+                                         plain[j * unit + 512:(j + 1) * unit], encrypt_meta)
+            sectors.append((data, meta, None))
+        return data_out, meta_out, sectors
+
+    def test_misconfigured_8_byte_metadata(self):
+        for revision in (0, 1):
+            for out_separated in (False, True):
+                with self.subTest(revision=revision, out_separated=out_separated):
+                    data_out, meta_out, sectors = self.frame(revision, 8, True, out_separated)
+                    error = revision == 1
+                    sectors = [(d, m, xm.m_user(70 + j, 9, 3, error)) for j, (d, m, _) in enumerate(sectors)]
+                    self.check_output(data_out, meta_out, sectors, out_separated)
+
+    def test_other_cases_unchanged(self):
+        for meta_size, encrypt_meta in ((8, False), (16, True), (64, True), (16, False)):
+            with self.subTest(meta_size=meta_size, encrypt_meta=encrypt_meta):
+                data_out, meta_out, sectors = self.frame(1, meta_size, encrypt_meta, False)
+                sectors = [(d, m, xm.m_user(70 + j, 9, 3, False)) for j, (d, m, _) in enumerate(sectors)]
+                self.check_output(data_out, meta_out, sectors, False)
+
+
+# ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
 

@@ -275,7 +275,9 @@ def _gather(packet, width):
 
 class Framer:
 
-    def __init__(self):
+    # Revision 1 (release 1.2) flags encrypt metadata with 8-byte metadata
+    def __init__(self, revision=0):
+        self.revision = revision
         self.formats = [Format() for _ in range(8)]
         self.slots = [Slot() for _ in range(64)]
 
@@ -377,6 +379,8 @@ class Framer:
         if slot.valid and slot.round_keys is None:
             raise ModelError(f"slot {slot_index} is valid but its key is unknown")
         encrypt_meta = slot.encrypt_meta and meta_size >= 16
+        if self.revision >= 1 and slot.encrypt_meta and meta_size == 8:
+            errors = [True] * count
         for j in range(count):
             if not slot.valid:
                 data[j] = bytes(size)
