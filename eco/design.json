@@ -67,8 +67,7 @@
       "+test=mbist +stuck_macro=u_egress.u_meta_ram +stuck_bit=200 +stuck_value=0",
       "+test=tap",
       "+test=review +seed=2",
-      "+test=stalls +seed=7 +stuck_macro=u_data_stage.u_bank2_hi +stuck_addr=5 +stuck_bit=45 +stuck_value=1",
-      "+test=revision"
+      "+test=stalls +seed=7 +stuck_macro=u_data_stage.u_bank2_hi +stuck_addr=5 +stuck_bit=45 +stuck_value=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/tb/oeiras_xsf_tb.sv b/tb/oeiras_xsf_tb.sv
---- a/tb/oeiras_xsf_tb.sv	2026-12-27 14:59:54.942529110 +0000
-+++ b/tb/oeiras_xsf_tb.sv	2026-12-27 15:15:52.543402121 +0000
+--- a/tb/oeiras_xsf_tb.sv
++++ b/tb/oeiras_xsf_tb.sv
 @@ -91,7 +91,7 @@
    localparam logic [3:0] IR_MBIST_CTRL   = 4'b0010;
    localparam logic [3:0] IR_MBIST_STATUS = 4'b0011;
@@ -238,7 +238,19 @@ diff -ruN a/tb/oeiras_xsf_tb.sv b/tb/oeiras_xsf_tb.sv
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2420,6 +2627,7 @@
+@@ -2410,7 +2617,10 @@
+       "workload":  test_workload();
+       "formats":   test_formats();
+       "stalls":    test_stalls();
+-      "config":    test_config();
++      "config":    begin
++        test_config();
++        test_revision();
++      end
+       "errors":    test_errors();
+       "resets":    begin
+         test_resets();
+@@ -2420,6 +2630,7 @@
        "mbist":     test_mbist();
        "tap":       test_tap();
        "review":    test_review();

@@ -275,153 +275,24 @@ foreach net [$block getNets] {
 set changed_nets [dict size $touched]
 note "$changed_nets nets changed their pins"
 
-# Kept nets ending on a pin at a worker edge
-# A kept wire that ends exactly on a worker edge over one of its own pins,
-# with every access point of the pin on the far side, stopped the router
-# with DRT-1231 (runs R10e and R12e). The router shifts its workers by whole
-# gcells from one iteration to the next, so over the iterations every gcell
-# line is a worker edge, and every such net is routed again. The scan is
-# eco.tcl's, copied because that script stays as it was for release 1.1.
-proc pin_shapes {iterm} {
-  set inst   [$iterm getInst]
-  set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  set width  [$master getWidth]
-  set height [$master getHeight]
-  set shapes {}
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL"} continue
-      set low_x  [$box xMin]
-      set high_x [$box xMax]
-      set low_y  [$box yMin]
-      set high_y [$box yMax]
-      switch [$inst getOrient] {
-        R0   { }
-        MX   { lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y }
-        MY   { lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x }
-        R180 {
-          lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x
-          lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y
-        }
-        default { utl::error FLW 67 "Orientation [$inst getOrient] of [$inst getName] is not handled." }
-      }
-      lappend shapes [list [$layer getName] [expr {$x + $low_x}] [expr {$y + $low_y}] \
-        [expr {$x + $high_x}] [expr {$y + $high_y}]]
-    }
-  }
-  return $shapes
-}
-
-set grid    [$block getGCellGrid]
-set lines_x [dict create]
-set lines_y [dict create]
-foreach x [$grid getGridX] { dict set lines_x $x 1 }
-foreach y [$grid getGridY] { dict set lines_y $y 1 }
-set walk  [odb::dbWirePathItr]
-set path  [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-  set ends {}
-  $walk begin [$net getWire]
-  while {[$walk getNextPath $path]} {
-    set point [$path cget -point]
-    lappend ends [list [$point getX] [$point getY] [[$path cget -layer] getName]]
-    while {[$walk getNextShape $piece]} {
-      set point [$piece cget -point]
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-          lappend ends [list [$point getX] [$point getY] [$layer getName]]
-        }
-      } else {
-        lappend ends [list [$point getX] [$point getY] [[$shape getTechLayer] getName]]
-      }
-    }
-  }
-  set on_line {}
-  foreach end $ends {
-    lassign $end x y layer
-    if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
-      lappend on_line $end
-    }
-  }
-  if {$on_line eq ""} continue
-  set hit ""
-  foreach iterm [$net getITerms] {
-    foreach shape [pin_shapes $iterm] {
-      lassign $shape layer low_x low_y high_x high_y
-      foreach end $on_line {
-        lassign $end x y end_layer
-        if {$end_layer eq $layer && $x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
-          set hit "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at ([expr {double($x) / $dbu}] [expr {double($y) / $dbu}]) $layer"
-        }
-      }
-    }
-  }
-  if {$hit ne ""} {
-    note "[$net getName] ends on a gcell line over $hit, routed again"
-    dict set touched [$net getName] $net
-    incr edge_nets
-  }
-}
-note "$edge_nets kept nets end on a pin at a gcell line"
-
-global_route -start_incremental
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-note "[dict size $touched] nets to route"
 
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
+# The route runs in a session of its own from this DEF (flow/metal_route.tcl)
+write_db  $out/metal_edit.odb
+write_def $out/metal_edit.def
 
-# Same arguments as the flow's detailed route step. A stop on DRT-1231 ends
-# the stage, because its cause has to be read from the access points at
-# that pin before another try.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $out/metal_route_drc.rpt -verbose 1 -drc_report_iter_step 5
-
-set start [clock seconds]
-detailed_route {*}$route_args
-set minutes [expr {([clock seconds] - $start) / 60.0}]
-
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 88 "The metal ECO route ended with $violations violations."
-}
-if {![design_is_routed]} {
-  utl::error FLW 89 "The metal ECO left nets unrouted."
-}
-global_connect
-check_placement -verbose
-
-write_db $out/6_1_fill.odb
+set file [open $out/metal_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
 
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
-note [format "route %.1f min, %d violations" $minutes $violations]
 note "spares used (cell, master, distance to the logic it joins in um, output net):"
 foreach pick $picks {
   lassign $pick name master distance output
