@@ -140,7 +140,7 @@ $(METAL_SYNTH): $(METAL_PATCHED) flow/synth.tcl flow/config.mk
 metal: eco metal-synth
 	$(MAKE) $(METAL_FINAL)
 
-$(METAL_FINAL): $(ECO_FINAL) flow/metal_eco.tcl flow/metal_route.tcl flow/metal_wires.tcl
+$(METAL_FINAL): $(ECO_FINAL) flow/metal_eco.tcl
 	$(FLOW_MAKE) vars
 	mkdir -p $(METAL_DIR) $(METAL_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/metal \
 	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/metal
@@ -148,14 +148,7 @@ $(METAL_FINAL): $(ECO_FINAL) flow/metal_eco.tcl flow/metal_route.tcl flow/metal_
 	  RESULTS_DIR=$(ECO_DIR) METAL_RESULTS_DIR=$(METAL_DIR) \
 	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/metal_eco.tcl \
 	    > $(METAL_LOGS)/6_0_metal_eco.log 2>&1
-	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  METAL_RESULTS_DIR=$(METAL_DIR) \
-	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/metal_route.tcl \
-	    > $(METAL_LOGS)/6_0_metal_route.log 2>&1
 	cp $(ECO_DIR)/6_final.sdc $(METAL_DIR)/6_1_fill.sdc
-	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  RESULTS_DIR=$(METAL_DIR) METAL_RESULTS_DIR=$(METAL_DIR) \
-	  openroad -exit -no_splash flow/metal_wires.tcl > $(METAL_LOGS)/6_0_metal_wires.log 2>&1
 	cp $(ECO_DIR)/6_final.sdc $(METAL_DIR)/6_final.sdc
 	cp $(ECO_DIR)/scan_chains_cts.txt $(METAL_DIR)/scan_chains_cts.txt
 	$(FLOW_MAKE) FLOW_VARIANT=metal do-6_report do-gds

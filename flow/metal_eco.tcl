@@ -63,6 +63,18 @@ proc driver_kind {inst pin kind} {
   return $driver
 }
 
+# The net ahead of a buffer chain carries the same value with fewer pins.
+# A net that gains a pin is routed again whole, so the change taps a
+# signal there, ahead of its repair buffers.
+proc unbuffered {net} {
+  set driver [driver_of $net]
+  while {[string match "BUF*" [[$driver getMaster] getName]]} {
+    set net    [pin_net $driver A]
+    set driver [driver_of $net]
+  }
+  return $net
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -92,7 +104,7 @@ set enc_mux [driver_kind $enc_flop D AOI21]
 if {[pin_net $enc_mux A1] ne [pin_net $enc_flop QN]} {
   utl::error FLW 84 "Metal ECO: the enable mux of [$enc_flop getName] does not hold its own output."
 }
-set hold [pin_net $enc_mux A2]
+set hold [unbuffered [pin_net $enc_mux A2]]
 
 # The first-beat encrypt flag is AND3(slot flag, slot flag, C), where C is
 # OA21(size code bit 1, bit 0, first_beat). It feeds the packet register and
@@ -103,11 +115,8 @@ set packet_mux  [driver_kind $packet_flop D AO21]
 set packet_set  [driver_kind $packet_mux B AND3]
 set first_flag  [driver_kind $packet_set C AND3]
 set size_term   [driver_kind $first_flag C OA21]
-set first_beat  [pin_net $size_term B]
+set first_beat  [unbuffered [pin_net $size_term B]]
 set beat_source [driver_of $first_beat]
-while {[string match "BUF*" [[$beat_source getMaster] getName]]} {
-  set beat_source [driver_of [pin_net $beat_source A]]
-}
 if {[string map {\\ {}} [$beat_source getName]] ne {u_ingress.packet_active_q$_SDFFE_PP0P_}} {
   utl::error FLW 85 "Metal ECO: OA21 input B of the first-beat flag is not first_beat."
 }
@@ -208,6 +217,11 @@ proc move_pin {inst pin net} {
 # Change
 # ----------------------------------------------------------------------------
 
+# The incremental global route follows every net made or changed from here
+# on, and gives guides to those whose wires are destroyed. Nets made before
+# it starts get none, and the router leaves them unrouted (run R15a).
+global_route -start_incremental
+
 set nets_before [dict create]
 foreach net [$block getNets] {
   set pins {}
@@ -275,24 +289,157 @@ foreach net [$block getNets] {
 set changed_nets [dict size $touched]
 note "$changed_nets nets changed their pins"
 
+# Kept nets ending on a pin at a worker edge
+# A kept wire that ends exactly on a worker edge over one of its own pins,
+# with every access point of the pin on the far side, stopped the router
+# with DRT-1231 (runs R10e and R12e). The router shifts its workers by whole
+# gcells from one iteration to the next, so over the iterations every gcell
+# line is a worker edge, and every such net is routed again. The scan is
+# eco.tcl's, copied because that script stays as it was for release 1.1.
+proc pin_shapes {iterm} {
+  set inst   [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set shapes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} continue
+      set low_x  [$box xMin]
+      set high_x [$box xMax]
+      set low_y  [$box yMin]
+      set high_y [$box yMax]
+      switch [$inst getOrient] {
+        R0   { }
+        MX   { lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y }
+        MY   { lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x }
+        R180 {
+          lassign [list [expr {$width - $high_x}] [expr {$width - $low_x}]] low_x high_x
+          lassign [list [expr {$height - $high_y}] [expr {$height - $low_y}]] low_y high_y
+        }
+        default { utl::error FLW 67 "Orientation [$inst getOrient] of [$inst getName] is not handled." }
+      }
+      lappend shapes [list [$layer getName] [expr {$x + $low_x}] [expr {$y + $low_y}] \
+        [expr {$x + $high_x}] [expr {$y + $high_y}]]
+    }
+  }
+  return $shapes
+}
+
+set grid    [$block getGCellGrid]
+set lines_x [dict create]
+set lines_y [dict create]
+foreach x [$grid getGridX] { dict set lines_x $x 1 }
+foreach y [$grid getGridY] { dict set lines_y $y 1 }
+set walk  [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set ends {}
+  $walk begin [$net getWire]
+  while {[$walk getNextPath $path]} {
+    set point [$path cget -point]
+    lappend ends [list [$point getX] [$point getY] [[$path cget -layer] getName]]
+    while {[$walk getNextShape $piece]} {
+      set point [$piece cget -point]
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          lappend ends [list [$point getX] [$point getY] [$layer getName]]
+        }
+      } else {
+        lappend ends [list [$point getX] [$point getY] [[$shape getTechLayer] getName]]
+      }
+    }
+  }
+  set on_line {}
+  foreach end $ends {
+    lassign $end x y layer
+    if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+      lappend on_line $end
+    }
+  }
+  if {$on_line eq ""} continue
+  set hit ""
+  foreach iterm [$net getITerms] {
+    foreach shape [pin_shapes $iterm] {
+      lassign $shape layer low_x low_y high_x high_y
+      foreach end $on_line {
+        lassign $end x y end_layer
+        if {$end_layer eq $layer && $x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+          set hit "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] at ([expr {double($x) / $dbu}] [expr {double($y) / $dbu}]) $layer"
+        }
+      }
+    }
+  }
+  if {$hit ne ""} {
+    note "[$net getName] ends on a gcell line over $hit, routed again"
+    dict set touched [$net getName] $net
+    incr edge_nets
+  }
+}
+note "$edge_nets kept nets end on a pin at a gcell line"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
+note "[dict size $touched] nets to route"
 
-# The route runs in a session of its own from this DEF (flow/metal_route.tcl)
-write_db  $out/metal_edit.odb
-write_def $out/metal_edit.def
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
 
-set file [open $out/metal_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] \n]
-close $file
+# Every other net stays regular, so the router may move a neighbour in its
+# way. Holding them as special wires routed the changed nets alone, but the
+# router does not keep its corner spacing to special wires, and eight new
+# corners broke it (runs R15c to R15f).
+
+# Same arguments as the flow's detailed route step. A stop on DRT-1231 ends
+# the stage, because its cause has to be read from the access points at
+# that pin before another try.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $out/metal_route_drc.rpt -verbose 1 -drc_report_iter_step 5
+
+set start [clock seconds]
+detailed_route {*}$route_args
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+global_connect
+write_db $out/6_1_fill.odb
+
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 88 "The metal ECO route ended with $violations violations."
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 89 "The metal ECO left nets unrouted."
+}
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
+note [format "route %.1f min, %d violations" $minutes $violations]
 note "spares used (cell, master, distance to the logic it joins in um, output net):"
 foreach pick $picks {
   lassign $pick name master distance output

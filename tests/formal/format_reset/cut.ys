@@ -19,8 +19,11 @@ opt_clean
 select -assert-none oeiras_xsf/t:$*dff* oeiras_xsf/w:clk %co1:+[CLK] %d
 select -assert-none oeiras_xsf/t:$*dlatch* oeiras_xsf/t:$adff* oeiras_xsf/t:$aldff* oeiras_xsf/t:$dffsr*
 
-# Both copies start from all flops and memory words 0
+# Both copies start from all flops and memory words 0. The RTL must declare
+# no initial value, because equiv_miter drops the init attributes in the
+# mutant proof, which then sets every flop to 0 again.
 chformal -remove
 memory_map
 opt_clean
+select -assert-none oeiras_xsf/a:init
 setundef -zero -init

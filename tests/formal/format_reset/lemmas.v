@@ -6,112 +6,98 @@ module lemmas (
   input clk
 );
 
-  // Bit positions of size_4k and nullpkt in xsf_pkg::desc_t, from the LSB.
-  // They move if a field of the descriptor is added or resized.
-  localparam SIZE_4K = 36;
-  localparam NULLPKT = 39;
-  localparam [112:0] SIZE_MASK = 113'd1 << SIZE_4K;
+  // Descriptor registers, one bit each: current_q, record_q[0] to [3],
+  // desc_q, queue_desc[0] and [1]. The size bit is kept in both copies, the
+  // nullpkt bit is shared.
+  wire [7:0] gold_size;
+  wire [7:0] gate_size;
+  wire [7:0] discard;
 
-  // Flops that the format size reaches, in both copies
-  wire [7:0]   gold_format_size;
-  wire [7:0]   gate_format_size;
-  wire         gold_packet_size;
-  wire         gate_packet_size;
-  wire [112:0] gold_current;
-  wire [112:0] gate_current;
-  wire [112:0] gold_record0;
-  wire [112:0] gate_record0;
-  wire [112:0] gold_record1;
-  wire [112:0] gate_record1;
-  wire [112:0] gold_record2;
-  wire [112:0] gate_record2;
-  wire [112:0] gold_record3;
-  wire [112:0] gate_record3;
-  wire [112:0] gold_desc;
-  wire [112:0] gate_desc;
-  wire [112:0] gold_queue0;
-  wire [112:0] gate_queue0;
-  wire [112:0] gold_queue1;
-  wire [112:0] gate_queue1;
-  wire [8:0]   gold_sector_words;
-  wire [8:0]   gate_sector_words;
-  wire [8:0]   gold_block_count;
-  wire [8:0]   gate_block_count;
-  wire         gold_held_4k;
-  wire         gate_held_4k;
+  // Other flops that the format size reaches, in both copies
+  wire [7:0] gold_format_size;
+  wire [7:0] gate_format_size;
+  wire       gold_packet_size;
+  wire       gate_packet_size;
+  wire [8:0] gold_sector_words;
+  wire [8:0] gate_sector_words;
+  wire [8:0] gold_block_count;
+  wire [8:0] gate_block_count;
+  wire       gold_held_4k;
+  wire       gate_held_4k;
 
-  // State that decides where they may differ, equal in both copies
-  wire [7:0]   format_valid;
-  wire         packet_active;
-  wire         packet_discard;
-  wire         packet_config;
-  wire [9:0]   half_index;
-  wire [2:0]   load_state;
-  wire         chunk_first;
-  wire         chunk_last;
-  wire         chunk_valid;
-  wire [8:0]   chunk_count;
-  wire         chunks_done;
-  wire         queue_read;
-  wire         queue_write;
-  wire [1:0]   queue_count;
-  wire         in_sector;
+  // Shared state that decides where they may differ
+  wire [7:0] format_valid;
+  wire       packet_active;
+  wire       packet_discard;
+  wire       packet_config;
+  wire [9:0] half_index;
+  wire [2:0] load_state;
+  wire       chunk_first;
+  wire       chunk_last;
+  wire       chunk_valid;
+  wire [8:0] chunk_count;
+  wire       chunks_done;
+  wire       queue_read;
+  wire       queue_write;
+  wire [1:0] queue_count;
+  wire       in_sector;
 
-  wire         trigger;
+  wire       trigger;
 
   // Inputs not named here become free inputs of this module
   miter u_miter (
-    .in_clk                               (clk),
-    .\gold.u_key_table.fmt_size_4k_q      (gold_format_size),
-    .\gate.u_key_table.fmt_size_4k_q      (gate_format_size),
-    .\gold.u_ingress.packet_size_4k_q     (gold_packet_size),
-    .\gate.u_ingress.packet_size_4k_q     (gate_packet_size),
-    .\gold.u_ingress.current_q            (gold_current),
-    .\gate.u_ingress.current_q            (gate_current),
-    .\gold.u_ingress.record_q[0]          (gold_record0),
-    .\gate.u_ingress.record_q[0]          (gate_record0),
-    .\gold.u_ingress.record_q[1]          (gold_record1),
-    .\gate.u_ingress.record_q[1]          (gate_record1),
-    .\gold.u_ingress.record_q[2]          (gold_record2),
-    .\gate.u_ingress.record_q[2]          (gate_record2),
-    .\gold.u_ingress.record_q[3]          (gold_record3),
-    .\gate.u_ingress.record_q[3]          (gate_record3),
-    .\gold.u_ingress.desc_q               (gold_desc),
-    .\gate.u_ingress.desc_q               (gate_desc),
-    .\gold.u_cipher.queue_desc[0]         (gold_queue0),
-    .\gate.u_cipher.queue_desc[0]         (gate_queue0),
-    .\gold.u_cipher.queue_desc[1]         (gold_queue1),
-    .\gate.u_cipher.queue_desc[1]         (gate_queue1),
-    .\gold.u_cipher.sector_words          (gold_sector_words),
-    .\gate.u_cipher.sector_words          (gate_sector_words),
-    .\gold.u_cipher.block_count           (gold_block_count),
-    .\gate.u_cipher.block_count           (gate_block_count),
-    .\gold.u_egress.held_4k               (gold_held_4k),
-    .\gate.u_egress.held_4k               (gate_held_4k),
-    .\gold.u_key_table.fmt_valid_q        (format_valid),
-    .\gold.u_ingress.packet_active_q      (packet_active),
-    .\gold.u_ingress.packet_discard_q     (packet_discard),
-    .\gold.u_ingress.packet_config_q      (packet_config),
-    .\gold.u_ingress.half_index_q         (half_index),
-    .\gold.u_cipher.load_state            (load_state),
-    .\gold.u_cipher.cx_first              (chunk_first),
-    .\gold.u_cipher.cx_valid              (chunk_valid),
-    .\gold.u_cipher.cx_last               (chunk_last),
-    .\gold.u_cipher.out_chunk             (chunk_count),
-    .\gold.u_cipher.out_done              (chunks_done),
-    .\gold.u_cipher.queue_read            (queue_read),
-    .\gold.u_cipher.queue_write           (queue_write),
-    .\gold.u_cipher.queue_count           (queue_count),
-    .\gold.u_egress.in_sector             (in_sector),
-    .trigger                              (trigger)
+    .clk                              (clk),
+    .\u_ingress.current_q[36]_gold    (gold_size[0]),
+    .\u_ingress.current_q[36]_gate    (gate_size[0]),
+    .\u_ingress.current_q[39]         (discard[0]),
+    .\u_ingress.record_q[0][36]_gold  (gold_size[1]),
+    .\u_ingress.record_q[0][36]_gate  (gate_size[1]),
+    .\u_ingress.record_q[0][39]       (discard[1]),
+    .\u_ingress.record_q[1][36]_gold  (gold_size[2]),
+    .\u_ingress.record_q[1][36]_gate  (gate_size[2]),
+    .\u_ingress.record_q[1][39]       (discard[2]),
+    .\u_ingress.record_q[2][36]_gold  (gold_size[3]),
+    .\u_ingress.record_q[2][36]_gate  (gate_size[3]),
+    .\u_ingress.record_q[2][39]       (discard[3]),
+    .\u_ingress.record_q[3][36]_gold  (gold_size[4]),
+    .\u_ingress.record_q[3][36]_gate  (gate_size[4]),
+    .\u_ingress.record_q[3][39]       (discard[4]),
+    .\u_ingress.desc_q[36]_gold       (gold_size[5]),
+    .\u_ingress.desc_q[36]_gate       (gate_size[5]),
+    .\u_ingress.desc_q[39]            (discard[5]),
+    .\u_cipher.queue_desc[0][36]_gold (gold_size[6]),
+    .\u_cipher.queue_desc[0][36]_gate (gate_size[6]),
+    .\u_cipher.queue_desc[0][39]      (discard[6]),
+    .\u_cipher.queue_desc[1][36]_gold (gold_size[7]),
+    .\u_cipher.queue_desc[1][36]_gate (gate_size[7]),
+    .\u_cipher.queue_desc[1][39]      (discard[7]),
+    .\u_key_table.fmt_size_4k_q_gold  (gold_format_size),
+    .\u_key_table.fmt_size_4k_q_gate  (gate_format_size),
+    .\u_ingress.packet_size_4k_q_gold (gold_packet_size),
+    .\u_ingress.packet_size_4k_q_gate (gate_packet_size),
+    .\u_cipher.sector_words_gold      (gold_sector_words),
+    .\u_cipher.sector_words_gate      (gate_sector_words),
+    .\u_cipher.block_count_gold       (gold_block_count),
+    .\u_cipher.block_count_gate       (gate_block_count),
+    .\u_egress.held_4k_gold           (gold_held_4k),
+    .\u_egress.held_4k_gate           (gate_held_4k),
+    .\u_key_table.fmt_valid_q         (format_valid),
+    .\u_ingress.packet_active_q       (packet_active),
+    .\u_ingress.packet_discard_q      (packet_discard),
+    .\u_ingress.packet_config_q       (packet_config),
+    .\u_ingress.half_index_q          (half_index),
+    .\u_cipher.load_state             (load_state),
+    .\u_cipher.cx_first               (chunk_first),
+    .\u_cipher.cx_valid               (chunk_valid),
+    .\u_cipher.cx_last                (chunk_last),
+    .\u_cipher.out_chunk              (chunk_count),
+    .\u_cipher.out_done               (chunks_done),
+    .\u_cipher.queue_read             (queue_read),
+    .\u_cipher.queue_write            (queue_write),
+    .\u_cipher.queue_count            (queue_count),
+    .\u_egress.in_sector              (in_sector),
+    .trigger                          (trigger)
   );
-
-  // A descriptor may differ only in its size bit, and only if it is a
-  // discard descriptor
-  function automatic same_or_discard(input [112:0] gold, input [112:0] gate);
-    same_or_discard = ((gold ^ gate) & ~SIZE_MASK) == 113'd0 &&
-                      (gold[SIZE_4K] == gate[SIZE_4K] || gold[NULLPKT]);
-  endfunction
 
   // Both copies start from the same state, all flops 0, and every input is
   // free from the first cycle on, reset included
@@ -128,17 +114,13 @@ module lemmas (
       assert (half_index == 10'd0 || half_index == 10'd2);
     end
 
-    // Descriptors
-    assert (same_or_discard(gold_current, gate_current));
-    assert (same_or_discard(gold_record0, gate_record0));
-    assert (same_or_discard(gold_record1, gate_record1));
-    assert (same_or_discard(gold_record2, gate_record2));
-    assert (same_or_discard(gold_record3, gate_record3));
-    assert (same_or_discard(gold_desc, gate_desc));
-    assert (same_or_discard(gold_queue0, gate_queue0));
-    assert (same_or_discard(gold_queue1, gate_queue1));
+    // Descriptors: the size bit of a discard descriptor only
+    assert (((gold_size ^ gate_size) & ~discard) == 8'd0);
 
-    // Loader geometry: reloaded when the loader leaves idle
+    // Loader geometry: reloaded when the loader leaves idle. The low bit of
+    // block - sector_words is loaded into pipe_half in every cycle, idle or
+    // not, so both sizes must stay multiples of 32 words.
+    assert (gold_sector_words[4:0] == 5'd0 && gate_sector_words[4:0] == 5'd0);
     if (load_state != 3'd0) begin
       assert (gold_sector_words == gate_sector_words);
       assert (gold_block_count == gate_block_count);
@@ -161,7 +143,7 @@ module lemmas (
     // Chunk output of the cipher: a discard descriptor leaves as one chunk,
     // and no chunk is taken between the last one and the queue pop
     assert ((chunk_valid && chunk_last) == chunks_done);
-    if (queue_read ? gold_queue1[NULLPKT] : gold_queue0[NULLPKT]) begin
+    if (queue_read ? discard[7] : discard[6]) begin
       assert (chunk_count == 9'd0);
       assert (!chunk_valid || chunk_last);
     end
