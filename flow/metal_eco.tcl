@@ -63,18 +63,6 @@ proc driver_kind {inst pin kind} {
   return $driver
 }
 
-# The net ahead of a buffer chain carries the same value with fewer pins.
-# A net that gains a pin is routed again whole, so the change taps a
-# signal there, ahead of its repair buffers.
-proc unbuffered {net} {
-  set driver [driver_of $net]
-  while {[string match "BUF*" [[$driver getMaster] getName]]} {
-    set net    [pin_net $driver A]
-    set driver [driver_of $net]
-  }
-  return $net
-}
-
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -104,7 +92,7 @@ set enc_mux [driver_kind $enc_flop D AOI21]
 if {[pin_net $enc_mux A1] ne [pin_net $enc_flop QN]} {
   utl::error FLW 84 "Metal ECO: the enable mux of [$enc_flop getName] does not hold its own output."
 }
-set hold [unbuffered [pin_net $enc_mux A2]]
+set hold [pin_net $enc_mux A2]
 
 # The first-beat encrypt flag is AND3(slot flag, slot flag, C), where C is
 # OA21(size code bit 1, bit 0, first_beat). It feeds the packet register and
@@ -115,8 +103,14 @@ set packet_mux  [driver_kind $packet_flop D AO21]
 set packet_set  [driver_kind $packet_mux B AND3]
 set first_flag  [driver_kind $packet_set C AND3]
 set size_term   [driver_kind $first_flag C OA21]
-set first_beat  [unbuffered [pin_net $size_term B]]
+# The change taps these two signals after their repair buffers. Taken
+# ahead of them (run R15), the new load on first_beat cost 8 ps of setup at
+# SS and saved no rerouted net or mask.
+set first_beat  [pin_net $size_term B]
 set beat_source [driver_of $first_beat]
+while {[string match "BUF*" [[$beat_source getMaster] getName]]} {
+  set beat_source [driver_of [pin_net $beat_source A]]
+}
 if {[string map {\\ {}} [$beat_source getName]] ne {u_ingress.packet_active_q$_SDFFE_PP0P_}} {
   utl::error FLW 85 "Metal ECO: OA21 input B of the first-beat flag is not first_beat."
 }
