@@ -26,6 +26,8 @@ project's own checks of the final database (flat timing, clock reports,
 scan shift, four-state run, placement and hold classes) passed.
 The views of section 8 are built from the final database. Figures that
 rest on the typical-only SRAM views are marked as estimates (section 9).
+Section 10 gives what revision 1 (release 1.2) changes for the top, with
+figures of run R15h.
 
 The macro is summarized in the following table.
 
@@ -694,3 +696,48 @@ The following figures are not available from a recorded run:
 The Liberty models give the input capacitance of the clock pins: clk 2.48,
 2.66 and 2.94 fF and tck 10.20, 10.38 and 10.66 fF at SS, TT and FF (run
 R13).
+
+=========================================
+10  Revision 1
+=========================================
+
+Release 1.2 carries revision 1 of the slice, a change made after tape-out
+of release 1.1 in metal only. A sector whose slot asks for encrypted
+metadata while its format has 8-byte metadata leaves as before, with its
+protection information in clear, but with its error flag set, and IDCODE
+reads 32'h1005_F001 (Oeiras-XSF Interface, sections 5 and 7.1). The top
+tells the revisions apart by the IDCODE version field, bits 31 to 28.
+
+The change takes seven of the 938 spare cells and rewires four pins of
+release 1.1's final database. No cell is added, removed, moved or resized,
+and the fill stays as it was. Pins, outline, pin order and the clock tree
+are unchanged, so the top can swap the macro without any change to its own
+floorplan, power grid or clock. The wires of 150 nets change (run R15h):
+the 19 nets of the change, 90 whose wire ended on a pin at a gcell line and
+were routed again as a precaution, and neighbours that the router moved.
+The GDS differs from release 1.1's on 13 metal masks (M1 to M7 and V1 to V6) and on no
+base layer.
+
+The hand-off views of release 1.2 were compared with release 1.1's, built
+the same way (run R15h against run R14), as given in the following table.
+
+=========================  =============================================
+View                       Against release 1.1
+=========================  =============================================
+LEF abstract               Identical
+SDC files of all modes     Identical
+Scan chain definition      Identical
+TAP register map           IDCODE value and version field only
+Liberty models             Same arcs and tables, values within 1.6 ps
+Netlists                   The seven spares and four pins of the change
+SPEF                       The nets routed again, and their neighbours'
+                           coupling
+GDS                        13 metal masks, base layers identical
+=========================  =============================================
+
+The Liberty values move by at most 1.59 ps (slow), 1.47 ps (typical) and
+1.34 ps (fast), so the top's timing of release 1.1 stands within that.
+Scan patterns stay valid, since the chains are unchanged, but expected
+responses that capture the changed registers (the ingress descriptor's
+error and encrypt bits, and IDCODE bit 28) must be generated again from
+the revision 1 netlist.

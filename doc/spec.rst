@@ -503,6 +503,12 @@ spares take 0.92 uW of leakage at TT, against 100.6 uW for all 77,085
 standard cells (Liberty leakage of run R13's hand-off netlist in OpenSTA,
 ``make spare-leakage``, an estimate).
 
+Revision 1 (release 1.2) takes seven spares, from groups 20, 41 and 60,
+and flow/check_placed.tcl then reads the list that the metal ECO writes
+and requires those to drive logic and every other spare to stay tied. The
+flops stay unused, because a flop's clock would join the tree. The change
+and its route are recorded in runs/r15_metal.rst.
+
 
 =========================================
 6  Clock tree

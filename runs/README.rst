@@ -50,6 +50,14 @@ R13   Base, release 1.1    2c05562     +12.6     0         +0.5      0         0
 R13e  ECO and sign-off     2c05562     +14.2     0         +7.8      \-        0           56.2  21,370        r13_release.rst
 R14   Base, release 1.1    51eaaa6     +12.6     0         +0.5      0         0           \-    \-            r14_release.rst
 R14e  ECO and sign-off     51eaaa6     +14.2     0         +7.8      \-        0           56.2  21,370        r14_release.rst
+R15a  Metal ECO route      0403f64     \-        \-        \-        \-        stopped     \-    \-            r15_metal.rst
+R15b  Metal ECO, sign-off  0403f64     +14.9     0         +6.9      \-        0           56.2  21,370        r15_metal.rst
+R15c  Held nets, odb       0a754cb     \-        \-        \-        \-        crashed     \-    \-            r15_metal.rst
+R15d  Held nets, DEF       0a754cb     +15.0     0         +7.8      \-        8           56.2  21,370        r15_metal.rst
+R15e  Held but near nets   0a754cb     \-        \-        \-        \-        stopped     \-    \-            r15_metal.rst
+R15f  Held, wide spacing   0a754cb     \-        \-        \-        \-        3 (deck)    \-    \-            r15_metal.rst
+R15g  make signoff, metal  74922d9     +6.2      0         +6.9      \-        0           56.2  21,370        r15_metal.rst
+R15h  Metal ECO, sign-off  0278ef5     +14.9     0         +6.9      \-        0           56.2  21,370        r15_metal.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
@@ -80,3 +88,11 @@ repair, R13e the sign-off's of the ECO database.
 R14 is the run of release 1.1 at 51eaaa6 (release_1_1.rst), one make
 signoff from a fresh clone. Its stage databases and hand-off views have the
 same hashes as R13's, so its figures are R13's.
+The R15 runs start from R14's stage databases and make revision 1 on its
+eco variant in metal only (r15_metal.rst); WNS and Hold WNS are the
+sign-off's (setup at SS, hold at FF) where a sign-off ran, and DRC the
+router's or sign-off's routing markers. R15a, R15c, R15e and R15f are tries
+of the route. R15b was signed off at 0403f64 with the metal stage run by
+hand, R15d and R15g by make signoff at eight threads, and R15h by make
+handoff and the sign-off command at ten threads; R15h's final database has
+R15b's hash.

@@ -33,3 +33,20 @@ oeiras_xsf-eco,setup_slack_ns,0.014156
 oeiras_xsf-eco,synth_cells,76211
 oeiras_xsf-eco,timed_endpoints,133208
 oeiras_xsf-eco,wire_length_um,548453
+oeiras_xsf-metal,bench_engines,2
+oeiras_xsf-metal,bench_sector_cycles,1850
+oeiras_xsf-metal,cell_area_um2,10793.4
+oeiras_xsf-metal,core_area_um2,38028.4
+oeiras_xsf-metal,die_area_um2,39976.3
+oeiras_xsf-metal,die_aspect,1.2
+oeiras_xsf-metal,excepted_endpoints,7832
+oeiras_xsf-metal,exceptions,27
+oeiras_xsf-metal,hold_slack_ns,0.006868
+oeiras_xsf-metal,max_delays_ns,13.943
+oeiras_xsf-metal,period_ns,0.943
+oeiras_xsf-metal,power_mw,98.9914
+oeiras_xsf-metal,sector_cycles_at_three_engines,1233.33
+oeiras_xsf-metal,setup_slack_ns,0.014864
+oeiras_xsf-metal,synth_cells,75380
+oeiras_xsf-metal,timed_endpoints,133208
+oeiras_xsf-metal,wire_length_um,548601

@@ -13,125 +13,139 @@ ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 ![Routed slice](runs/routed.png)
 
 The picture shows the routed slice of run R13 (ECO variant), whose
-database the release run of 1.1, R14, rebuilt with the same hash: the die and core outlines, the three data banks in the
-south row and the metadata, key and egress macros in the north row, the
-standard cells in the corridor between them, and the M8 and M9 supply mesh
-(signal wires left out). It is drawn by `make layout-png`.
+database the release run of 1.1, R14, rebuilt with the same hash: the die
+and core outlines, the three data banks in the south row and the metadata,
+key and egress macros in the north row, the standard cells in the corridor
+between them, and the M8 and M9 supply mesh (signal wires left out).
+Revision 1 changes no cell and no shape that it draws. It is drawn by
+`make layout-png`.
 
 ## Releases
 
 Release 1.0 is commit a6953f5 (run R11,
-[runs/release_1_0.rst](runs/release_1_0.rst)). It is rebuilt by checking
-out that commit in a fresh clone and running `make signoff FLOW_CORES=10`,
-which there signs off the base variant.
+[runs/release_1_0.rst](runs/release_1_0.rst)), and release 1.1 is commit
+51eaaa6 (run R14, [runs/release_1_1.rst](runs/release_1_1.rst) and
+[runs/r14_release.rst](runs/r14_release.rst)). Each is rebuilt by checking
+out its commit in a fresh clone with an empty build folder and running
+`make signoff FLOW_CORES=10`, which signs off the base variant at a6953f5
+and the eco variant at 51eaaa6. R14 read **SIGNOFF PASS** on release 1.1,
+and `signoff run --release` on its build read **SIGNOFF PASS** too. What
+release 1.1 changed since 1.0 is listed in runs/release_1_1.rst.
 
-Release 1.1 is commit 51eaaa6 (run R14,
-[runs/release_1_1.rst](runs/release_1_1.rst) and
-[runs/r14_release.rst](runs/r14_release.rst)). R14 ran one `make signoff
-FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh clone of 51eaaa6 with an
-empty build folder: **SIGNOFF PASS** (30 passed; antenna, levels, faults
-and record not applicable), every own script passing, exit 0 after 4 h 24
-min. `signoff run --release` on the same build then read
-**SIGNOFF PASS** (31 passed; antenna, levels and faults not applicable). Release 1.1 was first named at 74a1234, built by
-run R13 ([runs/r13_release.rst](runs/r13_release.rst)), whose own sign-off
-failed on four views it rebuilt and whose proof of mutant 18 did not
-converge. R14's stage databases and hand-off views have the same hashes as
-R13's, so the figures below are both runs'; they are named R13 where R13's
-record gives them.
+Release 1.2 is revision 1 of the slice, a change asked for after tape-out
+of release 1.1 and made in metal only on its spare cells (run record
+[runs/r15_metal.rst](runs/r15_metal.rst)). Its release run, one `make
+signoff FLOW_CORES=10` from a fresh clone at the release commit, has not
+been run yet, so release 1.2 has no commit and is not signed off. The
+figures of this README come from run R15h at commit 0278ef5: `make handoff
+SIGNOFF_VARIANT=metal FLOW_CORES=10` and the sign-off command in a clone
+whose build folder held R14's stage databases (the same hashes as a fresh
+build of release 1.1), so it rebuilt only revision 1's synthesis, the metal
+stage and the hand-off views.
 
-Changed since release 1.0:
+Revision 1 changes two things at the ports (Oeiras-XSF Interface, sections
+5 and 7.1):
 
-- Spare cells: 67 groups of 14 cells (1% of the standard-cell area) after
-  global placement, inputs tied low, outputs open, off the chains
-  (flow/spare_cells.tcl, specification section 5).
-- Hold margin: the slice keeps 6 ps of hold at every corner and mode for
-  flat timing at the top, and hold from tck to clk is repaired with 15 ps
-  more (specification section 9.6, measured by `make flat-top`).
-- ECO stage: `make eco` splits nets within 15% of the slew limit by a
-  copy of their driving buffer, repairs hold to 8 ps on the base's routed
-  database with every cell in place, and routes the signal nets anew on
-  their guides (the cause of DRT-1231 is recorded in runs/r12_eco.rst).
-  `make signoff` signs off the eco variant with signoff/oeiras_xsf_eco.toml,
-  which adds a [frozen] table and the hold-margin goal.
-- Clock tree: tree nets over 42 ps of estimated slew at SS are split
-  between two copies of their driver, and the macro taps take the measured
-  branch delay into account (specification section 6). The chains now
-  carry 50 lockup latches in place of 82.
-- Mutants 14, 18, 20 and 23: own proofs that they reach no port, each seen
-  to fail on a control mutant (`make formal`, tests/formal); the proof of
-  18 is k-induction with lemmas since 51eaaa6.
-- The command's clock_skew figure is explained (specification section 6),
-  and flow/floorplan.tcl reads the SRAM sizes from their masters.
+- A sector whose slot has Encrypt metadata set while its format has 8-byte
+  metadata leaves as in revision 0, with its protection information in
+  clear, and with its error flag set. The flag follows the format and slot
+  flags that the sector's packet started with.
+- IDCODE reads 32'h1005_F001: version field 1, against 0 in releases 1.0
+  and 1.1.
+
+How it is built:
+
+- The RTL and testbench of release 1.1 stay as they are, so `make` still
+  rebuilds release 1.1's databases. eco/rtl.patch and eco/tb.patch give
+  revision 1 in copies under build/metal (`make metal-src`), which
+  eco/design.json names for sign-off; the patched copy is synthesized with
+  the frozen script (`make metal-synth`).
+- `make metal` runs flow/metal_eco.tcl on the eco variant's final database:
+  it finds the logic from register names, takes seven spare cells (the
+  nearest of each kind), moves four pins, and routes the 19 changed nets,
+  the 90 kept nets whose wire ends on a pin at a gcell line (the DRT-1231
+  rule of runs/r12_eco.rst, for every iteration of the router) and what the
+  router moves around them. No cell is added, removed, moved or resized.
+- signoff/oeiras_xsf_metal.toml signs off the metal variant with the
+  slice's settings, a [frozen] table (base layers, pins, pin order,
+  outline and clock tree of release 1.1's database) and goals of 0 cells
+  added, removed, moved or resized and 6 ps of hold. `make signoff` now
+  signs off this variant; `SIGNOFF_VARIANT=eco` and `=base` sign off the
+  earlier databases.
+- `make gds-layers` compares the GDS with release 1.1's layer by layer.
 
 ## Targets and results
 
-The figures are those of R13's ECO database and its sign-off, from the
-sign-off command and the project's own scripts of the same run, unless a
-row names another run. R14 rebuilt the same database and its checks gave
-the same figures. Figures that rest on the typical-only SRAM views
-are estimates.
+The figures are those of run R15h, the metal variant of revision 1 on
+R14's databases at commit 0278ef5, from the sign-off command and the
+project's own scripts, unless a row names another run. The own scripts
+(four-state run, chain definition and scan shift, placed-design check,
+hand-off SDC check, hold classes, flat timing, clock reports and the
+proofs) ran in R15g at 74922d9, whose netlist differs from R15h's only in
+the two taps of flow/metal_eco.tcl. Figures that rest on the typical-only
+SRAM views are estimates.
 
-| Target | Specification | Measured (R13 and R14 unless named) | State |
+| Target | Specification | Measured (R15h unless named) | State |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.2 ps (func, bist and jtag at SS), shift +613.3 ps, capture +295.4 ps | met |
-| Hold at every corner | no violation | worst +7.8 ps at FF, +14.2 ps at TT, +17.0 ps at SS | met |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +7.8 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +5.4 ps in func and +6.8 ps in shift at FF, SS unchanged | met |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | met |
+| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | met |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top, R15g) +6.3 ps in func and +6.9 ps in shift at FF | met |
 | TCK | 20 ns, asynchronous | met in every mode | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.7 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | met |
-| Port-register skew | 5% of the period (47.2 ps) | 15.8 ps at most | met |
-| Clock skew (own budget, specification section 6) | 47 ps spread, 30 ps launch after capture | 34.5 ps and 5.5 ps at SS (own clock report); the command's clock_skew, which it does not bar, reads 51.3 ps, explained in section 6 | met |
-| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 39.9 ps at TT (50.3 ps at SS), 0 pins over | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | met |
+| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | met |
+| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (R15g clock reports; the tree is release 1.1's) | met |
 | Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | met on RTL |
-| Cells | about 50,000 | 76,211 at two engines (synthesis), 77,085 placed with 938 spare cells | over the estimate, size check passes |
-| Outline | 1.2:1 at 56% after routing; die at most 40,000 um2, aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% routed with spares | met |
-| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups of 14 cells, 101.6 um2, farthest flop 15.3 um, 0.92 uW of leakage at TT (estimate) | met |
-| Pins | inputs west, outputs east, scan and TAP south | placed-design check passes | met |
+| Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | over the estimate, size check passes |
+| Outline | 1.2:1 at 56% after routing; die at most 40,000 um2, aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% | met |
+| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um (R15g) | met |
+| Pins | inputs west, outputs east, scan and TAP south | unchanged from release 1.1 (frozen pins and pin order pass) | met |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | met |
-| SLVT share | at most 25% of cells | 3.1% of 77,085 cells | met |
 | Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | met (estimate) |
-| Hold buffers | under 8% of cell area, by class | 1.24% in all (port 0.47%, scan 0.36%, other 0.41%, macro 0) | met |
-| Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 crossings all latched, shift simulation passes | met |
-| ECO discipline | frozen placement, pins, pin order, outline, clock tree and logic | frozen passes: 277 cells added, 0 moved, removed or resized | met |
+| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (R15g hold classes pass) | met |
+| Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes (R15g) | met |
+| Metal-only ECO (own goals of signoff/oeiras_xsf_metal.toml) | base layers, pins, pin order, outline and clock tree frozen; 0 cells added, removed, moved or resized | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | met; the mask count is a figure, not a bar |
 | DRC, LVS | no error beyond a stock block's | both pass | met |
-| Equivalence, netlist against RTL | proved | equiv and rtl pass | met |
-| Testbench on RTL and netlists | every run passes | bench (16 items) and gatesim (24 items) pass | met |
+| Equivalence, netlist against RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | met |
+| Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | met |
 | Coverage | 90% of lines and branches | 99.2% and 99.2% | met |
-| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the survivors reach no port: all four proved and all controls failed in R14 (18 in 7 s by k-induction; undecided in R13 under abc pdr) | met |
-| BIST on the final netlist | all ten pass through the TAP | passes (gatesim) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff; committed views equal R14's rebuilt ones (rebuilt, 11 of 11, in R14's make signoff) | met |
+| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (R15g, format_reset in 17 s) | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R15h's rebuilt ones | met |
 
 ## What is closed and what is open
 
-Figures from R14 at commit 51eaaa6 unless named.
-
-Closed: everything of release 1.0 (README of a6953f5) and every item of
-release 1.1: the spare cells, the flat-timing measurement and the hold
-margin (flat timing passes in func and shift), the cause of DRT-1231, an
-ECO stage that routes with 0 violations and keeps the frozen kinds, the
-slew after the ECO's route, the clock-tree pin slew, the clock_skew
-analysis, the SRAM sizes read from their masters, the own proofs of the
-four surviving mutants (mutant 18 by k-induction since 51eaaa6, 7 s in
-R14), and one `make signoff` from a fresh clone of the release commit
-with SIGNOFF PASS. The rtl check, open since run R10 for the scan lockup
-latches, passes with 50 lockups since R13; which lockups broke it before
-was not found. signoff/pending is empty.
+Closed: releases 1.0 and 1.1 (runs R11 and R14). For revision 1: the RTL
+and testbench patches, the interface rows, the review of the patch (design
+review rows V1 to V4), the metal stage with its [frozen] table and goals,
+the GDS comparison, the hand-off views and CI's revision 1 runs. R15h's
+sign-off of the metal variant read SIGNOFF FAIL with 29 checks passed and two failed: rebuilt, on release 1.1's Liberty views, which were still committed then (the check passed, 11 of 11, once R15h's views were committed), and record, because that run wrote no figures to runs/signoff.csv (its rows come from R15b, whose final database has the same hash as R15h's). The format_reset proof
+left over from release 1.1 now takes 16 to 18 s (three runs, and 17 s in
+R15g's make formal) against 19 min 29 s in R14, and its control still
+fails.
 
 Open:
 
-- The ECO's own route takes 1 h 08 min at ten threads (R14; 1 h 15 min in
-  R13), because the incremental route stopped on DRT-1231
-  (runs/r12_eco.rst) and every signal net is routed again on its guides.
+- Release 1.2 itself: one `make signoff FLOW_CORES=10` from a fresh clone
+  with an empty build folder at the release commit, and `signoff run
+  --release` on its build, have not been run. Until then revision 1 is not
+  signed off as a release.
+- Revision 1 changes 13 of the metal masks (M1 to M7 and V1 to V6), not
+  two or three. The 19 changed nets are routed whole, the DRT-1231 rule
+  routes 90 more, and the router moves neighbours. Routing only the changed
+  nets, with every other net held as special wires, left corner-spacing
+  misses that the router does not check against special wires (runs R15c
+  to R15f, runs/r15_metal.rst).
+- The ECO of release 1.1 still routes every signal net again (1 h 08 min
+  at ten threads in R14).
 - The plan's own clock trunk with quadrant branches is not built.
-- The format_reset mutant proof took 19 min 29 s in R14 (14 min 55 s in
-  R13) against its limit of 30 minutes; reaching the limit would fail make
-  formal and make signoff.
 
 ## Using the repository
 
 The project needs these tools, installed on the build machine: the
 `signoff` command (the project's sign-off), OpenROAD and the OpenROAD flow
-scripts with the ASAP7 platform, Yosys with read_slang, Verilator 5,
-Icarus Verilog 13, KLayout, and python3 with the `cryptography` package.
+scripts with the ASAP7 platform, Yosys with read_slang, SymbiYosys,
+Verilator 5, Icarus Verilog 13, KLayout with its Python module (the Python
+that `PYTHON_EXE` names, for `make gds-layers`), GNU patch, and python3
+with the `cryptography` package.
 
 The test command, which CI runs through `.ci/run`, is
 
@@ -141,7 +155,9 @@ It checks that the sign-off feed points match the bump grid and that the
 TAP register map matches the RTL and doc/interface.rst, runs the
 reference model's checks, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
-the placed-design check, and `signoff run --early` on the placed database.
+the placed-design check, `signoff run --early` on the placed database, and
+the revision 1 testbench's `+test=revision` and `+test=tap` runs on the
+patched RTL (`make metal-bench`).
 
 Other targets: `make model`, `make bench` (the bench runs on the RTL),
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make
@@ -150,16 +166,20 @@ endpoints and the SLVT share), `make scan-shift` (a pattern through every
 chain of the stitched netlist, read from its chain definition), `make cts`,
 `make groute`, `make route`, `make final`, `make eco` (slew split and
 hold repair to 8 ps on the routed database with its own extraction, and
-the route of the signal nets on their guides), `make handoff` (the views
-below), `make spare-leakage` (the spare cells' leakage at TT), `make
-handoff-sdc-check`, `make flat-top` (the slice in a one-instance top,
-against the slice alone, at FF and SS in func and shift), `make formal`
-(the proofs of tests/formal, one after another, 26 minutes in R14), `make
-layout-png` and `make signoff` (the whole rebuild with the ECO, the
-hand-off views, the sign-off command with every group on the eco variant,
-and the project's own scripts through `make signoff-scripts`;
-`SIGNOFF_ARGS=--record` renews runs/signoff.csv, and
-`SIGNOFF_VARIANT=base` signs off the database before the ECO).
+the route of the signal nets on their guides), `make metal-src`, `make
+metal-bench` (revision 1's bench runs on the patched RTL, or those of
+`METAL_RUNS`), `make metal-synth`, `make metal` (revision 1 on the spare
+cells), `make gds-layers` (layers changed against release 1.1), `make
+handoff` (the views below), `make spare-leakage` (the spare cells' leakage
+at TT), `make handoff-sdc-check`, `make flat-top` (the slice in a
+one-instance top, against the slice alone, at FF and SS in func and
+shift), `make formal` (the proofs of tests/formal, one after another),
+`make layout-png` and `make signoff` (the whole rebuild with both ECOs,
+the hand-off views, the sign-off command with every group on the metal
+variant, and the project's own scripts through `make signoff-scripts`;
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv, and `SIGNOFF_VARIANT=eco`
+or `base` signs off release 1.1's database or the one before the hold
+ECO).
 Results go under `build/`.
 
 ## Hand-off views
