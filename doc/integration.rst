@@ -27,7 +27,8 @@ scan shift, four-state run, placement and hold classes) passed.
 The views of section 8 are built from the final database. Figures that
 rest on the typical-only SRAM views are marked as estimates (section 9).
 Section 10 gives what revision 1 (release 1.2) changes for the top, with
-figures of run R15h.
+figures of run R15h, whose databases and views the release run of 1.2, R16,
+rebuilt unchanged.
 
 The macro is summarized in the following table.
 
@@ -719,7 +720,8 @@ The GDS differs from release 1.1's on 13 metal masks (M1 to M7 and V1 to V6) and
 base layer.
 
 The hand-off views of release 1.2 were compared with release 1.1's, built
-the same way (run R15h against run R14), as given in the following table.
+the same way (run R15h against run R14; R16 rebuilt R15h's views byte for
+byte), as given in the following table.
 
 =========================  =============================================
 View                       Against release 1.1

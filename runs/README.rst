@@ -58,6 +58,7 @@ R15e  Held but near nets   0a754cb     \-        \-        \-        \-        s
 R15f  Held, wide spacing   0a754cb     \-        \-        \-        \-        3 (deck)    \-    \-            r15_metal.rst
 R15g  make signoff, metal  74922d9     +6.2      0         +6.9      \-        0           56.2  21,370        r15_metal.rst
 R15h  Metal ECO, sign-off  0278ef5     +14.9     0         +6.9      \-        0           56.2  21,370        r15_metal.rst
+R16   Release 1.2, metal   324ee11     +14.9     0         +6.9      \-        0           56.2  21,370        r16_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
@@ -96,3 +97,7 @@ of the route. R15b was signed off at 0403f64 with the metal stage run by
 hand, R15d and R15g by make signoff at eight threads, and R15h by make
 handoff and the sign-off command at ten threads; R15h's final database has
 R15b's hash.
+R16 is the run of release 1.2 at 324ee11 (release_1_2.rst), one make
+signoff from a fresh clone. Every stage database has the hash of R14's
+(base and eco variants) or of R15h's (metal variant), so its figures are
+R15h's.

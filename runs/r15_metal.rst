@@ -240,5 +240,6 @@ base layer:
    Metal masks that differ: 13 (M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7).
    Result: metal-only change, base unchanged, 13 metal masks differ.
 
-Not run: the release run of 1.2 (one ``make signoff`` from a fresh clone
-with an empty build folder) and ``signoff run --release``.
+Not run in R15: the release run of 1.2 (one ``make signoff`` from a fresh
+clone with an empty build folder) and ``signoff run --release``. Both ran
+later as run R16 (r16_release.rst).

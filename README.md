@@ -13,7 +13,8 @@ ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 ![Routed slice](runs/routed.png)
 
 The picture shows the routed slice of run R13 (ECO variant), whose
-database the release run of 1.1, R14, rebuilt with the same hash: the die
+database the release runs of 1.1 and 1.2, R14 and R16, rebuilt with the
+same hash: the die
 and core outlines, the three data banks in the south row and the metadata,
 key and egress macros in the north row, the standard cells in the corridor
 between them, and the M8 and M9 supply mesh (signal wires left out).
@@ -32,16 +33,16 @@ and the eco variant at 51eaaa6. R14 read **SIGNOFF PASS** on release 1.1,
 and `signoff run --release` on its build read **SIGNOFF PASS** too. What
 release 1.1 changed since 1.0 is listed in runs/release_1_1.rst.
 
-Release 1.2 is revision 1 of the slice, a change asked for after tape-out
-of release 1.1 and made in metal only on its spare cells (run record
-[runs/r15_metal.rst](runs/r15_metal.rst)). Its release run, one `make
-signoff FLOW_CORES=10` from a fresh clone at the release commit, has not
-been run yet, so release 1.2 has no commit and is not signed off. The
-figures of this README come from run R15h at commit 0278ef5: `make handoff
-SIGNOFF_VARIANT=metal FLOW_CORES=10` and the sign-off command in a clone
-whose build folder held R14's stage databases (the same hashes as a fresh
-build of release 1.1), so it rebuilt only revision 1's synthesis, the metal
-stage and the hand-off views.
+Release 1.2 is commit 324ee11, revision 1 of the slice, a change asked for
+after tape-out of release 1.1 and made in metal only on its spare cells
+(run R16, [runs/release_1_2.rst](runs/release_1_2.rst) and
+[runs/r16_release.rst](runs/r16_release.rst); the change and its route in
+[runs/r15_metal.rst](runs/r15_metal.rst)). R16 was one `make signoff
+FLOW_CORES=10` from a fresh clone of 324ee11 with an empty build folder,
+which signs off the metal variant: it read **SIGNOFF PASS**, and `signoff
+run --release` on its build read **SIGNOFF PASS** too. Release 1.2 is
+rebuilt the same way from its commit. R16 rebuilt release 1.1's stage
+databases with R14's hashes and revision 1's with those of run R15h.
 
 Revision 1 changes two things at the ports (Oeiras-XSF Interface, sections
 5 and 7.1):
@@ -76,64 +77,58 @@ How it is built:
 
 ## Targets and results
 
-The figures are those of run R15h, the metal variant of revision 1 on
-R14's databases at commit 0278ef5, from the sign-off command and the
-project's own scripts, unless a row names another run. The own scripts
-(four-state run, chain definition and scan shift, placed-design check,
-hand-off SDC check, hold classes, flat timing, clock reports and the
-proofs) ran in R15g at 74922d9, whose netlist differs from R15h's only in
-the two taps of flow/metal_eco.tcl. Figures that rest on the typical-only
-SRAM views are estimates.
+The figures are those of run R16, the release run of 1.2 at commit
+324ee11, from the sign-off command and the project's own scripts, unless a
+row names another run. Figures that rest on the typical-only SRAM views
+are estimates.
 
-| Target | Specification | Measured (R15h unless named) | State |
+| Target | Specification | Measured (R16 unless named) | State |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | met |
 | Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | met |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top, R15g) +6.3 ps in func and +6.9 ps in shift at FF | met |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | met |
 | TCK | 20 ns, asynchronous | met in every mode | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | met |
 | Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | met |
-| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (R15g clock reports; the tree is release 1.1's) | met |
+| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | met |
 | Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | met on RTL |
 | Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | over the estimate, size check passes |
 | Outline | 1.2:1 at 56% after routing; die at most 40,000 um2, aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% | met |
-| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um (R15g) | met |
+| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um | met |
 | Pins | inputs west, outputs east, scan and TAP south | unchanged from release 1.1 (frozen pins and pin order pass) | met |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | met |
 | Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | met (estimate) |
-| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (R15g hold classes pass) | met |
-| Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes (R15g) | met |
+| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (hold classes pass) | met |
+| Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes | met |
 | Metal-only ECO (own goals of signoff/oeiras_xsf_metal.toml) | base layers, pins, pin order, outline and clock tree frozen; 0 cells added, removed, moved or resized | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | met; the mask count is a figure, not a bar |
 | DRC, LVS | no error beyond a stock block's | both pass | met |
 | Equivalence, netlist against RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | met |
 | Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | met |
 | Coverage | 90% of lines and branches | 99.2% and 99.2% | met |
-| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (R15g, format_reset in 17 s) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R15h's rebuilt ones | met |
+| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | met |
 
 ## What is closed and what is open
 
-Closed: releases 1.0 and 1.1 (runs R11 and R14). For revision 1: the RTL
-and testbench patches, the interface rows, the review of the patch (design
-review rows V1 to V4), the metal stage with its [frozen] table and goals,
-the GDS comparison, the hand-off views and CI's revision 1 runs. R15h's
-sign-off of the metal variant read SIGNOFF FAIL with 29 checks passed and two failed: rebuilt, on release 1.1's Liberty views, which were still committed then (the check passed, 11 of 11, once R15h's views were committed), and record, because that run wrote no figures to runs/signoff.csv (its rows come from R15b, whose final database has the same hash as R15h's). The format_reset proof
-left over from release 1.1 now takes 16 to 18 s (three runs, and 17 s in
-R15g's make formal) against 19 min 29 s in R14, and its control still
-fails.
+Closed: releases 1.0, 1.1 and 1.2 (runs R11, R14 and R16). Release 1.2
+carries revision 1: the RTL and testbench patches, the interface rows, the
+review of the patch (design review rows V1 to V4), the metal stage with
+its [frozen] table and goals, the GDS comparison, the hand-off views and
+CI's revision 1 runs. The format_reset proof left over from release 1.1
+now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s in run R15g and
+23 s in R16) against 19 min 29 s in R14, and its control still fails.
 
-Open:
+Open (none of them is a miss of a specification limit or of a sign-off
+check):
 
-- Release 1.2 itself: one `make signoff FLOW_CORES=10` from a fresh clone
-  with an empty build folder at the release commit, and `signoff run
-  --release` on its build, have not been run. Until then revision 1 is not
-  signed off as a release.
 - Revision 1 changes 13 of the metal masks (M1 to M7 and V1 to V6), not
   two or three. The 19 changed nets are routed whole, the DRT-1231 rule
   routes 90 more, and the router moves neighbours. Routing only the changed
   nets, with every other net held as special wires, left corner-spacing
   misses that the router does not check against special wires (runs R15c
   to R15f, runs/r15_metal.rst).
+- Hold at FF is +6.9 ps on revision 1 against +7.8 ps on release 1.1
+  (a rerouted SRAM write-data net), above the goal of +6 ps.
 - The ECO of release 1.1 still routes every signal net again (1 h 08 min
   at ten threads in R14).
 - The plan's own clock trunk with quadrant branches is not built.
