@@ -31,8 +31,8 @@ release 1.1's (R14) for 1_2_yosys.v, 2_floorplan.odb, 3_place.odb,
 and 6_final.odb; R15h's for revision 1's netlist (1_2_yosys.v of the metal
 variant) and the metal variant's 6_final.odb. The GDS compared with R15h's
 by ``scripts/gds_layers.py`` has no layer, instance or cell that differs
-(the files' bytes differ only in the GDS header's date). Every committed
-hand-off view equals the one R16 rebuilt (LEF, three Liberty models, five
+(the two files are not equal byte for byte, and their bytes were not
+compared further). Every committed hand-off view equals the one R16 rebuilt (LEF, three Liberty models, five
 SDCs, chain definition, TAP map), and runs/signoff.csv, which R16 wrote
 with ``--record``, did not change.
 
