@@ -32,9 +32,9 @@ and 6_final.odb; R15h's for revision 1's netlist (1_2_yosys.v of the metal
 variant) and the metal variant's 6_final.odb. The GDS compared with R15h's
 by ``scripts/gds_layers.py`` has no layer, instance or cell that differs
 (the two files are not equal byte for byte, and their bytes were not
-compared further). Every committed hand-off view equals the one R16 rebuilt (LEF, three Liberty models, five
-SDCs, chain definition, TAP map), and runs/signoff.csv, which R16 wrote
-with ``--record``, did not change.
+compared further). Every committed hand-off view equals the one R16
+rebuilt (LEF, three Liberty models, five SDCs, chain definition, TAP map),
+and runs/signoff.csv, which R16 wrote with ``--record``, did not change.
 
 The stage times at ten threads were:
 
