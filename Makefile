@@ -129,6 +129,7 @@ signoff-early: place
 	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB)
 
 include flow/flow.mk
+include e3/e3.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -15,8 +15,8 @@ and formats are loaded by configuration packets on the data stream. An
 IEEE 1149.1 TAP starts the memory BIST and reads its results.
 
 This document gives everything that is seen at the ports and registers.
-``E`` is the number of AES round engines (package parameter ``ENGINES``,
-2 in this build). ``S`` is the sector size and ``M`` the metadata size of a
+``E`` is the number of AES round engines (package parameter ``ENGINES``),
+2 in the slice and 3 in its derivative ``oeiras_xsf_e3``. ``S`` is the sector size and ``M`` the metadata size of a
 format, both in bytes.
 
 
@@ -264,6 +264,11 @@ With both outputs ready and both inputs presented without gaps, a stream of
 1,340 x 3 / E cycles a sector (1,340 cycles for E = 3) at steady state. The
 schedule behind this figure is derived in the Oeiras-XSF Specification,
 section 2.1.
+
+The slice (E = 2) and the derivative (E = 3) differ at the ports only in
+this figure, 2,010 and 1,340 cycles a sector. Their ports, stream rules,
+configuration, sector results, resets and TAP registers are the same, and
+so is the IDCODE, which therefore does not tell the two apart.
 
 
 =========================================

@@ -604,6 +604,25 @@ class TestRevision(FramingCase):
 
 
 # ----------------------------------------------------------------------------
+# Cipher schedule
+# ----------------------------------------------------------------------------
+
+class TestSchedule(unittest.TestCase):
+
+    def test_three_engines(self):
+        cases = {(512, 8, False): 200, (512, 64, True): 200, (4096, 16, True): 1236, (4096, 64, True): 1264}
+        for (size, meta, encrypt), cycles in cases.items():
+            with self.subTest(size=size, meta=meta):
+                self.assertEqual(xm.sector_cycle_bound(3, size, meta, encrypt), cycles)
+
+    def test_engine_counts(self):
+        for engines, cycles, limit in ((2, 1852, 2010), (3, 1264, 1340), (4, 956, 1005)):
+            with self.subTest(engines=engines):
+                self.assertEqual(xm.sector_cycle_bound(engines), cycles)
+                self.assertEqual(xm.sector_cycle_limit(engines), limit)
+
+
+# ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
 

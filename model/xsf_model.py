@@ -460,6 +460,34 @@ def run(items, framer=None):
 
 
 # ----------------------------------------------------------------------------
+# Cipher schedule
+# ----------------------------------------------------------------------------
+
+# A round takes two cycles and a batch of 2E blocks runs 14 rounds. The
+# loader leaves at most four idle cycles after a sector's tweak batch.
+BATCH_CYCLES = 28
+LOADER_IDLE = 4
+LIMIT_AT_THREE = 1340
+
+
+def sector_blocks(sector_size, meta_size, encrypt_meta):
+    blocks = sector_size // 16
+    if encrypt_meta and meta_size % 16 == 0:
+        blocks += meta_size // 16
+    return blocks
+
+
+def sector_cycle_bound(engines, sector_size=4096, meta_size=64, encrypt_meta=True):
+    blocks = sector_blocks(sector_size, meta_size, encrypt_meta)
+    batches = -(-blocks // (2 * engines))
+    return BATCH_CYCLES * (1 + batches) + LOADER_IDLE
+
+
+def sector_cycle_limit(engines):
+    return LIMIT_AT_THREE * 3 // engines
+
+
+# ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
 
@@ -516,9 +544,22 @@ def parse_items(text):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Expected output of a framer case")
-    parser.add_argument("case", help="stimulus vector file")
+    parser.add_argument("case", nargs="?", help="stimulus vector file")
     parser.add_argument("-o", "--output", help="expected vector file (default standard output)")
+    parser.add_argument("--schedule", type=int, metavar="ENGINES",
+                        help="print the cycle bound of each sector kind at this engine count")
     args = parser.parse_args(argv)
+
+    if args.schedule:
+        print("sector  metadata        blocks  bound  limit")
+        for size, meta, encrypt in ((512, 8, False), (512, 64, True), (4096, 16, True), (4096, 64, True)):
+            kind = f"{meta}, {'encrypted' if encrypt else 'clear'}"
+            print(f"{size:<6}  {kind:<14}  {sector_blocks(size, meta, encrypt):>6}  "
+                  f"{sector_cycle_bound(args.schedule, size, meta, encrypt):>5}  "
+                  f"{sector_cycle_limit(args.schedule):>5}")
+        return 0
+    if not args.case:
+        parser.error("a case file or --schedule is needed")
 
     with open(args.case) as handle:
         items = parse_items(handle.read())
