@@ -100,7 +100,8 @@ fourstate: $(RTL_FILES) $(MODELS) $(CELLS) tb/xsf_fourstate_tb.sv
 
 # Each set proves its mutant equal to the RTL at the ports and must fail on
 # its control mutant, which changes a port.
-FORMAL_DIR  := $(BUILD)/formal
+FORMAL_DIR  ?= $(BUILD)/formal
+FORMAL_SETS ?= tests/formal
 FORMAL_RUNS := mbist_settle:mutant:PASS mbist_settle:control:FAIL \
                meta_buffer:mutant:PASS meta_buffer:control:FAIL \
                meta_buffer:rule:PASS meta_buffer:rule_control:FAIL \
@@ -112,7 +113,7 @@ formal:
 	@mkdir -p $(FORMAL_DIR); fail=0; for run in $(FORMAL_RUNS); do \
 	  set=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; want=$${rest#*:}; \
 	  work=$(abspath $(FORMAL_DIR))/$$set-$$task; \
-	  (cd tests/formal/$$set && sby -f -d $$work $$set.sby $$task) > $$work.log 2>&1; \
+	  (cd $(FORMAL_SETS)/$$set && sby -f -d $$work $$set.sby $$task) > $$work.log 2>&1; \
 	  got=$$(cut -d' ' -f1 $$work/status 2>/dev/null); \
 	  if [ "$$got" = "$$want" ]; then echo "pass  $$set $$task ($$got)"; \
 	  else echo "FAIL  $$set $$task: $${got:-no status}, expected $$want"; fail=1; fi; \
@@ -135,7 +136,8 @@ include e3/e3.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-PLACED_ODB := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+PLACED_ODB    := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+E3_PLACED_ODB := build/flow_e3/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 
 ci:
 	python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
@@ -146,7 +148,12 @@ ci:
 	$(MAKE) check-placed
 	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB) --out build/signoff/ci_early
 	$(MAKE) metal-bench METAL_RUNS="+test=revision +test=tap"
-	@echo "ci: model, fourstate, function checks, placed design, early sign-off and revision 1 bench passed"
+	python3 scripts/power_sources.py --config e3/e3.mk --check signoff/oeiras_xsf_e3.power.toml
+	$(MAKE) e3-src
+	signoff run signoff/oeiras_xsf_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_e3_function
+	$(MAKE) e3-check-placed
+	signoff run signoff/oeiras_xsf_e3.toml --early $(E3_PLACED_ODB) --out build/signoff/ci_e3_early
+	@echo "ci: model, fourstate, function checks, placed design, early sign-off, revision 1 bench and the derivative's checks passed"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final layout

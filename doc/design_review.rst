@@ -15,7 +15,8 @@ rows S1 to S6 those on the revised one, and rows D1 to D7 those of a
 review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
 layout, and rows E1 to E11 (section 3) the items of release 1.1. Rows V1
-to V4 (section 4) are the findings of the review of revision 1. The
+to V4 (section 4) are the findings of the review of revision 1, and rows
+T1 to T7 (section 5) those of the review of the three-engine derivative. The
 current rules are those of the Oeiras-XSF Interface and the Oeiras-XSF
 Specification.
 
@@ -474,7 +475,97 @@ the following table.
 
 
 =========================================
-5  Runs
+5  Three-engine derivative
+=========================================
+
+The derivative oeiras_xsf_e3 (Oeiras-XSF Specification, section 10) was
+reviewed before its first full run, from section 10, its floorplan script
+and its first placement. The cases worked through were the round-key
+broadcast to the farthest engine at SS, the load and unload paths between
+the ingress, the engines' buffer slots and the egress, hold at the macro
+taps at FF, scan chains crossing between the engines' branches, static IR
+at the hottest engine, and the outline arithmetic. The findings are given
+in the following table.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
++======+==========================================+==========+======================================+================================+========================+
+| T1   | The first outline (228.096 x 190.080 um) | Serious  | The outline is derived from the      | flow/check_placed.tcl with     | fixed in the outline;  |
+|      | scaled R13's routed cells by the         |          | derivative's own placement and the   | CHECK_STAGE=final on the final | result of the full run |
+|      | synthesis at E = 3 against revision 1 at |          | slice's growth after it: 226.800 x   | database, in make e3-signoff   | D2 pending             |
+|      | E = 2 (9,411 um2), but R13's layout came |          | 189.000 um, core 222.480 x 183.600   |                                |                        |
+|      | from release 1.1's netlist (9,484 um2).  |          | um, 56.3% projected (Oeiras-XSF      |                                |                        |
+|      | D1's placement filled 53.7%, and with    |          | Specification, section 10.3).        |                                |                        |
+|      | the slice's growth of 5.5% from          |          |                                      |                                |                        |
+|      | placement to the final database that     |          |                                      |                                |                        |
+|      | projects to 55.3% after routing, under   |          |                                      |                                |                        |
+|      | the floor of 55.5%, which                |          |                                      |                                |                        |
+|      | flow/check_placed.tcl holds at the final |          |                                      |                                |                        |
+|      | stage.                                   |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| T2   | The floorplan script reckons each M5     | Minor    | The script keeps 0.9 um, so the      | strap clearance of every pin   | D1: 0.846 um at the    |
+|      | strap pair from the strap offset, while  |          | drawn clearance stays above 0.84 um, | edge measured on the floorplan | least; route pending   |
+|      | pdngen centres the first strap there, so |          | and the comment and section 10.4     | database (run D1 record),      |                        |
+|      | every drawn clearance is up to 0.06 um   |          | give the drawn figure.               | detailed route without         |                        |
+|      | less than the script computes: 0.846 um  |          |                                      | DRT-0255                       |                        |
+|      | at K1 against the 0.9 um aimed. With the |          |                                      |                                |                        |
+|      | slice's 0.35 um as the aim, K1 would get |          |                                      |                                |                        |
+|      | 0.306 um.                                |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| T3   | The script may move the egress macro     | Minor    | None for the chosen outline, where   | make e3-check-placed           | D1: fails at 1.0 um    |
+|      | inward, but flow/check_placed.tcl        |          | it stays flush. Any new outline is   |                                | clearance, passes at   |
+|      | requires it flush with the east edge. At |          | checked by the placed-design check.  |                                | 0.9 um                 |
+|      | 39 of 91 die widths swept from 207.360   |          |                                      |                                |                        |
+|      | to 246.240 um the script moves it 0.16   |          |                                      |                                |                        |
+|      | to 2.11 um (0.378 um at 228.528 um), and |          |                                      |                                |                        |
+|      | the first try at 1.0 um clearance moved  |          |                                      |                                |                        |
+|      | it 0.054 um and failed the check.        |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| T4   | The tap search caps the read-path lead   | Minor    | None in the tap search. Hold at SS   | sign-off hold at SS,           | D1 tree step: read     |
+|      | at 140 ps at FF, but read hold is        |          | is repaired by the flow and the ECO  | flow/hold_classes.tcl          | leads 71.9 to 116.5 ps |
+|      | tightest at SS, where the typical-only   |          | and checked by sign-off at both      |                                | at FF; sign-off        |
+|      | SRAM access does not slow and the lead   |          | corners; buffers on read paths fall  |                                | pending                |
+|      | grows about 1.54 times (R13: 62.8 to     |          | in the elsewhere class of the        |                                |                        |
+|      | 102.1 ps at FF, 94.2 to 156.9 ps at SS). |          | hold-buffer shares.                  |                                |                        |
+|      | A read lead over about 125 ps at FF then |          |                                      |                                |                        |
+|      | needs hold buffers at SS. The slice has  |          |                                      |                                |                        |
+|      | the same rule.                           |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| T5   | The derivative reads the same IDCODE     | Minor    | None: the derivative keeps revision  | doc/integration.rst, hand-off  | stated in the          |
+|      | (32'h1005_F001) as the two-engine slice, |          | 1's TAP map by its definition. The   | chain definition of each count | documents              |
+|      | while its chains hold 507 and 508 flops  |          | Oeiras-XSF Integration Notes tell    |                                |                        |
+|      | against 469 and 470, so neither a tester |          | the top that the IDCODE does not     |                                |                        |
+|      | nor software can tell the two apart by   |          | tell the counts apart and that each  |                                |                        |
+|      | the TAP.                                 |          | count has its own chain definition.  |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| T6   | With one half of a bank pair missing,    | Minor    | The check counts the six bank        | replay of the lookup without   | fixed in               |
+|      | the floorplan script passed its count of |          | halves.                              | u_bank1_hi                     | flow/e3/floorplan.tcl  |
+|      | banks and stopped with a Tcl error (key  |          |                                      |                                |                        |
+|      | "hi" not known in dictionary) instead of |          |                                      |                                |                        |
+|      | its own message.                         |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| T7   | Section 10 said the scan strips were 9.3 | Minor    | The text is corrected. The limits    | review of section 10           | fixed in the text      |
+|      | um wider (they are 9.3 um wide on        |          | file is locked, and its comment      |                                |                        |
+|      | average), gave the north channels as     |          | stays as it is.                      |                                |                        |
+|      | 33.4 um, and 1,191 ns for 1,264 cycles   |          |                                      |                                |                        |
+|      | where section 2.1 gives 1,192 ns. The    |          |                                      |                                |                        |
+|      | comment of the locked limits file still  |          |                                      |                                |                        |
+|      | quotes the area estimate made before the |          |                                      |                                |                        |
+|      | first synthesis.                         |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+
+The following were checked and found sound on D1's placement at SS with
+ideal clocks: the round-key broadcast (at most 72 um from the expander,
++684 ps, 0.9% of the tracks over the corridor), the load and unload paths
+(+136 to +592 ps, the tightest from the cipher's block counter to a bank
+input register), 24 chains of 507 and 508 flops with their ends at most
+92 um from their pins, static IR at an estimated 106 to 127 mW (1.2% to
+1.6% against 2.4%, by scaling, not by analysis), the macro positions and
+pin edges, and the spare reach (15.1 um at the most).
+
+
+=========================================
+6  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is
@@ -501,4 +592,6 @@ R12a   Access points of the ECO's stopping pin on R10's database, before and aft
 R12    Fourth full pass with spare cells, and the ECO variant's make signoff
 R13a   Tree step of the flow on R12's placement with the split of heavy tree nets
 R13    Release 1.1: make signoff from a fresh clone at 2c05562, and signoff run --release
+D1     Derivative's bench, first synthesis, outline, floorplan and placement
+D2     Derivative's first full run on the outline of section 10.3
 =====  ======================================================================

@@ -964,3 +964,174 @@ split seven nets on R12's base database, among them the three of R12. In
 run R13 the ECO split seven nets on its own base database, and sign-off
 reads a worst slew of 282.7 ps at SS and 284.0 ps at FF against the 320 ps
 limit, so the electrical check passed.
+
+
+=========================================
+10  Three-engine derivative
+=========================================
+
+The derivative ``oeiras_xsf_e3`` is revision 1 of the slice with E = 3,
+hardened in an outline of its own for a DPU that needs about 210 Gb/s from
+its eight slices. Its RTL is revision 1's with the package parameter
+``ENGINES`` set to 3, and nothing else differs. The ports, the Oeiras-XSF
+Interface, the TAP map with its IDCODE (32'h1005_F001), the modes and their
+constraints, the clock and reset scheme, the scan architecture, the spare
+groups, the supply bump grid and the targets are those of the slice, so
+the sections above apply unless this section says otherwise.
+
+10.1  Schedule
+--------------
+
+At E = 3 a batch holds six blocks. A 4,096-byte sector with 64 encrypted
+metadata bytes is 260 blocks, so it takes one tweak batch and
+ceil(260 / 6) = 44 data batches, and by the formula of section 2.1
+
+    cycles = 28 x (1 + 44) + 4 = 1,264
+
+against the specification's 1,340 cycles. The reference model computes the
+same bound (``python3 model/xsf_model.py --schedule 3``), and the bench
+measures 1,262 cycles on the derivative's RTL (run D1), two under the bound
+because the loader's idle cycles after the tweak batch are fewer than the
+four allowed. At 1.06 GHz a slice then carries 4,096 data bytes in 1,192
+ns, 27.5 Gb/s, and eight slices carry 220 Gb/s. The output buffer drains a
+batch of six blocks in six cycles, well inside the 28 of a batch, so the
+cipher enable stays high with both outputs ready.
+
+10.2  Cells by unit
+-------------------
+
+The flat first synthesis of the derivative gives 89,304 standard cells and
+10,996 um2, against 75,380 cells and 9,411 um2 for revision 1 at E = 2
+(run D1), 16.8% more area. The following table gives the cells and area by
+unit from a synthesis that keeps every module (``make e3-units`` and
+``make metal-units``, counted by scripts/unit_area.py). Kept hierarchy
+stops optimization across module edges, so its totals lie 5% to 9% above
+the flat ones and the table serves the split only.
+
+==========================================  ======  =======  ======  =======
+Unit                                        E = 2            E = 3
+------------------------------------------  ---------------  ---------------
+\                                           Cells   um2      Cells   um2
+==========================================  ======  =======  ======  =======
+Ingress                                     13,950  1,773    14,333  1,815
+Data stage and bank wrappers                5,078   604      5,078   604
+Metadata stage                              7,288   871      7,288   871
+Key table                                   7,286   851      7,286   851
+AES engines                                 21,080  2,306    31,625  3,457
+Key expander                                4,467   519      4,467   519
+Tweak unit                                  2,599   294      2,999   320
+Scheduler, loader and output buffer         12,374  1,559    14,634  1,934
+Egress                                      9,184   1,116    9,140   1,126
+MBIST and TAP                               681     97       681     97
+Top level                                   43      4        43      4
+Total                                       84,030  9,994    97,574  11,598
+==========================================  ======  =======  ======  =======
+
+The third engine adds 1,152 um2 with its sixteen S-boxes and round-key
+register. The output buffer and the loader grow by two block slots, and
+the tweak unit by the tweaks of two more slots. No other unit depends on
+E, and the ingress and egress differ by 2.4% and 0.9%, which is the
+synthesis's own variation from one netlist to the next.
+
+10.3  Outline
+-------------
+
+The outline follows section 5: 1.2:1, 56% routed utilization, the slice's
+core margins and grids. A first outline scaled R13's routed cells and taps
+(10,932 um2) by the flat synthesis at three engines against revision 1 at
+two (10,996 / 9,411), which gave a die of 228.096 x 190.080 um. R13's
+layout was synthesized from release 1.1's netlist (9,484 um2), though, so
+the ratio overstated the growth, and the derivative's placement on that
+die (run D1) filled 53.7%. With the slice's growth from placement to the
+final database, that projects to 55.2% after routing, under the floor of
+55.5%. The outline is therefore derived from the derivative's own placement
+and the slice's growth after it, as in the following table.
+
+==========================================  ==================================
+Item                                        Value
+==========================================  ==================================
+Cells placed, derivative (D1)               11,755 um2
+Growth from placement to final (R16)        10,793 / 10,230 = 1.055
+Cells after routing, estimate               12,403 um2
+Taps and SRAMs                              147 + 10,438 um2
+Core at 56%                                 22,988 / 0.56 = 41,050 um2
+Die at 1.2:1 around that core               227.35 x 189.46 um
+Die on the grids                            226.800 x 189.000 um (525 x
+                                            0.432 um, 700 rows of 0.27 um)
+Die area and aspect                         42,865 um2, 1.200
+Core                                        222.480 x 183.600 um (40,847 um2)
+Utilization of the estimate                 22,988 / 40,847 = 56.3%
+==========================================  ==================================
+
+The die is the grid size nearest the 1.2:1 rectangle around that core with
+an aspect of exactly 1.2. Its core sits 2.16 um inside the west, south and
+east edges and 3.24 um inside the north edge, as in the slice, so that the
+core's top edge (185.760 um) is a whole number of rows and of M4 pitches
+and the north macros' M4 pins lie on the M4 tracks. The specification's
+goals hold the die at most 44,000 um2 with an aspect of 1.19 to 1.21.
+
+10.4  Floorplan
+---------------
+
+The regions are those of section 5 on the wider core. The south row
+(142.3 um) leaves about 40 um at each end, the north row leaves channels
+of 32.3 and 33.2 um in front of the metadata stage's and the egress
+macro's pins, and the corridor is 183.60 - 42.0 - 46.8 = 94.8 um high. The
+key channel stays at the middle of the core, so the expander sits above
+the middle of the engine row and the farthest of the three engines is
+about a third of the corridor away from it rather than half.
+
+The slice's floorplan script, run at the derivative's width, put K1's pin
+edge under a pair of M5 straps and a bank's within 0.18 um of one, where
+the slice keeps 0.35 um (section 5). The derivative's own script
+(flow/e3/floorplan.tcl) therefore moves each group of macros (a bank pair,
+the K1 and K2 pair, each edge macro) by whole sites, by the least amount
+that leaves every pin edge at least 0.9 um from the nominal strap
+positions, with the edge macros moving only inward. pdngen places the
+pairs up to 0.06 um off the nominal positions, so the measured clearance
+is 0.846 um at the least (K1). The south pairs stand about 1.2 um apart
+instead of abutting. The macro positions are given in the following
+table.
+
+=========================  ==========  ===========  ======
+Macro                      x (um)      y (um)       Orient
+=========================  ==========  ===========  ======
+u_bank0_lo, u_bank0_hi     43.200      2.160        MY, R0
+                           73.920
+u_bank1_lo, u_bank1_hi     91.774      2.160        MY, R0
+                           122.494
+u_bank2_lo, u_bank2_hi     140.402     2.160        MY, R0
+                           171.122
+u_meta_stage (ingress)     2.160       138.960      MY
+u_k1, u_k2                 67.718      138.960      MY, R0
+                           124.968
+u_egress meta RAM          191.390     138.960      R0
+=========================  ==========  ===========  ======
+
+Pins keep their sides, and the west and east edges are 6.5 um longer. The
+bump grid of flow/bumps.tcl is kept in die coordinates, so the derivative
+has the slice's five VSS and four VDD columns, the easternmost VSS column
+at 213.36 um, and four bump rows (y 25 to 175 um). The feed points for
+sign-off are written by scripts/power_sources.py from the derivative's
+outline. Spare groups are placed at 1% of the cell area as in the slice,
+with every flop within 20 um of a group's centre.
+
+10.5  Clocking and test
+-----------------------
+
+The clock tree is built by the slice's hooks (section 6) on the new
+outline. The engines have three clock gates instead of two, and the gate
+balance, the macro taps, the port-register moves and the slew split apply
+unchanged, each from the arrivals measured on the derivative's own tree.
+The scan stitch cuts the core into 24 strips with an equal share of the
+12,180 scan flops as in the slice, 9.3 um wide on average, and adds
+lockups at the branches of the derivative's tree.
+
+10.6  Hold repair
+-----------------
+
+The hold repair is a scripted ECO on the routed database as in the slice
+(section 9.6, 8 ps aimed, 6 ps held), but it routes only the changed nets
+and their neighbours (flow/e3/eco.tcl). A kept wire that ends on a pin at
+any gcell line is routed again, which is the rule under which revision 1's
+metal route ran without a stop on DRT-1231 (runs R15g and R15h).

@@ -49,8 +49,8 @@ e3-fourstate: $(E3_PATCHED)
 # RTL and outline, given on the command line so that they reach the ORFS
 # make through MAKEFLAGS and override flow/config.mk.
 E3_WORK      := $(BUILD)/flow_e3
-E3_DIE_AREA  := 0 0 228.096 190.080
-E3_CORE_AREA := 2.160 2.160 225.936 187.920
+E3_DIE_AREA  := 0 0 226.800 189.000
+E3_CORE_AREA := 2.160 2.160 224.640 185.760
 E3_FINAL_DIR := $(E3_WORK)/results/asap7/oeiras_xsf/e3
 E3_FLOW_VARS  = FLOW_WORK=$(E3_WORK) VERILOG_FILES='$(E3_RTL_FILES)' \
                 DIE_AREA='$(E3_DIE_AREA)' CORE_AREA='$(E3_CORE_AREA)' \
@@ -127,7 +127,7 @@ e3-signoff-scripts: $(E3_PATCHED)
 	$(MAKE) flat-top FLAT_NETLIST=$(E3_HANDOFF)/oeiras_xsf.v FLAT_SPEF_DIR=$(E3_HANDOFF) \
 	  FLAT_WORK=$(BUILD)/flat_top_e3 || status=1; \
 	$(MAKE) e3-clock-reports || status=1; \
-	$(MAKE) formal || status=1; \
+	$(MAKE) e3-formal || status=1; \
 	exit $$status
 
 e3-clock-reports:
@@ -148,3 +148,20 @@ e3-units: $(E3_PATCHED)
 
 metal-units: $(METAL_PATCHED)
 	TMPDIR=/tmp $(MAKE) synth FLOW_WORK=$(BUILD)/units_metal VERILOG_FILES='$(METAL_RTL_FILES)' $(UNIT_SYNTH)
+
+# ----------------------------------------------------------------------------
+# Proofs of the surviving mutants on the derivative's RTL
+# ----------------------------------------------------------------------------
+
+# The proof sets of tests/formal, copied with their source paths turned to
+# the derivative's copies, and run as make formal runs them
+E3_FORMAL_DIR := $(E3_SRC)/formal
+
+.PHONY: e3-formal
+e3-formal: $(E3_PATCHED)
+	rm -rf $(E3_FORMAL_DIR)
+	mkdir -p $(E3_FORMAL_DIR)
+	cp -r tests/formal/* $(E3_FORMAL_DIR)/
+	sed -i -e 's#\.\./\.\./\.\./rtl/#../../rtl/#' -e 's#\.\./\.\./\.\./tb/#../../tb/#' $(E3_FORMAL_DIR)/*/*.sby
+	! grep -n '\.\./\.\./\.\./' $(E3_FORMAL_DIR)/*/*.sby
+	$(MAKE) formal FORMAL_SETS=$(E3_FORMAL_DIR) FORMAL_DIR=$(E3_FORMAL_DIR)/runs

@@ -39,7 +39,9 @@ proc place_sram {inst x y orient} {
 # derivative's width the slice's positions put K1's pin edge under a pair.
 # Each group of SRAMs is therefore moved by whole sites until every pin edge
 # keeps the clearance below from the pairs. At 0.9 um the egress macro stays
-# flush with the east edge.
+# flush with the east edge. The pair is reckoned from the offset, whereas
+# pdngen centres its first strap there, so the drawn clearance can be up to
+# 0.06 um less.
 set strap_offset    2.514
 set strap_pitch     5.4
 set strap_width     0.312
@@ -101,7 +103,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 1 "No place is planned for macro $name ($master)."
   }
 }
-if {[dict size $banks] != 3 || [dict size $metadata] != 2 || [dict size $keys] != 2} {
+set halves 0
+dict for {bank pair} $banks {
+  incr halves [dict size $pair]
+}
+if {$halves != 6 || [dict size $banks] != 3 || [dict size $metadata] != 2 || [dict size $keys] != 2} {
   utl::error FLW 2 "Expected 6 data banks, 2 metadata and 2 key SRAMs."
 }
 
