@@ -114,47 +114,57 @@ slice's 0.35 um.
 4  Placement
 ============
 
-``make e3-place`` (8 threads, global placement 7 min) stitched 12,180
-scan flops into 24 chains of 507 and 508 and placed 77 spare groups
-(116.8 um2, 1.00% of the standard-cell area, every flop within 15.0 um of
-a group's centre). ``make e3-check-placed`` passed every item:
+``make e3-place`` (global placement 7 min on eight or ten threads)
+stitches 12,180 scan flops into 24 chains of 507 and 508 and places 77
+spare groups (116.8 um2, 1.00% of the standard-cell area). The three
+placements are compared in the following table, with the slice's P4.
+Timing is at SS with ideal clocks (``make e3-report-placed``, func and bist
+alike).
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     D1a         D1b         D1c         P4 (E = 2)
+=========================  ==========  ==========  ==========  ==========
+Die (um)                   228.096 x   228.096 x   226.800 x   222.912 x
+                           190.080     190.080     189.000     185.760
+Strap clearance aimed      1.0 um      0.9 um      0.9 um      \-
+Placed utilization         53.7%       53.7%       54.7%       52.2%
+Setup WNS (ps)             +86.5       +59.1       +78.2       +70.8
+Stage-A worst (ps)         +225.4      +222.1      +182.8      +226.7
+Hold WNS at FF (ps)        -12.7       -12.7       -13.1       -12.9
+SLVT share of cells        4.1%        4.1%        4.1%        4.6%
+Farthest flop from spares  15.9 um     15.0 um     15.1 um     \-
+make e3-check-placed       1 failed    passed      passed      passed
+=========================  ==========  ==========  ==========  ==========
+
+D1a failed only on the egress macro, which the script had moved off the
+east edge (section 3). D1c passed every item:
 
 .. code-block:: text
 
    pass  die aspect 1.2000 is 1.2:1
-   pass  placed utilization 53.7% within 48.0% to 57% (cells 11905 um2, SRAMs 10438 um2)
-   pass  SLVT share 4.1% of 86187 cells, at most 25%
+   pass  placed utilization 54.7% within 48.0% to 57% (cells 11899 um2, SRAMs 10438 um2)
+   pass  SLVT share 4.1% of 86159 cells, at most 25%
    check_placed: all passed, 12180 scan flops
 
-The early sign-off run on the placed database passed all five
-of its checks (lock, placement taps, exceptions, constrained, sdc; 142,880
-timed endpoints).
+The early sign-off run passed all five of its checks on D1a, D1b and D1c
+(lock, placement taps, exceptions, constrained, sdc; 142,880 timed
+endpoints).
 
-Timing at SS with ideal clocks (``make e3-report-placed``) is given in the
-following table. func and bist give the same figures.
+The round-key broadcast, the requirements' named risk, is far from the
+limit at placement. On D1c the worst path from the expander's round-key
+register to an engine's is +669.6 ps (to engine 1), with 197 ps of
+arrival. The expander's flops centre on (127.0, 119.5) um, under the key
+channel, and the three engines' flops on x = 104.1, 137.2 and 141.4 um at
+y = 82 to 88 um. The placer interleaves the engines over x = 69 to 180 um
+rather than laying them side by side, so no engine is farther from the
+expander than another by more than a few tens of micrometres.
 
-=========================  ===========  ==============
-Figure                     D1 (E = 3)   P4 (E = 2)
-=========================  ===========  ==============
-Setup WNS (ps)             +59.1        +70.8
-Setup TNS (ps)             0            0
-Stage-A worst (ps)         +222.1       +226.7
-Hold WNS at FF (ps)        -12.7        -12.9
-SLVT share of cells        4.1%         4.6%
-=========================  ===========  ==============
-
-The round-key broadcast, the requirements' named risk, is not near the
-limit at placement. The worst path from the expander's round-key register
-to an engine's is +660.8 ps (to engine 1), with 206 ps of arrival through
-one inverter and one BUFx2. The expander's flops centre on (131.5, 123.2)
-um, under the key channel, and the three engines' flops on x = 105.5,
-131.4 and 144.7 um at y = 83 to 88 um. The placer interleaves the engines
-over x = 73 to 182 um rather than laying them side by side.
-
-The worst setup path is the output buffer's unload mux, from
-``u_cipher.out_chunk[1]`` to ``u_cipher.cx_data[9]`` (+59.1 ps). The
-chunk select now chooses among six slots and drives 154 loads through four
-levels of buffers (317 ps of the 825 ps arrival).
+The worst setup path of D1c runs into the ingress (to
+``u_ingress.sector_lba_q[38]``, +78.2 ps). On D1b it was the output
+buffer's unload mux, from ``u_cipher.out_chunk[1]`` to
+``u_cipher.cx_data[9]`` (+59.1 ps), whose chunk select chooses among six
+slots and drives 154 loads through four levels of buffers. Stage A lost
+40 ps from D1b to D1c in the smaller core, with 183 ps left.
 
 5  Global routing
 =================
