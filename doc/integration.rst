@@ -743,3 +743,77 @@ Scan patterns stay valid, since the chains are unchanged, but expected
 responses that capture the changed registers (the ingress descriptor's
 error and encrypt bits, and IDCODE bit 28) must be generated again from
 the revision 1 netlist.
+
+
+=========================================
+11  Three-engine derivative
+=========================================
+
+The derivative ``oeiras_xsf_e3`` is revision 1 of the slice with three AES
+round engines instead of two, hardened in an outline of its own (Oeiras-XSF
+Specification, section 10). The DPU places eight copies of one count or the
+other. At the ports the two counts differ only in throughput: the ports,
+stream rules, configuration, resets, scan ports, TAP registers and IDCODE
+(32'h1005_F001) are the same, so the IDCODE does not tell the two counts
+apart, and the top must know which macro it has placed. The figures below
+come from run D2, the derivative's first full run, at commit 75de6c6,
+and are not yet those of a release run.
+
+The two counts are compared in the following table.
+
+================================  =========================  =========================
+Figure                            Slice, E = 2 (R16)         Derivative, E = 3 (D2)
+================================  =========================  =========================
+Macro size                        219.024 x 182.520 um       226.800 x 189.000 um
+                                  (39,976 um2)               (42,865 um2)
+Core origin and size              (2.160, 2.160), 214.704    (2.160, 2.160), 222.480
+                                  x 177.120 um               x 183.600 um
+Placed cells                      77,085                     89,403
+Cycles of a 4,096 + 64 encrypted  1,850                      1,262
+sector (bench)
+Data throughput, one slice        18.8 Gb/s                  27.5 Gb/s
+Data throughput, eight slices     150 Gb/s                   220 Gb/s
+Power at workload (estimate)      99.0 mW                    108.0 mW at TT
+Static IR drop at workload        1.13% VDD, 1.07% VSS       1.09% VDD, 1.03% VSS
+Scan chains                       24 of 469 and 470 flops    24 of 507 and 508 flops
+Worst setup slack (SS)            +14.9 ps                   +8.5 ps
+Worst hold slack (FF)             +6.9 ps                    -6.3 ps, open (see below)
+================================  =========================  =========================
+
+The throughput counts the 4,096 data bytes of a sector in its cycles at
+1.06 GHz. With the 64 metadata bytes counted as well, eight derivatives
+carry 223 Gb/s.
+
+The pins keep their edges and groups (section 1.1) on the derivative's
+longer edges, as given in the following table (D2). The scan pins again
+sit below the first and last flop of each chain, so their positions differ
+from the slice's, and the LEF abstract of each count gives every pin.
+
+=====  =====  ====  ===================
+Edge   Layer  Pins  Span
+=====  =====  ====  ===================
+West   M4     299   y 65.484 to 118.956
+East   M4     296   y 67.116 to 134.124
+South  M5     55    x 2.892 to 216.684
+=====  =====  ====  ===================
+
+The bump grid of section 5.1 is kept in macro coordinates: the same VSS
+and VDD columns and rows. The east VSS column lies 13.4 um from the east
+edge (5.7 um in the slice) and keeps all four straps of its bus. On one chip-wide grid, two derivatives side
+by side are therefore a multiple of 50 um apart in x, 250 um at the least,
+as for the slice. The derivative's drop at 1.25 times its workload power is
+1.37% on VDD (9.55 mV, derived), which leaves 1.63% of the chip's 3% to the bumps, package and
+chip grid (derived).
+
+D2 misses hold at FF by 6.3 ps on 173 input-port paths into the ingress,
+and its clock tree has one pin over the 60 ps slew budget at TT (run
+record D2), so the derivative is not signed off and its Liberty models
+carry those misses. The figures of this section will be replaced by
+those of the release run of 1.3.
+
+Every hand-off view of the derivative is built by ``make e3-handoff`` from
+its own final database into build/flow_e3/handoff and differs from the
+slice's but for the SDC files and the TAP register map, which are the
+same. The LEF, Liberty models and chain definition are committed under
+handoff/e3. Scan patterns and the chain definition of one count do not
+serve the other.

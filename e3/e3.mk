@@ -132,11 +132,11 @@ e3-signoff-scripts: $(E3_PATCHED)
 
 e3-clock-reports:
 	. $(E3_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  for corner in slow typical fast; do \
+	  status=0; for corner in slow typical fast; do \
 	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(E3_FINAL_DIR)/6_final.odb \
 	    CLOCK_REPORT_SDC=flow/constraints/func.sdc CLOCK_REPORT_SPEF=$(E3_HANDOFF)/oeiras_xsf_$$corner.spef \
-	      openroad -exit -no_splash flow/report_clocks.tcl || exit 1; \
-	  done
+	      openroad -exit -no_splash flow/report_clocks.tcl || status=1; \
+	  done; exit $$status
 
 # Cells and area by unit, from a synthesis that keeps every module. The
 # netlist serves this count only.

@@ -166,7 +166,27 @@ buffer's unload mux, from ``u_cipher.out_chunk[1]`` to
 slots and drives 154 loads through four levels of buffers. Stage A lost
 40 ps from D1b to D1c in the smaller core, with 183 ps left.
 
-5  Global routing
-=================
+5  Tree step and global routing
+===============================
 
-TBD
+``make e3-groute`` on D1c (ten threads) took 6 min 54 s for the tree step
+and 9 min 6 s for global routing with its repair. The tree hooks worked on
+the new outline unchanged: every macro clock leads its wrapper registers
+by 61.2 to 122.3 ps at FF (the plan asks at least 55 ps), the read leads
+are 73.5 to 133.2 ps (under 140 ps), the 1,186 port registers lie within
+25.5 ps of their mean arrival at SS (47 ps allowed), and the lockup step
+added 61 latches at branch crossings. Global routing left no overflow on
+any layer, as on D1b (20.53% usage):
+
+.. code-block:: text
+
+   M2              824923        313078           37.95%             0 /  0 /  0
+   M3             1118879        383400           34.27%             0 /  0 /  0
+   M4              856315        195592           22.84%             0 /  0 /  0
+   Total          5141710       1072212           20.85%             0 /  0 /  0
+
+The repair after global routing started from -1.8 ps (u_ingress
+.data_entry1_q[26]) and ended at +3.1 ps with one buffer removed and 265
+hold buffers added, against +2.2 ps in the slice's R16 at the same step.
+With no overflow and setup met on the global routes, the detailed route
+was started (run D2).

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 import textwrap
@@ -389,7 +390,13 @@ def read_netlist_ports(path):
     return ports
 
 
+# The derivative's make gives its outline as DIE_AREA on the command line,
+# which reaches this script through the environment and takes the place of
+# the slice's flow/config.mk. The slice's make sets it to the same value as
+# the file or not at all.
 def read_area(path, name):
+    if os.environ.get(name):
+        return [float(word) for word in os.environ[name].split()]
     for line in read_text(path).splitlines():
         entry = re.match(r"\s*export\s+%s\s*=\s*(.*)" % name, line)
         if entry:

@@ -5,8 +5,10 @@
 # changed-net route. It is a copy because flow/eco.tcl must stay as it is
 # for the databases of releases 1.1 and 1.2.
 
+# The placement's SDC holds no reference pins, so the flow's SDC can be
+# read again below (see the note on port budgets).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route.odb 3_place.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -27,6 +29,15 @@ set block     [ord::get_db_block]
 read_spef -corner slow $out/5_route_base.spef
 read_spef -corner fast $out/5_route_base.spef
 set_propagated_clock [all_clocks]
+
+# Port budgets count from the register nearest the mean clock arrival, and
+# 5_route.sdc holds the one chosen at the tree step. Run D2 repaired against
+# it, and sign-off, which chooses again on the final wires, read the input
+# ports 12 ps worse at FF (-6.3 ps). The flow's SDC is therefore read again
+# here, on the extracted wires, so that the reference is chosen as sign-off
+# chooses it.
+set ::clock_tree_built 1
+source $::env(POST_CTS_SDC_FILE)
 
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]

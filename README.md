@@ -8,7 +8,10 @@ arrive on a 128-bit and a 64-bit AXI4-Stream and leave on a matching pair.
 The slice has two AES-256 round engines on one on-the-fly key expander, a
 tweak unit, 64 key slots and ten SRAM macros, full scan, an IEEE 1149.1 TAP
 and March C- memory BIST. It is built in SystemVerilog and hardened flat on
-ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
+ASAP7 with the OpenROAD flow scripts at 943 ps (1.06 GHz). Its derivative
+`oeiras_xsf_e3` has three engines, for the DPU's 210 Gb/s from eight
+slices, and is hardened in an outline of its own from the same RTL and
+flow (doc/spec.rst, section 10).
 
 ![Routed slice](runs/routed.png)
 
@@ -44,6 +47,24 @@ run --release` on its build read **SIGNOFF PASS** too. Release 1.2 is
 rebuilt the same way from its commit. R16 rebuilt release 1.1's stage
 databases with R14's hashes and revision 1's with those of run R15h.
 
+Release 1.3, the three-engine derivative `oeiras_xsf_e3`, is in
+preparation. Its first full run, D2 ([runs/d2_first_flow.rst](runs/d2_first_flow.rst),
+with the bench, synthesis, outline and placement in
+[runs/d1_first_placement.rst](runs/d1_first_placement.rst)), ran at commit
+75de6c6 as `make e3-signoff FLOW_CORES=10`, and the release run, one
+such `make e3-signoff` from a fresh clone with an empty build folder and
+`signoff run --release` on its build, has not been run. The derivative is
+built from the same committed files as release 1.2 and rebuilds none of
+its stages: its sources are revision 1's copies with `ENGINES` = 3
+(e3/engines.patch, `make e3-src`), its flow runs the slice's flow targets
+in build/flow_e3 with its own outline and floorplan script (e3/e3.mk), its
+hold repair is flow/e3/eco.tcl, and its sign-off is
+signoff/oeiras_xsf_e3.toml. No script that the two-engine flow reads was
+changed (git diff 324ee11 shows only new files under flow/e3, the sign-off
+feed-point generator, whose output for the slice `make ci` checks, and new
+Makefile targets), so release 1.2 still builds from the head with R16's
+hashes; that was not rebuilt to check it.
+
 Revision 1 changes two things at the ports (Oeiras-XSF Interface, sections
 5 and 7.1):
 
@@ -77,36 +98,38 @@ How it is built:
 
 ## Targets and results
 
-The figures are those of run R16, the release run of 1.2 at commit
-324ee11, from the sign-off command and the project's own scripts, unless a
-row names another run. Figures that rest on the typical-only SRAM views
-are estimates.
+The slice's figures are those of run R16, the release run of 1.2 at commit
+324ee11, and the derivative's those of run D2 at commit 75de6c6, from
+the sign-off command and the project's own scripts, unless a row names
+another run. Figures that rest on the typical-only SRAM views are
+estimates.
 
-| Target | Specification | Measured (R16 unless named) | State |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | met |
-| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | met |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | met |
-| TCK | 20 ns, asynchronous | met in every mode | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | met |
-| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | met |
-| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | met |
-| Throughput at three engines | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | met on RTL |
-| Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | over the estimate, size check passes |
-| Outline | 1.2:1 at 56% after routing; die at most 40,000 um2, aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% | met |
-| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um | met |
-| Pins | inputs west, outputs east, scan and TAP south | unchanged from release 1.1 (frozen pins and pin order pass) | met |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | met |
-| Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | met (estimate) |
-| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (hold classes pass) | met |
-| Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes | met |
-| Metal-only ECO (own goals of signoff/oeiras_xsf_metal.toml) | base layers, pins, pin order, outline and clock tree frozen; 0 cells added, removed, moved or resized | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | met; the mask count is a figure, not a bar |
-| DRC, LVS | no error beyond a stock block's | both pass | met |
-| Equivalence, netlist against RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | met |
-| Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | met |
-| Coverage | 90% of lines and branches | 99.2% and 99.2% | met |
-| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | met |
+| Target | Specification | Slice, E = 2 (R16 unless named) | Derivative, E = 3 (D2 unless named) | State |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | setup met in all five modes at SS, TT and FF, worst +8.5 ps (func, bist and jtag at SS), shift +603.2 ps, capture +266.5 ps | met; met |
+| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | **-6.3 ps at FF** on 173 input-port paths into the ingress in every mode, -0.4 ps at TT, -1.3 ps in capture at SS (scan_en); @@D2B_HOLD@@ | met; **missed in D2** |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | **missed**: sign-off goal -6.3 ps; make flat-top -6.5 ps alone and -11.8 ps flat in func, -4.0 and -9.2 ps in shift, at FF | met; **missed in D2** |
+| TCK | 20 ns, asynchronous | met in every mode | met in every mode | met; met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | worst slew 281.8 ps at SS and 282.8 ps at FF, capacitance 15.3 fF | met; met |
+| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | 21.7 ps at most | met; met |
+| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | **1 pin over at TT** (70.5 ps at the input of clock_split_19, a copy made by the tree step's slew split), 3 over at SS; spread 43.9 ps and launch after capture 9.2 ps at SS | met; **missed in D2** |
+| Throughput | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | 1,262 x 3 / 3 = 1,262 (bound 1,264 by the schedule, run D1) | met on RTL |
+| Engines of the derivative (derivative's goal) | 3 | \- | 3 (bench, run D1) | met |
+| Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | 89,403 placed (89,304 after synthesis) | over the estimate, size check passes |
+| Outline | 1.2:1 at 56% after routing; die at most 40,000 um2 (slice) or 44,000 um2 (derivative), aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% | 226.800 x 189.000 um die (42,865 um2, aspect 1.200), 56.2% (flow/check_placed.tcl, final stage) | met; met |
+| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um | 77 groups, none taken, farthest flop 15.1 um | met; met |
+| Pins | inputs west, outputs east, scan and TAP south | unchanged from release 1.1 (frozen pins and pin order pass) | the same sides, 299 west, 296 east, 55 south | met |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | M2 to M7, 0 router violations | met; met |
+| Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | 1.09% (7.6 mV) on VDD, 1.03% on VSS, at 108.0 mW | met; met (estimates) |
+| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (hold classes pass) | 1.07% (hold classes pass) | met; met |
+| Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes | 24 chains of 507 and 508 flops, 62 lockups, shift simulation passes | met; met |
+| ECO discipline (own goals) | metal variant: frozen base layers, pins, pin order, outline and clock tree, 0 cells added, removed, moved or resized; derivative: hold repair with placement, pins, outline, clock tree and logic frozen | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | frozen passes (6 of 6); the ECO added 499 cells and routed 3,515 nets | met; met |
+| DRC, LVS | no error beyond a stock block's | both pass | both pass | met; met |
+| Equivalence, netlist against RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | equiv and rtl pass | met; met |
+| Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | bench passes on the RTL (D1); gatesim passes (24 of 24, BIST through the TAP included) | met; met |
+| Coverage | 90% of lines and branches | 99.2% and 99.2% | 99.7% and 99.4% (run D1) | met |
+| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | 26 of 30 (86.7%), control 100%; the same four survivors, whose proofs pass on the derivative's RTL with their controls failing (make e3-formal, run D1) | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff; rebuilt failed in D2 because the views were committed only after it, and the LEF check stopped the hand-off on the slice's die, since fixed | met; **open** |
 
 ## What is closed and what is open
 
@@ -118,8 +141,19 @@ CI's revision 1 runs. The format_reset proof left over from release 1.1
 now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s in run R15g and
 23 s in R16) against 19 min 29 s in R14, and its control still fails.
 
-Open (none of them is a miss of a specification limit or of a sign-off
-check):
+Open:
+
+- Release 1.3, the three-engine derivative. Its first full run, D2, passes every sign-off check but hold: sign-off reads -6.3 ps at FF on 173 input-port paths into the ingress, because the hold ECO timed the ports from the reference pin chosen at the tree step. flow/e3/eco.tcl now reads the flow's SDC again on the routed wires (run D2b, @@D2B_STATE@@). The clock report finds one tree pin at 70.5 ps at TT against the own 60 ps, make flat-top fails with the hold, runs/signoff.csv has no row for the derivative yet, and the committed views under handoff/e3 are D2's. The release run
+  (one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh
+  clone, then `signoff run --release`) has not been run.
+- The derivative's hold ECO routes only the changed nets and their
+  neighbours, but its router still passes over the whole die: 31.0 min in
+  D2 against 76.3 min for the base route.
+- The CI run now takes about 54 min at four flow threads beside a route
+  (75de6c6), over the 20 min aimed at, because it places both counts.
+
+The following items of the slice are open, and none of them is a miss of
+a specification limit or of a sign-off check:
 
 - Revision 1 changes 13 of the metal masks (M1 to M7 and V1 to V6), not
   two or three. The 19 changed nets are routed whole, the DRT-1231 rule
@@ -131,7 +165,12 @@ check):
   (a rerouted SRAM write-data net), above the goal of +6 ps.
 - The ECO of release 1.1 still routes every signal net again (1 h 08 min
   at ten threads in R14).
-- The plan's own clock trunk with quadrant branches is not built.
+
+Decisions: the clock tree is the tree builder's H-tree with the project's
+hooks, and the plan's own trunk to the core centre with four quadrant
+branches is not built, for the reason given in the specification, section
+6 (four separately built quadrant trees would have to be balanced against
+each other by hand). Both counts use this tree.
 
 ## Using the repository
 
@@ -152,7 +191,9 @@ reference model's checks, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 the placed-design check, `signoff run --early` on the placed database, and
 the revision 1 testbench's `+test=revision` and `+test=tap` runs on the
-patched RTL (`make metal-bench`).
+patched RTL (`make metal-bench`), and for the derivative its feed points,
+the same five function groups, the flow through global placement with the
+placed-design check, and the early sign-off.
 
 Other targets: `make model`, `make bench` (the bench runs on the RTL),
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make
@@ -176,6 +217,20 @@ variant, and the project's own scripts through `make signoff-scripts`;
 or `base` signs off release 1.1's database or the one before the hold
 ECO).
 Results go under `build/`.
+
+The derivative's targets are `make e3-src` (revision 1's copies with
+`ENGINES` = 3 under build/e3), `make e3-bench` (the twelve bench runs on
+them, or those of `E3_RUNS`), `make e3-fourstate`, `make e3-formal` (the
+proofs of tests/formal on the derivative's copies), `make e3-units` and
+`make metal-units` (cells and area by unit, counted by
+scripts/unit_area.py), and every stage and check of the slice's flow
+prefixed with `e3-` (`make e3-synth`, `e3-place`, `e3-check-placed`,
+`e3-report-placed`, `e3-cts`, `e3-groute`, `e3-route`, `e3-scan-shift`,
+`e3-handoff`, `e3-handoff-sdc-check`), which run in build/flow_e3 with the
+derivative's outline and floorplan script. `make e3-final` adds the hold
+ECO of flow/e3/eco.tcl and the final database, and `make e3-signoff` is
+the derivative's whole rebuild with its views, the sign-off command on
+signoff/oeiras_xsf_e3.toml and its own scripts (`make e3-signoff-scripts`).
 
 ## Hand-off views
 
