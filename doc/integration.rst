@@ -777,7 +777,7 @@ Power at workload (estimate)      99.0 mW                    108.0 mW at TT
 Static IR drop at workload        1.13% VDD, 1.07% VSS       1.09% VDD, 1.03% VSS
 Scan chains                       24 of 469 and 470 flops    24 of 507 and 508 flops
 Worst setup slack (SS)            +14.9 ps                   +8.5 ps
-Worst hold slack (FF)             +6.9 ps                    -6.3 ps, open (see below)
+Worst hold slack (FF)             +6.9 ps                    -6.3 ps (D2), +7.2 ps (D2b)
 ================================  =========================  =========================
 
 The throughput counts the 4,096 data bytes of a sector in its cycles at
@@ -807,9 +807,11 @@ chip grid (derived).
 
 D2 misses hold at FF by 6.3 ps on 173 input-port paths into the ingress,
 and its clock tree has one pin over the 60 ps slew budget at TT (run
-record D2), so the derivative is not signed off and its Liberty models
-carry those misses. The figures of this section will be replaced by
-those of the release run of 1.3.
+record D2). The hold ECO repeated on D2's route with the port reference
+chosen on the routed wires (run D2b) gives +7.2 ps of hold at FF and
++10.5 ps of setup at SS, and its other checks were not run. The derivative
+is therefore not signed off, and the figures of this section will be
+replaced by those of the release run of 1.3.
 
 Every hand-off view of the derivative is built by ``make e3-handoff`` from
 its own final database into build/flow_e3/handoff and differs from the

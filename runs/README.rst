@@ -59,8 +59,16 @@ R15f  Held, wide spacing   0a754cb     \-        \-        \-        \-        3
 R15g  make signoff, metal  74922d9     +6.2      0         +6.9      \-        0           56.2  21,370        r15_metal.rst
 R15h  Metal ECO, sign-off  0278ef5     +14.9     0         +6.9      \-        0           56.2  21,370        r15_metal.rst
 R16   Release 1.2, metal   324ee11     +14.9     0         +6.9      \-        0           56.2  21,370        r16_release.rst
+D1    Bench, synthesis E3  99622bc     \-        \-        \-        \-        \-          \-    21,434        d1_first_placement.rst
+D1a   Placement, E3        99622bc     +86.5     0         -12.7     \-        \-          53.7  21,434        d1_first_placement.rst
+D1b   Global route, E3     99622bc     +59.1     0         -12.7     0         \-          53.7  21,434        d1_first_placement.rst
+D1c   Global route, E3     5465395     +78.2     0         -13.1     0         \-          54.7  21,434        d1_first_placement.rst
+D2    e3-signoff, E3       75de6c6     +8.5      0         -6.3      0         0           56.2  21,434        d2_first_flow.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
+Rows D1 to D2 are the three-engine derivative (E3), with its own outline
+from D1c on; for D2, WNS and Hold WNS are the sign-off's (setup at SS,
+hold at FF) and Util the routed utilization.
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from

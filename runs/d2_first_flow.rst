@@ -206,4 +206,53 @@ views. Setup keeps +8.5 ps at SS against +14.9 ps in the slice.
 5  D2b: hold ECO with the SDC read again
 ========================================
 
-@@D2B@@
+D2b repeats the hold ECO with the fixed flow/e3/eco.tcl on a copy of D2's
+build, from D2's routed base database (``make e3-final`` with the copy as
+E3_WORK, ten threads). Read from the right reference pin, the base's worst
+hold is -18.0 ps, not -5.7 ps. The repair found 826 endpoints under its 8
+ps aim and added 1,077 hold buffers, and 5,678 nets were routed again
+(2,177 unchanged cells beside changed ones, 66 kept nets under the gcell
+rule). The router went from 10,231 violations to 652, 295 and 0, in 29.2
+min at a peak of 35.8 GB. The ECO's summary:
+
+.. code-block:: text
+
+   ECO summary, slack over the slow and fast corners
+                                 before     after
+     worst setup slack (ps)         4.3      10.5
+     worst hold slack (ps)        -18.0       6.3
+     cells added                   1083
+     buffers added                 1083
+     nets routed again             5678
+     route violations                 0
+
+The sign-off command's slack and electrical groups on D2b's final database
+(``signoff run signoff/oeiras_xsf_e3.toml -D work=flow_e3_d2b --only
+slack,electrical,goals``) passed, and the goal hold_slack_ns passed with
++7.2 ps; the other goals had no figures in a run of these groups only:
+
+.. code-block:: text
+
+   PASS  electrical   31 of 31 items passed, 522 s
+   PASS  slack        108 of 108 items passed, 525 s
+   figures: period_ns=0.943 setup_slack_ns=0.010546 hold_slack_ns=0.007204
+
+The slack by mode and corner is given in the following table (ps).
+
+=========================  =========  =========  =========
+Mode                       SS         TT         FF
+=========================  =========  =========  =========
+func, bist, jtag: setup    +10.5      +146.2     +208.2
+func, bist, jtag: hold     +10.7      +14.0      +7.2
+shift: setup, hold         +603.1,    +688.0,    +737.3,
+                           +25.9      +14.0      +7.2
+capture: setup, hold       +244.0,    +420.5,    +512.0,
+                           +19.7      +14.0      +7.2
+=========================  =========  =========  =========
+
+The worst slew is 270.9 ps at SS. The other groups of the sign-off, the
+own scripts and the views were not run on D2b in this session, except
+the hand-off views and make flat-top given below.
+The clock tree is D2's, since the ECO keeps every clock wire, so its pin
+at 70.5 ps at TT stays. D2b is not a release run: the release of 1.3
+must rebuild it in one ``make e3-signoff`` from a fresh clone.

@@ -107,7 +107,7 @@ estimates.
 | Target | Specification | Slice, E = 2 (R16 unless named) | Derivative, E = 3 (D2 unless named) | State |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | setup met in all five modes at SS, TT and FF, worst +8.5 ps (func, bist and jtag at SS), shift +603.2 ps, capture +266.5 ps | met; met |
-| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | **-6.3 ps at FF** on 173 input-port paths into the ingress in every mode, -0.4 ps at TT, -1.3 ps in capture at SS (scan_en); @@D2B_HOLD@@ | met; **missed in D2** |
+| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | **-6.3 ps at FF** on 173 input-port paths into the ingress in every mode, -0.4 ps at TT, -1.3 ps in capture at SS (scan_en); D2b (the hold ECO again, with the SDC read again, on D2's route): +7.2 ps at FF, +14.0 ps at TT, +10.7 ps at SS, slack 108 of 108 (sign-off slack and electrical groups only) | met; **missed in D2**, met in D2b |
 | Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | **missed**: sign-off goal -6.3 ps; make flat-top -6.5 ps alone and -11.8 ps flat in func, -4.0 and -9.2 ps in shift, at FF | met; **missed in D2** |
 | TCK | 20 ns, asynchronous | met in every mode | met in every mode | met; met |
 | Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | worst slew 281.8 ps at SS and 282.8 ps at FF, capacitance 15.3 fF | met; met |
@@ -143,7 +143,7 @@ now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s in run R15g and
 
 Open:
 
-- Release 1.3, the three-engine derivative. Its first full run, D2, passes every sign-off check but hold: sign-off reads -6.3 ps at FF on 173 input-port paths into the ingress, because the hold ECO timed the ports from the reference pin chosen at the tree step. flow/e3/eco.tcl now reads the flow's SDC again on the routed wires (run D2b, @@D2B_STATE@@). The clock report finds one tree pin at 70.5 ps at TT against the own 60 ps, make flat-top fails with the hold, runs/signoff.csv has no row for the derivative yet, and the committed views under handoff/e3 are D2's. The release run
+- Release 1.3, the three-engine derivative. Its first full run, D2, passes every sign-off check but hold: sign-off reads -6.3 ps at FF on 173 input-port paths into the ingress, because the hold ECO timed the ports from the reference pin chosen at the tree step. flow/e3/eco.tcl now reads the flow's SDC again on the routed wires (run D2b, which passes the sign-off's slack group with +7.2 ps of hold at FF and +10.5 ps of setup at SS on D2's route, and whose other checks were not run). The clock report finds one tree pin at 70.5 ps at TT against the own 60 ps, make flat-top fails with the hold, runs/signoff.csv has no row for the derivative yet, and the committed views under handoff/e3 are D2's. The release run
   (one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh
   clone, then `signoff run --release`) has not been run.
 - The derivative's hold ECO routes only the changed nets and their
