@@ -251,8 +251,22 @@ capture: setup, hold       +244.0,    +420.5,    +512.0,
 =========================  =========  =========  =========
 
 The worst slew is 270.9 ps at SS. The other groups of the sign-off, the
-own scripts and the views were not run on D2b in this session, except
-the hand-off views and make flat-top given below.
+own scripts were not run on D2b in this session, except the hand-off
+views and make flat-top. ``make e3-handoff`` with the copy as E3_WORK
+passed, with the LEF check at 0 faults and the Liberty arc check at 0
+faults (74 on D2's views at FF, from its hold misses), and its Liberty
+models are the ones committed under handoff/e3. ``make flat-top`` on
+D2b's views passed (``FLAT TOP PASS``), as in the following table (ps).
+
+======  =====  ============  ===========  ============  ===========
+Corner  Mode   Hold, slice   Hold, flat   Setup, slice  Setup, flat
+======  =====  ============  ===========  ============  ===========
+FF      func   +7.2          +7.2         +208.0        +208.7
+FF      shift  +7.2          +7.2         +734.6        +723.5
+SS      func   +10.7         +10.7        +10.5         +10.5
+SS      shift  +26.9         +26.9        +602.5        +586.6
+======  =====  ============  ===========  ============  ===========
+
 The clock tree is D2's, since the ECO keeps every clock wire, so its pin
 at 70.5 ps at TT stays. D2b is not a release run: the release of 1.3
 must rebuild it in one ``make e3-signoff`` from a fresh clone.

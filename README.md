@@ -53,9 +53,11 @@ with the bench, synthesis, outline and placement in
 [runs/d1_first_placement.rst](runs/d1_first_placement.rst)), ran at commit
 75de6c6 as `make e3-signoff FLOW_CORES=10`, and the release run, one
 such `make e3-signoff` from a fresh clone with an empty build folder and
-`signoff run --release` on its build, has not been run. The derivative is
-built from the same committed files as release 1.2 and rebuilds none of
-its stages: its sources are revision 1's copies with `ENGINES` = 3
+`signoff run --release` on its build, has not been run. Run D2b repeated
+D2's hold ECO with the fixed flow/e3/eco.tcl of commit cef6c2a on a copy
+of D2's build. The derivative
+shares the committed RTL and flow scripts of release 1.2 and builds none
+of its stages: its sources are revision 1's copies with `ENGINES` = 3
 (e3/engines.patch, `make e3-src`), its flow runs the slice's flow targets
 in build/flow_e3 with its own outline and floorplan script (e3/e3.mk), its
 hold repair is flow/e3/eco.tcl, and its sign-off is
@@ -108,7 +110,7 @@ estimates.
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | setup met in all five modes at SS, TT and FF, worst +8.5 ps (func, bist and jtag at SS), shift +603.2 ps, capture +266.5 ps | met; met |
 | Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | **-6.3 ps at FF** on 173 input-port paths into the ingress in every mode, -0.4 ps at TT, -1.3 ps in capture at SS (scan_en); D2b (the hold ECO again, with the SDC read again, on D2's route): +7.2 ps at FF, +14.0 ps at TT, +10.7 ps at SS, slack 108 of 108 (sign-off slack and electrical groups only) | met; **missed in D2**, met in D2b |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | **missed**: sign-off goal -6.3 ps; make flat-top -6.5 ps alone and -11.8 ps flat in func, -4.0 and -9.2 ps in shift, at FF | met; **missed in D2** |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | D2 **missed**: sign-off goal -6.3 ps; make flat-top -6.5 ps alone and -11.8 ps flat in func at FF. D2b: goal +7.2 ps, make flat-top passes with +7.2 ps alone and flat in func and shift at FF | met; **missed in D2**, met in D2b |
 | TCK | 20 ns, asynchronous | met in every mode | met in every mode | met; met |
 | Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | worst slew 281.8 ps at SS and 282.8 ps at FF, capacitance 15.3 fF | met; met |
 | Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | 21.7 ps at most | met; met |
@@ -129,7 +131,7 @@ estimates.
 | Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | bench passes on the RTL (D1); gatesim passes (24 of 24, BIST through the TAP included) | met; met |
 | Coverage | 90% of lines and branches | 99.2% and 99.2% | 99.7% and 99.4% (run D1) | met |
 | Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | 26 of 30 (86.7%), control 100%; the same four survivors, whose proofs pass on the derivative's RTL with their controls failing (make e3-formal, run D1) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff; rebuilt failed in D2 because the views were committed only after it, and the LEF check stopped the hand-off on the slice's die, since fixed | met; **open** |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff; rebuilt failed in D2 because the views were committed only after it, and the LEF check stopped the hand-off on the slice's die, since fixed; on D2b make e3-handoff passes (LEF and arc checks 0 faults), and its views are the committed ones | met; **open** |
 
 ## What is closed and what is open
 
@@ -143,7 +145,7 @@ now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s in run R15g and
 
 Open:
 
-- Release 1.3, the three-engine derivative. Its first full run, D2, passes every sign-off check but hold: sign-off reads -6.3 ps at FF on 173 input-port paths into the ingress, because the hold ECO timed the ports from the reference pin chosen at the tree step. flow/e3/eco.tcl now reads the flow's SDC again on the routed wires (run D2b, which passes the sign-off's slack group with +7.2 ps of hold at FF and +10.5 ps of setup at SS on D2's route, and whose other checks were not run). The clock report finds one tree pin at 70.5 ps at TT against the own 60 ps, make flat-top fails with the hold, runs/signoff.csv has no row for the derivative yet, and the committed views under handoff/e3 are D2's. The release run
+- Release 1.3, the three-engine derivative. Its first full run, D2, passes every sign-off check but hold: sign-off reads -6.3 ps at FF on 173 input-port paths into the ingress, because the hold ECO timed the ports from the reference pin chosen at the tree step. flow/e3/eco.tcl now reads the flow's SDC again on the routed wires (run D2b, which passes the sign-off's slack group with +7.2 ps of hold at FF and +10.5 ps of setup at SS on D2's route, and whose other checks were not run). The clock report finds one tree pin at 70.5 ps at TT against the own 60 ps, make flat-top failed with the hold in D2 and passes on D2b, runs/signoff.csv has no row for the derivative yet, and the committed views under handoff/e3 are D2b's, not a release run's. The release run
   (one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh
   clone, then `signoff run --release`) has not been run.
 - The derivative's hold ECO routes only the changed nets and their
