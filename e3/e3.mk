@@ -54,7 +54,7 @@ E3_CORE_AREA := 2.160 2.160 224.640 185.760
 E3_FINAL_DIR := $(E3_WORK)/results/asap7/oeiras_xsf/e3
 E3_FLOW_VARS  = FLOW_WORK=$(E3_WORK) VERILOG_FILES='$(E3_RTL_FILES)' \
                 DIE_AREA='$(E3_DIE_AREA)' CORE_AREA='$(E3_CORE_AREA)' \
-                MACRO_PLACEMENT_TCL=flow/e3/floorplan.tcl \
+                MACRO_PLACEMENT_TCL=flow/e3/floorplan.tcl POST_CTS_TCL=flow/e3/cts_post.tcl \
                 SIGNOFF_VARIANT=e3 FINAL_RESULTS=$(E3_FINAL_DIR)
 
 # Every stage of the slice's flow, as e3-synth, e3-place, e3-route and so
