@@ -139,21 +139,38 @@ include e3/e3.mk
 PLACED_ODB    := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 E3_PLACED_ODB := build/flow_e3/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 
+# The slice's half and the derivative's half share no build folder, so they
+# run side by side, each with CI_CORES cores; the derivative's output is
+# printed after the slice's, and either half failing fails the target.
+CI_CORES ?= 7
+
+.PHONY: ci ci-slice ci-e3
 ci:
 	python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
+	python3 scripts/power_sources.py --config e3/e3.mk --check signoff/oeiras_xsf_e3.power.toml
 	$(PYTHON) doc/tap_map.py --check
 	$(MAKE) model
-	$(MAKE) fourstate
-	signoff run signoff/oeiras_xsf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) check-placed
-	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB) --out build/signoff/ci_early
-	$(MAKE) metal-bench METAL_RUNS="+test=revision +test=tap"
-	python3 scripts/power_sources.py --config e3/e3.mk --check signoff/oeiras_xsf_e3.power.toml
 	$(MAKE) e3-src
-	signoff run signoff/oeiras_xsf_e3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_e3_function
-	$(MAKE) e3-check-placed
-	signoff run signoff/oeiras_xsf_e3.toml --early $(E3_PLACED_ODB) --out build/signoff/ci_e3_early
+	mkdir -p $(BUILD)
+	$(MAKE) ci-e3 FLOW_CORES=$(CI_CORES) > $(BUILD)/ci_e3.log 2>&1 & e3=$$!; \
+	  $(MAKE) ci-slice FLOW_CORES=$(CI_CORES); slice=$$?; \
+	  wait $$e3; derivative=$$?; \
+	  echo "---- derivative's half ($(BUILD)/ci_e3.log) ----"; cat $(BUILD)/ci_e3.log; \
+	  echo "ci: slice's half exit $$slice, derivative's half exit $$derivative"; \
+	  test $$slice -eq 0 && test $$derivative -eq 0
 	@echo "ci: model, fourstate, function checks, placed design, early sign-off, revision 1 bench and the derivative's checks passed"
+
+ci-slice:
+	$(MAKE) fourstate
+	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) check-placed
+	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --early $(PLACED_ODB) --out build/signoff/ci_early
+	$(MAKE) metal-bench METAL_RUNS="+test=revision +test=tap"
+
+ci-e3: $(E3_PATCHED)
+	signoff run signoff/oeiras_xsf_e3.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_e3_function
+	$(MAKE) e3-check-placed
+	signoff run signoff/oeiras_xsf_e3.toml -j $(CI_CORES) --early $(E3_PLACED_ODB) --out build/signoff/ci_e3_early
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final layout
