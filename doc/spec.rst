@@ -1123,6 +1123,19 @@ The clock tree is built by the slice's hooks (section 6) on the new
 outline. The engines have three clock gates instead of two, and the gate
 balance, the macro taps, the port-register moves and the slew split apply
 unchanged, each from the arrivals measured on the derivative's own tree.
+
+One rule is the derivative's own (flow/e3/cts_post.tcl, which runs the
+slice's step unchanged around it). The slew split places each copy of a
+heavy leaf buffer at the centre of the loads it takes over, on the input
+net of the buffer it copies. On the wider die one copy landed 121 um from
+the H-tree buffer that feeds it, and in run D2 its input read 70.5 ps of
+slew at TT on the extracted wires, over the 60 ps budget. After each pass
+of the split, a copy whose input is over the split's target at SS, on a
+net driven by a tree buffer, is fed through one BUFx12f halfway to it. On
+D2's placement this took that pin from 90.0 to 33.4 ps at SS (wires
+estimated from placement) and left the latest register of the clock at
+397 ps of latency. Copies on a clock gate's net are left alone.
+
 The scan stitch cuts the core into 24 strips with an equal share of the
 12,180 scan flops as in the slice, 9.3 um wide on average, and adds
 lockups at the branches of the derivative's tree.

@@ -64,6 +64,7 @@ D1a   Placement, E3        99622bc     +86.5     0         -12.7     \-        \
 D1b   Global route, E3     99622bc     +59.1     0         -12.7     0         \-          53.7  21,434        d1_first_placement.rst
 D1c   Global route, E3     5465395     +78.2     0         -13.1     0         \-          54.7  21,434        d1_first_placement.rst
 D2    e3-signoff, E3       75de6c6     +8.5      0         -6.3      0         0           56.2  21,434        d2_first_flow.rst
+D3    e3-signoff, E3       1660b59     +4.6      0         +7.3      0         0           56.2  21,434        d3_full_run.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Rows D1 to D2 are the three-engine derivative (E3), with its own outline

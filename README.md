@@ -101,37 +101,38 @@ How it is built:
 ## Targets and results
 
 The slice's figures are those of run R16, the release run of 1.2 at commit
-324ee11, and the derivative's those of run D2 at commit 75de6c6, from
+324ee11, and the derivative's those of run D3 at commit 1660b59 (a fresh clone,
+one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record`), from
 the sign-off command and the project's own scripts, unless a row names
 another run. Figures that rest on the typical-only SRAM views are
 estimates.
 
-| Target | Specification | Slice, E = 2 (R16 unless named) | Derivative, E = 3 (D2 unless named) | State |
+| Target | Specification | Slice, E = 2 (R16 unless named) | Derivative, E = 3 (D3 unless named) | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | setup met in all five modes at SS, TT and FF, worst +8.5 ps (func, bist and jtag at SS), shift +603.2 ps, capture +266.5 ps | met; met |
-| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | **-6.3 ps at FF** on 173 input-port paths into the ingress in every mode, -0.4 ps at TT, -1.3 ps in capture at SS (scan_en); D2b (the hold ECO again, with the SDC read again, on D2's route): +7.2 ps at FF, +14.0 ps at TT, +10.7 ps at SS, slack 108 of 108 (sign-off slack and electrical groups only) | met; **missed in D2**, met in D2b |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | D2 **missed**: sign-off goal -6.3 ps; make flat-top -6.5 ps alone and -11.8 ps flat in func at FF. D2b: goal +7.2 ps, make flat-top passes with +7.2 ps alone and flat in func and shift at FF | met; **missed in D2**, met in D2b |
+| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | setup met in all five modes at SS, TT and FF, worst +4.6 ps (func at SS), shift +604.0 ps (make flat-top's table) | met; met |
+| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | worst +7.3 ps at FF (sign-off slack group 108 of 108 with no pending row; D2 missed with -6.3 ps on input ports before the ECO read the SDC again) | met; met |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | sign-off goal +7.3 ps; make flat-top passes: +8.3 ps alone and +7.0 ps flat in func, +7.3 ps in shift at FF | met; met |
 | TCK | 20 ns, asynchronous | met in every mode | met in every mode | met; met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | worst slew 281.8 ps at SS and 282.8 ps at FF, capacitance 15.3 fF | met; met |
-| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | 21.7 ps at most | met; met |
-| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | **1 pin over at TT** (70.5 ps at the input of clock_split_19, a copy made by the tree step's slew split), 3 over at SS; spread 43.9 ps and launch after capture 9.2 ps at SS | met; **missed in D2** |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | electrical passes 31 of 31; D2: worst slew 281.8 ps at SS and 282.8 ps at FF, capacitance 15.3 fF | met; met |
+| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | 21.7 ps at most (D2) | met; met |
+| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | 0 pins over at TT (worst 48.8 ps) and FF, 2 over at SS (70.9 ps, the gate net of engine 0); spread 45.8 ps at SS (47.2 allowed); clock reports pass at SS, TT and FF. D2 had 70.5 ps at TT on clock_split_19's input, fed through a repeater since (flow/e3/cts_post.tcl) | met; met |
 | Throughput | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | 1,262 x 3 / 3 = 1,262 (bound 1,264 by the schedule, run D1) | met on RTL |
 | Engines of the derivative (derivative's goal) | 3 | \- | 3 (bench, run D1) | met |
-| Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | 89,403 placed (89,304 after synthesis) | over the estimate, size check passes |
+| Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | 89,834 placed (89,304 after synthesis) | over the estimate, size check passes |
 | Outline | 1.2:1 at 56% after routing; die at most 40,000 um2 (slice) or 44,000 um2 (derivative), aspect 1.19 to 1.21 | 219.024 x 182.520 um die (39,976 um2, aspect 1.200), 56.2% | 226.800 x 189.000 um die (42,865 um2, aspect 1.200), 56.2% (flow/check_placed.tcl, final stage) | met; met |
 | Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um | 77 groups, none taken, farthest flop 15.1 um | met; met |
 | Pins | inputs west, outputs east, scan and TAP south | unchanged from release 1.1 (frozen pins and pin order pass) | the same sides, 299 west, 296 east, 55 south | met |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | M2 to M7, 0 router violations | met; met |
-| Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | 1.09% (7.6 mV) on VDD, 1.03% on VSS, at 108.0 mW | met; met (estimates) |
-| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (hold classes pass) | 1.07% (hold classes pass) | met; met |
+| Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | D3: ir passes (2 of 2) at 108.0 mW; D2: 1.09% (7.6 mV) on VDD, 1.03% on VSS | met; met (estimates) |
+| Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (hold classes pass) | 1.32% (hold classes pass) | met; met |
 | Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes | 24 chains of 507 and 508 flops, 62 lockups, shift simulation passes | met; met |
-| ECO discipline (own goals) | metal variant: frozen base layers, pins, pin order, outline and clock tree, 0 cells added, removed, moved or resized; derivative: hold repair with placement, pins, outline, clock tree and logic frozen | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | frozen passes (6 of 6); the ECO added 499 cells and routed 3,515 nets | met; met |
+| ECO discipline (own goals) | metal variant: frozen base layers, pins, pin order, outline and clock tree, 0 cells added, removed, moved or resized; derivative: hold repair with placement, pins, outline, clock tree and logic frozen | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | frozen passes; the ECO added 493 hold buffers and routed 3,623 nets | met; met |
 | DRC, LVS | no error beyond a stock block's | both pass | both pass | met; met |
 | Equivalence, netlist against RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | equiv and rtl pass | met; met |
 | Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | bench passes on the RTL (D1); gatesim passes (24 of 24, BIST through the TAP included) | met; met |
 | Coverage | 90% of lines and branches | 99.2% and 99.2% | 99.7% and 99.4% (run D1) | met |
 | Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | 26 of 30 (86.7%), control 100%; the same four survivors, whose proofs pass on the derivative's RTL with their controls failing (make e3-formal, run D1) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff; rebuilt failed in D2 because the views were committed only after it, and the LEF check stopped the hand-off on the slice's die, since fixed; on D2b make e3-handoff passes (LEF and arc checks 0 faults), and its views are the committed ones | met; **open** |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff in D3; the committed views are D3's (only the three Liberty views changed from D2b's), and rebuilt passes 11 of 11 on D3's build with them (`--only rebuilt`) | met; release run open |
 
 ## What is closed and what is open
 
@@ -145,14 +146,24 @@ now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s in run R15g and
 
 Open:
 
-- Release 1.3, the three-engine derivative. Its first full run, D2, passes every sign-off check but hold: sign-off reads -6.3 ps at FF on 173 input-port paths into the ingress, because the hold ECO timed the ports from the reference pin chosen at the tree step. flow/e3/eco.tcl now reads the flow's SDC again on the routed wires (run D2b, which passes the sign-off's slack group with +7.2 ps of hold at FF and +10.5 ps of setup at SS on D2's route, and whose other checks were not run). The clock report finds one tree pin at 70.5 ps at TT against the own 60 ps, make flat-top failed with the hold in D2 and passes on D2b, runs/signoff.csv has no row for the derivative yet, and the committed views under handoff/e3 are D2b's, not a release run's. The release run
-  (one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh
-  clone, then `signoff run --release`) has not been run.
+- Release 1.3, the three-engine derivative. Run D3 (a fresh clone of
+  1660b59, one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record`,
+  4 h 5 min) passes every own script and every sign-off check except the
+  four whose only fail was "nothing fails under the pending row: remove
+  the row" (slack, goals, record) and rebuilt, which was open because the
+  views were committed after it. The rows are removed and the views
+  committed, so signoff/pending is empty. The release run itself (a fresh
+  clone of the commit with these views, then `signoff run --release`) has
+  not been made: a second run of four hours did not fit in the session.
+  The port-register skew, IR and slew rows above still name D2 where D3's
+  figure was not read out.
 - The derivative's hold ECO routes only the changed nets and their
   neighbours, but its router still passes over the whole die: 31.0 min in
   D2 against 76.3 min for the base route.
-- The CI run now takes about 54 min at four flow threads beside a route
-  (75de6c6), over the 20 min aimed at, because it places both counts.
+- The CI run places both counts. Its two halves now run side by side
+  (9257fb8); in a fresh clone at two cores a half, beside D3's route, it
+  took 50 min 10 s. Its time alone at the default seven cores a half was
+  not measured, and it is over the 20 min aimed at.
 
 The following items of the slice are open, and none of them is a miss of
 a specification limit or of a sign-off check:
