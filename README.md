@@ -161,9 +161,11 @@ Open:
   neighbours, but its router still passes over the whole die: 31.0 min in
   D2 against 76.3 min for the base route.
 - The CI run places both counts. Its two halves now run side by side
-  (9257fb8); in a fresh clone at two cores a half, beside D3's route, it
-  took 50 min 10 s. Its time alone at the default seven cores a half was
-  not measured, and it is over the 20 min aimed at.
+  (9257fb8). In a fresh clone of 67199e8 with an empty HOME, at five
+  cores a half beside a four-core sign-off run, it passed in 32 min 4 s
+  (at two cores a half beside D3's route, 50 min 10 s). Its time alone at
+  the default seven cores a half was not measured; it is over the 20 min
+  aimed at.
 
 The following items of the slice are open, and none of them is a miss of
 a specification limit or of a sign-off check:
