@@ -139,12 +139,15 @@ include e3/e3.mk
 PLACED_ODB    := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 E3_PLACED_ODB := build/flow_e3/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
 
-# The slice's half and the derivative's half share no build folder, so they
-# run side by side, each with CI_CORES cores; the derivative's output is
-# printed after the slice's, and either half failing fails the target.
-CI_CORES ?= 7
+# Four jobs run side by side after the shared steps, each with CI_CORES
+# cores and a log of its own: the function checks and the placed design of
+# the slice, and the same two of the derivative. They share no build
+# folder. Each log is printed in turn with its exit status, and any job
+# failing fails the target.
+CI_CORES ?= 4
+CI_JOBS  := slice-function slice-place e3-function e3-place
 
-.PHONY: ci ci-slice ci-e3
+.PHONY: ci $(addprefix ci-,$(CI_JOBS))
 ci:
 	python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
 	python3 scripts/power_sources.py --config e3/e3.mk --check signoff/oeiras_xsf_e3.power.toml
@@ -152,23 +155,33 @@ ci:
 	$(MAKE) model
 	$(MAKE) e3-src
 	mkdir -p $(BUILD)
-	$(MAKE) ci-e3 FLOW_CORES=$(CI_CORES) > $(BUILD)/ci_e3.log 2>&1 & e3=$$!; \
-	  $(MAKE) ci-slice FLOW_CORES=$(CI_CORES); slice=$$?; \
-	  wait $$e3; derivative=$$?; \
-	  echo "---- derivative's half ($(BUILD)/ci_e3.log) ----"; cat $(BUILD)/ci_e3.log; \
-	  echo "ci: slice's half exit $$slice, derivative's half exit $$derivative"; \
-	  test $$slice -eq 0 && test $$derivative -eq 0
+	pids=""; \
+	for job in $(CI_JOBS); do \
+	  $(MAKE) ci-$$job FLOW_CORES=$(CI_CORES) > $(BUILD)/ci_$$job.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; summary=""; set -- $(CI_JOBS); \
+	for pid in $$pids; do \
+	  if wait $$pid; then rc=0; else rc=$$?; status=1; fi; \
+	  echo "---- ci-$$1 ($(BUILD)/ci_$$1.log), exit $$rc ----"; cat $(BUILD)/ci_$$1.log; \
+	  summary="$$summary ci-$$1=$$rc"; shift; \
+	done; \
+	echo "ci: exit status by job:$$summary"; \
+	exit $$status
 	@echo "ci: model, fourstate, function checks, placed design, early sign-off, revision 1 bench and the derivative's checks passed"
 
-ci-slice:
+ci-slice-function:
 	$(MAKE) fourstate
 	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) check-placed
-	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --early $(PLACED_ODB) --out build/signoff/ci_early
 	$(MAKE) metal-bench METAL_RUNS="+test=revision +test=tap"
 
-ci-e3: $(E3_PATCHED)
+ci-slice-place:
+	$(MAKE) check-placed
+	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --early $(PLACED_ODB) --out build/signoff/ci_early
+
+ci-e3-function: $(E3_PATCHED)
 	signoff run signoff/oeiras_xsf_e3.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_e3_function
+
+ci-e3-place: $(E3_PATCHED)
 	$(MAKE) e3-check-placed
 	signoff run signoff/oeiras_xsf_e3.toml -j $(CI_CORES) --early $(E3_PLACED_ODB) --out build/signoff/ci_e3_early
 
