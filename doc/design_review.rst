@@ -490,9 +490,9 @@ in the following table.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
 +======+==========================================+==========+======================================+================================+========================+
-| T1   | The first outline (228.096 x 190.080 um) | Serious  | The outline is derived from the      | flow/check_placed.tcl with     | fixed in the outline;  |
-|      | scaled R13's routed cells by the         |          | derivative's own placement and the   | CHECK_STAGE=final on the final | result of the full run |
-|      | synthesis at E = 3 against revision 1 at |          | slice's growth after it: 226.800 x   | database, in make e3-signoff   | D2 pending             |
+| T1   | The first outline (228.096 x 190.080 um) | Serious  | The outline is derived from the      | flow/check_placed.tcl with     | fixed in the outline:  |
+|      | scaled R13's routed cells by the         |          | derivative's own placement and the   | CHECK_STAGE=final on the final | 56.2% after routing    |
+|      | synthesis at E = 3 against revision 1 at |          | slice's growth after it: 226.800 x   | database, in make e3-signoff   | (D2, D3 and R17)       |
 |      | E = 2 (9,411 um2), but R13's layout came |          | 189.000 um, core 222.480 x 183.600   |                                |                        |
 |      | from release 1.1's netlist (9,484 um2).  |          | um, 56.3% projected (Oeiras-XSF      |                                |                        |
 |      | D1's placement filled 53.7%, and with    |          | Specification, section 10.3).        |                                |                        |
@@ -504,9 +504,9 @@ in the following table.
 |      | stage.                                   |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | T2   | The floorplan script reckons each M5     | Minor    | The script keeps 0.9 um, so the      | strap clearance of every pin   | D1: 0.846 um at the    |
-|      | strap pair from the strap offset, while  |          | drawn clearance stays above 0.84 um, | edge measured on the floorplan | least; route pending   |
-|      | pdngen centres the first strap there, so |          | and the comment and section 10.4     | database (run D1 record),      |                        |
-|      | every drawn clearance is up to 0.06 um   |          | give the drawn figure.               | detailed route without         |                        |
+|      | strap pair from the strap offset, while  |          | drawn clearance stays above 0.84 um, | edge measured on the floorplan | least; no DRT-0255 in  |
+|      | pdngen centres the first strap there, so |          | and the comment and section 10.4     | database (run D1 record),      | the base or ECO route  |
+|      | every drawn clearance is up to 0.06 um   |          | give the drawn figure.               | detailed route without         | of D3 or R17           |
 |      | less than the script computes: 0.846 um  |          |                                      | DRT-0255                       |                        |
 |      | at K1 against the 0.9 um aimed. With the |          |                                      |                                |                        |
 |      | slice's 0.35 um as the aim, K1 would get |          |                                      |                                |                        |
@@ -523,10 +523,10 @@ in the following table.
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
 | T4   | The tap search caps the read-path lead   | Minor    | None in the tap search. Hold at SS   | sign-off hold at SS,           | D1 tree step: read     |
 |      | at 140 ps at FF, but read hold is        |          | is repaired by the flow and the ECO  | flow/hold_classes.tcl          | leads 71.9 to 116.5 ps |
-|      | tightest at SS, where the typical-only   |          | and checked by sign-off at both      |                                | at FF; sign-off        |
-|      | SRAM access does not slow and the lead   |          | corners; buffers on read paths fall  |                                | pending                |
-|      | grows about 1.54 times (R13: 62.8 to     |          | in the elsewhere class of the        |                                |                        |
-|      | 102.1 ps at FF, 94.2 to 156.9 ps at SS). |          | hold-buffer shares.                  |                                |                        |
+|      | tightest at SS, where the typical-only   |          | and checked by sign-off at both      |                                | at FF; R17: sign-off   |
+|      | SRAM access does not slow and the lead   |          | corners; buffers on read paths fall  |                                | hold passes at SS, TT  |
+|      | grows about 1.54 times (R13: 62.8 to     |          | in the elsewhere class of the        |                                | and FF, hold classes   |
+|      | 102.1 ps at FF, 94.2 to 156.9 ps at SS). |          | hold-buffer shares.                  |                                | pass                   |
 |      | A read lead over about 125 ps at FF then |          |                                      |                                |                        |
 |      | needs hold buffers at SS. The slice has  |          |                                      |                                |                        |
 |      | the same rule.                           |          |                                      |                                |                        |

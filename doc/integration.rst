@@ -756,19 +756,19 @@ other. At the ports the two counts differ only in throughput: the ports,
 stream rules, configuration, resets, scan ports, TAP registers and IDCODE
 (32'h1005_F001) are the same, so the IDCODE does not tell the two counts
 apart, and the top must know which macro it has placed. The figures below
-come from run D2, the derivative's first full run, at commit 75de6c6,
-and are not yet those of a release run.
+come from run R17, the release run of 1.3 at commit aa8d3a1, whose stage
+databases have the hashes of the full run D3 before it.
 
 The two counts are compared in the following table.
 
 ================================  =========================  =========================
-Figure                            Slice, E = 2 (R16)         Derivative, E = 3 (D2)
+Figure                            Slice, E = 2 (R16)         Derivative, E = 3 (R17)
 ================================  =========================  =========================
 Macro size                        219.024 x 182.520 um       226.800 x 189.000 um
                                   (39,976 um2)               (42,865 um2)
 Core origin and size              (2.160, 2.160), 214.704    (2.160, 2.160), 222.480
                                   x 177.120 um               x 183.600 um
-Placed cells                      77,085                     89,403
+Placed cells                      77,085                     89,834
 Cycles of a 4,096 + 64 encrypted  1,850                      1,262
 sector (bench)
 Data throughput, one slice        18.8 Gb/s                  27.5 Gb/s
@@ -776,8 +776,11 @@ Data throughput, eight slices     150 Gb/s                   220 Gb/s
 Power at workload (estimate)      99.0 mW                    108.0 mW at TT
 Static IR drop at workload        1.13% VDD, 1.07% VSS       1.09% VDD, 1.03% VSS
 Scan chains                       24 of 469 and 470 flops    24 of 507 and 508 flops
-Worst setup slack (SS)            +14.9 ps                   +8.5 ps
-Worst hold slack (FF)             +6.9 ps                    -6.3 ps (D2), +7.2 ps (D2b)
+Worst setup slack (SS)            +14.9 ps                   +4.6 ps
+Worst hold slack (FF)             +6.9 ps                    +7.3 ps
+Hold in a one-instance top (FF)   +6.3 ps (func)             +7.0 ps (func)
+Port-register skew, func and      11.0 ps, 15.0 ps           17.6 ps, 25.5 ps
+capture
 ================================  =========================  =========================
 
 The throughput counts the 4,096 data bytes of a sector in its cycles at
@@ -785,7 +788,7 @@ The throughput counts the 4,096 data bytes of a sector in its cycles at
 carry 223 Gb/s.
 
 The pins keep their edges and groups (section 1.1) on the derivative's
-longer edges, as given in the following table (D2). The scan pins again
+longer edges, as given in the following table (R17). The scan pins again
 sit below the first and last flop of each chain, so their positions differ
 from the slice's, and the LEF abstract of each count gives every pin.
 
@@ -805,13 +808,12 @@ as for the slice. The derivative's drop at 1.25 times its workload power is
 1.37% on VDD (9.55 mV, derived), which leaves 1.63% of the chip's 3% to the bumps, package and
 chip grid (derived).
 
-D2 misses hold at FF by 6.3 ps on 173 input-port paths into the ingress,
-and its clock tree has one pin over the 60 ps slew budget at TT (run
-record D2). The hold ECO repeated on D2's route with the port reference
-chosen on the routed wires (run D2b) gives +7.2 ps of hold at FF and
-+10.5 ps of setup at SS, and its other checks were not run. The derivative
-is therefore not signed off, and the figures of this section will be
-replaced by those of the release run of 1.3.
+The derivative is signed off: R17 read SIGNOFF PASS inside its make
+e3-signoff, with every own script passing, and ``signoff run --release``
+on its build read SIGNOFF PASS too (the R17 run record). Its worst hold
+slack at FF, +7.3 ps alone and +7.0 ps in a one-instance top, keeps the
+6 ps of hold margin of section 3.3. The worst clock-tree pin at TT
+is 48.8 ps.
 
 Every hand-off view of the derivative is built by ``make e3-handoff`` from
 its own final database into build/flow_e3/handoff and differs from the

@@ -65,11 +65,14 @@ D1b   Global route, E3     99622bc     +59.1     0         -12.7     0         \
 D1c   Global route, E3     5465395     +78.2     0         -13.1     0         \-          54.7  21,434        d1_first_placement.rst
 D2    e3-signoff, E3       75de6c6     +8.5      0         -6.3      0         0           56.2  21,434        d2_first_flow.rst
 D3    e3-signoff, E3       1660b59     +4.6      0         +7.3      0         0           56.2  21,434        d3_full_run.rst
+R17   Release 1.3, E3      aa8d3a1     +4.6      0         +7.3      0         0           56.2  21,434        r17_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
-Rows D1 to D2 are the three-engine derivative (E3), with its own outline
-from D1c on; for D2, WNS and Hold WNS are the sign-off's (setup at SS,
-hold at FF) and Util the routed utilization.
+Rows D1 to D3 and R17 are the three-engine derivative (E3), with its own
+outline from D1c on; for D2, D3 and R17, WNS and Hold WNS are the
+sign-off's (setup at SS, hold at FF) and Util the routed utilization. R17
+is the run of release 1.3 at aa8d3a1 (release_1_3.rst), one make
+e3-signoff from a fresh clone; its stage databases have D3's hashes.
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from

@@ -22,7 +22,8 @@ and core outlines, the three data banks in the south row and the metadata,
 key and egress macros in the north row, the standard cells in the corridor
 between them, and the M8 and M9 supply mesh (signal wires left out).
 Revision 1 changes no cell and no shape that it draws. It is drawn by
-`make layout-png`.
+`make layout-png`, which drew the derivative's routed database of run R17
+as [runs/e3_routed.png](runs/e3_routed.png) too.
 
 ## Releases
 
@@ -47,25 +48,31 @@ run --release` on its build read **SIGNOFF PASS** too. Release 1.2 is
 rebuilt the same way from its commit. R16 rebuilt release 1.1's stage
 databases with R14's hashes and revision 1's with those of run R15h.
 
-Release 1.3, the three-engine derivative `oeiras_xsf_e3`, is in
-preparation. Its first full run, D2 ([runs/d2_first_flow.rst](runs/d2_first_flow.rst),
-with the bench, synthesis, outline and placement in
-[runs/d1_first_placement.rst](runs/d1_first_placement.rst)), ran at commit
-75de6c6 as `make e3-signoff FLOW_CORES=10`, and the release run, one
-such `make e3-signoff` from a fresh clone with an empty build folder and
-`signoff run --release` on its build, has not been run. Run D2b repeated
-D2's hold ECO with the fixed flow/e3/eco.tcl of commit cef6c2a on a copy
-of D2's build. The derivative
+Release 1.3 is commit aa8d3a1, the three-engine derivative `oeiras_xsf_e3`
+(run R17, [runs/release_1_3.rst](runs/release_1_3.rst) and
+[runs/r17_release.rst](runs/r17_release.rst); its first runs in
+[runs/d1_first_placement.rst](runs/d1_first_placement.rst),
+[runs/d2_first_flow.rst](runs/d2_first_flow.rst) and
+[runs/d3_full_run.rst](runs/d3_full_run.rst)). R17 was one `make
+e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh clone of
+aa8d3a1 with an empty build folder: it read **SIGNOFF PASS** with every
+own script passing, and `signoff run signoff/oeiras_xsf_e3.toml --release`
+on its build read **SIGNOFF PASS** too. Release 1.3 is rebuilt the same
+way from its commit, and release 1.2 still by `make signoff` at the head
+or at 324ee11. The derivative
 shares the committed RTL and flow scripts of release 1.2 and builds none
 of its stages: its sources are revision 1's copies with `ENGINES` = 3
 (e3/engines.patch, `make e3-src`), its flow runs the slice's flow targets
 in build/flow_e3 with its own outline and floorplan script (e3/e3.mk), its
 hold repair is flow/e3/eco.tcl, and its sign-off is
-signoff/oeiras_xsf_e3.toml. No script that the two-engine flow reads was
-changed (git diff 324ee11 shows only new files under flow/e3, the sign-off
-feed-point generator, whose output for the slice `make ci` checks, and new
-Makefile targets), so release 1.2 still builds from the head with R16's
-hashes; that was not rebuilt to check it.
+signoff/oeiras_xsf_e3.toml. No script that the two-engine flow reads up
+to its final databases was changed: `git diff 324ee11` shows new files
+under flow/e3 and scripts/unit_area.py, new Makefile targets, the sign-off
+feed-point generator (whose output for the slice `make ci` checks) and the
+hand-off helper scripts/handoff_views.py, which takes the outline from the
+environment where the derivative's make gives it and otherwise from
+flow/config.mk as before. Release 1.2 was not rebuilt at the head to
+compare its hashes with R16's.
 
 Revision 1 changes two things at the ports (Oeiras-XSF Interface, sections
 5 and 7.1):
@@ -101,21 +108,22 @@ How it is built:
 ## Targets and results
 
 The slice's figures are those of run R16, the release run of 1.2 at commit
-324ee11, and the derivative's those of run D3 at commit 1660b59 (a fresh clone,
-one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record`), from
+324ee11, and the derivative's those of run R17, the release run of 1.3 at
+commit aa8d3a1 (a fresh clone, one `make e3-signoff FLOW_CORES=10
+SIGNOFF_ARGS=--record`, whose stage databases have the hashes of run D3), from
 the sign-off command and the project's own scripts, unless a row names
 another run. Figures that rest on the typical-only SRAM views are
 estimates.
 
-| Target | Specification | Slice, E = 2 (R16 unless named) | Derivative, E = 3 (D3 unless named) | State |
+| Target | Specification | Slice, E = 2 (R16 unless named) | Derivative, E = 3 (R17 unless named) | State |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps | setup met in all five modes at SS, TT and FF, worst +14.9 ps (func, bist and jtag at SS), shift +614.1 ps, capture +297.0 ps | setup met in all five modes at SS, TT and FF, worst +4.6 ps (func at SS), shift +604.0 ps (make flat-top's table) | met; met |
-| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | worst +7.3 ps at FF (sign-off slack group 108 of 108 with no pending row; D2 missed with -6.3 ps on input ports before the ECO read the SDC again) | met; met |
-| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | sign-off goal +7.3 ps; make flat-top passes: +8.3 ps alone and +7.0 ps flat in func, +7.3 ps in shift at FF | met; met |
+| Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | worst +7.3 ps at FF (sign-off slack group 108 of 108; D2 missed with -6.3 ps on input ports before the ECO read the SDC again) | met; met |
+| Hold margin for the top (own target, specification 9.6) | 6 ps at every corner and mode | +6.9 ps at FF (sign-off goal passes); in a one-instance top (make flat-top) +6.3 ps in func and +6.9 ps in shift at FF | sign-off goal +7.3 ps; make flat-top passes: +7.3 ps alone and +7.0 ps flat in func (+8.3 ps alone at the flat view's worst endpoint), +7.3 ps in shift at FF | met; met |
 | TCK | 20 ns, asynchronous | met in every mode | met in every mode | met; met |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | electrical passes 31 of 31; D2: worst slew 281.8 ps at SS and 282.8 ps at FF, capacitance 15.3 fF | met; met |
-| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | 21.7 ps at most (D2) | met; met |
-| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | 0 pins over at TT (worst 48.8 ps) and FF, 2 over at SS (70.9 ps, the gate net of engine 0); spread 45.8 ps at SS (47.2 allowed); clock reports pass at SS, TT and FF. D2 had 70.5 ps at TT on clock_split_19's input, fed through a repeater since (flow/e3/cts_post.tcl) | met; met |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps at SS and 284.0 ps at FF against 320 ps, capacitance 15.0 fF against 23.0 fF | worst slew 298.8 ps at SS and 279.6 ps at FF against 320 ps, capacitance 15.1 fF against 23.0 fF (electrical, 31 of 31) | met; met |
+| Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most (capture; 11.0 ps in func) | 25.5 ps at most (capture; 17.6 ps in func, bist and jtag) | met; met |
+| Clock tree pin slew (own budget, specification section 6) | 60 ps at TT | 0 pins over at SS, TT and FF (clock reports; the tree is release 1.1's) | 0 pins over at TT (worst 48.8 ps) and FF, 2 over at SS (clock_split_18/A at 70.9 ps and clkbuf_0 at 70.3 ps, both on the net of engine 0's clock gate, where the split's copies are left alone); spread 45.8 ps at SS (47.2 allowed); clock reports pass at SS, TT and FF. D2 had 70.5 ps at TT on clock_split_19's input, fed through a repeater since (flow/e3/cts_post.tcl) | met; met |
 | Throughput | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | 1,262 x 3 / 3 = 1,262 (bound 1,264 by the schedule, run D1) | met on RTL |
 | Engines of the derivative (derivative's goal) | 3 | \- | 3 (bench, run D1) | met |
 | Cells | about 50,000 | 77,085 placed, the same cells as release 1.1 | 89,834 placed (89,304 after synthesis) | over the estimate, size check passes |
@@ -123,49 +131,49 @@ estimates.
 | Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 cells taken by revision 1, farthest flop 15.3 um | 77 groups, none taken, farthest flop 15.1 um | met; met |
 | Pins | inputs west, outputs east, scan and TAP south | unchanged from release 1.1 (frozen pins and pin order pass) | the same sides, 299 west, 296 east, 55 south | met |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | M2 to M7, 0 router violations | met; met |
-| Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | D3: ir passes (2 of 2) at 108.0 mW; D2: 1.09% (7.6 mV) on VDD, 1.03% on VSS | met; met (estimates) |
+| Static IR drop | 2.4% at workload power | 1.13% (7.9 mV) at 99.0 mW | 1.09% (7.6 mV) on VDD, 1.03% (7.2 mV) on VSS at 108.0 mW | met; met (estimates) |
 | Hold buffers | under 8% of cell area, by class | unchanged from release 1.1: 1.24% (hold classes pass) | 1.32% (hold classes pass) | met; met |
 | Scan | 24 chains within one flop, lockups at clock and branch crossings | 24 chains of 469 and 470 flops, 50 lockups, shift simulation passes | 24 chains of 507 and 508 flops, 62 lockups, shift simulation passes | met; met |
 | ECO discipline (own goals) | metal variant: frozen base layers, pins, pin order, outline and clock tree, 0 cells added, removed, moved or resized; derivative: hold repair with placement, pins, outline, clock tree and logic frozen | frozen passes, 150 nets rerouted; GDS against release 1.1: base layers identical, 13 metal masks differ | frozen passes; the ECO added 493 hold buffers and routed 3,623 nets | met; met |
 | DRC, LVS | no error beyond a stock block's | both pass | both pass | met; met |
 | Equivalence, netlist against RTL | proved | equiv (against the patched RTL's synthesis) and rtl (against the patched RTL) pass | equiv and rtl pass | met; met |
-| Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | bench passes on the RTL (D1); gatesim passes (24 of 24, BIST through the TAP included) | met; met |
-| Coverage | 90% of lines and branches | 99.2% and 99.2% | 99.7% and 99.4% (run D1) | met |
-| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | 26 of 30 (86.7%), control 100%; the same four survivors, whose proofs pass on the derivative's RTL with their controls failing (make e3-formal, run D1) | met |
-| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff in D3; the committed views are D3's (only the three Liberty views changed from D2b's), and rebuilt passes 11 of 11 on D3's build with them (`--only rebuilt`) | met; release run open |
+| Testbench on RTL and netlists | every run passes | bench and gatesim of the revision 1 testbench pass, BIST through the TAP included | bench passes on the RTL (16 of 16); gatesim passes (24 of 24, BIST through the TAP included) | met; met |
+| Coverage | 90% of lines and branches | 99.2% and 99.2% | 99.7% and 99.4% | met |
+| Mutants | 85% in all, 70% in control | 26 of 30 (86.7%), control 20 of 20; own proofs that the four survivors reach no port all pass and all controls fail (format_reset in 23 s) | 26 of 30 (86.7%), control 100%; the same four survivors, whose proofs pass on the derivative's RTL with their controls failing (make e3-formal, ten of ten) | met |
+| Hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, chains, TAP map | built by make handoff from the metal variant; committed views equal R16's rebuilt ones (rebuilt, 11 of 11) | built by make e3-handoff; committed views equal R17's rebuilt ones (rebuilt, 11 of 11) | met; met |
 
 ## What is closed and what is open
 
-Closed: releases 1.0, 1.1 and 1.2 (runs R11, R14 and R16). Release 1.2
-carries revision 1: the RTL and testbench patches, the interface rows, the
-review of the patch (design review rows V1 to V4), the metal stage with
-its [frozen] table and goals, the GDS comparison, the hand-off views and
-CI's revision 1 runs. The format_reset proof left over from release 1.1
-now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s in run R15g and
-23 s in R16) against 19 min 29 s in R14, and its control still fails.
+Closed: releases 1.0, 1.1, 1.2 and 1.3 (runs R11, R14, R16 and R17).
+Release 1.2 carries revision 1: the RTL and testbench patches, the
+interface rows, the review of the patch (design review rows V1 to V4), the
+metal stage with its [frozen] table and goals, the GDS comparison, the
+hand-off views and CI's revision 1 runs. The format_reset proof left over
+from release 1.1 now takes 16 to 23 s (three timed runs of 16 to 18 s, 17 s
+in run R15g and 23 s in R16) against 19 min 29 s in R14, and its control
+still fails. Release 1.3 carries the three-engine derivative: its sources,
+outline, floorplan, clock tree rule, hold ECO, sign-off configuration,
+review (design review rows T1 to T7), hand-off views under handoff/e3 and
+CI jobs. R17 read SIGNOFF PASS in its make e3-signoff with every own script
+passing and with signoff/pending empty, and `signoff run --release` on its
+build read SIGNOFF PASS. CI passed in 18 min 56 s (above).
 
-Open:
+Open, none of them a miss of a specification limit or of a sign-off
+check:
 
-- Release 1.3, the three-engine derivative. Run D3 (a fresh clone of
-  1660b59, one `make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record`,
-  4 h 5 min) passes every own script and every sign-off check except the
-  four whose only fail was "nothing fails under the pending row: remove
-  the row" (slack, goals, record) and rebuilt, which was open because the
-  views were committed after it. The rows are removed and the views
-  committed, so signoff/pending is empty. The release run itself (a fresh
-  clone of the commit with these views, then `signoff run --release`) has
-  not been made: a second run of four hours did not fit in the session.
-  The port-register skew, IR and slew rows above still name D2 where D3's
-  figure was not read out.
 - The derivative's hold ECO routes only the changed nets and their
-  neighbours, but its router still passes over the whole die: 31.0 min in
-  D2 against 76.3 min for the base route.
-- The CI run places both counts. Its two halves now run side by side
-  (9257fb8). In a fresh clone of 67199e8 with an empty HOME, at five
-  cores a half beside a four-core sign-off run, it passed in 32 min 4 s
-  (at two cores a half beside D3's route, 50 min 10 s). Its time alone at
-  the default seven cores a half was not measured; it is over the 20 min
-  aimed at.
+  neighbours, but its router still passes over the whole die: 27.9 min in
+  R17 against 65.5 min for the base route.
+- At SS two clock-tree pins on engine 0's gate net read 70.9 and 70.3 ps.
+  The own 60 ps budget is judged at TT, where the worst pin reads 48.8 ps;
+  the derivative's clock tree rule leaves copies on a gate's net alone.
+- The derivative's clock tree step inserts 1,481 hold buffers, against
+  1,052 before its rule (D2): the registers under the fed net arrive 10 to
+  16 ps earlier. Hold buffers stay at 1.32% of cell area.
+- The comment of the derivative's locked limits still quotes the area
+  estimate made before the first synthesis (design review row T7).
+- Release 1.2 was not rebuilt at the head to compare its hashes with R16's
+  (see Releases).
 
 The following items of the slice are open, and none of them is a miss of
 a specification limit or of a sign-off check:
@@ -208,7 +216,12 @@ the placed-design check, `signoff run --early` on the placed database, and
 the revision 1 testbench's `+test=revision` and `+test=tap` runs on the
 patched RTL (`make metal-bench`), and for the derivative its feed points,
 the same five function groups, the flow through global placement with the
-placed-design check, and the early sign-off.
+placed-design check, and the early sign-off. After the shared steps it
+runs four jobs side by side, each with `CI_CORES` cores (default 4): the
+function checks of each count and the placed design of each count. Each
+job's log is printed with its exit status, and any job failing fails the
+target. In a fresh clone of cb6931c with an empty HOME, beside the
+ten-thread release run R17, `.ci/run` passed in 18 min 56 s.
 
 Other targets: `make model`, `make bench` (the bench runs on the RTL),
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make
