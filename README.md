@@ -58,8 +58,9 @@ e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record` from a fresh clone of
 aa8d3a1 with an empty build folder: it read **SIGNOFF PASS** with every
 own script passing, and `signoff run signoff/oeiras_xsf_e3.toml --release`
 on its build read **SIGNOFF PASS** too. Release 1.3 is rebuilt the same
-way from its commit, and release 1.2 still by `make signoff` at the head
-or at 324ee11. The derivative
+way from its commit; the commits after it change only the `make ci`
+target (cb6931c), records and documents. Release 1.2 is still built by
+`make signoff`, at its commit 324ee11 or at the head. The derivative
 shares the committed RTL and flow scripts of release 1.2 and builds none
 of its stages: its sources are revision 1's copies with `ENGINES` = 3
 (e3/engines.patch, `make e3-src`), its flow runs the slice's flow targets
