@@ -79,7 +79,8 @@ All passed in the same invocation:
   um2), SLVT 4.2% of 89,834 cells
 - hand-off SDC check
 - hold classes: port 0.45%, scan 0.32%, other 0.54%, macro 0, total 1.32%
-- flat-top, hold at FF: func +8.3 ps alone and +7.0 ps flat, shift +7.3
+- flat-top, hold at FF: func +7.3 ps alone and +7.0 ps flat (+8.3 ps
+  alone at the flat view's worst endpoint), shift +7.3
   ps; at SS func +8.8 ps, setup +4.6 ps
 - clock reports at SS, TT and FF: no pin over 60 ps at TT (worst 48.8 ps,
   clock_split_18/A) or FF; at SS two pins on engine 0's gate net at 70.9

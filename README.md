@@ -157,7 +157,7 @@ outline, floorplan, clock tree rule, hold ECO, sign-off configuration,
 review (design review rows T1 to T7), hand-off views under handoff/e3 and
 CI jobs. R17 read SIGNOFF PASS in its make e3-signoff with every own script
 passing and with signoff/pending empty, and `signoff run --release` on its
-build read SIGNOFF PASS. CI passed in 18 min 56 s (above).
+build read SIGNOFF PASS. CI passes in 17 min 44 s (above).
 
 Open, none of them a miss of a specification limit or of a sign-off
 check:
@@ -221,8 +221,9 @@ placed-design check, and the early sign-off. After the shared steps it
 runs four jobs side by side, each with `CI_CORES` cores (default 4): the
 function checks of each count and the placed design of each count. Each
 job's log is printed with its exit status, and any job failing fails the
-target. In a fresh clone of cb6931c with an empty HOME, beside the
-ten-thread release run R17, `.ci/run` passed in 18 min 56 s.
+target. In a fresh clone with an empty HOME, `.ci/run` passed in 17 min
+44 s at 0da4b42 with nothing beside it, and in 18 min 56 s at cb6931c
+beside the ten-thread release run R17.
 
 Other targets: `make model`, `make bench` (the bench runs on the RTL),
 `make fourstate`, `make synth`, `make floorplan`, `make place`, `make
