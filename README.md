@@ -70,7 +70,7 @@ signoff/oeiras_xsf_e3.toml. No script that the two-engine flow reads up
 to its final databases was changed: `git diff 324ee11` shows new files
 under flow/e3 and scripts/unit_area.py, new Makefile targets, the sign-off
 feed-point generator (whose output for the slice `make ci` checks) and the
-hand-off helper scripts/handoff_views.py, which takes the outline from the
+hand-off script scripts/handoff_views.py, which takes the outline from the
 environment where the derivative's make gives it and otherwise from
 flow/config.mk as before. Release 1.2 was not rebuilt at the head to
 compare its hashes with R16's.
