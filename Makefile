@@ -26,9 +26,21 @@ model:
 # Testbench on the RTL (Verilator) and four-state run (Icarus)
 # ----------------------------------------------------------------------------
 
-BENCH_FILES := tb/xsf_tb_ref.sv tb/oeiras_xsf_tb.sv
-BENCH_DIR   := $(BUILD)/bench
-BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' '~')
+# The testbench of release 1.0 and its revision 1 patch stay as they are,
+# and the patch is applied to a copy under build/bench_src, which
+# design.json names.
+BENCH_SRC     := $(BUILD)/bench_src
+BENCH_FILES   := $(BENCH_SRC)/tb/xsf_tb_ref.sv $(BENCH_SRC)/tb/oeiras_xsf_tb.sv
+BENCH_PATCHED := $(BENCH_SRC)/patched
+BENCH_DIR     := $(BUILD)/bench
+BENCH_RUNS    := $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('design.json'))['bench']['plusargs']))" | tr ' ' '~')
+
+$(BENCH_PATCHED): tb/xsf_tb_ref.sv tb/oeiras_xsf_tb.sv eco/tb.patch
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	patch -s -p1 -d $(BENCH_SRC) < eco/tb.patch
+	touch $@
 
 # Build and run: folder, runs, then the RTL and bench files
 define verilate
@@ -46,45 +58,16 @@ define run_bench
 	done; exit $$fail
 endef
 
-$(BENCH_DIR)/oeiras_xsf_tb: $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES)
+$(BENCH_DIR)/oeiras_xsf_tb: $(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_PATCHED)
 	$(call verilate,$(BENCH_DIR),$(RTL_FILES) $(MODELS) $(CELLS) $(BENCH_FILES))
 
+# Every run of design.json, or those of BENCH_ONLY
+.PHONY: bench-src
+BENCH_ONLY ?= $(BENCH_RUNS)
+bench-src: $(BENCH_PATCHED)
+
 bench: $(BENCH_DIR)/oeiras_xsf_tb
-	$(call run_bench,$(BENCH_DIR),$(BENCH_RUNS))
-
-# ----------------------------------------------------------------------------
-# Revision 1: RTL and testbench patched in a copy
-# ----------------------------------------------------------------------------
-
-# The RTL and testbench of releases 1.0 and 1.1 stay frozen. Revision 1 is
-# eco/rtl.patch and eco/tb.patch on copies under build/metal, which
-# eco/design.json names.
-METAL_SRC         := $(BUILD)/metal
-METAL_RTL_FILES   := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
-METAL_BENCH_FILES := $(patsubst tb/%,$(METAL_SRC)/tb/%,$(BENCH_FILES))
-METAL_PATCHED     := $(METAL_SRC)/patched
-METAL_BENCH_DIR   := $(METAL_SRC)/bench
-METAL_BENCH_RUNS  := $(shell $(PYTHON) -c "import json; print('\\n'.join(json.load(open('eco/design.json'))['bench']['plusargs']))" | tr ' ' '~')
-
-$(METAL_PATCHED): $(RTL_FILES) $(BENCH_FILES) $(MODELS) $(CELLS) eco/rtl.patch eco/tb.patch
-	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
-	mkdir -p $(METAL_SRC)
-	cp -r rtl tb $(METAL_SRC)/
-	patch -s -p1 -d $(METAL_SRC) < eco/rtl.patch
-	patch -s -p1 -d $(METAL_SRC) < eco/tb.patch
-	$(PYTHON) doc/tap_map.py --check --rtl $(METAL_SRC)/rtl --rtl-revision 1
-	touch $@
-
-$(METAL_BENCH_DIR)/oeiras_xsf_tb: $(METAL_PATCHED)
-	$(call verilate,$(METAL_BENCH_DIR),$(METAL_RTL_FILES) $(MODELS) $(CELLS) $(METAL_BENCH_FILES))
-
-# Every run of eco/design.json, or those of METAL_RUNS
-.PHONY: metal-src metal-bench
-METAL_RUNS ?= $(METAL_BENCH_RUNS)
-metal-src: $(METAL_PATCHED)
-
-metal-bench: $(METAL_BENCH_DIR)/oeiras_xsf_tb
-	$(call run_bench,$(METAL_BENCH_DIR),$(METAL_RUNS))
+	$(call run_bench,$(BENCH_DIR),$(BENCH_ONLY))
 
 FOURSTATE_DIR := $(BUILD)/fourstate
 
@@ -95,18 +78,21 @@ fourstate: $(RTL_FILES) $(MODELS) $(CELLS) tb/xsf_fourstate_tb.sv
 	grep -q "FOURSTATE PASS" $(FOURSTATE_DIR)/run.log
 
 # ----------------------------------------------------------------------------
-# Proofs that the surviving mutants reach no port (tests/formal)
+# Proofs that the surviving mutants reach no port, and of the S-box
+# (tests/formal)
 # ----------------------------------------------------------------------------
 
-# Each set proves its mutant equal to the RTL at the ports and must fail on
-# its control mutant, which changes a port.
+# Each set proves its mutant equal to the RTL at the ports, or the S-box
+# equal to release 1.3's table, and must fail on its control mutant, which
+# changes an output.
 FORMAL_DIR  ?= $(BUILD)/formal
 FORMAL_SETS ?= tests/formal
 FORMAL_RUNS := mbist_settle:mutant:PASS mbist_settle:control:FAIL \
                meta_buffer:mutant:PASS meta_buffer:control:FAIL \
                meta_buffer:rule:PASS meta_buffer:rule_control:FAIL \
                ingress_writer:mutant:PASS ingress_writer:control:FAIL \
-               format_reset:mutant:PASS format_reset:control:FAIL
+               format_reset:mutant:PASS format_reset:control:FAIL \
+               sbox:equal:PASS sbox:control:FAIL
 
 .PHONY: formal
 formal:
@@ -123,37 +109,41 @@ formal:
 # Sign-off function checks
 # ----------------------------------------------------------------------------
 
-signoff-bench:
-	signoff run signoff/oeiras_xsf.toml --only lock,design,bench
+SIGNOFF_CONFIG := signoff/oeiras_xsf_e3.toml
+PLACED_ODB     := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
+
+signoff-bench: $(BENCH_PATCHED)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 signoff-early: place
-	signoff run signoff/oeiras_xsf.toml --early $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
 include flow/flow.mk
-include e3/e3.mk
+
+# Cells and area by unit, from a synthesis that keeps every module. The
+# netlist serves this count only.
+.PHONY: units
+units:
+	TMPDIR=/tmp $(MAKE) synth FLOW_WORK=$(BUILD)/units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-PLACED_ODB    := build/flow/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
-E3_PLACED_ODB := build/flow_e3/results/asap7/oeiras_xsf/base/3_3_place_gp.odb
-
-# Four jobs run side by side after the shared steps, each with CI_CORES
-# cores and a log of its own: the function checks and the placed design of
-# the slice, and the same two of the derivative. They share no build
-# folder. Each log is printed in turn with its exit status, and any job
-# failing fails the target.
+# Two jobs run side by side after the shared steps, each with CI_CORES
+# cores and a log of its own: the function checks and the placed design.
+# They share no build folder. Each log is printed in turn with its exit
+# status, and any job failing fails the target.
 CI_CORES ?= 4
-CI_JOBS  := slice-function slice-place e3-function e3-place
+CI_JOBS  := function place
 
 .PHONY: ci $(addprefix ci-,$(CI_JOBS))
 ci:
-	python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
-	python3 scripts/power_sources.py --config e3/e3.mk --check signoff/oeiras_xsf_e3.power.toml
+	python3 scripts/power_sources.py --check signoff/oeiras_xsf_e3.power.toml
+	python3 scripts/lef_pins.py --check handoff/oeiras_xsf.lef --table flow/slice_pins.txt
 	$(PYTHON) doc/tap_map.py --check
 	$(MAKE) model
-	$(MAKE) e3-src
+	$(MAKE) bench-src
 	mkdir -p $(BUILD)
 	pids=""; \
 	for job in $(CI_JOBS); do \
@@ -167,45 +157,32 @@ ci:
 	done; \
 	echo "ci: exit status by job:$$summary"; \
 	exit $$status
-	@echo "ci: model, fourstate, function checks, placed design, early sign-off, revision 1 bench and the derivative's checks passed"
+	@echo "ci: model, TAP map, four-state run, function checks, placed design and early sign-off passed"
 
-ci-slice-function:
+ci-function:
 	$(MAKE) fourstate
-	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) metal-bench METAL_RUNS="+test=revision +test=tap"
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-ci-slice-place:
+ci-place:
 	$(MAKE) check-placed
-	signoff run signoff/oeiras_xsf.toml -j $(CI_CORES) --early $(PLACED_ODB) --out build/signoff/ci_early
-
-ci-e3-function: $(E3_PATCHED)
-	signoff run signoff/oeiras_xsf_e3.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_e3_function
-
-ci-e3-place: $(E3_PATCHED)
-	$(MAKE) e3-check-placed
-	signoff run signoff/oeiras_xsf_e3.toml -j $(CI_CORES) --early $(E3_PLACED_ODB) --out build/signoff/ci_e3_early
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(PLACED_ODB) --out build/signoff/ci_early
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final layout
 # ----------------------------------------------------------------------------
 
-FINAL_RESULTS := build/flow/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
-
 # Every step after the flow runs, and the target fails at the end if any of
-# them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv. The ECO
-# variants have configurations of their own, with their frozen tables and
-# targets.
-SIGNOFF_ARGS   ?=
-SIGNOFF_CONFIG  = signoff/oeiras_xsf$(if $(filter-out base,$(SIGNOFF_VARIANT)),_$(SIGNOFF_VARIANT)).toml
-signoff:
+# them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: $(BENCH_PATCHED)
 	$(MAKE) $(VARIANT_STAGE)
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/oeiras_xsf $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/oeiras_xsf_e3 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
-# Flat timing of the slice in a one-instance top, against the slice alone,
+# Flat timing of the block in a one-instance top, against the block alone,
 # from the hand-off netlist and SPEF
 FLAT_NETLIST  ?= $(HANDOFF_DIR)/oeiras_xsf.v
 FLAT_SPEF_DIR ?= $(HANDOFF_DIR)
@@ -216,23 +193,30 @@ flat-top:
 	python3 scripts/flat_top.py --netlist $(FLAT_NETLIST) --spef-dir $(FLAT_SPEF_DIR) \
 	  --library-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(FLAT_WORK) --threads 2
 
+# Clock-tree pin slew and arrivals at SS, TT and FF on the extracted wires
+.PHONY: clock-reports
+clock-reports:
+	$(FLOW_MAKE) vars
+	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  status=0; for corner in slow typical fast; do \
+	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_DIR)/6_final.odb \
+	    CLOCK_REPORT_SDC=flow/constraints/func.sdc CLOCK_REPORT_SPEF=$(HANDOFF_DIR)/oeiras_xsf_$$corner.spef \
+	      openroad -exit -no_splash flow/report_clocks.tcl || status=1; \
+	  done; exit $$status
+
 # The project's own checks of the final database
 .PHONY: signoff-scripts
 signoff-scripts:
 	status=0; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FINAL_RESULTS)/6_final.odb SCAN_CHAINS=$(FINAL_RESULTS)/scan_chains_cts.txt \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_DIR)/6_final.odb SCAN_CHAINS=$(FINAL_DIR)/scan_chains_cts.txt \
 	  SCAN_DEFINITION=$(HANDOFF_DIR)/oeiras_xsf_scan_chains.txt || status=1; \
-	$(MAKE) check-placed CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_STAGE=final \
-	  SPARES_USED=$(wildcard $(FINAL_RESULTS)/spares_used.txt) || status=1; \
+	$(MAKE) check-placed CHECK_ODB=$(FINAL_DIR)/6_final.odb CHECK_STAGE=final \
+	  SPARES_USED=$(wildcard $(FINAL_DIR)/spares_used.txt) || status=1; \
+	$(MAKE) pin-check || status=1; \
 	$(MAKE) handoff-sdc-check || status=1; \
-	HOLD_DB=$(FINAL_RESULTS)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
+	HOLD_DB=$(FINAL_DIR)/6_final.odb openroad -exit -no_splash flow/hold_classes.tcl || status=1; \
 	$(MAKE) flat-top || status=1; \
-	. build/flow/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  for corner in slow typical fast; do \
-	    CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FINAL_RESULTS)/6_final.odb \
-	    CLOCK_REPORT_SDC=flow/constraints/func.sdc CLOCK_REPORT_SPEF=build/flow/handoff/oeiras_xsf_$$corner.spef \
-	      openroad -exit -no_splash flow/report_clocks.tcl || status=1; \
-	  done; \
+	$(MAKE) clock-reports || status=1; \
 	$(MAKE) formal || status=1; \
 	exit $$status

@@ -48,8 +48,8 @@
   "bench": {
     "top": "oeiras_xsf_tb",
     "files": [
-      "tb/xsf_tb_ref.sv",
-      "tb/oeiras_xsf_tb.sv"
+      "build/bench_src/tb/xsf_tb_ref.sv",
+      "build/bench_src/tb/oeiras_xsf_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -12,8 +12,10 @@ between the separated and the interleaved (extended-LBA) metadata layouts.
 The DPU carries eight slices. The slice is hardened as one flat block,
 ``oeiras_xsf``, in ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V and 100 C,
 with about 50,000 cells (estimate) and ten SRAM macros. ``E`` is the number
-of AES round engines (package parameter ``ENGINES``, 2 to 4, 2 in this
-build), chosen once from the first synthesis count (section 5).
+of AES round engines (package parameter ``ENGINES``, 2 to 4), chosen once
+from the first synthesis count (section 5). The slice of releases 1.0 to
+1.2 has E = 2. The derivative of sections 10 and 11 has E = 3, and its
+RTL is the one that rtl/ holds since release 1.4.
 
 Ports, stream rules, configuration, error behaviour, TAP registers and
 resets are specified in the Oeiras-XSF Interface and are not repeated
@@ -203,9 +205,9 @@ E    Blocks a batch    Batches with tweak  Cycles   Limit    Margin
 
 At E = 3 and 1.06 GHz, 1,264 cycles carry 4,096 data bytes in 1,192 ns,
 which is 27.5 Gb/s a slice and 220 Gb/s for eight. The limit of 1,340 cycles
-gives 25.9 Gb/s and 207 Gb/s. This build has E = 2 (section 5), at 1,852
-cycles, or 18.8 Gb/s a slice and 150 Gb/s for eight, within its limit of
-2,010 cycles. Such a sector is 260 beats on each 128-bit
+gives 25.9 Gb/s and 207 Gb/s. The slice of releases 1.0 to 1.2 has E = 2
+(section 5), at 1,852 cycles, or 18.8 Gb/s a slice and 150 Gb/s for eight,
+within its limit of 2,010 cycles. The derivative has E = 3 (section 10). Such a sector is 260 beats on each 128-bit
 stream, so the streams are not the bottleneck.
 
 The workload run of the testbench prints ``FIGURE sector_cycles N``, the
@@ -730,8 +732,9 @@ simulation passes a pattern through each chain.
 9.1  Round stages
 -----------------
 
-A stage-A path is one S-box in table form, mapped for speed, between two
-engine registers. The budget at SS is derived in the following table. The
+A stage-A path is one S-box between two engine registers, in table form
+mapped for speed up to release 1.3, and computed in a composite field and
+mapped for area since release 1.4 (section 11). The budget at SS is derived in the following table. The
 late derate of 5% scales path delays by 1.05, so the 858 ps left after
 uncertainty, skew and setup hold 858 / 1.05 = 817 ps of library delay.
 
@@ -1003,8 +1006,8 @@ cipher enable stays high with both outputs ready.
 The flat first synthesis of the derivative gives 89,304 standard cells and
 10,996 um2, against 75,380 cells and 9,411 um2 for revision 1 at E = 2
 (run D1), 16.8% more area. The following table gives the cells and area by
-unit from a synthesis that keeps every module (``make e3-units`` and
-``make metal-units``, counted by scripts/unit_area.py). Kept hierarchy
+unit from a synthesis that keeps every module (release 1.3's ``make
+e3-units`` and ``make metal-units``, counted by scripts/unit_area.py). Kept hierarchy
 stops optimization across module edges, so its totals lie 5% to 9% above
 the flat ones and the table serves the split only.
 
@@ -1084,7 +1087,7 @@ about a third of the corridor away from it rather than half.
 The slice's floorplan script, run at the derivative's width, put K1's pin
 edge under a pair of M5 straps and a bank's within 0.18 um of one, where
 the slice keeps 0.35 um (section 5). The derivative's own script
-(flow/e3/floorplan.tcl) therefore moves each group of macros (a bank pair,
+(flow/e3/floorplan.tcl of release 1.3) therefore moves each group of macros (a bank pair,
 the K1 and K2 pair, each edge macro) by whole sites, by the least amount
 that leaves every pin edge at least 0.9 um from the nominal strap
 positions, with the edge macros moving only inward. pdngen places the
@@ -1124,7 +1127,8 @@ outline. The engines have three clock gates instead of two, and the gate
 balance, the macro taps, the port-register moves and the slew split apply
 unchanged, each from the arrivals measured on the derivative's own tree.
 
-One rule is the derivative's own (flow/e3/cts_post.tcl, which runs the
+One rule was the derivative's own in release 1.3 (flow/e3/cts_post.tcl,
+which ran the
 slice's step unchanged around it). The slew split places each copy of a
 heavy leaf buffer at the centre of the loads it takes over, on the input
 net of the buffer it copies. On the wider die one copy landed 121 um from
@@ -1145,6 +1149,175 @@ lockups at the branches of the derivative's tree.
 
 The hold repair is a scripted ECO on the routed database as in the slice
 (section 9.6, 8 ps aimed, 6 ps held), but it routes only the changed nets
-and their neighbours (flow/e3/eco.tcl). A kept wire that ends on a pin at
+and their neighbours (flow/e3/eco.tcl in release 1.3, flow/eco.tcl since
+release 1.4). A kept wire that ends on a pin at
 any gcell line is routed again, which is the rule under which revision 1's
 metal route ran without a stop on DRT-1231 (runs R15g and R15h).
+
+=========================================
+11  Area recovery
+=========================================
+
+Release 1.4 moves the three-engine derivative into the slice's outline
+(219.024 x 182.520 um) with the slice's pins, so that the DPU's eight
+slots take it unchanged and each of the eight blocks needs 7% less
+silicon. Its function at the ports, its modes and its limits are those of
+release 1.3. The cells must shrink by at least 10.3% for that, since the
+slice's core holds 10,668 to 11,238 um2 of cells, spares and taps at 55.5%
+to 57% routed utilization, against the 12,531 um2 of release 1.3 (run
+R17).
+
+11.1  Where the area is
+-----------------------
+
+The final database of R17 sorts into classes as in the following table
+(scripts/area_classes.tcl, which names a cell's class from its instance
+name and compares its master with the synthesized netlist).
+
+=================================  ======  ========  =====
+Class                              Cells   um2       Share
+=================================  ======  ========  =====
+Scan flops (SDFHx1, DFFASRHQNx1)   12,180  4,440.7   35.4%
+Combinational logic of synthesis   68,292  6,793.6   54.2%
+Repair buffers and inverters       4,605   406.0     3.2%
+Clock tree                         1,325   443.6     3.5%
+Hold buffers                       2,235   162.9     1.3%
+Spare groups                       1,078   116.8     0.9%
+Tap cells                          5,086   148.3     1.2%
+Scan buffers, lockups, latches     119     19.3      0.2%
+Total                              94,920  12,531.3
+=================================  ======  ========  =====
+
+Repair upsized only 254 synthesized cells (+4.5 um2), so the growth from
+synthesis to the final database is not repair of logic. The synthesized
+10,995 um2 hold 646 um2 of ABC's buffers, which the floorplan step
+removes, and the flops grow by 889 um2 when the scan step swaps DFFHQNx1
+for SDFHx1. The tree, hold buffers, repair buffers, spares and taps add
+the rest, 1,277 um2.
+
+The logic dominates, and the engines' S-boxes dominate the logic. In the
+kept-hierarchy count of section 10.2 the engines take 3,457 um2, of which
+420 um2 are their 1,152 flops, so the 48 S-boxes and the MixColumns logic
+take about 3,000 um2. Sixteen table-form S-boxes between two registers,
+mapped alone by the flow's ABC delay script in a register-to-register
+harness with ideal clocks and no wires, take 938 um2 (58.6 um2 each) and
+have 640 ps of slack at 943 ps, so stage A has about 300 ps more than it
+uses.
+
+The 12,180 flops are those of the data flow of sections 1 to 3, as the
+following table shows by unit. None is redundant: the largest groups are
+the block slots of the loader (768) and the output buffer (768), the
+parked clear metadata (512), the engines' two states and round keys
+(1,152), the configuration key pair of the ingress (512), the sector
+records (448), the skid buffers (660 at the ingress, 404 at the egress)
+and the registered macro pins (2,816 in the ten wrappers). 9,096 of them
+load under an enable, which synthesis turns into a feedback mux.
+
+=============================  ======  ======
+Unit                           Flops   um2
+=============================  ======  ======
+Ingress                        2,683   978.0
+Data stage                     816     297.4
+Metadata stage                 1,121   408.6
+Key table                      1,213   442.1
+Cipher (engines, loader,       3,713   1,353.4
+output buffer)
+Key expander                   425     154.9
+Tweak unit                     384     140.0
+Egress                         1,673   609.8
+MBIST, TAP, reset              152     56.5
+=============================  ======  ======
+
+11.2  Measures
+--------------
+
+Two measures are taken, each from the figures above.
+
+The S-box is computed in a composite field instead of read from a table.
+The byte is mapped into GF((2^4)^2), with GF(2^4) = GF(2)[y] / (y^4 + y
++ 1) and GF(2^8) = GF(2^4)[x] / (x^2 + x + 1010b), inverted there through
+the inverse of its norm in GF(2^4), and mapped back through a matrix that
+holds the affine transform as well. Of the irreducible x^2 + x + lambda
+and the roots that give an isomorphism, this pair has the fewest ones in
+the two matrices (55). The S-box is the same function, as an SBY proof
+against release 1.3's table shows for every input (tests/formal/sbox).
+Sixteen of them take 554 um2 under the delay script (34.6 um2 each,
+saving 24 um2 an S-box, 1,250 um2 over the 52 S-boxes of the engines and
+the expander), and their path is about 300 ps longer, which stage A has
+room for.
+
+ABC maps for area instead of delay. The delay script duplicates logic to
+shorten paths that have room, and on the composite-field S-box it left
+six stage-A endpoints short at placement, while the area script gave
+shorter paths as well as fewer cells (runs A1 and A2).
+
+Two further measures were weighed and not taken, because the two above
+reach the target without them. Clock gating of the 9,096 enabled flops
+(the clockgate pass of Yosys) would remove most of their feedback muxes,
+about 900 um2, but it would move every enable path onto a clock gate
+whose clock leads its registers, the worst path of the design already
+being such an enable (``u_ingress.packet_active_q``), and it would add
+some hundred gated clocks to the tree. Writing the configuration key pair
+to K1 and K2 as each half arrives would save 256 of the 512 key flops,
+about 120 um2, but it changes the order of writes that section 1.1 and
+the Oeiras-XSF Interface rely on for configuration in stream order. The
+kit's smallest cells (xp33 to xp67 drive) stay excluded, as the platform
+excludes them for pin access in dense logic. The clock tree keeps its
+buffers, since its slew budget is tight already (section 6).
+
+The estimate against the target is given in the following table, from
+the synthesized netlists of runs A1 and A2 and R17's other classes, with
+spares and taps scaled to the slice's core.
+
+=================================  ========  ========  ========
+Class (um2)                        R17       A1        A2
+=================================  ========  ========  ========
+Scan flops                         4,440.7   4,440.7   4,440.7
+Combinational logic                6,793.6   5,803.4   5,270.0
+Repair, tree, hold, scan, latches  1,032.0   1,032.0   1,032.0
+Spares and taps                    265.1     245       245
+Total                              12,531.3  11,521    10,988
+Routed utilization, slice's core   60.4%     57.7%     56.3%
+=================================  ========  ========  ========
+
+A1 misses the window, and A2 lies inside it, 250 um2 under its upper end
+and 320 um2 over its lower end. The risks are timing at stage A, which
+placement judges, the denser core, which global routing and the hold
+repair judge, and static IR drop, since the three engines now draw their
+current from the slice's bump grid on a smaller die.
+
+11.3  Outline, pins and floorplan
+---------------------------------
+
+The die, core, rows, macro positions and supply grid are the slice's
+(sections 5, 7 and 9.4), built by the slice's scripts, which find every
+object by query: flow/floorplan.tcl places the ten macros as in the slice,
+and flow/pdn.tcl and flow/bumps.tcl build the grid and the bumps. The
+third engine sits in the corridor beside the other two, and the expander
+stays under the key channel at the middle of the engine row.
+
+The pins cannot follow the slice's scripts, because the slice's pin step
+only gave each interface a span of its edge, and the IO placer chose the
+positions from the slice's own placement. On the new netlist it moved 637
+of the 650 signal pins by up to 34.8 um (run A2). The pin step
+(flow/pins.tcl) therefore places every signal pin on the layer and
+rectangle that release 1.2's LEF gives it, from flow/slice_pins.txt,
+which scripts/lef_pins.py wrote from that LEF, and the IO placer finds no
+pin left to place. The scan stitch no longer moves the scan ports under
+its chain ends. The ports of release 1.2 run west to east in chain order,
+so strip b still takes the pair of chain b. flow/check_placed.tcl holds
+every port to the table to the database unit, and ``make pin-check``
+holds the hand-off LEF to release 1.2's committed LEF
+(handoff/oeiras_xsf.lef): names, direction, use, layer, rectangle, side,
+order along each side and die size.
+
+The goals of sign-off hold the die at most 39,977 um2 and the cells
+without taps at 10,530 to 11,099 um2, which is the window of 55.5% to 57%
+(10,668 to 11,238 um2) less the 138.8 um2 of tap cells that the slice's
+core takes.
+
+The derivative's own floorplan script of release 1.3, which moved its
+macros off the straps of the wider die, is not needed on this outline.
+The feed rule of section 10.5 now belongs to the tree step itself
+(flow/cts_post.tcl), and the hold repair routes only the changed nets, as
+section 10.6 describes.

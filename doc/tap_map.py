@@ -672,8 +672,8 @@ def main():
     parser.add_argument("--root", default=str(Path(__file__).resolve().parent.parent),
                         help="repository root (default: the one holding this script)")
     parser.add_argument("--rtl", help="RTL folder that --check compares (default: rtl/ of the root)")
-    parser.add_argument("--rtl-revision", type=int, default=0, choices=sorted(REVISIONS),
-                        help="revision of that RTL (default 0, the frozen RTL; 1 for the patched copy)")
+    parser.add_argument("--rtl-revision", type=int, default=REVISION, choices=sorted(REVISIONS),
+                        help="revision of that RTL (default: the latest, which rtl/ holds)")
     arguments = parser.parse_args()
     root = Path(arguments.root)
     rtl = Path(arguments.rtl) if arguments.rtl else root / "rtl"

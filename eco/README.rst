@@ -1,29 +1,24 @@
 .. ----------------------------------------------------------------------------
-.. README.rst    Revision 1 sources as patches
+.. README.rst    Revision 1 testbench patch
 .. ----------------------------------------------------------------------------
 
 ###########################
-Revision 1 Patches
+Revision 1 Testbench Patch
 ###########################
 
-Revision 1 (release 1.2) is a functional change made after tape-out of
-release 1.1, in metal only. The RTL and testbench of release 1.1 stay as
-they are in rtl/ and tb/, so that ``make`` rebuilds release 1.1's
-databases, and revision 1 is kept here as patches that ``make metal-src``
-applies to copies under build/metal.
+The testbench of releases 1.0 and 1.1 in tb/ is kept as it was, and
+revision 1's changes to it are kept here as tb.patch, which ``make
+bench-src`` applies to a copy under build/bench_src. Both are locked. The
+RTL in rtl/ is revision 1 itself: the ingress keeps the slot's encrypt flag
+in the sector record and flags encrypt metadata with 8-byte metadata at the
+descriptor, and IDCODE reads 32'h1005_F001.
 
 ===============  ==============================================================
 File             Content
 ===============  ==============================================================
-rtl.patch        The ingress keeps the slot's encrypt flag in the sector record
-                 and flags encrypt metadata with 8-byte metadata at the
-                 descriptor, and IDCODE reads 32'h1005_F001
 tb.patch         The testbench's expected error flag and IDCODE, and the
                  ``revision`` test, which the ``config`` run also runs
-design.json      The design file of revision 1 for sign-off: the patched
-                 copies and the twelve bench runs
 ===============  ==============================================================
 
-The change itself is made on the spare cells by flow/metal_eco.tcl
-(``make metal``) and signed off with signoff/oeiras_xsf_metal.toml. Its
-record is runs/r15_metal.rst.
+Releases 1.0 to 1.3 are rebuilt from their own commits, where revision 1's
+RTL was still a patch on release 1.1's (see the README).

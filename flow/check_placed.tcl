@@ -232,6 +232,44 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $unplaced] == 0}] "every port placed ([llength $unplaced] unplaced)"
 check [expr {[llength $misplaced] == 0}] "every port on its interface's side [lrange $misplaced 0 4]"
 
+# The slice's slot takes the block only with every pin where the slice has
+# it. Each port's layer and rectangle are held to flow/slice_pins.txt, to
+# the database unit.
+set table [open flow/slice_pins.txt]
+set wanted_pins [dict create]
+while {[gets $table line] >= 0} {
+  if {[regexp {^(west|east|south|north)\s} $line]} {
+    lassign $line side name direction use layer lx ly ux uy
+    dict set wanted_pins $name [list $layer [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+                                         [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+  }
+}
+close $table
+set moved {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr ports
+  set name [$bterm getName]
+  if {![dict exists $wanted_pins $name]} {
+    lappend moved "$name (not in the table)"
+    continue
+  }
+  set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
+  lassign [dict get $wanted_pins $name] layer lx ly ux uy
+  if {[llength $boxes] != 1} {
+    lappend moved "$name ([llength $boxes] shapes)"
+    continue
+  }
+  set box [lindex $boxes 0]
+  if {[[$box getTechLayer] getName] ne $layer || [$box xMin] != $lx || [$box yMin] != $ly
+      || [$box xMax] != $ux || [$box yMax] != $uy} {
+    lappend moved $name
+  }
+}
+check [expr {$ports == [dict size $wanted_pins] && [llength $moved] == 0}] \
+  "every port at the slice's position ([dict size $wanted_pins] in the table, $ports ports, [llength $moved] off) [lrange $moved 0 3]"
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------

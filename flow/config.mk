@@ -39,9 +39,15 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = flow/synth.tcl
 export CORNER             = WC
 
-# Adders go to ABC's delay script rather than to the stock full-adder map.
+# Adders go to ABC rather than to the stock full-adder map.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
+
+# ABC maps for area. With the composite-field S-box its delay script gave
+# 6% more placed cell area (10,852 against 10,242 um2) and left six
+# stage-A endpoints up to 16.9 ps short at placement, where the area
+# script left +27.7 ps on the worst path (runs A1 and A2).
+export ABC_AREA = 1
 
 # One LVT flop library for dfflibmap, so no register is mapped to SLVT.
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

@@ -362,6 +362,89 @@ proc split_tree_net {net} {
   }
 }
 
+# A copy lands at the centre of its loads, which on a wide core can be far
+# from the tree buffer that feeds it. Every copy whose input is over the
+# target at SS, on a net driven by a tree buffer, is fed through one
+# BUFx12f halfway to it (run D2: 90.0 to 33.4 ps at SS from placement).
+# Copies on a clock gate's net are left alone, because a repeater there
+# would delay half of one gate's registers against the other half.
+set ::feed_index 0
+
+proc feed_far_copies {} {
+  set block [ord::get_db_block]
+  settle_clock_nets
+  set far {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_split_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net   [$input getNet]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+        || [[$driver getInst] isDoNotTouch]} continue
+    set slew [get_property [sta_pin $input] slew_max]
+    if {$slew > $::tree_slew_target} {
+      lappend far [list $slew $input $driver]
+    }
+  }
+  foreach item $far {
+    lassign $item slew input driver
+    set net [$input getNet]
+    lassign [location_of $driver] x0 y0
+    lassign [location_of $input] x1 y1
+    incr ::feed_index
+    set repeater [odb::dbInst_create $block $::repeater_master "clock_feed_$::feed_index"]
+    set output   [odb::dbNet_create $block "clock_feed_${::feed_index}_net"]
+    $output setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    $repeater setLocation [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]
+    $repeater setPlacementStatus PLACED
+    puts [format "Clock tree: %s, %.1f ps at the slow corner, fed through %s" \
+            [[$input getInst] getName] $slew [$repeater getName]]
+  }
+  settle_clock_nets
+  puts "Clock tree: [llength $far] far copies fed through repeaters"
+}
+
+# The slice's script defines split_heavy_tree_nets and calls it at once, so
+# the rule is attached when the definition is made: the definition is
+# renamed and called first by a procedure of the same name.
+
+# A clock gate drives its own tree's root buffer and any copies of it on
+# one net, which the split leaves alone. In R17 two pins on the net of
+# engine 0's gate read 70.9 and 70.3 ps at SS on the extracted wires, so a
+# gate whose loads are over the target is given the next stronger ICG.
+set ::gate_masters {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+proc strengthen_gates {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set index [lsearch -exact $::gate_masters [[$inst getMaster] getName]]
+    if {$index < 0} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set slew [tree_slew $net]
+    while {$slew > $::tree_slew_target && $index < [llength $::gate_masters] - 1} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::gate_masters $index]]
+      settle_clock_nets
+      set next [tree_slew $net]
+      puts [format "Clock tree: %s to %s, %.1f to %.1f ps at the slow corner" \
+              [$inst getName] [lindex $::gate_masters $index] $slew $next]
+      set slew $next
+      incr count
+    }
+  }
+  puts "Clock tree: $count clock gate swaps"
+}
+
 proc split_heavy_tree_nets {} {
   set block [ord::get_db_block]
   set count 0
@@ -389,6 +472,8 @@ proc split_heavy_tree_nets {} {
   }
   settle_clock_nets
   puts "Clock tree: $count heavy tree nets split"
+  feed_far_copies
+  strengthen_gates
 }
 
 split_heavy_tree_nets

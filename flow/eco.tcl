@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Hold and setup repair on the routed database
+# eco.tcl    Hold repair on the routed database
 # ----------------------------------------------------------------------------
 
+# The placement's SDC holds no reference pins, so the flow's SDC can be
+# read again below (see the note on port budgets).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_route.odb 3_place.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -24,6 +26,15 @@ set block     [ord::get_db_block]
 read_spef -corner slow $out/5_route_base.spef
 read_spef -corner fast $out/5_route_base.spef
 set_propagated_clock [all_clocks]
+
+# Port budgets count from the register nearest the mean clock arrival, and
+# 5_route.sdc holds the one chosen at the tree step. Run D2 repaired against
+# it, and sign-off, which chooses again on the final wires, read the input
+# ports 12 ps worse at FF (-6.3 ps). The flow's SDC is therefore read again
+# here, on the extracted wires, so that the reference is chosen as sign-off
+# chooses it.
+set ::clock_tree_built 1
+source $::env(POST_CTS_SDC_FILE)
 
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
@@ -75,12 +86,13 @@ global_route -start_incremental
 # Slew with margin
 # ----------------------------------------------------------------------------
 
-# Every signal net is routed anew below, and in R12 that took three
-# high-fanout nets from 308 to 318 ps of slew on the base wires to 337.5
-# ps, over the 320 ps limit. A net whose slowest load is within
-# ECO_SLEW_MARGIN percent of the limit on the base's extracted wires gets a
-# copy of its driving buffer, on the same input, for the loads farther from
-# it. repair_design would resize the drivers, which the frozen logic forbids.
+# In R12 a route of every signal net took three high-fanout nets from 308
+# to 318 ps of slew on the base wires to 337.5 ps, over the 320 ps limit,
+# and a neighbour rerouted around new cells can detour the same way. A net
+# whose slowest load is within ECO_SLEW_MARGIN percent of the limit on the
+# base's extracted wires gets a copy of its driving buffer, on the same
+# input, for the loads farther from it. repair_design would resize the
+# drivers, which the frozen logic forbids.
 set slew_limit  320
 set slew_target [expr {$slew_limit * (1 - $slew_margin / 100.0)}]
 
@@ -265,24 +277,17 @@ dict for {name inst} $neighbours {
 }
 puts "ECO: [dict size $neighbours] unchanged cells beside changed ones"
 
-# Kept nets ending on a pin at a worker edge
-# The router's first iteration cuts the die into workers of seven gcells,
-# and a kept wire that ends exactly on a worker edge takes the pin under
-# that end into the worker on either side. When every access point of the
-# pin lies on the other side, the route stops (DRT-1231), so such a net is
-# routed again. The rule is read from the one pin where R10's ECO stopped
-# (the SE pin of u_cipher.g_engine[1].u_engine.state_b[102], whose kept M2
-# wire ended at a worker edge with all 31 access points east of it), not
-# from the router's source. Clock nets get no exception here, because a
-# stopped route would be worse than a moved arrival.
+# Kept nets ending on a pin at a gcell line
+# A kept wire that ends exactly on a worker edge over one of its own pins,
+# with every access point of the pin on the far side, stopped the router
+# with DRT-1231 (runs R10e and R12e). The router shifts its workers by whole
+# gcells from one iteration to the next, so over the iterations every gcell
+# line is a worker edge, and every such net is routed again. The metal
+# route of release 1.2 ran under this rule without a stop (run R15h).
 proc worker_edges {lines} {
   set edges [dict create]
-  set index 0
   foreach line $lines {
-    if {$index % 7 == 0} {
-      dict set edges $line 1
-    }
-    incr index
+    dict set edges $line 1
   }
   return $edges
 }
@@ -370,12 +375,12 @@ foreach net [$block getNets] {
     }
   }
   if {$hit ne ""} {
-    puts "ECO: [$net getName] ends on a worker edge over $hit, routed again"
+    puts "ECO: [$net getName] ends on a gcell line over $hit, routed again"
     dict set touched [$net getName] $net
     incr edge_nets
   }
 }
-puts "ECO: $edge_nets nets end on a pin at a worker edge"
+puts "ECO: $edge_nets nets end on a pin at a gcell line"
 
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -386,12 +391,11 @@ puts "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 
-# With ECO_ROUTE_SCOPE = all, every other signal net loses its wires too and
-# keeps its global-route guides, so the router lays all signal wires anew
-# and no kept wire can end on a pin where a worker has no access point to
-# it (DRT-1231, seen again in R12's second iteration on a net that the
-# worker-edge rule had left alone). Clock nets keep their wires, so the
-# arrivals that the repair timed stay as they are.
+# Only the changed nets and their neighbours are routed
+# (ECO_ROUTE_SCOPE = changed). With ECO_ROUTE_SCOPE = all, every other
+# signal net loses its wires too and is laid anew on its guides, as in
+# release 1.1. Clock nets keep their wires in both, so the arrivals that
+# the repair timed stay as they are.
 set scope   [env_var_or_empty ECO_ROUTE_SCOPE]
 set cleared 0
 if {$scope eq "all"} {

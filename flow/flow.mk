@@ -74,15 +74,15 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
-# Hold and setup repair on the routed database, as the flow variant eco,
-# then its final database and GDS. The variant holds no earlier stage, so
-# its last steps are called by their do- targets, which check no inputs.
-# The base database is extracted in a session of its own, because
-# extraction rewrites the wires that the ECO routes on.
+# Hold repair on the routed database, as the flow variant eco, then its
+# final database and GDS. The variant holds no earlier stage, so its last
+# steps are called by their do- targets, which check no inputs. The base
+# database is extracted in a session of its own, because extraction
+# rewrites the wires that the ECO routes on.
 .PHONY: eco
 ECO_DIR         = $(FLOW_WORK)/results/asap7/oeiras_xsf/eco
 ECO_LOGS        = $(FLOW_WORK)/logs/asap7/oeiras_xsf/eco
-# The slice keeps 6 ps of hold margin for flat timing at the top level
+# The block keeps 6 ps of hold margin for flat timing at the top level
 # (specification, hold margin), which sign-off holds as the ECO's goal. The
 # repair aims 2 ps higher to cover the step from its own timing of the new
 # wires to sign-off's extraction.
@@ -91,11 +91,9 @@ ECO_HOLD_MARGIN ?= 8
 # nets by up to 10% over the base wires, so nets within 15% of the limit are
 # split ahead of the route.
 ECO_SLEW_MARGIN ?= 15
-# The router stopped on DRT-1231 at a kept wire in two of its iterations
-# (runs R10e and R12e), so the ECO routes every signal net anew on its
-# guides and keeps only the clock wires (ECO_ROUTE_SCOPE = changed routes
-# only what changed).
-ECO_ROUTE_SCOPE ?= all
+# Only the changed nets and their neighbours are routed. ECO_ROUTE_SCOPE =
+# all routes every signal net anew on its guides, as release 1.1 did.
+ECO_ROUTE_SCOPE ?= changed
 ECO_FINAL        = $(ECO_DIR)/6_final.odb
 BASE_ROUTE       = $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.odb
 
@@ -121,46 +119,11 @@ $(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains_cts.txt $(ECO_DIR)/scan_chains_cts.txt
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
-# Revision 1 (release 1.2), made after tape-out of release 1.1: the patched
-# RTL goes through the frozen synthesis script, and flow/metal_eco.tcl makes
-# the change on the spare cells of the ECO's final database, in metal only.
-# The stage starts from 6_final.odb and writes 6_1_fill.odb, so the flow's
-# final report and GDS steps finish it.
-.PHONY: metal-synth metal
-METAL_DIR   = $(FLOW_WORK)/results/asap7/oeiras_xsf/metal
-METAL_LOGS  = $(FLOW_WORK)/logs/asap7/oeiras_xsf/metal
-METAL_SYNTH = $(METAL_DIR)/1_2_yosys.v
-METAL_FINAL = $(METAL_DIR)/6_final.odb
-
-metal-synth: $(METAL_SYNTH)
-
-$(METAL_SYNTH): $(METAL_PATCHED) flow/synth.tcl flow/config.mk
-	TMPDIR=/tmp $(FLOW_MAKE) FLOW_VARIANT=metal VERILOG_FILES='$(METAL_RTL_FILES)' synth
-
-metal: eco metal-synth
-	$(MAKE) $(METAL_FINAL)
-
-$(METAL_FINAL): $(ECO_FINAL) flow/metal_eco.tcl
-	$(FLOW_MAKE) vars
-	mkdir -p $(METAL_DIR) $(METAL_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/metal \
-	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/metal
-	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
-	  RESULTS_DIR=$(ECO_DIR) METAL_RESULTS_DIR=$(METAL_DIR) \
-	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/metal_eco.tcl \
-	    > $(METAL_LOGS)/6_0_metal_eco.log 2>&1
-	cp $(ECO_DIR)/6_final.sdc $(METAL_DIR)/6_1_fill.sdc
-	cp $(ECO_DIR)/6_final.sdc $(METAL_DIR)/6_final.sdc
-	cp $(ECO_DIR)/scan_chains_cts.txt $(METAL_DIR)/scan_chains_cts.txt
-	$(FLOW_MAKE) FLOW_VARIANT=metal do-6_report do-gds
-
-# GDS layers that revision 1 changed against release 1.1, with the mask
-# count. PYTHON_EXE is the Python that holds KLayout's module.
+# GDS layers that differ between two final databases, with the mask count.
+# PYTHON_EXE is the Python that holds KLayout's module.
 .PHONY: gds-layers
-GDS_OLD           ?= $(ECO_DIR)/6_final.gds
-GDS_NEW           ?= $(METAL_DIR)/6_final.gds
-GDS_LAYERS_REPORT ?= $(METAL_DIR)/gds_layers.rst
 gds-layers:
-	test -n "$(PYTHON_EXE)"
+	test -n "$(PYTHON_EXE)" -a -n "$(GDS_OLD)" -a -n "$(GDS_NEW)" -a -n "$(GDS_LAYERS_REPORT)"
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_layers.py $(GDS_OLD) $(GDS_NEW) --out $(GDS_LAYERS_REPORT)
 
 # Hand-off views of the final database: GDS, LEF, netlists, SPEF and Liberty
@@ -168,9 +131,9 @@ gds-layers:
 # corner's timing model is written in an openroad session of its own.
 .PHONY: handoff
 HANDOFF_DIR ?= $(FLOW_WORK)/handoff
-# The views and sign-off take revision 1's database, or with
-# SIGNOFF_VARIANT=eco or base release 1.1's or the flow's own.
-SIGNOFF_VARIANT ?= metal
+# The views and sign-off take the ECO's final database, or with
+# SIGNOFF_VARIANT=base the flow's own.
+SIGNOFF_VARIANT ?= eco
 VARIANT_STAGE    = $(if $(filter base,$(SIGNOFF_VARIANT)),final,$(SIGNOFF_VARIANT))
 FINAL_DIR        = $(FLOW_WORK)/results/asap7/oeiras_xsf/$(SIGNOFF_VARIANT)
 handoff: $(VARIANT_STAGE)
@@ -202,13 +165,19 @@ spare-leakage:
 
 # Floorplan picture of a database: outlines, rows, cells, macros and mesh
 .PHONY: layout-png
-LAYOUT_DB    ?= $(FLOW_WORK)/results/asap7/oeiras_xsf/base/6_final.odb
+LAYOUT_DB    ?= $(FINAL_DIR)/6_final.odb
 LAYOUT_PNG   ?= runs/routed.png
 LAYOUT_JSON   = build/picture/$(notdir $(LAYOUT_DB:.odb=.json))
 layout-png:
 	mkdir -p $(dir $(LAYOUT_JSON))
 	openroad -python -no_splash scripts/layout_shapes.py $(LAYOUT_DB) $(LAYOUT_JSON)
 	klayout -zz -r scripts/layout_png.py -rd shapes=$(LAYOUT_JSON) -rd out=$(LAYOUT_PNG)
+
+# The hand-off LEF's pins against the slice's of release 1.2, so that the
+# block takes the slice's slot in the top level unchanged
+.PHONY: pin-check
+pin-check:
+	python3 scripts/lef_pins.py --check $(HANDOFF_DIR)/oeiras_xsf.lef --reference handoff/oeiras_xsf.lef
 
 # The hand-off SDC of each mode against the flow's own, on the final database
 .PHONY: handoff-sdc-check

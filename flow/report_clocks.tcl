@@ -284,8 +284,9 @@ foreach item [lrange $slews 0 [expr {max(4, min($over, 20) - 1)}]] {
 # Verdict
 # ----------------------------------------------------------------------------
 
-# The lead is judged at the fast corner, the slew at the typical one and
-# the skew at the slow one, where the specification sets them.
+# The lead is judged at the fast corner and the skew at the slow one, where
+# the specification sets them. The slew is judged at every corner, since
+# the tree is built to meet it at the slow one.
 set failures 0
 if {$corner eq "slow"} {
   set clk_times [lsort -real [lmap time [dict get $registers clk] {lindex $time 1}]]
@@ -304,7 +305,7 @@ if {$corner eq "fast" && [llength $short] > 0} {
   puts "CLOCK REPORT FAIL: [llength $short] macros lead their registers by under $lead_limit ps: [join $short {, }]"
   incr failures
 }
-if {$corner eq "typical" && $over > 0} {
+if {$over > 0} {
   puts "CLOCK REPORT FAIL: $over clock tree pins over $slew_limit ps of slew"
   incr failures
 }

@@ -350,7 +350,7 @@ if {$lead_count > $base} {
 # The scan ports sit on the south edge, so each chain is a vertical strip of
 # equal count, west to east. It runs north up the western half of its strip
 # and back south down the eastern half, so that both ends lie at the strip's
-# southern end, next to the ports that the stitch places there. The strip
+# southern end, next to its chain's ports. The strip
 # nearest the side clocks' flops starts with them.
 set main [sort_by $main x -increasing]
 set side_strip 0
@@ -431,55 +431,12 @@ for {set c 0} {$c < $chains} {incr c} {
 # Ports
 # ----------------------------------------------------------------------------
 
-# Strips take the port pairs in order from west to east. Each port then moves
-# on the south edge to below its chain's end, on the edge's pin layer, so the
-# scan wires run straight north and cross no other strip.
+# The scan ports keep the slice's positions (flow/pins.tcl), which run west
+# to east in chain order, so strip b takes the port pair of chain b and its
+# ends lie south, near that pair.
 set port_of [dict create]
 for {set b 0} {$b < $chains} {incr b} {
   dict set port_of $b $b
-}
-
-set pin_layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
-set pin_pitch [$pin_layer getPitchX]
-set die       [$block getDieArea]
-set pin_used  [dict create]
-foreach port [$block getBTerms] {
-  foreach pin [$port getBPins] {
-    set box [$pin getBBox]
-    if {[$box yMin] == [$die yMin] && ![string match scan_in* [$port getName]]
-        && ![string match scan_out* [$port getName]]} {
-      set track [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $pin_pitch)}]
-      foreach near [list [expr {$track - 1}] $track [expr {$track + 1}]] {
-        dict set pin_used $near 1
-      }
-    }
-  }
-}
-
-proc move_pin {name x} {
-  upvar pin_layer layer pin_pitch pitch die die core core pin_used used
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set box    [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  set size   [list [expr {double([$box xMax] - [$box xMin]) / $dbu}] [expr {double([$box yMax] - [$box yMin]) / $dbu}]]
-  set track  [expr {round(double(max([$core xMin], min([$core xMax], $x))) / $pitch)}]
-  for {set step 0} {$step < 200} {incr step} {
-    foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
-      if {[dict exists $used $candidate]} continue
-      dict set used $candidate 1
-      dict set used [expr {$candidate + 1}] 1
-      dict set used [expr {$candidate - 1}] 1
-      place_pin -pin_name $name -layer [$layer getName] -pin_size $size -force_to_die_boundary \
-        -location [list [expr {double($candidate * $pitch) / $dbu}] [expr {double([$die yMin]) / $dbu}]]
-      return
-    }
-  }
-  utl::error FLW 27 "No free track on the south edge for $name."
-}
-
-dict for {b c} $port_of {
-  move_pin "scan_in\[$c\]" [dict get [lindex $bands $b 0] x]
-  move_pin "scan_out\[$c\]" [dict get [lindex $bands $b end] x]
 }
 
 # Each band's ports, with their distance from the chain ends

@@ -317,7 +317,7 @@ module xsf_ingress (
       fresh.fmt       = head_user[72:70];
       fresh.nullpkt   = !fmt_valid;
       fresh.key_valid = slot_valid;
-      fresh.enc_meta  = fmt_meta_code != xsf_pkg::META_8 && slot_enc_meta;
+      fresh.enc_meta  = slot_enc_meta;
       fresh.size_4k   = fmt_size_4k;
       fresh.meta_code = fmt_meta_code;
       fresh.out_sep   = fmt_out_sep;
@@ -1035,6 +1035,15 @@ module xsf_ingress (
           build_set_ended = head_item_end && !head_record.last;
         end
       end
+    end
+
+    // The record keeps the slot's encrypt flag as it was at the start of
+    // the packet. With 8-byte metadata the flag is a misconfiguration: the
+    // protection information still passes in clear, and the sector is
+    // flagged.
+    build_value.enc_meta = head_record.enc_meta && head_record.meta_code != xsf_pkg::META_8;
+    if (head_record.enc_meta && head_record.meta_code == xsf_pkg::META_8) begin
+      build_value.error = 1'b1;
     end
   end
 

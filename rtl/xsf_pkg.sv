@@ -5,7 +5,7 @@
 package xsf_pkg;
 
   // Size
-  parameter int ENGINES    = 2;
+  parameter int ENGINES    = 3;
   parameter int SLOTS      = 2 * ENGINES;
   parameter int RD_LATENCY = 3;
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// xsf_sbox.sv    AES forward S-box in table form
+// xsf_sbox.sv    AES forward S-box in a composite field
 // ----------------------------------------------------------------------------
 
 module xsf_sbox (
@@ -7,265 +7,78 @@ module xsf_sbox (
   output logic [7:0] out_byte
 );
 
-  always_comb begin
-    case (in_byte)
-      8'h00: out_byte = 8'h63;
-      8'h01: out_byte = 8'h7c;
-      8'h02: out_byte = 8'h77;
-      8'h03: out_byte = 8'h7b;
-      8'h04: out_byte = 8'hf2;
-      8'h05: out_byte = 8'h6b;
-      8'h06: out_byte = 8'h6f;
-      8'h07: out_byte = 8'hc5;
-      8'h08: out_byte = 8'h30;
-      8'h09: out_byte = 8'h01;
-      8'h0a: out_byte = 8'h67;
-      8'h0b: out_byte = 8'h2b;
-      8'h0c: out_byte = 8'hfe;
-      8'h0d: out_byte = 8'hd7;
-      8'h0e: out_byte = 8'hab;
-      8'h0f: out_byte = 8'h76;
-      8'h10: out_byte = 8'hca;
-      8'h11: out_byte = 8'h82;
-      8'h12: out_byte = 8'hc9;
-      8'h13: out_byte = 8'h7d;
-      8'h14: out_byte = 8'hfa;
-      8'h15: out_byte = 8'h59;
-      8'h16: out_byte = 8'h47;
-      8'h17: out_byte = 8'hf0;
-      8'h18: out_byte = 8'had;
-      8'h19: out_byte = 8'hd4;
-      8'h1a: out_byte = 8'ha2;
-      8'h1b: out_byte = 8'haf;
-      8'h1c: out_byte = 8'h9c;
-      8'h1d: out_byte = 8'ha4;
-      8'h1e: out_byte = 8'h72;
-      8'h1f: out_byte = 8'hc0;
-      8'h20: out_byte = 8'hb7;
-      8'h21: out_byte = 8'hfd;
-      8'h22: out_byte = 8'h93;
-      8'h23: out_byte = 8'h26;
-      8'h24: out_byte = 8'h36;
-      8'h25: out_byte = 8'h3f;
-      8'h26: out_byte = 8'hf7;
-      8'h27: out_byte = 8'hcc;
-      8'h28: out_byte = 8'h34;
-      8'h29: out_byte = 8'ha5;
-      8'h2a: out_byte = 8'he5;
-      8'h2b: out_byte = 8'hf1;
-      8'h2c: out_byte = 8'h71;
-      8'h2d: out_byte = 8'hd8;
-      8'h2e: out_byte = 8'h31;
-      8'h2f: out_byte = 8'h15;
-      8'h30: out_byte = 8'h04;
-      8'h31: out_byte = 8'hc7;
-      8'h32: out_byte = 8'h23;
-      8'h33: out_byte = 8'hc3;
-      8'h34: out_byte = 8'h18;
-      8'h35: out_byte = 8'h96;
-      8'h36: out_byte = 8'h05;
-      8'h37: out_byte = 8'h9a;
-      8'h38: out_byte = 8'h07;
-      8'h39: out_byte = 8'h12;
-      8'h3a: out_byte = 8'h80;
-      8'h3b: out_byte = 8'he2;
-      8'h3c: out_byte = 8'heb;
-      8'h3d: out_byte = 8'h27;
-      8'h3e: out_byte = 8'hb2;
-      8'h3f: out_byte = 8'h75;
-      8'h40: out_byte = 8'h09;
-      8'h41: out_byte = 8'h83;
-      8'h42: out_byte = 8'h2c;
-      8'h43: out_byte = 8'h1a;
-      8'h44: out_byte = 8'h1b;
-      8'h45: out_byte = 8'h6e;
-      8'h46: out_byte = 8'h5a;
-      8'h47: out_byte = 8'ha0;
-      8'h48: out_byte = 8'h52;
-      8'h49: out_byte = 8'h3b;
-      8'h4a: out_byte = 8'hd6;
-      8'h4b: out_byte = 8'hb3;
-      8'h4c: out_byte = 8'h29;
-      8'h4d: out_byte = 8'he3;
-      8'h4e: out_byte = 8'h2f;
-      8'h4f: out_byte = 8'h84;
-      8'h50: out_byte = 8'h53;
-      8'h51: out_byte = 8'hd1;
-      8'h52: out_byte = 8'h00;
-      8'h53: out_byte = 8'hed;
-      8'h54: out_byte = 8'h20;
-      8'h55: out_byte = 8'hfc;
-      8'h56: out_byte = 8'hb1;
-      8'h57: out_byte = 8'h5b;
-      8'h58: out_byte = 8'h6a;
-      8'h59: out_byte = 8'hcb;
-      8'h5a: out_byte = 8'hbe;
-      8'h5b: out_byte = 8'h39;
-      8'h5c: out_byte = 8'h4a;
-      8'h5d: out_byte = 8'h4c;
-      8'h5e: out_byte = 8'h58;
-      8'h5f: out_byte = 8'hcf;
-      8'h60: out_byte = 8'hd0;
-      8'h61: out_byte = 8'hef;
-      8'h62: out_byte = 8'haa;
-      8'h63: out_byte = 8'hfb;
-      8'h64: out_byte = 8'h43;
-      8'h65: out_byte = 8'h4d;
-      8'h66: out_byte = 8'h33;
-      8'h67: out_byte = 8'h85;
-      8'h68: out_byte = 8'h45;
-      8'h69: out_byte = 8'hf9;
-      8'h6a: out_byte = 8'h02;
-      8'h6b: out_byte = 8'h7f;
-      8'h6c: out_byte = 8'h50;
-      8'h6d: out_byte = 8'h3c;
-      8'h6e: out_byte = 8'h9f;
-      8'h6f: out_byte = 8'ha8;
-      8'h70: out_byte = 8'h51;
-      8'h71: out_byte = 8'ha3;
-      8'h72: out_byte = 8'h40;
-      8'h73: out_byte = 8'h8f;
-      8'h74: out_byte = 8'h92;
-      8'h75: out_byte = 8'h9d;
-      8'h76: out_byte = 8'h38;
-      8'h77: out_byte = 8'hf5;
-      8'h78: out_byte = 8'hbc;
-      8'h79: out_byte = 8'hb6;
-      8'h7a: out_byte = 8'hda;
-      8'h7b: out_byte = 8'h21;
-      8'h7c: out_byte = 8'h10;
-      8'h7d: out_byte = 8'hff;
-      8'h7e: out_byte = 8'hf3;
-      8'h7f: out_byte = 8'hd2;
-      8'h80: out_byte = 8'hcd;
-      8'h81: out_byte = 8'h0c;
-      8'h82: out_byte = 8'h13;
-      8'h83: out_byte = 8'hec;
-      8'h84: out_byte = 8'h5f;
-      8'h85: out_byte = 8'h97;
-      8'h86: out_byte = 8'h44;
-      8'h87: out_byte = 8'h17;
-      8'h88: out_byte = 8'hc4;
-      8'h89: out_byte = 8'ha7;
-      8'h8a: out_byte = 8'h7e;
-      8'h8b: out_byte = 8'h3d;
-      8'h8c: out_byte = 8'h64;
-      8'h8d: out_byte = 8'h5d;
-      8'h8e: out_byte = 8'h19;
-      8'h8f: out_byte = 8'h73;
-      8'h90: out_byte = 8'h60;
-      8'h91: out_byte = 8'h81;
-      8'h92: out_byte = 8'h4f;
-      8'h93: out_byte = 8'hdc;
-      8'h94: out_byte = 8'h22;
-      8'h95: out_byte = 8'h2a;
-      8'h96: out_byte = 8'h90;
-      8'h97: out_byte = 8'h88;
-      8'h98: out_byte = 8'h46;
-      8'h99: out_byte = 8'hee;
-      8'h9a: out_byte = 8'hb8;
-      8'h9b: out_byte = 8'h14;
-      8'h9c: out_byte = 8'hde;
-      8'h9d: out_byte = 8'h5e;
-      8'h9e: out_byte = 8'h0b;
-      8'h9f: out_byte = 8'hdb;
-      8'ha0: out_byte = 8'he0;
-      8'ha1: out_byte = 8'h32;
-      8'ha2: out_byte = 8'h3a;
-      8'ha3: out_byte = 8'h0a;
-      8'ha4: out_byte = 8'h49;
-      8'ha5: out_byte = 8'h06;
-      8'ha6: out_byte = 8'h24;
-      8'ha7: out_byte = 8'h5c;
-      8'ha8: out_byte = 8'hc2;
-      8'ha9: out_byte = 8'hd3;
-      8'haa: out_byte = 8'hac;
-      8'hab: out_byte = 8'h62;
-      8'hac: out_byte = 8'h91;
-      8'had: out_byte = 8'h95;
-      8'hae: out_byte = 8'he4;
-      8'haf: out_byte = 8'h79;
-      8'hb0: out_byte = 8'he7;
-      8'hb1: out_byte = 8'hc8;
-      8'hb2: out_byte = 8'h37;
-      8'hb3: out_byte = 8'h6d;
-      8'hb4: out_byte = 8'h8d;
-      8'hb5: out_byte = 8'hd5;
-      8'hb6: out_byte = 8'h4e;
-      8'hb7: out_byte = 8'ha9;
-      8'hb8: out_byte = 8'h6c;
-      8'hb9: out_byte = 8'h56;
-      8'hba: out_byte = 8'hf4;
-      8'hbb: out_byte = 8'hea;
-      8'hbc: out_byte = 8'h65;
-      8'hbd: out_byte = 8'h7a;
-      8'hbe: out_byte = 8'hae;
-      8'hbf: out_byte = 8'h08;
-      8'hc0: out_byte = 8'hba;
-      8'hc1: out_byte = 8'h78;
-      8'hc2: out_byte = 8'h25;
-      8'hc3: out_byte = 8'h2e;
-      8'hc4: out_byte = 8'h1c;
-      8'hc5: out_byte = 8'ha6;
-      8'hc6: out_byte = 8'hb4;
-      8'hc7: out_byte = 8'hc6;
-      8'hc8: out_byte = 8'he8;
-      8'hc9: out_byte = 8'hdd;
-      8'hca: out_byte = 8'h74;
-      8'hcb: out_byte = 8'h1f;
-      8'hcc: out_byte = 8'h4b;
-      8'hcd: out_byte = 8'hbd;
-      8'hce: out_byte = 8'h8b;
-      8'hcf: out_byte = 8'h8a;
-      8'hd0: out_byte = 8'h70;
-      8'hd1: out_byte = 8'h3e;
-      8'hd2: out_byte = 8'hb5;
-      8'hd3: out_byte = 8'h66;
-      8'hd4: out_byte = 8'h48;
-      8'hd5: out_byte = 8'h03;
-      8'hd6: out_byte = 8'hf6;
-      8'hd7: out_byte = 8'h0e;
-      8'hd8: out_byte = 8'h61;
-      8'hd9: out_byte = 8'h35;
-      8'hda: out_byte = 8'h57;
-      8'hdb: out_byte = 8'hb9;
-      8'hdc: out_byte = 8'h86;
-      8'hdd: out_byte = 8'hc1;
-      8'hde: out_byte = 8'h1d;
-      8'hdf: out_byte = 8'h9e;
-      8'he0: out_byte = 8'he1;
-      8'he1: out_byte = 8'hf8;
-      8'he2: out_byte = 8'h98;
-      8'he3: out_byte = 8'h11;
-      8'he4: out_byte = 8'h69;
-      8'he5: out_byte = 8'hd9;
-      8'he6: out_byte = 8'h8e;
-      8'he7: out_byte = 8'h94;
-      8'he8: out_byte = 8'h9b;
-      8'he9: out_byte = 8'h1e;
-      8'hea: out_byte = 8'h87;
-      8'heb: out_byte = 8'he9;
-      8'hec: out_byte = 8'hce;
-      8'hed: out_byte = 8'h55;
-      8'hee: out_byte = 8'h28;
-      8'hef: out_byte = 8'hdf;
-      8'hf0: out_byte = 8'h8c;
-      8'hf1: out_byte = 8'ha1;
-      8'hf2: out_byte = 8'h89;
-      8'hf3: out_byte = 8'h0d;
-      8'hf4: out_byte = 8'hbf;
-      8'hf5: out_byte = 8'he6;
-      8'hf6: out_byte = 8'h42;
-      8'hf7: out_byte = 8'h68;
-      8'hf8: out_byte = 8'h41;
-      8'hf9: out_byte = 8'h99;
-      8'hfa: out_byte = 8'h2d;
-      8'hfb: out_byte = 8'h0f;
-      8'hfc: out_byte = 8'hb0;
-      8'hfd: out_byte = 8'h54;
-      8'hfe: out_byte = 8'hbb;
-      8'hff: out_byte = 8'h16;
+  // The byte is inverted in GF((2^4)^2): GF(2^4) is GF(2)[y] / (y^4 + y + 1),
+  // and GF(2^8) is GF(2^4)[x] / (x^2 + x + LAMBDA). Row j of a matrix is the
+  // mask of input bits whose parity gives output bit j. FROM_TOWER holds the
+  // affine transform's matrix as well, so only its constant is left.
+  localparam logic [3:0]  LAMBDA     = 4'b1010;
+  localparam logic [63:0] TO_TOWER   = {8'b10100000, 8'b11010010, 8'b00001100, 8'b10100010,
+                                        8'b00011000, 8'b00000100, 8'b11100100, 8'b10100101};
+  localparam logic [63:0] FROM_TOWER = {8'b00001110, 8'b01110000, 8'b01100110, 8'b00011001,
+                                        8'b01001111, 8'b11101101, 8'b00010011, 8'b10101111};
+  localparam logic [7:0]  AFFINE     = 8'h63;
+
+  function automatic logic [7:0] transform(input logic [63:0] rows, input logic [7:0] value);
+    for (int j = 0; j < 8; j++) begin
+      transform[j] = ^(rows[8*j +: 8] & value);
+    end
+  endfunction
+
+  function automatic logic [3:0] gf16_multiply(input logic [3:0] a, input logic [3:0] b);
+    logic [6:0] product;
+    product = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (b[i]) begin
+        product = product ^ (7'(a) << i);
+      end
+    end
+    for (int i = 6; i >= 4; i--) begin
+      if (product[i]) begin
+        product = product ^ (7'b0010011 << (i - 4));
+      end
+    end
+    gf16_multiply = product[3:0];
+  endfunction
+
+  function automatic logic [3:0] gf16_inverse(input logic [3:0] a);
+    case (a)
+      4'h0:    gf16_inverse = 4'h0;
+      4'h1:    gf16_inverse = 4'h1;
+      4'h2:    gf16_inverse = 4'h9;
+      4'h3:    gf16_inverse = 4'he;
+      4'h4:    gf16_inverse = 4'hd;
+      4'h5:    gf16_inverse = 4'hb;
+      4'h6:    gf16_inverse = 4'h7;
+      4'h7:    gf16_inverse = 4'h6;
+      4'h8:    gf16_inverse = 4'hf;
+      4'h9:    gf16_inverse = 4'h2;
+      4'ha:    gf16_inverse = 4'hc;
+      4'hb:    gf16_inverse = 4'h5;
+      4'hc:    gf16_inverse = 4'ha;
+      4'hd:    gf16_inverse = 4'h4;
+      4'he:    gf16_inverse = 4'h3;
+      default: gf16_inverse = 4'h8;
     endcase
-  end
+  endfunction
+
+  logic [7:0] tower;
+  logic [3:0] high;
+  logic [3:0] low;
+  logic [3:0] norm;
+  logic [3:0] norm_inverse;
+  logic [7:0] inverse;
+
+  // Into the tower field
+  assign tower = transform(TO_TOWER, in_byte);
+  assign high  = tower[7:4];
+  assign low   = tower[3:0];
+
+  // Inverse of high x + low is (high x + high + low) / norm, zero for zero
+  assign norm         = gf16_multiply(gf16_multiply(high, high), LAMBDA) ^ gf16_multiply(high, low) ^ gf16_multiply(low, low);
+  assign norm_inverse = gf16_inverse(norm);
+  assign inverse      = {gf16_multiply(high, norm_inverse), gf16_multiply(high ^ low, norm_inverse)};
+
+  // Back, with the affine transform
+  assign out_byte = transform(FROM_TOWER, inverse) ^ AFFINE;
 
 endmodule

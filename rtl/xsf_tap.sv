@@ -22,7 +22,7 @@ module xsf_tap (
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b0010;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0011;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h0005_F001;
+  localparam logic [31:0] IDCODE_VALUE    = 32'h1005_F001;
 
   // ==========================================================================
   // Reset

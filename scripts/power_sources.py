@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------------
 # power_sources.py    Sign-off supply feed points from the bump grid
 # ----------------------------------------------------------------------------
-# python3 scripts/power_sources.py > signoff/oeiras_xsf.power.toml
-# python3 scripts/power_sources.py --check signoff/oeiras_xsf.power.toml
-# python3 scripts/power_sources.py --config e3/e3.mk > signoff/oeiras_xsf_e3.power.toml
+# python3 scripts/power_sources.py > signoff/oeiras_xsf_e3.power.toml
+# python3 scripts/power_sources.py --check signoff/oeiras_xsf_e3.power.toml
 
 import argparse
 import re
@@ -23,7 +22,7 @@ def read_tcl(path):
 
 def read_area(path, name):
     for line in open(path):
-        match = re.match(r"\s*(?:export\s+)?(?:E3_)?%s\s*:?=\s*(.*)" % name, line)
+        match = re.match(r"\s*(?:export\s+)?%s\s*:?=\s*(.*)" % name, line)
         if match:
             return [float(word) for word in match.group(1).split()]
     sys.exit("power_sources: %s not found in %s" % (name, path))
@@ -33,7 +32,6 @@ parser = argparse.ArgumentParser(description="Supply feed points of the bump gri
 parser.add_argument("--config", default="flow/config.mk", help="file that sets DIE_AREA and CORE_AREA")
 parser.add_argument("--check", metavar="TOML", help="compare with this file instead of printing")
 args = parser.parse_args()
-derivative = args.config != "flow/config.mk"
 
 grid = read_tcl("flow/bumps.tcl")
 die = read_area(args.config, "DIE_AREA")
@@ -60,12 +58,8 @@ while y < die[3]:
     rows.append(y)
     y += grid["bump_pitch"]
 
-if derivative:
-    title = "oeiras_xsf_e3.power.toml   supply feed points of the derivative"
-    source = "# in %s (--config %s). Do not edit." % (args.config, args.config)
-else:
-    title = "oeiras_xsf.power.toml   supply feed points of the slice"
-    source = "# in flow/config.mk. Do not edit."
+title = "oeiras_xsf_e3.power.toml   supply feed points"
+source = "# in %s. Do not edit." % args.config
 lines = [
     "# ------------------------------------------------------------------",
     "# " + title,

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # unit_area.py    Cells and area by unit from a hierarchical synthesis
 # ----------------------------------------------------------------------------
-# python3 scripts/unit_area.py build/units_e3/reports/asap7/oeiras_xsf/base/synth_stat.txt
+# python3 scripts/unit_area.py build/units/reports/asap7/oeiras_xsf/base/synth_stat.txt
 
 import re
 import sys

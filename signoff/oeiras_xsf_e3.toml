@@ -2,16 +2,16 @@
 # oeiras_xsf_e3.toml   sign-off of the three-engine derivative
 # ------------------------------------------------------------------
 
-# Revision 1 with ENGINES = 3 (e3/engines.patch on the copies under
-# build/e3), in its own outline, through the flow of e3/e3.mk. The hold
-# repair is the variant e3 on the routed base database.
+# The RTL of rtl/ (revision 1, ENGINES = 3) in the slice's outline and
+# pins, through the flow of flow/config.mk. The hold repair is the variant
+# eco on the routed base database.
 include  = ["signoff/oeiras_xsf_e3.limits.toml", "signoff/oeiras_xsf_e3.power.toml"]
-design   = "e3/design.json"
+design   = "design.json"
 patience = 4
 
 [vars]
-work    = "flow_e3"
-variant = "e3"
+work    = "flow"
+variant = "eco"
 
 [files]
 odb   = "build/$work/results/asap7/oeiras_xsf/$variant/6_final.odb"
@@ -30,6 +30,19 @@ reason = "hold repair on the routed database with every existing cell in place"
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.006
+
+# The slice's outline, so that the block takes the slice's slot in the
+# top level (specification, area recovery)
+[[goal]]
+figure = "die_area_um2"
+max    = 39977
+
+# Cells without tap cells, for 55.5% to 57% routed utilization of the
+# slice's core with its 138 um2 of tap cells (specification, area recovery)
+[[goal]]
+figure = "cell_area_um2"
+min    = 10530
+max    = 11099
 
 # ------------------------------------------------------------------
 # Macros
@@ -71,8 +84,8 @@ sdc  = ["flow/constraints/jtag.sdc"]
 # Power
 # ------------------------------------------------------------------
 
-# The bump grid of flow/bumps.tcl on the derivative's die. The feed points
-# of each pad are written by scripts/power_sources.py --config e3/e3.mk.
+# The bump grid of flow/bumps.tcl on the slice's die. The feed points of
+# each pad are written by scripts/power_sources.py.
 [power]
 mode = "func"
 
@@ -149,33 +162,33 @@ registers = ["m_data_tkeep", "u_cipher.block_count", "u_cipher.buffer_read", "u_
 reason = "flat synthesis merges equal registers and recodes small state machines and pointers, so these have no partner by name"
 
 # ------------------------------------------------------------------
-# Hand-off views, committed under handoff/e3 and rebuilt by make e3-handoff
+# Hand-off views, committed under handoff/e3 and rebuilt by make handoff
 # ------------------------------------------------------------------
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf_*.sdc"
-built     = "build/flow_e3/handoff/oeiras_xsf_*.sdc"
+built     = "build/flow/handoff/oeiras_xsf_*.sdc"
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf_tap.json"
-built     = "build/flow_e3/handoff/oeiras_xsf_tap.json"
+built     = "build/flow/handoff/oeiras_xsf_tap.json"
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf_scan_chains.txt"
-built     = "build/flow_e3/handoff/oeiras_xsf_scan_chains.txt"
+built     = "build/flow/handoff/oeiras_xsf_scan_chains.txt"
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf.lef"
-built     = "build/flow_e3/handoff/oeiras_xsf.lef"
+built     = "build/flow/handoff/oeiras_xsf.lef"
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf_slow.lib"
-built     = "build/flow_e3/handoff/oeiras_xsf_slow.lib"
+built     = "build/flow/handoff/oeiras_xsf_slow.lib"
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf_typical.lib"
-built     = "build/flow_e3/handoff/oeiras_xsf_typical.lib"
+built     = "build/flow/handoff/oeiras_xsf_typical.lib"
 
 [[rebuilt]]
 committed = "handoff/e3/oeiras_xsf_fast.lib"
-built     = "build/flow_e3/handoff/oeiras_xsf_fast.lib"
+built     = "build/flow/handoff/oeiras_xsf_fast.lib"
