@@ -348,6 +348,40 @@ DERIVATIVE_ROWS = [
 ]
 
 
+AREA_ROWS = [
+    ('C1',
+     'Section 11 said the pins would land at the slice\'s positions because the ports are the same. The slice\'s pin step only gives each interface a span of its edge, the IO placer then places from the netlist, and the scan stitch moves every scan port under its chain\'s ends. On A2\'s placement 637 of 650 signal pins were off release 1.2\'s positions, by up to 34.8 um, and the order differed at 289 of 299 west positions.',
+     'Serious',
+     'The pin step places every signal pin on release 1.2\'s layer and rectangle from flow/slice_pins.txt (written by scripts/lef_pins.py from that release\'s LEF), and the scan stitch no longer moves the scan ports. flow/check_placed.tcl holds every port to the table, and make pin-check holds the hand-off LEF to release 1.2\'s LEF.',
+     'check_placed in CI and at the final stage, make pin-check',
+     'A3: 0 of 650 ports off (A2: 637 off, release 1.2\'s database: 0 off)'),
+    ('C2',
+     'design.json names the patched bench copies under build/bench_src, but make signoff did not build them, so from a clean checkout the sign-off command would have found no bench files and failed bench, gatesim, coverage and mutants.',
+     'Serious',
+     'make signoff depends on the patched copy.',
+     'make signoff from a fresh clone',
+     'fixed in the Makefile'),
+    ('C3',
+     'The cell-area goal was 10,532 to 11,102 um2, from the rounded 10,670 and 11,240 less 138 um2 of taps. A cell area of 11,100.5 um2 passed it at 57.003% routed utilization, outside the window, and 10,530 um2 failed it at 55.504%, inside.',
+     'Minor',
+     'The goal is 10,530 to 11,099 um2, from the window of 10,668 to 11,238 um2 less 138.8 um2 of taps.',
+     'sign-off goals beside flow/check_placed.tcl at the final stage',
+     'fixed in the configuration'),
+    ('C4',
+     'The cells column of table 11.1 summed to 94,240, where its rows give 94,920 (R17\'s 89,834 placed cells and 5,086 taps).',
+     'Minor',
+     'The total is corrected.',
+     'scripts/area_classes.tcl on R17\'s final database',
+     'fixed in the text'),
+    ('C5',
+     'The specification still said that this build has E = 2, and section 10 named make targets and scripts that the single-design head no longer has.',
+     'Minor',
+     'The introduction and section 2.1 give E = 2 for the slice and E = 3 for the derivative that rtl/ holds, and section 10 names release 1.3\'s scripts as such.',
+     'review of the specification',
+     'fixed in the text'),
+]
+
+
 RUNS = [
     ("S1", "signoff run --only lock,design,bench: the twelve bench runs on the RTL"),
     ("F1", "make fourstate: Icarus, trst_n pulsed with tck held at 0"),
@@ -369,6 +403,8 @@ RUNS = [
     ("R13", "Release 1.1: make signoff from a fresh clone at 2c05562, and signoff run --release"),
     ("D1", "Derivative's bench, first synthesis, outline, floorplan and placement"),
     ("D2", "Derivative's first full run on the outline of section 10.3"),
+    ("A2", "Area trial: composite-field S-box and ABC area script, placed, tree and global route on the slice's outline"),
+    ("A3", "Release 1.4's sources through global routing, pins at the slice's positions"),
 ]
 
 
@@ -410,7 +446,9 @@ review of the revised floorplan, clock tree, test and budget sections.
 Rows L1 to L7 (section 2) are the findings of the review of the routed
 layout, and rows E1 to E11 (section 3) the items of release 1.1. Rows V1
 to V4 (section 4) are the findings of the review of revision 1, and rows
-T1 to T7 (section 5) those of the review of the three-engine derivative. The
+T1 to T7 (section 5) those of the review of the three-engine derivative.
+Rows C1 to C5 (section 6) are the findings of the review of the area
+recovery of release 1.4. The
 current rules are those of the Oeiras-XSF Interface and the Oeiras-XSF
 Specification.
 
@@ -498,7 +536,36 @@ pin edges, and the spare reach (15.1 um at the most).
 
 
 =========================================
-6  Runs
+6  Area recovery
+=========================================
+
+Release 1.4 moves the derivative into the slice's outline and pins
+(Oeiras-XSF Specification, section 11). The plan, the RTL change of the
+S-box, the flow changes and the trial runs A1 and A2 were reviewed before
+the first full run, for registers that a reset, handshake, scan or BIST
+path needs, new timing exceptions, latency at the ports, stage-A timing at
+SS, hold and congestion in the denser core, IR on the slice's bump grid,
+the area arithmetic and the pin positions. The findings are given in the
+following table.
+""")
+print(grid(AREA_ROWS))
+print("""
+The following were checked and found sound: rtl/ equals release 1.1's RTL
+with both patches of release 1.3 applied, apart from the S-box; the S-box
+change is combinational and touches no register, reset, scan, BIST or
+handshake path and no constraint; the S-box equals the table for all 256
+inputs (by simulation and by the SBY proof); stage A at SS after the tree
+step of A2 (+79.3 ps over 384 endpoints, the expander's S-box path +113.8
+ps); SLVT at 9.8% of cells; global routing of A2 with no overflow and its
+repair to +1.14 ps; hold buffers of A2 after the tree step at 0.84% of cell
+area; the area table of section 11.2; the die area of 39,976.3 um2; and
+macro positions equal to release 1.2's. Static IR was estimated by
+scaling, not analysed: the slice read 1.13% at 99 mW on the same bump
+grid, which gives about 1.23% at 108 mW against 2.4%.
+
+
+=========================================
+7  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is

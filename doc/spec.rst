@@ -614,9 +614,12 @@ database). The clock report of the flow checks the spread and the launch
 after capture at SS, the lead at FF and the slew at TT on the final
 database, and fails over any budget. Sign-off checks the port registers in
 every mode and corner (in R13 at most 11.6 ps in the 943 ps modes and 15.8
-ps in capture). The slew is judged at TT, where the sign-off's clock rule
-for the kit sets it. At SS the worst tree pin of R13 reaches 50.3 ps, at
-the input of the tck root buffer, and no pin is over 60 ps.
+ps in capture). Up to release 1.3 the slew was judged at TT, where the
+sign-off's clock rule for the kit sets it. At SS the worst tree pin of R13
+reaches 50.3 ps, at the input of the tck root buffer, and no pin is over
+60 ps. Release 1.3's derivative read 70.9 ps at SS on two pins, so since
+release 1.4 the tree is built to meet the budget at SS and the clock
+report judges the slew at every corner (section 11.4).
 
 The sign-off command's clock_skew figure is a different measure and has no
 bar. It is the spread of clock arrival over the register clock pins of one
@@ -1321,3 +1324,21 @@ macros off the straps of the wider die, is not needed on this outline.
 The feed rule of section 10.5 now belongs to the tree step itself
 (flow/cts_post.tcl), and the hold repair routes only the changed nets, as
 section 10.6 describes.
+
+11.4  Clock tree
+----------------
+
+The tree step is the slice's (section 6) with the feed rule of section
+10.5, and one more rule. The split of heavy tree nets can copy the root
+buffer of a gated tree, and the copy then hangs on the clock gate's own
+net, far from the gate. In R17 that left two pins on the net of engine 0's
+gate at 70.9 and 70.3 ps at SS after routing, where the gate (ICGx2)
+drives both. After each pass of the split, a gate whose loads read over
+the split's target of 42 ps at SS, with wires estimated from placement, is
+given the next stronger cell of ICGx3, ICGx4 and ICGx5 until its loads are
+under the target or the list ends. All four cells share one footprint
+height and pin names, and the detailed placement after the step makes room
+for the wider cell. In run A3 the gate of engine 0 went from ICGx2 to
+ICGx5, and its loads from 92.0 to 44.0 ps. The flow's clock report
+(flow/report_clocks.tcl) fails over 60 ps at any corner, and it failed on
+R17's final database at SS with the two pins above.

@@ -1,0 +1,116 @@
+.. ----------------------------------------------------------------------------
+.. a1_area.rst    Area recovery trials and first placement in the slice's outline
+.. ----------------------------------------------------------------------------
+
+###########################
+A1 to A3: Area Recovery
+###########################
+
+These runs decided the measures of release 1.4, which moves the
+three-engine derivative into the slice's outline (specification, section
+11). A1 and A2 are trials on release 1.3's sources with the composite-field
+S-box, synthesized and placed on the slice's outline with release 1.3's
+flow scripts; A2 went on through the tree step and global routing. A3 is
+the head's flow at commit b1a1137, the restructured sources with the pins
+placed from release 1.2's LEF, through global routing. Timing is at SS
+with the 5% derates and 30 ps uncertainty.
+
+1  Where the area was
+=====================
+
+scripts/area_classes.tcl sorted R17's final database (release 1.3) as the
+specification's table 11.1 gives: 4,440.7 um2 of scan flops, 6,793.6 um2
+of synthesized logic, 1,031.8 um2 of repair, tree, hold and scan cells,
+and 265.1 um2 of spares and taps, 12,531.3 um2 in all. Only 254 cells were
+upsized by repair (+4.5 um2). The synthesized netlist held 646 um2 of ABC
+buffers, which the floorplan step removes. A harness of sixteen table-form
+S-boxes between two registers, mapped with the flow's delay script,
+took 938 um2 and had 640 ps of slack at 943 ps, so stage A was far from
+critical and the S-box could take a slower, smaller form.
+
+2  Synthesis
+============
+
+Each column of the following table is one flat synthesis of the same
+design, by class of synthesized cell (um2).
+
+=========================  ========  ========  ========  ========
+Class                      R17       A1        A2        A3
+=========================  ========  ========  ========  ========
+S-box                      table     field     field     field
+ABC script                 delay     delay     area      area
+Flops                      3,557.7   3,557.7   3,557.7   3,557.7
+Buffers (removed later)    646.0     431.7     330.9     318.9
+Other logic                6,789.3   5,803.4   5,270.0   5,493.4
+Total                      10,995.2  9,795.0   9,160.7   9,372.3
+=========================  ========  ========  ========  ========
+
+A2 and A3 differ only in how the GF(2^4) inverse of the S-box is written
+(a search over the 15 candidates in A2, a 16-entry case in A3). Both are
+the same function, and ABC reached 223 um2 more logic from the case form
+in the flat design, but only 15 um2 more in the sixteen-S-box harness. A3
+keeps the case form, which reads plainly and leaves the window's margin
+(section 4).
+
+3  Placement
+============
+
+The placed design (``make check-placed report-placed``) is compared in the
+following table.
+
+=================================  ==========  ==========  ==========
+Figure                             A1          A2          A3
+=================================  ==========  ==========  ==========
+Placed cells and taps (um2)        10,852      10,242      10,465
+Placed utilization                 56.0%       54.4%       55.0%
+WNS, func at SS (ps)               -16.9       +27.7       +48.8
+Stage A worst (ps)                 -16.9       +98.8       +85.2
+Stage A endpoints failing          6           0           0
+SLVT share of cells                2.1%        9.8%        10.3%
+Pins at the slice's positions      \-          13 of 650   650 of 650
+=================================  ==========  ==========  ==========
+
+A1's delay script left six stage-A endpoints short, and A1 would end
+above the window after routing (57.7% estimated). A2's area script gave
+fewer cells and positive slack on every stage-A endpoint. In A2 the
+slice's pin step, which gives each interface only a span of its edge,
+let the IO placer move 637 of the 650 signal pins by up to 34.8 um from
+release 1.2's positions, and the scan stitch moved the scan ports under
+its chain ends. A3's pin step places every pin from flow/slice_pins.txt,
+and its check_placed line reads:
+
+.. code-block:: text
+
+   pass  every port at the slice's position (650 in the table, 650 ports, 0 off)
+   pass  chain heads and tails within 106 um of their ports (longest 71.1 um)
+   pass  every flop within 20.0 um of a spare group (farthest 15.4 um, u_cipher.meta_data\[279\]$_DFFE_PP_); spares 101.6 um2, 0.97% of cell area
+
+The same check failed on A2's placement (637 off) and passed on release
+1.2's final database (0 off). A3's worst paths at placement run from
+``u_ingress.packet_active_q`` to the data skid buffer's enables, as in
+R17. The placed picture is runs/a3_placed.png.
+
+4  Clock tree and global routing
+================================
+
+A2's tree step used release 1.3's rules. Global routing had no overflow
+on any layer (M2 at 33.2% of its resources, 651,012 um of wire against
+791,676 um in R17), and the repair after it ended at +1.14 ps, against
++2.45 ps at the same step of R17.
+
+In A3 the tree step split the root net of engine 0's gated tree, which put
+the gate's output on two loads far apart, 92.0 ps of slew at SS on wires
+estimated from placement. That is the net on which R17 read 70.9 and 70.3
+ps at SS after routing. The new gate step gave the gate the next stronger
+cell until its loads were under the split's target or the list ended:
+
+.. code-block:: text
+
+   Clock tree: u_cipher.g_engine\[0\].u_gate.u_icg to ICGx3_ASAP7_75t_L, 92.0 to 64.4 ps at the slow corner
+   Clock tree: u_cipher.g_engine\[0\].u_gate.u_icg to ICGx4_ASAP7_75t_L, 64.4 to 50.9 ps at the slow corner
+   Clock tree: u_cipher.g_engine\[0\].u_gate.u_icg to ICGx5_ASAP7_75t_L, 50.9 to 44.0 ps at the slow corner
+
+The hold repair of the tree step inserted 1,299 buffers (R17: 1,481).
+After the tree step the cells and taps took 10,996.1 um2: flops 4,440.7,
+logic 5,497.2, repair 288.5, tree 415.3, hold 94.7, scan 17.1, spares
+101.6 and taps 138.8.
