@@ -114,3 +114,9 @@ The hold repair of the tree step inserted 1,299 buffers (R17: 1,481).
 After the tree step the cells and taps took 10,996.1 um2: flops 4,440.7,
 logic 5,497.2, repair 288.5, tree 415.3, hold 94.7, scan 17.1, spares
 101.6 and taps 138.8.
+
+Global routing of A3 had no overflow on any layer (M2 at 33.9% of its
+resources, 660,551 um of wire), the setup repair after it ended at +5.99
+ps, and the hold repair of that step added 236 buffers. A3's global route
+was copied into a clone of b1a1137 and continued there as run A4 (``make
+signoff FLOW_CORES=10``), so that the working tree could change beside it.
