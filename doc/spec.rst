@@ -1289,6 +1289,31 @@ placement judges, the denser core, which global routing and the hold
 repair judge, and static IR drop, since the three engines now draw their
 current from the slice's bump grid on a smaller die.
 
+The synthesis that keeps every module (``make units``, counted by
+scripts/unit_area.py) puts the saving in the engines and the expander, as
+the following table shows against section 10.2. The other units move by
+-3% to +9%, which is the mapper's own variation between the two scripts
+when module edges stop optimization.
+
+==========================================  ======  =======  ======  =======
+Unit                                        Release 1.3      Release 1.4
+------------------------------------------  ---------------  ---------------
+\                                           Cells   um2      Cells   um2
+==========================================  ======  =======  ======  =======
+Ingress                                     14,333  1,815    14,123  1,756
+Data stage and bank wrappers                5,078   604      5,593   659
+Metadata stage                              7,288   871      7,583   891
+Key table                                   7,286   851      7,802   911
+AES engines                                 31,625  3,457    20,495  2,556
+Key expander                                4,467   519      3,408   424
+Tweak unit                                  2,999   320      2,859   312
+Scheduler, loader and output buffer         14,634  1,934    14,273  1,897
+Egress                                      9,140   1,126    9,358   1,142
+MBIST and TAP                               681     97       786     107
+Top level                                   43      4        53      4
+Total                                       97,574  11,598   86,333  10,659
+==========================================  ======  =======  ======  =======
+
 11.3  Outline, pins and floorplan
 ---------------------------------
 

@@ -120,3 +120,25 @@ resources, 660,551 um of wire), the setup repair after it ended at +5.99
 ps, and the hold repair of that step added 236 buffers. A3's global route
 was copied into a clone of b1a1137 and continued there as run A4 (``make
 signoff FLOW_CORES=10``), so that the working tree could change beside it.
+
+5  Earlier releases at their commits
+====================================
+
+Releases 1.2 and 1.3 are rebuilt from their own commits, since the head no
+longer holds their sources. Fresh clones of 324ee11 and aa8d3a1 were built
+through the floorplan (``make floorplan`` and ``make e3-floorplan``, two
+threads each) beside A4, and their databases compared with those of the
+release runs, as the following table gives (MD5, first 12 digits).
+
+===========================  ============  ============  ============  ============
+Database                     324ee11       R16           aa8d3a1       R17
+===========================  ============  ============  ============  ============
+1_2_yosys.v                  abfed63c239a  abfed63c239a  89a3a560e8fa  70629d96876e
+2_floorplan.odb              7a417dec725c  7a417dec725c  b8c33ac71a69  b8c33ac71a69
+===========================  ============  ============  ============  ============
+
+The netlist of aa8d3a1 differs from R17's only in the source paths of its
+``src`` attributes (``../rb13_build/e3/rtl`` against ``build/e3/rtl``),
+because the build folder of this clone is a link, and its floorplan
+database is identical. The later stages were not rebuilt here. R16 and R17
+themselves were full rebuilds from fresh clones of these commits.
