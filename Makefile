@@ -182,6 +182,12 @@ signoff: $(BENCH_PATCHED)
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
+# The names of release 1.3, when the derivative was a variant beside the
+# slice, stay as aliases.
+.PHONY: e3-signoff e3-handoff
+e3-signoff: signoff
+e3-handoff: handoff
+
 # Flat timing of the block in a one-instance top, against the block alone,
 # from the hand-off netlist and SPEF
 FLAT_NETLIST  ?= $(HANDOFF_DIR)/oeiras_xsf.v

@@ -405,14 +405,23 @@ def read_area(path, name):
 
 
 def read_sides(path):
-    """Port patterns of each die edge from the pin constraints."""
+    """Port patterns of each die edge, from a pin table of scripts/lef_pins.py
+    (side and name in the first two words of each pin line) or, for a
+    constraint script, from its set_io_pin_constraint commands."""
     text = read_text(path).replace("\\\n", " ")
+    table = {"west": "left", "east": "right", "south": "bottom", "north": "top"}
     sides = []
+    for line in text.splitlines():
+        words = line.split()
+        if words and words[0] in table:
+            if len(words) < 2:
+                fail("%s: pin line without a name: %s" % (path, line))
+            sides.append((words[1], table[words[0]]))
     for entry in re.finditer(r"set_io_pin_constraint\s+-region\s+(left|right|bottom|top):[^\n]*?"
                              r"-pin_names\s+\[get_ports\s+\{([^}]*)\}\]", text):
         sides += [(pattern, entry.group(1)) for pattern in entry.group(2).split()]
     if not sides:
-        fail("%s: no set_io_pin_constraint read" % path)
+        fail("%s: neither a pin table line nor a set_io_pin_constraint read" % path)
     return sides
 
 
@@ -649,7 +658,7 @@ def main():
     lef.add_argument("lef")
     lef.add_argument("netlist")
     lef.add_argument("--config", default="flow/config.mk")
-    lef.add_argument("--pins", default="flow/pins.tcl")
+    lef.add_argument("--pins", default="flow/slice_pins.txt")
 
     arcs = commands.add_parser("arcs", help="port arcs against the block, as an rst table")
     arcs.add_argument("directory")

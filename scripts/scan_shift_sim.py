@@ -128,7 +128,9 @@ def port_bit(name):
 def cell_models(work, netlist_text):
     # Yosys writes functional models from the kit's Liberty. It skips the
     # clock gate, whose statetable it can't read, so the project's own
-    # model of ICGx2 stands in.
+    # model of ICGx2 stands in, and for the stronger gates that the tree
+    # step puts in (ICGx3 to ICGx5, the same function at more drive) a
+    # wrapper of that model.
     models = work / "cells.v"
     if not models.exists():
         libraries = []
@@ -148,7 +150,8 @@ def cell_models(work, netlist_text):
         run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {models}"], work, work / "yosys.log", 600)
 
     known = set(re.findall(r"^module\s+(\w+)", models.read_text(), re.M))
-    known |= {"ICGx2_ASAP7_75t_L", "fakeram_256x64", "fakeram7_64x256"}
+    gates = ["ICGx3_ASAP7_75t_L", "ICGx4_ASAP7_75t_L", "ICGx5_ASAP7_75t_L"]
+    known |= {"ICGx2_ASAP7_75t_L", "fakeram_256x64", "fakeram7_64x256"} | set(gates)
     used = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fakeram\w*)\s+\S+\s*\(", netlist_text, re.M))
     # Tap and filler cells have no signal pins and get empty modules.
     physical = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(\s*\);", netlist_text, re.M))
@@ -158,7 +161,12 @@ def cell_models(work, netlist_text):
         fail(f"no model for {', '.join(missing)}")
     stubs = work / "physical_cells.v"
     stubs.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(physical - connected - known)))
-    return [models, stubs, ROOT / "tb/models/asap7_cells.sv",
+    wrappers = work / "clock_gates.v"
+    wrappers.write_text("".join(
+        f"module {name} (input CLK, input ENA, input SE, output GCLK);\n"
+        f"  ICGx2_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
+        f"endmodule\n" for name in gates))
+    return [models, stubs, wrappers, ROOT / "tb/models/asap7_cells.sv",
             ROOT / "tb/models/fakeram_256x64.sv", ROOT / "tb/models/fakeram7_64x256.sv"]
 
 
