@@ -354,7 +354,7 @@ AREA_ROWS = [
      'Serious',
      'The pin step places every signal pin on release 1.2\'s layer and rectangle from flow/slice_pins.txt (written by scripts/lef_pins.py from that release\'s LEF), and the scan stitch no longer moves the scan ports. flow/check_placed.tcl holds every port to the table, and make pin-check holds the hand-off LEF to release 1.2\'s LEF.',
      'check_placed in CI and at the final stage, make pin-check',
-     'A3: 0 of 650 ports off (A2: 637 off, release 1.2\'s database: 0 off)'),
+     'A3: 0 of 650 ports off (A2: 637 off, release 1.2\'s database: 0 off); A4 and R18 at the final stage: 0 off, make pin-check passes'),
     ('C2',
      'design.json names the patched bench copies under build/bench_src, but make signoff did not build them, so from a clean checkout the sign-off command would have found no bench files and failed bench, gatesim, coverage and mutants.',
      'Serious',
@@ -405,6 +405,8 @@ RUNS = [
     ("D2", "Derivative's first full run on the outline of section 10.3"),
     ("A2", "Area trial: composite-field S-box and ABC area script, placed, tree and global route on the slice's outline"),
     ("A3", "Release 1.4's sources through global routing, pins at the slice's positions"),
+    ("A4", "A3 continued through detailed routing, the hold ECO, sign-off and the own scripts"),
+    ("R18", "Release 1.4: make e3-signoff from a fresh clone at 66ce246, and signoff run --release"),
 ]
 
 
@@ -561,7 +563,9 @@ repair to +1.14 ps; hold buffers of A2 after the tree step at 0.84% of cell
 area; the area table of section 11.2; the die area of 39,976.3 um2; and
 macro positions equal to release 1.2's. Static IR was estimated by
 scaling, not analysed: the slice read 1.13% at 99 mW on the same bump
-grid, which gives about 1.23% at 108 mW against 2.4%.
+grid, which gives about 1.23% at 108 mW against 2.4%. The sign-off's
+static analysis of run A4 then read 1.13% on VDD and 1.09% on VSS at 99.6
+mW, with the worst drop at the south row's SRAMs, not at the engines.
 
 
 =========================================

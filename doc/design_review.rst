@@ -584,11 +584,11 @@ following table.
 +======+==========================================+==========+======================================+================================+========================+
 | C1   | Section 11 said the pins would land at   | Serious  | The pin step places every signal pin | check_placed in CI and at the  | A3: 0 of 650 ports off |
 |      | the slice's positions because the ports  |          | on release 1.2's layer and rectangle | final stage, make pin-check    | (A2: 637 off, release  |
-|      | are the same. The slice's pin step only  |          | from flow/slice_pins.txt (written by |                                | 1.2's database: 0 off) |
-|      | gives each interface a span of its edge, |          | scripts/lef_pins.py from that        |                                |                        |
-|      | the IO placer then places from the       |          | release's LEF), and the scan stitch  |                                |                        |
-|      | netlist, and the scan stitch moves every |          | no longer moves the scan ports.      |                                |                        |
-|      | scan port under its chain's ends. On     |          | flow/check_placed.tcl holds every    |                                |                        |
+|      | are the same. The slice's pin step only  |          | from flow/slice_pins.txt (written by |                                | 1.2's database: 0      |
+|      | gives each interface a span of its edge, |          | scripts/lef_pins.py from that        |                                | off); A4 and R18 at    |
+|      | the IO placer then places from the       |          | release's LEF), and the scan stitch  |                                | the final stage: 0     |
+|      | netlist, and the scan stitch moves every |          | no longer moves the scan ports.      |                                | off, make pin-check    |
+|      | scan port under its chain's ends. On     |          | flow/check_placed.tcl holds every    |                                | passes                 |
 |      | A2's placement 637 of 650 signal pins    |          | port to the table, and make          |                                |                        |
 |      | were off release 1.2's positions, by up  |          | pin-check holds the hand-off LEF to  |                                |                        |
 |      | to 34.8 um, and the order differed at    |          | release 1.2's LEF.                   |                                |                        |
@@ -632,7 +632,9 @@ repair to +1.14 ps; hold buffers of A2 after the tree step at 0.84% of cell
 area; the area table of section 11.2; the die area of 39,976.3 um2; and
 macro positions equal to release 1.2's. Static IR was estimated by
 scaling, not analysed: the slice read 1.13% at 99 mW on the same bump
-grid, which gives about 1.23% at 108 mW against 2.4%.
+grid, which gives about 1.23% at 108 mW against 2.4%. The sign-off's
+static analysis of run A4 then read 1.13% on VDD and 1.09% on VSS at 99.6
+mW, with the worst drop at the south row's SRAMs, not at the engines.
 
 
 =========================================
@@ -667,4 +669,6 @@ D1     Derivative's bench, first synthesis, outline, floorplan and placement
 D2     Derivative's first full run on the outline of section 10.3
 A2     Area trial: composite-field S-box and ABC area script, placed, tree and global route on the slice's outline
 A3     Release 1.4's sources through global routing, pins at the slice's positions
+A4     A3 continued through detailed routing, the hold ECO, sign-off and the own scripts
+R18    Release 1.4: make e3-signoff from a fresh clone at 66ce246, and signoff run --release
 =====  ======================================================================

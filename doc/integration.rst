@@ -749,6 +749,10 @@ the revision 1 netlist.
 11  Three-engine derivative
 =========================================
 
+This section describes the derivative of release 1.3. Release 1.4 puts it
+into the slice's outline and pins, and section 12 replaces the outline,
+pin, power and view figures below for that release.
+
 The derivative ``oeiras_xsf_e3`` is revision 1 of the slice with three AES
 round engines instead of two, hardened in an outline of its own (Oeiras-XSF
 Specification, section 10). The DPU places eight copies of one count or the
@@ -821,3 +825,95 @@ slice's but for the SDC files and the TAP register map, which are the
 same. The LEF, Liberty models and chain definition are committed under
 handoff/e3. Scan patterns and the chain definition of one count do not
 serve the other.
+
+
+=========================================
+12  Derivative in the slice's slot
+=========================================
+
+In release 1.4 the three-engine derivative takes the slice's slot: the
+same outline, core, pins and bump grid as release 1.2's slice, so that a
+top level built for the slice places the derivative unchanged and each of
+the DPU's eight blocks needs 7% less silicon than in release 1.3. Its
+function at the ports, its modes, its TAP registers and IDCODE
+(32'h1005_F001) are those of release 1.3, and its cells are 11.8% fewer by
+area (Oeiras-XSF Specification, section 11). The figures below come from
+run R18, the release run of 1.4, whose stage databases have the hashes of
+run A4 before it.
+
+The slot is compared in the following table.
+
+================================  =========================  =========================
+Figure                            Release 1.2 slice (R16)    Release 1.4 derivative
+                                                             (R18)
+================================  =========================  =========================
+Macro size                        219.024 x 182.520 um       the same
+                                  (39,976 um2)
+Core origin and size              (2.160, 2.160), 214.704    the same
+                                  x 177.120 um
+Signal pins                       650: 299 west (M4), 296    the same names, layers,
+                                  east (M4), 55 south (M5)   rectangles and order
+Supply pins (LEF)                 M9 buses of section 5.1    identical shapes
+Obstructions (LEF)                M1 to M7                   M1 to M7, drawn from the
+                                                             derivative's own routing
+Placed cells                      77,085                     75,859
+Cycles of a 4,096 + 64 encrypted  1,850                      1,262
+sector (bench)
+Data throughput, one slice        18.8 Gb/s                  27.5 Gb/s
+Data throughput, eight slices     150 Gb/s                   220 Gb/s
+Power at workload (estimate, TT)  99.0 mW                    99.6 mW
+Static IR drop at workload        1.13% VDD, 1.07% VSS       1.13% VDD, 1.09% VSS
+Scan chains                       24 of 469 and 470 flops    24 of 507 and 508 flops
+Worst setup slack (SS)            +14.9 ps                   +36.8 ps
+Worst hold slack (FF)             +6.9 ps                    +7.2 ps
+Hold in a one-instance top (FF)   +6.3 ps (func)             +5.0 ps (func), +6.5 ps
+                                                             (shift)
+Port-register skew                15.0 ps at most            20.5 ps at most
+================================  =========================  =========================
+
+``make pin-check`` holds the derivative's hand-off LEF to release 1.2's
+committed LEF: every signal pin's name, direction, use, layer, rectangle,
+side and order along its side, and the die size. The PIN sections of the
+two LEF files, supply pins included, are byte for byte the same; only the
+obstructions differ. The SDC files of the five modes and the TAP register
+map are the same as the slice's. The chain definition, the Liberty models
+and the obstructions are the derivative's own, so scan patterns, timing
+models and the top's routing over the block must come from the
+derivative's views (handoff/e3), not the slice's. The scan ports and chain
+pairs are the slice's, and each chain's head and tail lie within 71.1 um
+of its ports.
+
+The bump grid of section 5.1 applies unchanged, the east VSS bus with its
+three straps included, so two derivatives side by side keep the slice's
+spacing of a multiple of 50 um in x, 250 um at the least. Power and
+current follow from R18's workload run (TT at 0.70 V; the SRAM figures
+come from their typical-only views, so every figure is an estimate):
+
+=========================================  ===========  ===========
+Figure                                     VDD          VSS
+=========================================  ===========  ===========
+Power at workload                          99.6 mW
+Current at workload (derived)              142 mA
+Current at 1.25 times workload (derived)   178 mA
+Static drop at workload (R18)              1.13%        1.09%
+                                           (7.90 mV)    (7.65 mV)
+Static drop at 1.25 times workload         1.41%        1.37%
+(derived)                                  (9.88 mV)    (9.56 mV)
+Left to bumps, package and chip grid at    1.59%        1.63%
+1.25 times workload (derived)              (11.1 mV)    (11.4 mV)
+=========================================  ===========  ===========
+
+The worst drop lies at the SRAM macros of the south row (VDD at
+``u_data_stage.u_bank0_hi``, VSS at ``u_data_stage.u_bank2_lo``), not at
+the three engines in the corridor. Eight derivatives draw 1.14 A at workload power and
+1.42 A at 1.25 times it (derived). The power in shift, capture and BIST
+has not been measured in a recorded run.
+
+The derivative is signed off: R18 read SIGNOFF PASS inside its ``make
+e3-signoff``, with every own script passing, and ``signoff run
+--release`` on its build read SIGNOFF PASS too (runs/r18_release.rst).
+The derivative's hand-off views are built by ``make handoff`` (``make
+e3-handoff`` is the same target) into build/flow/handoff, and the LEF,
+Liberty models, SDC, chain definition and TAP map are committed under
+handoff/e3.
+

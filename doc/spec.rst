@@ -1367,3 +1367,36 @@ for the wider cell. In run A3 the gate of engine 0 went from ICGx2 to
 ICGx5, and its loads from 92.0 to 44.0 ps. The flow's clock report
 (flow/report_clocks.tcl) fails over 60 ps at any corner, and it failed on
 R17's final database at SS with the two pins above.
+
+11.5  Result
+------------
+
+The first full run in the slice's outline (A4) met the window, and the
+release run R18 rebuilt its databases with the same hashes. The final
+database sorts into classes as the following table gives, against R17
+(scripts/area_classes.tcl, um2).
+
+=================================  ========  ========  ========
+Class                              R17       R18       Change
+=================================  ========  ========  ========
+Scan flops                         4,440.7   4,440.7   0
+Combinational logic                6,793.6   5,497.2   -1,296.4
+Repair buffers and inverters       406.0     293.1     -112.9
+Clock tree                         443.6     415.3     -28.3
+Hold buffers                       162.9     140.5     -22.4
+Scan buffers, lockups, latches     19.3      19.4      +0.1
+Spare groups                       116.8     101.6     -15.2
+Tap cells                          148.3     138.8     -9.5
+Total                              12,531.3  11,046.6  -1,484.7
+=================================  ========  ========  ========
+
+The cells shrink by 11.8%, and the routed utilization is 56.5% (cells and
+taps 11,047 um2, SRAMs 10,438 um2; flow/check_placed.tcl), near the
+middle of the window, against 56.3% estimated from A2 in section 11.2.
+The logic lands 227 um2 above A2's estimate, from A3's case form of the
+inverse, and the repair, tree and hold classes 164 um2 below R17's, on
+a smaller core with less wire (533,620 um against 631,292 um). Setup
+at SS is +36.8 ps against R17's +4.6 ps, hold at FF +7.2 ps, the SLVT
+share 10.2% of the cells, power at workload 99.6 mW against 108.0 mW, and
+static IR drop 1.13% on VDD and 1.09% on VSS. The worst clock-tree pin
+reads 53.2 ps at SS, 43.6 ps at TT and 43.4 ps at FF.

@@ -66,6 +66,11 @@ D1c   Global route, E3     5465395     +78.2     0         -13.1     0         \
 D2    e3-signoff, E3       75de6c6     +8.5      0         -6.3      0         0           56.2  21,434        d2_first_flow.rst
 D3    e3-signoff, E3       1660b59     +4.6      0         +7.3      0         0           56.2  21,434        d3_full_run.rst
 R17   Release 1.3, E3      aa8d3a1     +4.6      0         +7.3      0         0           56.2  21,434        r17_release.rst
+A1    Placement, trial     (trial)     -16.9     \-        \-        \-        \-          56.0  20,233        a1_area.rst
+A2    Global route, trial  (trial)     +1.1      \-        \-        0         \-          54.4  19,599        a1_area.rst
+A3    Global route         b1a1137     +6.0      \-        \-        0         \-          55.0  19,811        a1_area.rst
+A4    make signoff         b1a1137     +36.8     0         +7.2      0         0           56.5  19,811        a1_area.rst
+R18   Release 1.4, E3      66ce246     +36.8     0         +7.2      0         0           56.5  19,811        r18_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Rows D1 to D3 and R17 are the three-engine derivative (E3), with its own
@@ -73,6 +78,15 @@ outline from D1c on; for D2, D3 and R17, WNS and Hold WNS are the
 sign-off's (setup at SS, hold at FF) and Util the routed utilization. R17
 is the run of release 1.3 at aa8d3a1 (release_1_3.rst), one make
 e3-signoff from a fresh clone; its stage databases have D3's hashes.
+Rows A1 to A4 and R18 are the derivative in the slice's outline (release
+1.4, a1_area.rst). A1 and A2 were trials on release 1.3's sources with the
+composite-field S-box, from working trees that were not committed; their
+WNS is at placement (A1) and after the repair at global routing (A2), as
+is A3's, and their Util is placed. A4 continued A3's databases through
+sign-off, and R18 is the run of release 1.4 at 66ce246, one make
+e3-signoff from a fresh clone, whose stage databases have A4's hashes.
+For A4 and R18 WNS and Hold WNS are the sign-off's and Util the routed
+utilization.
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. a1_area.rst    Area recovery trials and first placement in the slice's outline
+.. a1_area.rst    Area recovery trials, first placement and first full run in the slice's outline
 .. ----------------------------------------------------------------------------
 
 ###########################
-A1 to A3: Area Recovery
+A1 to A4: Area Recovery
 ###########################
 
 These runs decided the measures of release 1.4, which moves the
@@ -12,7 +12,8 @@ three-engine derivative into the slice's outline (specification, section
 S-box, synthesized and placed on the slice's outline with release 1.3's
 flow scripts; A2 went on through the tree step and global routing. A3 is
 the head's flow at commit b1a1137, the restructured sources with the pins
-placed from release 1.2's LEF, through global routing. Timing is at SS
+placed from release 1.2's LEF, through global routing, and A4 continued
+A3 through detailed routing, the hold ECO and sign-off. Timing is at SS
 with the 5% derates and 30 ps uncertainty.
 
 1  Where the area was
@@ -142,3 +143,69 @@ The netlist of aa8d3a1 differs from R17's only in the source paths of its
 because the build folder of this clone is a link, and its floorplan
 database is identical. The later stages were not rebuilt here. R16 and R17
 themselves were full rebuilds from fresh clones of these commits.
+
+6  A4: detailed routing, hold ECO and sign-off
+==============================================
+
+A4 was ``make signoff FLOW_CORES=10`` in a clone of b1a1137 whose build
+folder held A3's databases through global routing. It ran from 22:37 to
+00:34 UTC (1 h 57 min). The stage databases have the hashes that the
+release run R18 rebuilt from an empty build folder (runs/r18_release.rst).
+
+- Detailed routing: 37 min 37 s at ten threads, 29.7 GB at the peak, 0
+  violations after the last iteration.
+- Hold ECO (flow/eco.tcl): 3 nets over 272 ps split, 400 hold endpoints,
+  395 buffers added, no cell resized, 3,220 nets routed again (81 of them
+  under the DRT-1231 rule), 0 route violations, in 3 min 39 s; setup
+  +2.6 to +36.8 ps and hold -3.0 to +7.1 ps over the slow and fast
+  corners. R17's ECO took 27.9 min.
+- Sign-off on signoff/oeiras_xsf_e3.toml: 28 groups passed, among them
+  the goals (10 of 10: die 39,976 um2, cell area 10,908 um2 within 10,530
+  to 11,099, hold +7.2 ps at FF), slack (108 of 108), ir, drc, lvs,
+  equiv, rtl, bench, gatesim, coverage and mutants. rebuilt and record
+  failed, as they had to: the committed views and recorded figures were
+  still release 1.3's.
+- Figures: setup +36.8 ps at SS in func, bist and jtag (R17: +4.6 ps);
+  hold +7.2 ps at FF, +14.6 ps at TT and +18.2 ps at SS; power 99.6 mW
+  (R17: 108.0 mW); static IR drop 1.13% (7.9 mV, at
+  ``u_data_stage.u_bank0_hi``) on VDD and 1.09% (7.65 mV) on VSS; wire
+  length 533,620 um (R17: 631,292 um); 72,723 cells after synthesis and
+  75,859 placed (R17: 89,304 and 89,834).
+- check_placed at the final stage: utilization 56.5% (cells and taps
+  11,047 um2, SRAMs 10,438 um2), SLVT 10.2% of 75,859 cells, 650 ports at
+  the slice's positions, spares 101.6 um2 with every flop within 15.5 um.
+- Clock reports: 0 of 13,418 tree pins over 60 ps at any corner; the
+  worst read 53.2 ps at SS (``clkbuf_0_tck/A``), 43.6 ps at TT and 43.4
+  ps at FF.
+- Two own scripts failed, both on the new pin and gate steps and not on
+  the design: the LEF check of ``make handoff`` still read the pin sides
+  from the slice's former constraint script, and the scan shift
+  simulation had no model of ICGx5. Commit 66ce246 reads the sides from
+  flow/slice_pins.txt (the check was seen to fail on a pin moved 0.5 um
+  off the west edge) and models ICGx3 to ICGx5 by the ICGx2 model; both
+  then passed on A4's database (604 shift cycles through 24 chains). The
+  other own scripts passed: four-state run, check_placed, pin-check,
+  hand-off SDC check, hold classes (1.29% of cell area), flat-top and
+  the formal proofs.
+
+The final database sorts into classes as the following table gives,
+against R17 (scripts/area_classes.tcl, um2).
+
+=================================  ========  ========  ========
+Class                              R17       A4        Change
+=================================  ========  ========  ========
+Scan flops                         4,440.7   4,440.7   0
+Combinational logic                6,793.6   5,497.2   -1,296.4
+Repair buffers and inverters       406.0     293.1     -112.9
+Clock tree                         443.6     415.3     -28.3
+Hold buffers                       162.9     140.5     -22.4
+Scan buffers, lockups, latches     19.3      19.4      +0.1
+Spare groups                       116.8     101.6     -15.2
+Tap cells                          148.3     138.8     -9.5
+Total                              12,531.3  11,046.6  -1,484.7
+=================================  ========  ========  ========
+
+The cells shrink by 11.8%, against the 10.3% that the outline needs, and
+the logic class gives 87% of it. A4's database was drawn by ``make
+layout-png`` as runs/r18_routed.png, since R18 rebuilt it with the same
+hash.
