@@ -911,7 +911,7 @@ has not been measured in a recorded run.
 
 The derivative is signed off: R18 read SIGNOFF PASS inside its ``make
 e3-signoff``, with every own script passing, and ``signoff run
---release`` on its build read SIGNOFF PASS too (runs/r18_release.rst).
+--release`` on its build read SIGNOFF PASS too (the R18 run record).
 The derivative's hand-off views are built by ``make handoff`` (``make
 e3-handoff`` is the same target) into build/flow/handoff, and the LEF,
 Liberty models, SDC, chain definition and TAP map are committed under

@@ -156,9 +156,10 @@ release run R18 rebuilt from an empty build folder (runs/r18_release.rst).
   violations after the last iteration.
 - Hold ECO (flow/eco.tcl): 3 nets over 272 ps split, 400 hold endpoints,
   395 buffers added, no cell resized, 3,220 nets routed again (81 of them
-  under the DRT-1231 rule), 0 route violations, in 3 min 39 s; setup
-  +2.6 to +36.8 ps and hold -3.0 to +7.1 ps over the slow and fast
-  corners. R17's ECO took 27.9 min.
+  under the DRT-1231 rule), 0 route violations; setup +2.6 to +36.8 ps
+  and hold -3.0 to +7.1 ps over the slow and fast corners. The stage took
+  30 min, of which the router 24.2 min (R17's router: 27.9 min), since it
+  still passes over the whole die.
 - Sign-off on signoff/oeiras_xsf_e3.toml: 28 groups passed, among them
   the goals (10 of 10: die 39,976 um2, cell area 10,908 um2 within 10,530
   to 11,099, hold +7.2 ps at FF), slack (108 of 108), ir, drc, lvs,

@@ -13,7 +13,8 @@ with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 The head builds release 1.4: the three-engine derivative `oeiras_xsf_e3`,
 which carries the DPU's 210 Gb/s from eight blocks, in the outline and
 with the pins of the two-engine slice of release 1.2, so that it takes the
-slice's slot in the DPU's floorplan unchanged (doc/spec.rst, section 11).
+slice's slot in the DPU's floorplan unchanged (Oeiras-XSF Specification,
+section 11).
 The slice (releases 1.0 to 1.2) and the derivative in its own outline
 (release 1.3) are rebuilt from their commits.
 
@@ -42,7 +43,7 @@ Each release run was one make from a fresh clone of its commit with an
 empty build folder, followed by `signoff run --release` on its build. For
 releases 1.1 to 1.4 both read **SIGNOFF PASS**. Release 1.0 is not signed
 off: its make read SIGNOFF OPEN with the rtl check pending, and its
-`--release` run read SIGNOFF FAIL on that check (runs/release_1_0.rst),
+`--release` run read SIGNOFF FAIL on that check (release 1.0 record),
 which release 1.1 closed. Since release 1.4 the head holds one design: rtl/ is revision 1 with
 three engines and the composite-field S-box, the bench is the locked
 release 1.0 testbench under tb/ with revision 1's patch eco/tb.patch
@@ -50,8 +51,8 @@ release 1.0 testbench under tb/ with revision 1's patch eco/tb.patch
 of the earlier releases are gone from the head. Releases 1.0 to 1.3 are
 therefore rebuilt only from their own commits. Fresh clones of 324ee11 and
 aa8d3a1 were built through the floorplan beside run A4 and gave R16's and
-R17's floorplan databases with the same hash (runs/a1_area.rst, section
-5); their later stages were not rebuilt at this release.
+R17's floorplan databases with the same hash (A1 to A4 run record,
+section 5); their later stages were not rebuilt at this release.
 
 Revision 1 (release 1.2 on) changes two things at the ports against
 releases 1.0 and 1.1 (Oeiras-XSF Interface, sections 5 and 7.1):
@@ -66,7 +67,7 @@ releases 1.0 and 1.1 (Oeiras-XSF Interface, sections 5 and 7.1):
 Release 1.4 changes nothing at the ports of release 1.3: the same ports,
 registers, TAP map and IDCODE, the same 12,180 flops and the same cycles
 (1,262 for a 4,096-byte sector with 64 encrypted metadata bytes). What it
-changes (doc/spec.rst, section 11):
+changes (Oeiras-XSF Specification, section 11):
 
 - The AES S-box is computed in GF((2^4)^2) instead of read from a table
   (rtl/xsf_sbox.sv). An SBY proof shows it equal to release 1.3's table
@@ -114,7 +115,7 @@ in that order.
 | SLVT share | at most 25% of cells | \- | 4.2% | 10.2% of 75,859 cells | met; met |
 | Hold buffers | under 8% of cell area, by class | 1.24% | 1.32% | 1.29% (hold classes pass) | met; met; met |
 | Scan | 24 chains within one flop, lockups at crossings | 24 of 469 and 470 flops, 50 lockups, shift passes | 24 of 507 and 508, 62 lockups, shift passes | 24 of 507 and 508, 62 lockups, shift passes (604 cycles) | met; met; met |
-| ECO discipline (own goals) | frozen placement, pins, outline, tree and logic | 150 nets rerouted, 0 cells changed | 493 hold buffers, 3,623 nets routed | 395 buffers, 3,220 nets routed, 0 route violations, 3 min 39 s (A4) | met; met; met |
+| ECO discipline (own goals) | frozen placement, pins, outline, tree and logic | 150 nets rerouted, 0 cells changed | 493 hold buffers, 3,623 nets routed | 395 buffers, 3,220 nets routed, 0 route violations | met; met; met |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | met; met; met |
 | Equivalence, netlist against RTL | proved | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass | met; met; met |
 | Testbench on RTL and netlists | every run passes | bench and gatesim pass | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24 (BIST through the TAP included), four-state run passes | met; met; met |
@@ -160,9 +161,9 @@ check:
 - The tree step's hold repair still inserts most of the hold buffers
   (1,299 in run A3, of 1,927 at the final stage); they take 1.29% of cell
   area.
-- The hold ECO took 3 min 39 s in A4 against 27.9 min in R17, with fewer
-  changed nets (3,220 against 3,623); the cause of the difference was not
-  analysed.
+- The hold ECO routes only the changed nets and their neighbours, but its
+  router still passes over the whole die: 25.5 min in R18 against 44.4
+  min for the base route (R17: 27.9 and 65.5 min).
 - Releases 1.2 and 1.3 were rebuilt at their commits only through the
   floorplan at this release.
 - The comment of the derivative's locked limits still quotes the area
@@ -171,9 +172,13 @@ check:
   um2.
 - The power in shift, capture and BIST has not been measured in a
   recorded run.
+- The rtl check (RTL against the final netlist) leaves 35 of its 38,652
+  compare points (`u_ingress.current_q` and others) on 20,000 random
+  cycles rather than a proof, as in every release since R10; equiv and
+  rtl compare with scan_en = 0 and leave the scan outputs out.
 
 Items of the slice's releases that stay open as they were at release 1.2:
-revision 1 changed 13 metal masks, not two or three (runs/r15_metal.rst);
+revision 1 changed 13 metal masks, not two or three (R15 run record);
 the slice's hold at FF is +6.9 ps on revision 1 against +7.8 ps on release
 1.1; the ECO of release 1.1 routes every signal net again.
 
@@ -206,8 +211,8 @@ cores (default 4): the function job (four-state run and `signoff run
 flow through global placement, flow/check_placed.tcl and `signoff run
 --early` on the placed database). Each job's log is printed with its exit
 status, and any job failing fails the target. In a fresh clone with an
-empty HOME, `.ci/run` passed in 15 min 10 s at b1a1137 with `CI_CORES=2`,
-beside a ten-thread detailed route.
+empty HOME, `.ci/run` passed in 17 min 16 s at 81b5a84 with
+`CI_CORES=2`, beside the ten-thread release run R18.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL, or those of `BENCH_ONLY`), `make fourstate`, `make formal` (the
@@ -241,8 +246,9 @@ definition and TAP map are committed under handoff/e3, each naming its
 generator, and sign-off holds them equal to the rebuilt ones. The slice's
 views of release 1.2 stay under handoff/ as the reference of the pins.
 The Liberty figures that rest on the typical-only SRAM views are
-estimates. doc/integration.rst describes the views and what the top level
-needs, and its section 12 the derivative in the slice's slot.
+estimates. The Oeiras-XSF Integration Notes describe the views and what
+the top level needs, and their section 12 the derivative in the slice's
+slot.
 
 ## Documents
 
