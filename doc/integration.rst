@@ -873,9 +873,10 @@ Port-register skew                15.0 ps at most            20.5 ps at most
 
 ``make pin-check`` holds the derivative's hand-off LEF to release 1.2's
 committed LEF: every signal pin's name, direction, use, layer, rectangle,
-side and order along its side, and the die size. The PIN sections of the
-two LEF files, supply pins included, are byte for byte the same; only the
-obstructions differ. The SDC files of the five modes and the TAP register
+side and order along its side, and the die size. A comparison of the
+PIN blocks of the two committed LEF files (handoff/oeiras_xsf.lef and
+handoff/e3/oeiras_xsf.lef, 652 blocks with the supply pins) finds no
+difference; only the obstructions differ. The SDC files of the five modes and the TAP register
 map are the same as the slice's. The chain definition, the Liberty models
 and the obstructions are the derivative's own, so scan patterns, timing
 models and the top's routing over the block must come from the

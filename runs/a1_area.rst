@@ -150,7 +150,7 @@ themselves were full rebuilds from fresh clones of these commits.
 A4 was ``make signoff FLOW_CORES=10`` in a clone of b1a1137 whose build
 folder held A3's databases through global routing. It ran from 22:37 to
 00:34 UTC (1 h 57 min). The stage databases have the hashes that the
-release run R18 rebuilt from an empty build folder (runs/r18_release.rst).
+release run R18 rebuilt from an empty build folder (R18 run record).
 
 - Detailed routing: 37 min 37 s at ten threads, 29.7 GB at the peak, 0
   violations after the last iteration.
@@ -159,13 +159,15 @@ release run R18 rebuilt from an empty build folder (runs/r18_release.rst).
   under the DRT-1231 rule), 0 route violations; setup +2.6 to +36.8 ps
   and hold -3.0 to +7.1 ps over the slow and fast corners. The stage took
   30 min, of which the router 24.2 min (R17's router: 27.9 min), since it
-  still passes over the whole die.
+  still passes over the whole die. The base route's router took 34.3
+  min.
 - Sign-off on signoff/oeiras_xsf_e3.toml: 28 groups passed, among them
   the goals (10 of 10: die 39,976 um2, cell area 10,908 um2 within 10,530
   to 11,099, hold +7.2 ps at FF), slack (108 of 108), ir, drc, lvs,
   equiv, rtl, bench, gatesim, coverage and mutants. rebuilt and record
   failed, as they had to: the committed views and recorded figures were
-  still release 1.3's.
+  still release 1.3's. The lock check did not apply, since that clone
+  held no copy of the locked limits beside it.
 - Figures: setup +36.8 ps at SS in func, bist and jtag (R17: +4.6 ps);
   hold +7.2 ps at FF, +14.6 ps at TT and +18.2 ps at SS; power 99.6 mW
   (R17: 108.0 mW); static IR drop 1.13% (7.9 mV, at
@@ -182,12 +184,20 @@ release run R18 rebuilt from an empty build folder (runs/r18_release.rst).
   the design: the LEF check of ``make handoff`` still read the pin sides
   from the slice's former constraint script, and the scan shift
   simulation had no model of ICGx5. Commit 66ce246 reads the sides from
-  flow/slice_pins.txt (the check was seen to fail on a pin moved 0.5 um
-  off the west edge) and models ICGx3 to ICGx5 by the ICGx2 model; both
+  flow/slice_pins.txt and models ICGx3 to ICGx5 by the ICGx2 model; both
   then passed on A4's database (604 shift cycles through 24 chains). The
   other own scripts passed: four-state run, check_placed, pin-check,
   hand-off SDC check, hold classes (1.29% of cell area), flat-top and
   the formal proofs.
+
+The LEF check was run once on a copy of A4's LEF with the rectangle of
+``s_data_tuser[23]`` moved from x = 0 to x = 0.5 um, and failed (exit
+status 1):
+
+.. code-block:: text
+
+   FAIL  pin s_data_tuser[23] at 0.5 50.592 0.584 50.616 is off the left edge
+   handoff_views: /tmp/bad.lef: 650 signal pins, 63 supply shapes, obstructions on M1 M2 M3 M4 M5 M6 M7, 1 faults
 
 The final database sorts into classes as the following table gives,
 against R17 (scripts/area_classes.tcl, um2).

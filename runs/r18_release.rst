@@ -26,7 +26,7 @@ and signoff/pending empty:
    make e3-signoff FLOW_CORES=10 SIGNOFF_ARGS=--record
 
 It started at 03:44 UTC and ended at 06:13 UTC with exit status 0, after
-2 h 29 min. From 03:50 to 04:07 the CI run of 81b5a84 ran beside it
+2 h 29 min. From 03:49 to 04:07 the CI run of 81b5a84 ran beside it
 (``.ci/run`` in a fresh clone with an empty HOME, two jobs of two cores);
 nothing else ran after that.
 
@@ -49,12 +49,13 @@ Synthesis (mapping)      54 s        55 s
 Global placement         5 min 50 s  5 min 26 s
 Clock tree               6 min 55 s  6 min 29 s
 Global route             5 min 28 s  5 min 25 s
-Base detailed route      44.4 min    37.6 min
+Base detailed router     40.6 min    34.3 min
 Hold ECO router          25.5 min    24.2 min
 =======================  ==========  ==========
 
-The base route peaked at 30.2 GB and went from 22,184 violations after
-its first pass to 2,660, 1,587, 39, 8, 4 and 0; the ECO's router peaked
+The base router peaked at 29.5 GB (DRT-0267) and went from 22,184
+violations after its first pass to 2,660, 1,587, 39, 8, 4, 4 and 0; the
+ECO's router peaked
 at 32.0 GB. The hold ECO's summary, from its own extraction:
 
 .. code-block:: text
@@ -138,6 +139,10 @@ The project's own scripts then passed:
 - ``make formal``: twelve of twelve tasks as expected (each mutant proof
   and the S-box proof pass, each control fails)
 
+After the run, scripts/area_classes.tcl on R18's final database gave the
+cell area by class of the Oeiras-XSF Specification, section 11.5, line
+for line equal to A4's: 11,046.6 um2 with the taps.
+
 Release run
 ===========
 
@@ -166,7 +171,7 @@ its lines read, in part:
    SIGNOFF PASS oeiras_xsf_e3: 31 passed; not applicable: antenna, levels, faults
 
 Its figures are those of the sign-off inside make e3-signoff above. As in
-every release since R10, the rtl check notes that 35 of its 38,652
+every release run since R10, the rtl check notes that 35 of its 38,652
 compare points (``u_ingress.current_q`` and others) rest on 20,000 random
 cycles rather than a proof, and equiv and rtl compare with scan_en = 0
 and leave the scan outputs out.

@@ -74,10 +74,12 @@ Hand-off views
 ``make e3-handoff`` (the same target as ``make handoff``) builds the
 views from R18's final database into build/flow/handoff. The LEF, the
 three Liberty models and the chain definition are the derivative's own,
-and the LEF's PIN sections equal release 1.2's byte for byte; the five
+and a comparison of the PIN blocks of its LEF with release 1.2's finds
+no difference, supply pins included; the five
 SDCs and the TAP map equal the slice's. They are committed under
-handoff/e3, and R18 rebuilt every one of them byte for byte (rebuilt, 11
-of 11). The Liberty models rest on the typical-only SRAM views at every
+handoff/e3, and R18 rebuilt every one of them (rebuilt, 11 of 11): the
+LEF, SDCs, chain definition and TAP map byte for byte, the three Liberty
+models entry by entry. The Liberty models rest on the typical-only SRAM views at every
 corner, so their SRAM figures are estimates.
 
 Open at release
@@ -90,15 +92,17 @@ check.
   ps alone. The block keeps its 6 ps margin alone, and the flat figure
   stays positive, but it is 2.0 ps lower than in release 1.3.
 - The hold ECO routes only the changed nets, but its router passes over
-  the whole die: 25.5 min in R18 against 44.4 min for the base route.
-- The tree step's hold repair inserts 1,299 of the 1,927 hold buffers;
+  the whole die: 25.5 min in R18 against 40.6 min for the base route's
+  router.
+- The tree step's hold repair inserts 1,299 (run A3) of the 1,927 hold
+  buffers at the final stage (R18);
   hold buffers are 1.29% of cell area.
 - Clock gating of the enabled flops, writing the key pair straight to
   the key table and the smallest drive strengths were weighed and not
-  taken (specification 11.2).
+  taken (Oeiras-XSF Specification, section 11.2).
 - Releases 1.2 and 1.3 were rebuilt at their commits only through the
   floorplan (A1 to A4 run record, section 5).
 - The comment of the derivative's locked limits still quotes the area
-  estimate made before the first synthesis (design review row T7).
+  estimate made before the first synthesis (Oeiras-XSF Design Review, row T7).
 - The rtl check leaves 35 of its 38,652 compare points on 20,000 random
-  cycles rather than a proof, as in every release since R10.
+  cycles rather than a proof, as in every release run since R10.

@@ -97,25 +97,25 @@ in that order.
 |---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, with OCV and 30 ps uncertainty | 943 ps | worst +14.9 ps (func, bist, jtag), shift +614.1 ps, capture +297.0 ps | worst +4.6 ps (func), shift +604.0 ps | worst +36.8 ps (func, bist, jtag), shift +608.4 ps, capture +216.0 ps | met; met; met |
 | Hold at every corner | no violation | worst +6.9 ps at FF, +13.1 ps at TT, +18.4 ps at SS | worst +7.3 ps at FF | worst +7.2 ps at FF, +14.6 ps at TT, +18.2 ps at SS | met; met; met |
-| Hold margin for the top (own target, specification 9.6) | 6 ps alone at every corner and mode; flat top not negative | +6.9 ps; flat (make flat-top) +6.3 ps in func at FF | +7.3 ps; flat +7.0 ps in func at FF | +7.2 ps (sign-off goal); flat +5.0 ps in func and +6.5 ps in shift at FF, against +7.4 and +7.5 ps alone in the same script | met; met; met |
+| Hold margin for the top (own target, Oeiras-XSF Specification, section 9.6) | 6 ps alone at every corner and mode; flat top not negative | +6.9 ps; flat (make flat-top) +6.3 ps in func at FF | +7.3 ps; flat +7.0 ps in func at FF | +7.2 ps (sign-off goal); flat +5.0 ps in func and +6.5 ps in shift at FF, against +7.4 and +7.5 ps alone in the same script | met; met; met |
 | TCK | 20 ns, asynchronous | met in every mode | met in every mode | met in every mode | met; met; met |
 | Slew, capacitance, fanout | Liberty and SDC limits | worst slew 282.6 ps (SS), 284.0 ps (FF) of 320 ps; 15.0 fF of 23.0 fF | 298.8 ps (SS), 279.6 ps (FF); 15.1 fF | 298.9 ps (SS), 310.5 ps (FF); 15.2 fF (electrical, 31 of 31) | met; met; met |
 | Port-register skew | 5% of the period (47.2 ps) | 15.0 ps at most | 25.5 ps at most | 20.5 ps at most | met; met; met |
-| Clock tree pin slew (own budget, specification 6 and 11.4) | 60 ps (at TT until 1.3, at SS, TT and FF in 1.4) | 0 pins over at SS, TT and FF | 0 over at TT (worst 48.8 ps); 2 over at SS (70.9 and 70.3 ps on engine 0's gate net) | 0 of 13,418 over at any corner; worst 53.2 ps at SS, 43.6 ps at TT, 43.4 ps at FF | met; met at TT, missed at SS; met |
-| Throughput | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | 1,262 x 3 / 3 = 1,262 | 1,262 (bench, FIGURE engines 3) | met; met; met |
+| Clock tree pin slew (own budget, Oeiras-XSF Specification, sections 6 and 11.4) | 60 ps (at TT until 1.3, at SS, TT and FF in 1.4) | 0 pins over at SS, TT and FF | 0 over at TT (worst 48.8 ps); 2 over at SS (70.9 and 70.3 ps on engine 0's gate net) | 0 of 13,418 over at any corner; worst 53.2 ps at SS, 43.6 ps at TT, 43.4 ps at FF | met; met (at TT), 2 pins over 60 ps at SS; met |
+| Throughput | sector_cycles x engines / 3 at most 1,340 | 1,850 x 2 / 3 = 1,233 | 1,262 x 3 / 3 = 1,262 | 1,262 x 3 / 3 = 1,262 (bench) | met; met; met |
 | Block latency | at most 30 cycles | by the schedule | unchanged | unchanged: same flops and stages, the S-box proved equal | met |
 | Cells | about 50,000 | 77,085 placed | 89,834 placed (89,304 after synthesis) | 75,859 placed (72,723 after synthesis) | over the estimate, size check passes |
 | Outline | 1.2:1 at 56% after routing; die at most 40,000 um2 (slice) or 44,000 um2 (derivative) | 219.024 x 182.520 um (39,976 um2), 56.2% | 226.800 x 189.000 um (42,865 um2), 56.2% | 219.024 x 182.520 um (39,976 um2), 56.5% (check_placed, final stage) | met; met; met |
 | Outline and cells of release 1.4 (own goals) | die at most 39,977 um2; cells without taps 10,530 to 11,099 um2 (55.5% to 57%) | \- | \- | die 39,976 um2; cells 10,908 um2 (goals, 10 of 10) | met |
-| Pins | inputs west, outputs east, scan and TAP south; 1.4 at release 1.2's positions | release 1.1's (frozen pins pass) | the same sides, positions of its own | 650 pins at release 1.2's positions (check_placed 0 off; pin-check passes; LEF PIN sections byte-identical) | met; met; met |
-| Spare cells (own target, specification 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 taken by revision 1, farthest flop 15.3 um | 77 groups, farthest 15.1 um | 67 groups, 101.6 um2 (0.92%), farthest 15.5 um | met; met; met |
+| Pins | inputs west, outputs east, scan and TAP south; 1.4 at release 1.2's positions | release 1.1's (frozen pins pass) | the same sides, positions of its own | 650 pins at release 1.2's positions (check_placed 0 off; pin-check passes; the PIN blocks of the two LEF files compare equal) | met; met; met |
+| Spare cells (own target, Oeiras-XSF Specification, section 5) | groups at 1% of cell area, every flop within 20 um | 67 groups, 7 taken by revision 1, farthest flop 15.3 um | 77 groups, farthest 15.1 um | 67 groups sized at 1% of the cell area after global placement, 101.6 um2 (0.92% of the final cell area), farthest flop 15.5 um | met; met; met |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7, 0 router violations | M2 to M7, 0 router violations | M2 to M7, 0 router violations | met; met; met |
 | Power at workload (TT) | reported | 99.0 mW | 108.0 mW | 99.6 mW | estimates |
 | Static IR drop | 2.4% per rail at workload power | 1.13% (7.9 mV) | 1.09% VDD, 1.03% VSS | 1.13% (7.9 mV) VDD, 1.09% (7.65 mV) VSS | met; met; met (estimates) |
 | SLVT share | at most 25% of cells | \- | 4.2% | 10.2% of 75,859 cells | met; met |
 | Hold buffers | under 8% of cell area, by class | 1.24% | 1.32% | 1.29% (hold classes pass) | met; met; met |
 | Scan | 24 chains within one flop, lockups at crossings | 24 of 469 and 470 flops, 50 lockups, shift passes | 24 of 507 and 508, 62 lockups, shift passes | 24 of 507 and 508, 62 lockups, shift passes (604 cycles) | met; met; met |
-| ECO discipline (own goals) | frozen placement, pins, outline, tree and logic | 150 nets rerouted, 0 cells changed | 493 hold buffers, 3,623 nets routed | 395 buffers, 3,220 nets routed, 0 route violations | met; met; met |
+| ECO discipline (own goals) | frozen placement, pins, outline, tree and logic | 150 nets rerouted, 0 cells changed | 493 hold buffers, 3,623 nets routed | 395 buffers; 3,220 nets routed by the ECO script (the sign-off frozen check counts 2,709 rerouted); 0 route violations | met; met; met |
 | DRC, LVS | no error beyond a stock block's | pass | pass | pass | met; met; met |
 | Equivalence, netlist against RTL | proved | equiv and rtl pass | equiv and rtl pass | equiv and rtl pass | met; met; met |
 | Testbench on RTL and netlists | every run passes | bench and gatesim pass | bench 16 of 16, gatesim 24 of 24 | bench 16 of 16, gatesim 24 of 24 (BIST through the TAP included), four-state run passes | met; met; met |
@@ -143,14 +143,14 @@ before and after the recovery:
 Closed: releases 1.1 to 1.4 (runs R14, R16, R17 and R18); release 1.0
 (R11) stays unsigned as built, and release 1.1 replaced it. Release
 1.4 reaches the slice's outline with the slice's pins on the first full
-run (A4), with the area plan, the reviewer's rows C1 to C5 of
-doc/design_review.rst, the S-box proof, and every own script passing.
+run (A4), with the area plan, rows C1 to C5 of the Oeiras-XSF Design
+Review, section 6, and the S-box proof; in R18 every own script passed.
 signoff/pending is empty.
 
 Open, none of them a miss of a specification limit or of a sign-off
 check:
 
-- Measures weighed and not taken (specification 11.2): clock gating of
+- Measures weighed and not taken (Oeiras-XSF Specification, section 11.2): clock gating of
   the 9,096 enabled flops (about 900 um2), writing the configuration key
   pair straight to the key table (about 120 um2) and the kit's smallest
   drive strengths. The outline did not need them.
@@ -159,22 +159,22 @@ check:
   alone and covers the loss, but less is left than in release 1.3 (+7.0
   ps flat).
 - The tree step's hold repair still inserts most of the hold buffers
-  (1,299 in run A3, of 1,927 at the final stage); they take 1.29% of cell
+  (1,299 in run A3's tree step, of 1,927 at the final stage of R18); they take 1.29% of cell
   area.
 - The hold ECO routes only the changed nets and their neighbours, but its
-  router still passes over the whole die: 25.5 min in R18 against 44.4
-  min for the base route (R17: 27.9 and 65.5 min).
+  router still passes over the whole die: 25.5 min in R18 against 40.6
+  min for the base route's router (R17: 27.9 and 65.5 min).
 - Releases 1.2 and 1.3 were rebuilt at their commits only through the
   floorplan at this release.
 - The comment of the derivative's locked limits still quotes the area
-  estimate made before the first synthesis (design review row T7), and
+  estimate made before the first synthesis (Oeiras-XSF Design Review, row T7), and
   its die limit is 44,000 um2; release 1.4 holds its own goal of 39,977
   um2.
 - The power in shift, capture and BIST has not been measured in a
   recorded run.
 - The rtl check (RTL against the final netlist) leaves 35 of its 38,652
   compare points (`u_ingress.current_q` and others) on 20,000 random
-  cycles rather than a proof, as in every release since R10; equiv and
+  cycles rather than a proof, as in every release run since R10; equiv and
   rtl compare with scan_en = 0 and leave the scan outputs out.
 
 Items of the slice's releases that stay open as they were at release 1.2:
@@ -211,8 +211,9 @@ cores (default 4): the function job (four-state run and `signoff run
 flow through global placement, flow/check_placed.tcl and `signoff run
 --early` on the placed database). Each job's log is printed with its exit
 status, and any job failing fails the target. In a fresh clone with an
-empty HOME, `.ci/run` passed in 17 min 16 s at 81b5a84 with
-`CI_CORES=2`, beside the ten-thread release run R18.
+empty HOME, `.ci/run` passed in 14 min 31 s at 93941ea with the default
+`CI_CORES` and nothing beside it, and in 17 min 16 s at 81b5a84 with
+`CI_CORES=2` beside the ten-thread release run R18.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL, or those of `BENCH_ONLY`), `make fourstate`, `make formal` (the
