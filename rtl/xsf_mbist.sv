@@ -60,6 +60,8 @@ module xsf_mbist (
     fail_held <= fail;
   end
 
+  // done and pass clear when a request is taken, before the drain, so that
+  // from then on the status shows no result but the one of this request.
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
@@ -70,6 +72,8 @@ module xsf_mbist (
       case (state)
         IDLE: begin
           if (run_sync) begin
+            pass  <= '0;
+            done  <= 1'b0;
             state <= DRAIN;
           end
         end
@@ -83,8 +87,6 @@ module xsf_mbist (
         end
 
         CLEAR: begin
-          pass  <= '0;
-          done  <= 1'b0;
           state <= MARCH;
         end
 

@@ -129,7 +129,7 @@ module xsf_tap (
   // Status crossing
   // ==========================================================================
 
-  // pass is held steady from the rise of done until the next start, so the
+  // pass is held steady from the rise of done until the next request, so the
   // synchronized done edge qualifies a plain load of the whole bus.
   logic       done_first;
   logic       done_sync;

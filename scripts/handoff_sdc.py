@@ -277,7 +277,8 @@ def mode_file(mode):
     body = []
     source = CONSTRAINTS / f"{mode}.sdc"
     description = flatten(source, variables, body, state)
-    names = " and ".join([str(source)] + [path.name for path in state["sources"]])
+    names = [str(source)] + [path.name for path in state["sources"]]
+    names = ", ".join(names[:-1]) + " and " + names[-1]
     header = [
         RULE,
         f"# {DESIGN}_{mode}.sdc    {description}",

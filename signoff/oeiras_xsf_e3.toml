@@ -113,13 +113,13 @@ reason = "metadata leaves in whole 8-byte beats, so every m_meta beat keeps all 
 # Clock-domain crossings
 # ------------------------------------------------------------------
 
-# In scan_mode the reset synchronizer is bypassed, so the tester drives the
-# synchronous resets straight from rst_n.
+# In scan_mode the reset synchronizer is bypassed, so rst_n drives the
+# synchronous resets and the handshake masks straight from the pin.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift", "capture"]
-reason = "reset synchronizer bypassed in scan_mode; rst_n is a tester-driven input there"
+reason = "reset synchronizer bypassed in scan_mode; rst_n is a clk input there, with input delays on clk (reset_scan.sdc), so its setup and hold are timed"
 
 [[crossing]]
 scheme = "reset"

@@ -1951,6 +1951,13 @@ module oeiras_xsf_tb;
     beats_before = data_beats_out;
     mbist_write(1'b1);
     run_expected = 1'b1;
+
+    // March C- cannot start before the metadata arrives, so done of the
+    // first run must not be read after run is written again
+    mbist_status(status);
+    if (status[0])
+      fail($sformatf("status %h after run was written again: done of the earlier run", status));
+
     wait_cycles(400);
     if (data_beats_out != beats_before)
       fail("separated packet left before its metadata arrived");

@@ -28,6 +28,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins -of_objects [get_cells {u_mbist.bist_port*}] -filter "direction == output"]
 
 source flow/constraints/xsf_common.sdc
+source flow/constraints/reset_async.sdc
 
 # ----------------------------------------------------------------------------
 # Clock crossings

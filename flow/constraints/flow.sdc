@@ -27,22 +27,27 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # ports of the SRAM wrappers are repaired.
 
 source flow/constraints/xsf_common.sdc
+source flow/constraints/reset_scan.sdc
 
 # ----------------------------------------------------------------------------
-# Scan enable and scan mode
+# Scan enable, scan mode and the core reset in scan mode
 # ----------------------------------------------------------------------------
 
 # scan_en changes only in shift and capture, at 100 MHz, where the capture
 # mode gives it 6 ns after its 40% input budget, and scan_mode is static in
-# every mode. Here their paths get seven core periods (6.6 ns) instead of
-# one, so the trees to the 11,000 SE pins and to the reset and scan muxes
-# are built and hold-repaired without being sized for 943 ps. Sign-off times
-# scan_en in capture mode at its real period.
+# every mode. rst_n is timed as a clk input only with scan_mode 1, that is in
+# shift and capture, where it has the same budget; with scan_mode 0 it
+# reaches only its synchronizer, whose first flop the func mode bounds to
+# one core period. Here their paths get seven core periods (6.6 ns) instead
+# of one, so the trees to the 11,000 SE pins, to the synchronous resets and
+# to the reset and scan muxes are built and hold-repaired without being
+# sized for 943 ps. Sign-off times them in shift and capture at their real
+# period.
 # Into the TAP the paths keep the plain hold check on the common edge, since
 # a hold multicycle counted in core periods against the twenty-period tck
 # would ask for 107 ns.
-set_multicycle_path 7 -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
-set_multicycle_path 6 -hold  -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
+set_multicycle_path 7 -setup -from [get_ports {scan_en scan_mode rst_n}] -to [get_clocks clk]
+set_multicycle_path 6 -hold  -from [get_ports {scan_en scan_mode rst_n}] -to [get_clocks clk]
 set_max_delay 6000 -from [get_ports {scan_en scan_mode}] -to [get_clocks tck]
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/xsf_common.sdc
+source flow/constraints/reset_async.sdc
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -25,3 +25,4 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/constraints/xsf_common.sdc
+source flow/constraints/reset_scan.sdc

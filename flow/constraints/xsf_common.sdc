@@ -2,7 +2,9 @@
 # xsf_common.sdc    Port budgets, drive, load and derates for every mode
 # ----------------------------------------------------------------------------
 # Units are ps and fF. The mode file sets clk_period and tck_period, creates
-# both clocks and sets its case analysis before sourcing this file.
+# both clocks and sets its case analysis before sourcing this file, and then
+# sources reset_async.sdc (scan_mode 0) or reset_scan.sdc (scan_mode 1) for
+# rst_n.
 
 source /opt/signoff/sdc.tcl
 
@@ -85,13 +87,8 @@ set_output_delay {*}$test_clock -max [expr {0.4 * $tck_period}] [get_ports tdo]
 set_output_delay {*}$test_clock -min 0                          [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# TAP reset
 # ----------------------------------------------------------------------------
-
-# rst_n is asynchronous and enters a two-flop synchronizer (a direct reset in
-# scan mode), so its delay is bounded to one core period and hold is not checked.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # trst_n clears the TAP asynchronously and its release is synchronized to tck,
 # so its delay is bounded to a tenth of the TAP period and hold is not checked.
