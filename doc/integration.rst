@@ -250,8 +250,8 @@ scan_en                     in     held at 0                   held at 1 in shif
 scan_mode                   in     held at 0                   held at 1
 tms, tdi                    in     8 ns (40% of tck)           4 ns (40%)
 tdo                         out    8 ns (40% of tck)           4 ns (40%)
-rst_n                       in     asynchronous, at most 943   direct reset, at most
-                                   ps to its synchronizer      10 ns
+rst_n                       in     asynchronous, at most 943   direct reset, 4 ns (40%)
+                                   ps to its synchronizer
 trst_n                      in     asynchronous, at most 2 ns  no effect (scan_mode), at
                                                                most 1 ns
 ==========================  =====  ==========================  ==========================
@@ -331,9 +331,10 @@ The flat hold stays positive at every corner and mode of the table, and
 4  Resets
 =========================================
 
-Both resets are asynchronous inputs. The slice synchronizes rst_n to clk
-with two flops and releases trst_n through two tck flops, so the top can
-drive either from any domain. The rules are specified in the Oeiras-XSF
+Both resets are asynchronous inputs with scan_mode 0. The slice
+synchronizes rst_n to clk with two flops and releases trst_n through two
+tck flops, so the top can drive either from any domain. With scan_mode 1,
+rst_n bypasses its synchronizer and is a clk input (section 3.1). The rules are specified in the Oeiras-XSF
 Interface, section 9 (Resets), and in scan mode in section 10 (Scan mode),
 and are summarized in the following table.
 
@@ -464,7 +465,7 @@ Signal       shift                                capture
 clk, tck     10 ns, from one tester edge          10 ns, from one tester edge
 scan_mode    1                                    1
 scan_en      1                                    Free, with an input budget of 4 ns
-rst_n        Direct reset, without synchronizer   Direct reset, without synchronizer
+rst_n        Direct reset, input budget of 4 ns   Direct reset, input budget of 4 ns
 ===========  ===================================  ===================================
 
 In R13 shift met setup by +613.3 ps and capture by +295.4 ps at SS, hold
@@ -534,10 +535,11 @@ handoff/oeiras_xsf_tap.json. In short, a BIST run takes these steps:
 
 1. Release trst_n as in section 4, with clk running at its functional
    period.
-2. Write the run bit through MBIST_CTRL. The slice closes its inputs at the
-   next packet boundary and drains through both outputs, so the sink must
-   keep taking them.
-3. Poll MBIST_STATUS until done reads 1, and read the ten pass bits.
+2. Write the run bit through MBIST_CTRL. The slice clears done and the pass
+   bits, closes its inputs at the next packet boundary and drains through
+   both outputs, so the sink must keep taking them.
+3. Poll MBIST_STATUS until done reads 1, and read the ten pass bits, which
+   are those of this run.
 4. Clear the run bit. Traffic resumes with all slots unloaded and all
    formats undefined, and the SRAM contents undefined, so the keys are
    loaded again by configuration packets.

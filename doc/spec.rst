@@ -77,7 +77,8 @@ data. A bank is written again only after the cipher has released it, that
 is after the cipher has read the last word it needs from it.
 
 Metadata goes into the input metadata ring as one entry a sector, in sector
-order. The ring is 64 words of 32 bytes. An entry takes one word for M = 8
+order. The ring is 64 words of 32 bytes and holds 32 entries, whatever M,
+as the ingress keeps 32 metadata items. An entry takes one word for M = 8
 or 16 and two words for M = 64, with metadata byte k in word 0 for k below 32
 and in word 1 from 32 on, at bits [8j+7:8j] with j = k mod 32. Bytes not
 received are zero. In the interleaved layout the
@@ -135,8 +136,8 @@ sees each sector whole and in order.
 The egress shifts interleaved output by 0 or 8 bytes. Since S is a multiple
 of 16 and M a multiple of 8, no other shift occurs on either side. For the
 separated output layout the egress writes each sector's metadata into the
-egress ring (64 words of 32 bytes, same entry rule) and sends it on
-``m_meta``, so ``m_meta`` can lag ``m_data`` by 32 sectors of 64 bytes.
+egress ring (64 words of 32 bytes, 32 entries whatever M) and sends it on
+``m_meta``, so ``m_meta`` can lag ``m_data`` by 32 sectors, whatever M.
 
 
 =========================================
@@ -290,13 +291,15 @@ done           clk to tck  Two-flop synchronizer
 pass[9:0]      clk to tck  Holding register loaded at tck when the
                            synchronized done rises, while the pass bits are
                            stable
-rst_n          async       Two-flop synchronizer, bypassed in scan_mode
+rst_n          async       Two-flop synchronizer, bypassed in scan_mode, where
+                           rst_n is a clk input
 trst_n         async       Asynchronous assertion, release through two tck
                            flops with asynchronous clear
 =============  ==========  ===================================================
 
 Only pass bits cross from the MBIST, never fail flags. A pass bit is reset
-to 0, cleared when March C- starts, and set only on a clean completion. A
+to 0, cleared with done when a run request is taken, and set only on a
+clean completion. A
 core reset during the transfer can therefore turn a pass into a fail in the
 holding register, but never a fail into a pass.
 

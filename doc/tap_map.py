@@ -120,9 +120,9 @@ RD_LATENCY = 3
 # that is empty at the write. March C- is filled in from the slower sequencer.
 DONE_DELAY = [
     ("Run synchronizer", 2, "Two clk flops, one cycle more when the first misses the new run"),
-    ("Request",          1, "The MBIST leaves its idle state"),
+    ("Request",          1, "The MBIST takes the request and clears done and the pass bits"),
     ("Inputs closed",    3, "s_data_tready falls, then s_meta_tready, then the ingress reports that it is empty"),
-    ("Start",            1, "Clears the tables, pass bits and done, and loads both sequencers"),
+    ("Start",            1, "Clears the tables and loads both sequencers"),
     ("March C-",         None, "Set by the 256-word sequencer, and the 64-word one waits"),
     ("End of march",     1, "Both sequencers idle"),
     ("Settle",           RD_LATENCY + 1,
@@ -165,6 +165,16 @@ def done_cycles():
 
 def done_cycles_max():
     return done_cycles() + SYNC_MISS_CYCLES
+
+
+def request_cycles_max():
+    # Synchronizer with its missed cycle, then the request that clears done
+    steps = [name for name, _, _ in DONE_DELAY]
+    taken = steps.index("Request") + 1
+    cycles = sum(cycles for _, cycles, _ in delay_steps()[:taken]) + SYNC_MISS_CYCLES
+    if cycles * CLK_PERIOD_PS >= TCK_PERIOD_PS:
+        raise ValueError("the request is not taken within one tck period")
+    return cycles
 
 
 def first_capture_edge():
@@ -219,7 +229,7 @@ def sequence():
         {"op": "ir_scan", "instruction": "MBIST_CTRL", "length": IR_LENGTH, "tdi": code("MBIST_CTRL"),
          "tdo": IR_CAPTURE, "purpose": "Select MBIST_CTRL"},
         {"op": "dr_scan", "register": "MBIST_CTRL", "length": 1, "tdi": 1, "tdo": 0,
-         "purpose": "Write run, which starts March C- when the slice is empty"},
+         "purpose": "Write run, which clears done and the pass bits and starts March C- when the slice is empty"},
         {"op": "ir_scan", "instruction": "MBIST_STATUS", "length": IR_LENGTH, "tdi": code("MBIST_STATUS"),
          "tdo": IR_CAPTURE, "purpose": "Select MBIST_STATUS"},
         {"op": "idle", "state": "Run-Test/Idle", "tck_cycles": first_capture_edge(),
@@ -227,7 +237,8 @@ def sequence():
         {"op": "dr_scan", "register": "MBIST_STATUS", "length": register("MBIST_STATUS")[1], "tdi": 0,
          "tdo": status_good,
          "repeat_while": {"bit": 0, "value": 0},
-         "purpose": "Read done and the pass bits, again while done reads 0. A pass bit of 0 marks a failed macro."},
+         "purpose": "Read done and the pass bits, again while done reads 0. The first done = 1 carries this run's "
+                    "pass bits, and a pass bit of 0 marks a failed macro."},
         {"op": "ir_scan", "instruction": "MBIST_CTRL", "length": IR_LENGTH, "tdi": code("MBIST_CTRL"),
          "tdo": IR_CAPTURE, "purpose": "Select MBIST_CTRL"},
         {"op": "dr_scan", "register": "MBIST_CTRL", "length": 1, "tdi": 0, "tdo": 1,
@@ -456,11 +467,18 @@ def status_block():
         "",
         table([("i", 3), ("Bit", 4), ("Wrapper instance", 28), ("Macro", 16), ("Words", 5)], rows),
         "",
-        paragraph("When done reads 1, the pass bits read are those of the run that set it. While done reads "
-                  "0 the pass bits are those of an earlier run, or 0 after ``trst_n``, and have no meaning. "
-                  "The core keeps done and its pass bits until the next start or ``rst_n``, so if a run had "
+        paragraph("The core clears done and its pass bits when it takes a run request, before the slice "
+                  "drains, and at ``rst_n``, and keeps them otherwise. The request is taken at most {} clk "
+                  "cycles after the edge of ``tck`` that writes run, which at a ``tck`` period of {} ns is "
+                  "before the next edge, so a Capture-DR reads done = 0 from the {} edge on. No IR scan that "
+                  "selects MBIST_STATUS reaches Capture-DR that early. From the write of run on, "
+                  "MBIST_STATUS therefore reads done = 1 only once the requested March C- has completed, "
+                  "and the first done = 1 carries the pass bits of that run. While done reads 0 the pass "
+                  "bits are those of an earlier run, or 0 after ``trst_n``, and have no meaning. If a run had "
                   "completed before a ``trst_n``, done reads 1 again with the pass bits of that run from the "
-                  "sixth edge of ``tck`` after ``trst_n`` rises."),
+                  "sixth edge of ``tck`` after ``trst_n`` rises.".format(
+                      number(request_cycles_max()), number(TCK_PERIOD_PS // 1000),
+                      ORDINALS[DONE_TO_CAPTURE_EDGES + 1])),
     ])
 
 
@@ -528,7 +546,8 @@ def sequence_block():
         "",
         paragraph("The wait of step 6 is counted after the IR scan of step 5, so the Capture-DR of step 7 "
                   "comes after edge {} on any path through the controller. A slice that was empty at step 4 "
-                  "reads done = 1 at the first scan of step 7. After step 9 all slots are unloaded and all "
+                  "reads done = 1 at the first scan of step 7, and one that was not reads done = 0 until this "
+                  "run has completed. After step 9 all slots are unloaded and all "
                   "formats undefined, and the slice must be configured again (section 4).".format(
                       first_capture_edge())),
     ])
