@@ -237,7 +237,7 @@ RELEASE_ROWS = [
     ('E6',
      'Mutants 14, 18, 20 and 23 survived in R11 and had no better test.',
      'Minor',
-     'Each was shown to reach no port in any cycle, so no bench run can catch it: an own SBY proof compares the patched RTL with the RTL at the ports (18 on xsf_mbist from a free start state, 23 on xsf_meta_stage under a proved ingress write rule, 20 on xsf_ingress and 14 on the whole slice; 18, 20 and 14 by k-induction with lemmas), and fails on a control mutant of the same statement (of line 821 for 20) that changes a port. The command\'s own proofs of the four stopped at their frame limit, so they stay survivors in its report.',
+     'Each was shown to reach no port in any cycle, so no bench run can catch it: an own SBY proof compares the patched RTL with the RTL at the ports (18 on xsf_mbist from a free start state, 24 on xsf_meta_stage under a proved ingress write rule, 20 on xsf_ingress and 14 on the whole slice; 18, 20 and 14 by k-induction with lemmas), and fails on a control mutant of the same statement (of line 821 for 20) that changes a port. The command\'s own proofs of the four stopped at their frame limit, so they stay survivors in its report.',
      'make formal (tests/formal), run by make signoff',
      'Ten tasks, all as expected (four mutants proved, six controls failed), 22 min 42 s at four cores; the command reads 26 of 30 and 20 of 20 as before. R13: the proof of 18 (abc pdr) did not converge in 19 minutes on the same model and was stopped; each proof now fails after 30 minutes. The proof of 18 was rewritten for k-induction with lemmas on the settle counter (51eaaa6). R14: ten tasks as expected, 18 proved in 7 s, the longest (14) in 19 min 29 s'),
     ('E7',

@@ -371,7 +371,7 @@ the misses left in release 1.0, are given in the following table.
 |      |                                          |          | it: an own SBY proof compares the    |                                | proved, six controls   |
 |      |                                          |          | patched RTL with the RTL at the      |                                | failed), 22 min 42 s   |
 |      |                                          |          | ports (18 on xsf_mbist from a free   |                                | at four cores; the     |
-|      |                                          |          | start state, 23 on xsf_meta_stage    |                                | command reads 26 of 30 |
+|      |                                          |          | start state, 24 on xsf_meta_stage    |                                | command reads 26 of 30 |
 |      |                                          |          | under a proved ingress write rule,   |                                | and 20 of 20 as        |
 |      |                                          |          | 20 on xsf_ingress and 14 on the      |                                | before. R13: the proof |
 |      |                                          |          | whole slice; 18, 20 and 14 by        |                                | of 18 (abc pdr) did    |
