@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Hold repair on the routed database
+# eco.tcl    Setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 # The placement's SDC holds no reference pins, so the flow's SDC can be
@@ -175,6 +175,33 @@ puts [format "ECO: %d nets over %.0f ps of slew split" [llength $slew_nets] $sle
 # with that loss added to the SDC's 8 ps of uncertainty.
 set_clock_uncertainty -hold [expr {8 + 15}] -from [get_clocks tck] -to [get_clocks clk]
 
+# Setup on the extracted wires
+# repair_timing times the routed database on wire loads here (EST-0027). In
+# R19 it saw -0.3 ps where the extracted wires read -12.8 ps at SS, so the
+# cells of each path within 3 ps of failing on the extracted wires first take
+# their SLVT twin. The twin has the same footprint and pins, so no wire moves.
+set swapped [dict create]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set twins [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max 3 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      set cell [get_property $inst ref_name]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} continue
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> stem]} {
+        dict set twins [get_full_name $inst] ${stem}SL
+      }
+    }
+  }
+  if {![dict size $twins]} break
+  dict for {name cell} $twins {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    dict set swapped $name $cell
+  }
+}
+puts [format "ECO: %d cells on setup paths swapped to SLVT, worst setup %.1f ps" \
+  [dict size $swapped] [worst_slack -max]]
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $margin
 
@@ -182,12 +209,15 @@ repair_timing -hold -hold_margin $margin
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are LOCKED, so that only new and resized cells move.
+# Unchanged cells and SLVT twins are LOCKED, so that only new and resized
+# cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+      && ([lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]
+          || ([dict exists $swapped $name]
+              && [dict get $swapped $name] eq [[$inst getMaster] getName]))} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
