@@ -113,6 +113,14 @@ reason = "metadata leaves in whole 8-byte beats, so every m_meta beat keeps all 
 # Clock-domain crossings
 # ------------------------------------------------------------------
 
+# rst_n is a clk input in shift and capture (flow/constraints/reset_scan.sdc),
+# with the budget of the scan ports. In func, bist and jtag it is
+# asynchronous and has none.
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+
 # In scan_mode the reset synchronizer is bypassed, so rst_n drives the
 # synchronous resets and the handshake masks straight from the pin.
 [[crossing]]
