@@ -381,6 +381,21 @@ AREA_ROWS = [
      'fixed in the text'),
 ]
 
+FIX_ROWS = [
+    ('G1',
+     'After a completed run, run is written again while sectors wait at the outputs or a separated packet waits for its metadata. MBIST_STATUS reads done = 1 with the earlier run\'s pass bits until the drain ends, for as long as the sink holds it, so a host that misses the short window of done = 0 takes the old pass bits.',
+     'Serious',
+     'The core clears done and the pass bits when it takes the request, in its idle state, rather than at the start of March C-. A cancel leaves both 0.',
+     'mbist (status read right after run is written again while a separated packet waits for its metadata)',
+     'pass on the RTL and in R19\'s gatesim; fails on release 1.4\'s RTL ("done of the earlier run")'),
+    ('G2',
+     'With scan_mode = 1, rst_n reaches the synchronous reset of every control register through one mux, the synchronizer\'s first flop and the handshake masks, but the constraints of every mode set a hold false path on it, so its hold was never checked or repaired in shift and capture.',
+     'Serious',
+     'Shift and capture time rst_n as a clk input with the scan ports\' budget and a minimum of 0 (reset_scan.sdc), and the implementation constraints take it like scan_en, so the flow repairs its hold. func, bist and jtag keep the bound and the hold false path (reset_async.sdc).',
+     'sign-off slack at SS, TT and FF; flow/report_port_hold.tcl in capture at FF',
+     'R19: worst +18.3 ps on rst_n\'s paths in capture at FF (release 1.4\'s route: -16.5 ps); hold met in every mode and corner'),
+]
+
 
 RUNS = [
     ("S1", "signoff run --only lock,design,bench: the twelve bench runs on the RTL"),
@@ -407,6 +422,8 @@ RUNS = [
     ("A3", "Release 1.4's sources through global routing, pins at the slice's positions"),
     ("A4", "A3 continued through detailed routing, the hold ECO, sign-off and the own scripts"),
     ("R18", "Release 1.4: make e3-signoff from a fresh clone at 66ce246, and signoff run --release"),
+    ("R19", "Release 1.5: flow from a fresh clone at 045dc9a, with its ECO and sign-off"),
+    ("R19b", "ECO stage with the setup swap, hand-off and sign-off again on R19's route"),
 ]
 
 
@@ -450,7 +467,8 @@ layout, and rows E1 to E11 (section 3) the items of release 1.1. Rows V1
 to V4 (section 4) are the findings of the review of revision 1, and rows
 T1 to T7 (section 5) those of the review of the three-engine derivative.
 Rows C1 to C5 (section 6) are the findings of the review of the area
-recovery of release 1.4. The
+recovery of release 1.4, and rows G1 and G2 (section 7) the two defects
+that release 1.5 mends. The
 current rules are those of the Oeiras-XSF Interface and the Oeiras-XSF
 Specification.
 
@@ -569,7 +587,18 @@ mW, with the worst drop at the south row's SRAMs, not at the engines.
 
 
 =========================================
-7  Runs
+7  Release 1.5
+=========================================
+
+Release 1.5 mends two defects of release 1.4, one in the MBIST status and
+one in the constraints of the scan modes. They are given in the following
+table.
+""")
+print(grid(FIX_ROWS))
+print("""
+
+=========================================
+8  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is

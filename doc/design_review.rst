@@ -18,7 +18,8 @@ layout, and rows E1 to E11 (section 3) the items of release 1.1. Rows V1
 to V4 (section 4) are the findings of the review of revision 1, and rows
 T1 to T7 (section 5) those of the review of the three-engine derivative.
 Rows C1 to C5 (section 6) are the findings of the review of the area
-recovery of release 1.4. The
+recovery of release 1.4, and rows G1 and G2 (section 7) the two defects
+that release 1.5 mends. The
 current rules are those of the Oeiras-XSF Interface and the Oeiras-XSF
 Specification.
 
@@ -638,7 +639,40 @@ mW, with the worst drop at the south row's SRAMs, not at the engines.
 
 
 =========================================
-7  Runs
+7  Release 1.5
+=========================================
+
+Release 1.5 mends two defects of release 1.4, one in the MBIST status and
+one in the constraints of the scan modes. They are given in the following
+table.
+
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
++======+==========================================+==========+======================================+================================+========================+
+| G1   | After a completed run, run is written    | Serious  | The core clears done and the pass    | mbist (status read right after | pass on the RTL and in |
+|      | again while sectors wait at the outputs  |          | bits when it takes the request, in   | run is written again while a   | R19's gatesim; fails   |
+|      | or a separated packet waits for its      |          | its idle state, rather than at the   | separated packet waits for its | on release 1.4's RTL   |
+|      | metadata. MBIST_STATUS reads done = 1    |          | start of March C-. A cancel leaves   | metadata)                      | ("done of the earlier  |
+|      | with the earlier run's pass bits until   |          | both 0.                              |                                | run")                  |
+|      | the drain ends, for as long as the sink  |          |                                      |                                |                        |
+|      | holds it, so a host that misses the      |          |                                      |                                |                        |
+|      | short window of done = 0 takes the old   |          |                                      |                                |                        |
+|      | pass bits.                               |          |                                      |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+| G2   | With scan_mode = 1, rst_n reaches the    | Serious  | Shift and capture time rst_n as a    | sign-off slack at SS, TT and   | R19: worst +18.3 ps on |
+|      | synchronous reset of every control       |          | clk input with the scan ports'       | FF; flow/report_port_hold.tcl  | rst_n's paths in       |
+|      | register through one mux, the            |          | budget and a minimum of 0            | in capture at FF               | capture at FF (release |
+|      | synchronizer's first flop and the        |          | (reset_scan.sdc), and the            |                                | 1.4's route: -16.5     |
+|      | handshake masks, but the constraints of  |          | implementation constraints take it   |                                | ps); hold met in every |
+|      | every mode set a hold false path on it,  |          | like scan_en, so the flow repairs    |                                | mode and corner        |
+|      | so its hold was never checked or         |          | its hold. func, bist and jtag keep   |                                |                        |
+|      | repaired in shift and capture.           |          | the bound and the hold false path    |                                |                        |
+|      |                                          |          | (reset_async.sdc).                   |                                |                        |
++------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
+
+
+=========================================
+8  Runs
 =========================================
 
 The runs that give the results are listed in the following table. Each is
@@ -671,4 +705,6 @@ A2     Area trial: composite-field S-box and ABC area script, placed, tree and g
 A3     Release 1.4's sources through global routing, pins at the slice's positions
 A4     A3 continued through detailed routing, the hold ECO, sign-off and the own scripts
 R18    Release 1.4: make e3-signoff from a fresh clone at 66ce246, and signoff run --release
+R19    Release 1.5: flow from a fresh clone at 045dc9a, with its ECO and sign-off
+R19b   ECO stage with the setup swap, hand-off and sign-off again on R19's route
 =====  ======================================================================

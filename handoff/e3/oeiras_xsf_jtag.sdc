@@ -2,7 +2,7 @@
 # oeiras_xsf_jtag.sdc    TAP access with the core clock running
 # ----------------------------------------------------------------------------
 # Hand-off constraints of mode jtag, written by scripts/handoff_sdc.py
-# from flow/constraints/jtag.sdc and xsf_common.sdc, so edit those instead.
+# from flow/constraints/jtag.sdc, xsf_common.sdc and reset_async.sdc, so edit those instead.
 # Units are ps and fF, as in the ASAP7 Liberty.
 
 set_units -time ps -capacitance fF
@@ -102,18 +102,23 @@ set_output_delay -clock tck -max 8000 [get_ports tdo]
 set_output_delay -clock tck -min 0    [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# TAP reset
 # ----------------------------------------------------------------------------
-
-# rst_n is asynchronous and enters a two-flop synchronizer (a direct reset in
-# scan mode), so its delay is bounded to one core period and hold is not checked.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # trst_n clears the TAP asynchronously and its release is synchronized to tck,
 # so its delay is bounded to a tenth of the TAP period and hold is not checked.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+# With scan_mode 0, rst_n is asynchronous and reaches only the first flop of
+# a two-flop synchronizer on clk, so its delay is bounded to one core period
+# and hold is not checked.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -2,7 +2,7 @@
 # oeiras_xsf_shift.sdc    Scan shift at 100 MHz
 # ----------------------------------------------------------------------------
 # Hand-off constraints of mode shift, written by scripts/handoff_sdc.py
-# from flow/constraints/shift.sdc and xsf_common.sdc, so edit those instead.
+# from flow/constraints/shift.sdc, xsf_common.sdc and reset_scan.sdc, so edit those instead.
 # Units are ps and fF, as in the ASAP7 Liberty.
 
 set_units -time ps -capacitance fF
@@ -104,15 +104,22 @@ set_output_delay -clock tck -max 4000 [get_ports tdo]
 set_output_delay -clock tck -min 0    [get_ports tdo]
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# TAP reset
 # ----------------------------------------------------------------------------
-
-# rst_n is asynchronous and enters a two-flop synchronizer (a direct reset in
-# scan mode), so its delay is bounded to one core period and hold is not checked.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # trst_n clears the TAP asynchronously and its release is synchronized to tck,
 # so its delay is bounded to a tenth of the TAP period and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+# With scan_mode 1 the reset synchronizer is bypassed: rst_n resets the clk
+# domain at every clk edge at which it is low, through one mux into the
+# synchronous reset of every control register, and it masks the four stream
+# handshakes. It is therefore a clk input like scan_en, with the scan ports'
+# budget, a minimum delay of 0, and its setup and hold checked.
+set_input_delay -clock clk -max 4000 [get_ports rst_n]
+set_input_delay -clock clk -min 0    [get_ports rst_n]
