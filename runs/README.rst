@@ -71,6 +71,8 @@ A2    Global route, trial  (trial)     +1.1      \-        \-        0         \
 A3    Global route         b1a1137     +6.0      \-        \-        0         \-          55.0  19,811        a1_area.rst
 A4    make signoff         b1a1137     +36.8     0         +7.2      0         0           56.5  19,811        a1_area.rst
 R18   Release 1.4, E3      66ce246     +36.8     0         +7.2      0         0           56.5  19,811        r18_release.rst
+R19   Release 1.5 flow     045dc9a     -12.3     -84.0     +7.2      0         0           56.5  \-            r19_release.rst
+R19b  ECO, sign-off R19    9219c3f     -6.6      -22.5     +7.1      \-        0           56.5  \-            r19_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Rows D1 to D3 and R17 are the three-engine derivative (E3), with its own
@@ -86,7 +88,9 @@ is A3's, and their Util is placed. A4 continued A3's databases through
 sign-off, and R18 is the run of release 1.4 at 66ce246, one make
 e3-signoff from a fresh clone, whose stage databases have A4's hashes.
 For A4 and R18 WNS and Hold WNS are the sign-off's and Util the routed
-utilization.
+utilization. R19 is release 1.5's layout from a fresh clone and R19b its
+ECO stage and sign-off again on R19's route; their WNS, TNS and Hold WNS
+are the sign-off's, and neither is signed off.
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from

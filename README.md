@@ -10,11 +10,14 @@ It has AES-256 round engines on one on-the-fly key expander, a tweak unit,
 C- memory BIST. It is built in SystemVerilog and hardened flat on ASAP7
 with the OpenROAD flow scripts at 943 ps (1.06 GHz).
 
-The head builds release 1.4: the three-engine derivative `oeiras_xsf_e3`,
+The head builds release 1.5: the three-engine derivative `oeiras_xsf_e3`,
 which carries the DPU's 210 Gb/s from eight blocks, in the outline and
 with the pins of the two-engine slice of release 1.2, so that it takes the
 slice's slot in the DPU's floorplan unchanged (Oeiras-XSF Specification,
-section 11).
+section 11). Release 1.5 is release 1.4 laid out again with two defects
+mended: MBIST_STATUS no longer shows an earlier run's result after run is
+written again, and rst_n is timed and hold-repaired as a clk input in
+shift and capture.
 The slice (releases 1.0 to 1.2) and the derivative in its own outline
 (release 1.3) are rebuilt from their commits.
 
@@ -37,7 +40,8 @@ R17, [runs/e3_routed.png](runs/e3_routed.png)).
 | 1.1 | 51eaaa6 | slice with the hold ECO (eco variant) | R14 ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/r14_release.rst](runs/r14_release.rst)) | the same at 51eaaa6 |
 | 1.2 | 324ee11 | slice, revision 1 in metal only on the spare cells (metal variant) | R16 ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/r16_release.rst](runs/r16_release.rst)) | the same at 324ee11 |
 | 1.3 | aa8d3a1 | derivative `oeiras_xsf_e3`, three engines, outline of its own (226.800 x 189.000 um) | R17 ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/r17_release.rst](runs/r17_release.rst)) | fresh clone of aa8d3a1, empty build folder, `make e3-signoff FLOW_CORES=10` |
-| 1.4 | 66ce246 | derivative with its area recovered, in the slice's outline (219.024 x 182.520 um) and pins | R18 ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/r18_release.rst](runs/r18_release.rst)) | fresh clone of 66ce246 or of the head, empty build folder, `make signoff FLOW_CORES=10` (`make e3-signoff` is the same target) |
+| 1.4 | 66ce246 | derivative with its area recovered, in the slice's outline (219.024 x 182.520 um) and pins | R18 ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/r18_release.rst](runs/r18_release.rst)) | fresh clone of 66ce246, empty build folder, `make signoff FLOW_CORES=10` (`make e3-signoff` is the same target) |
+| 1.5 (not signed off) | 9219c3f (R19b's flow inputs) | release 1.4 with the MBIST status cleared at the request and rst_n timed as a clk input in shift and capture | R19 and R19b ([runs/r19_release.rst](runs/r19_release.rst)) | fresh clone of the head, empty build folder, `make signoff FLOW_CORES=10` (not yet run in one make) |
 
 Each release run was one make from a fresh clone of its commit with an
 empty build folder, followed by `signoff run --release` on its build. For
@@ -83,9 +87,50 @@ changes (Oeiras-XSF Specification, section 11):
 - The hold ECO on the routed database is flow/eco.tcl, which routes only
   the changed nets and those under the DRT-1231 rule.
 
+Release 1.5 changes two things against release 1.4 (Oeiras-XSF Design
+Review, section 7):
+
+- The MBIST controller clears done and the pass bits when it takes a run
+  request, rather than when March C- starts after the drain, so that
+  MBIST_STATUS never reads done = 1 with an earlier run's pass bits after
+  run is written again (Oeiras-XSF Interface, sections 7.2 and 8). A
+  cancel leaves done and the pass bits 0. The locked testbench's mbist
+  run checks it, and fails on release 1.4's RTL with "done of the earlier
+  run".
+- rst_n is a clk input in shift and capture, with the scan ports' budget
+  and a minimum of 0 (flow/constraints/reset_scan.sdc), and the
+  implementation constraints take it like scan_en, so its hold is checked
+  and repaired. func, bist and jtag keep it asynchronous
+  (flow/constraints/reset_async.sdc). The hand-off SDC files, the
+  sign-off's crossing reason and its budget follow.
+
+The hold ECO (flow/eco.tcl) now also gives the cells of paths that fail
+setup on the extracted wires their SLVT twins. In R19b that took the miss
+from -12.8 to -6.6 ps, which is not yet enough.
+
+## Release 1.5 results
+
+Release 1.5 is laid out but not signed off. Run R19 built it from a
+fresh clone of 045dc9a through routing, its hold ECO and sign-off, and run
+R19b ran the ECO stage with the setup swap of d09d379, the hand-off views
+and sign-off again on R19's route (runs/r19_release.rst). Figures are
+R19's sign-off unless the cell names R19b.
+
+| Target | Specification | Release 1.4 (R18) | Release 1.5 (R19, R19b) | State |
+|---|---|---|---|---|
+| MBIST_STATUS after run is written again | done 1 only for the requested run (Interface, section 7.2) | done 1 with the earlier run's pass bits until the drain ends | done 0 until the requested March C- completes; bench mbist and gatesim 24 of 24 pass, release 1.4's RTL fails the bench step | met |
+| rst_n hold in shift and capture | checked and met at every corner | not checked (hold false path); -16.5 ps at FF in capture when timed on release 1.4's rebuilt base route | +18.3 ps at FF in capture, 0 of 1,932 endpoints below 0 (flow/report_port_hold.tcl); every hold item of sign-off met | met |
+| Core clock at SS | 943 ps | +36.8 ps | R19 -12.3 ps (17 endpoints in the ingress skid buffer); R19b -6.6 ps (6 endpoints) | missed, open |
+| Hold at every corner | no violation, 6 ps goal | +7.2 ps FF, +14.6 ps TT, +18.2 ps SS | +7.2 ps FF, +14.2 ps TT, +8.5 ps SS | met |
+| Cells without taps (own goal) | 10,530 to 11,099 um2 | 10,908 um2 | 10,925 um2 (goals 10 of 10) | met |
+| Power at workload (TT), IR | reported; 2.4% | 99.6 mW; 1.13% | 100.1 mW; 1.15% (8.07 mV) | estimates; met |
+| rtl check | proved or random runs agree | pass | fails on R19's netlist: 16 of 297 outputs and 6,109 of 12,150 register next states differ in the random runs; equiv, bench and gatesim pass on the same netlist | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R19: SIGNOFF FAIL (rtl, slack, sdc, rebuilt); R19b: SIGNOFF FAIL, 27 passed (rtl, slack, rebuilt failed; each now a pending row) | open |
+
 ## Targets and results
 
-The figures of the slice are those of run R16 (release 1.2, commit
+The following table gives the targets of releases 1.2 to 1.4, the last
+signed-off layouts. The figures of the slice are those of run R16 (release 1.2, commit
 324ee11), of the derivative of release 1.3 those of run R17 (commit
 aa8d3a1) and of release 1.4 those of run R18 (commit 66ce246, stage
 databases with A4's hashes), from the sign-off command and the project's
@@ -145,10 +190,27 @@ Closed: releases 1.1 to 1.4 (runs R14, R16, R17 and R18); release 1.0
 1.4 reaches the slice's outline with the slice's pins on the first full
 run (A4), with the area plan, rows C1 to C5 of the Oeiras-XSF Design
 Review, section 6, and the S-box proof; in R18 every own script passed.
-signoff/pending is empty.
+For release 1.5 the RTL mend (bench, gatesim, mutants 26 of 30 with the
+same four survivors proved) and the rst_n constraints (hold met in every
+mode, sdc 48 of 48 with the new budget) are closed.
 
-Open, none of them a miss of a specification limit or of a sign-off
-check:
+Open, release 1.5, each a row of signoff/pending:
+
+- Setup at SS misses by 6.6 ps after R19b's ECO (-12.3 ps after R19's).
+  The ECO's SLVT swap read +6.2 ps before its hold repair and the reroute,
+  and where that gain went is not yet diagnosed. Release 1.5 is therefore
+  not signed off.
+- The rtl check fails on R19's netlist with differences in its random
+  runs, first on m_data_tkeep, while equiv (the netlist against its
+  synthesis), the bench, gatesim and the four-state run pass. The cause
+  has not been found.
+- The committed Liberty models and chain definition under handoff/e3 are
+  release 1.4's; the LEF, the five SDC files and the TAP map equal R19's.
+- The rst_n figure of release 1.4 comes from its base route, rebuilt
+  without its hold ECO; that ECO did not time rst_n's hold.
+
+Open from release 1.4, none of them a miss of a specification limit or of
+a sign-off check:
 
 - Measures weighed and not taken (Oeiras-XSF Specification, section 11.2): clock gating of
   the 9,096 enabled flops (about 900 um2), writing the configuration key
@@ -211,9 +273,9 @@ cores (default 4): the function job (four-state run and `signoff run
 flow through global placement, flow/check_placed.tcl and `signoff run
 --early` on the placed database). Each job's log is printed with its exit
 status, and any job failing fails the target. In a fresh clone with an
-empty HOME, `.ci/run` passed in 14 min 31 s at 93941ea with the default
-`CI_CORES` and nothing beside it, and in 17 min 16 s at 81b5a84 with
-`CI_CORES=2` beside the ten-thread release run R18.
+empty HOME, `.ci/run` passed in 17 min 39 s at 1f63c69 with the default
+`CI_CORES`, beside the sign-off of run R19b (14 min 31 s at 93941ea with
+nothing beside it). Later commits change documents and records only.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL, or those of `BENCH_ONLY`), `make fourstate`, `make formal` (the
