@@ -219,8 +219,12 @@ included), +14.1 ps at TT and +8.6 ps at SS; cell area 10,925 um2, 100.1
 mW, IR 1.15%. R19b's clone held no pending rows, so the verdict is FAIL;
 with the rows now in signoff/pending the same failures read as open. Its
 ``--record`` wrote runs/signoff.csv in that clone only, and the committed
-file keeps release 1.4's figures. The project's own scripts had not
-finished on R19b when this record was written; on R19 they all passed. The trial on R19's final database had swapped 36 cells after
+file keeps release 1.4's figures. The project's own scripts all passed
+on R19b, as on R19: four-state run, scan shift (24 chains, 65 lockups,
+604 shift cycles), placed-design check, pin comparison, hand-off SDC
+check, hold classes, clock reports at SS, TT and FF, ``make formal``
+(twelve of twelve as expected) and ``make flat-top`` (FF hold in func
++4.1 ps flat against +6.8 ps alone). The trial on R19's final database had swapped 36 cells after
 R19's hold buffers were in; inside the ECO the swap ran before the hold
 repair and saw only 6 cells within 3 ps of failing. The next step is to
 run the swap after the hold repair and the reroute, on the extracted
