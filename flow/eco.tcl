@@ -180,25 +180,10 @@ set_clock_uncertainty -hold [expr {8 + 15}] -from [get_clocks tck] -to [get_cloc
 # R19 it saw -0.3 ps where the extracted wires read -12.8 ps at SS, so the
 # cells of each path within 3 ps of failing on the extracted wires first take
 # their SLVT twin. The twin has the same footprint and pins, so no wire moves.
-set swapped [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
-  set twins [dict create]
-  foreach end [find_timing_paths -path_delay max -slack_max 3 -group_path_count 1000 -endpoint_path_count 1] {
-    foreach pin [[$end path] pins] {
-      set inst [$pin instance]
-      set cell [get_property $inst ref_name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} continue
-      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $cell -> stem]} {
-        dict set twins [get_full_name $inst] ${stem}SL
-      }
-    }
-  }
-  if {![dict size $twins]} break
-  dict for {name cell} $twins {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-    dict set swapped $name $cell
-  }
-}
+# Hold is repaired after this swap, so no cell is kept for hold here, and
+# eco_vt.tcl swaps again on the wires that this ECO lays.
+source [file join [file dirname [info script]] vt_swap.tcl]
+set swapped [vt_swap 3 -1e9 6 kept]
 puts [format "ECO: %d cells on setup paths swapped to SLVT, worst setup %.1f ps" \
   [dict size $swapped] [worst_slack -max]]
 

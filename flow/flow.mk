@@ -94,6 +94,11 @@ ECO_SLEW_MARGIN ?= 15
 # Only the changed nets and their neighbours are routed. ECO_ROUTE_SCOPE =
 # all routes every signal net anew on its guides, as release 1.1 did.
 ECO_ROUTE_SCOPE ?= changed
+# The routed ECO database is timed on its extracted wires, and the cells of
+# paths within ECO_VT_MARGIN ps of failing setup take their SLVT twins
+# (flow/eco_vt.tcl). R19b's ECO ended at -6.6 ps at SS; on its final wires
+# this swap of 9 cells reached +2.4 ps with hold unchanged at +7.1 ps.
+ECO_VT_MARGIN   ?= 5
 ECO_FINAL        = $(ECO_DIR)/6_final.odb
 BASE_ROUTE       = $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.odb
 
@@ -102,7 +107,7 @@ BASE_ROUTE       = $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.odb
 eco: route
 	$(MAKE) $(ECO_FINAL)
 
-$(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl
+$(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/vt_swap.tcl
 	$(FLOW_MAKE) vars
 	mkdir -p $(ECO_DIR) $(ECO_LOGS) $(FLOW_WORK)/objects/asap7/oeiras_xsf/eco \
 	  $(FLOW_WORK)/reports/asap7/oeiras_xsf/eco
@@ -117,6 +122,10 @@ $(ECO_FINAL): $(BASE_ROUTE) flow/eco.tcl flow/eco_extract.tcl
 	    > $(ECO_LOGS)/5_4_eco.log 2>&1
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/5_route.sdc $(ECO_DIR)/5_route.sdc
 	cp $(FLOW_WORK)/results/asap7/oeiras_xsf/base/scan_chains_cts.txt $(ECO_DIR)/scan_chains_cts.txt
+	. $(FLOW_WORK)/objects/asap7/oeiras_xsf/base/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+	  RESULTS_DIR=$(ECO_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/eco_vt.tcl \
+	    > $(ECO_LOGS)/5_5_eco_vt.log 2>&1
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-finish do-gds
 
 # GDS layers that differ between two final databases, with the mask count.
