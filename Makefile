@@ -199,6 +199,50 @@ flat-top:
 	python3 scripts/flat_top.py --netlist $(FLAT_NETLIST) --spef-dir $(FLAT_SPEF_DIR) \
 	  --library-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(FLAT_WORK) --threads 2
 
+# RTL and final netlist side by side at the ports in functional mode
+# (scan_en and scan_mode 0), from random inputs. It stands in for the
+# sign-off rtl check where that check cannot judge the netlist (README).
+# COSIM_FAULT=1 turns the buffer of m_data_tvalid into an inverter, and the
+# run must then fail.
+COSIM_NETLIST ?= $(HANDOFF_DIR)/oeiras_xsf.v
+COSIM_DIR     ?= $(BUILD)/cosim
+COSIM_SEEDS   ?= 32
+COSIM_FAULT   ?= 0
+COSIM_RUNS    := +reset=2~+trst=1~+tck=500 +reset=20~+trst=100~+tck=1000 +reset=0~+trst=0~+tck=300
+
+.PHONY: cosim cosim-fault
+cosim:
+	rm -rf $(COSIM_DIR)
+	mkdir -p $(COSIM_DIR)/logs
+	test -s $(COSIM_NETLIST)
+	sed 's/^module oeiras_xsf (/module oeiras_xsf_netlist (/' $(COSIM_NETLIST) > $(COSIM_DIR)/netlist.v
+	grep -q '^module oeiras_xsf_netlist (' $(COSIM_DIR)/netlist.v
+	if [ "$(COSIM_FAULT)" = 1 ]; then \
+	  perl -0pi -e 's/BUFx2_ASAP7_75t_(\w+) (\S+) \(\.A\(([^)]*)\),\s*\.Y\(m_data_tvalid\)\)/INVx2_ASAP7_75t_$$1 $$2 (.A($$3), .Y(m_data_tvalid))/' \
+	    $(COSIM_DIR)/netlist.v; \
+	  grep -q 'INVx2_ASAP7_75t_[A-Z]* [^ ]* (.A([^)]*), .Y(m_data_tvalid))' $(COSIM_DIR)/netlist.v; \
+	fi
+	$(PYTHON) scripts/cell_models.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(COSIM_DIR)/cells.v
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign 0 --x-initial 0 \
+	  --top-module xsf_cosim_tb -Mdir $(COSIM_DIR)/obj -o cosim \
+	  $(RTL_FILES) $(MODELS) $(CELLS) $(COSIM_DIR)/cells.v tests/cosim/asap7_seq.v \
+	  $(COSIM_DIR)/netlist.v tests/cosim/xsf_cosim_tb.sv > $(COSIM_DIR)/build.log 2>&1
+	for run in $(COSIM_RUNS); do for seed in $$(seq 1 $(COSIM_SEEDS)); do \
+	  echo "$$seed $$run"; done; done | \
+	  xargs -P 4 -L 1 sh -c 'args=$$(echo $$1 | tr "~" " "); \
+	    $(COSIM_DIR)/obj/cosim +seed=$$0 $$args > $(COSIM_DIR)/logs/$$0$$(echo $$1 | tr -d "+" | tr "~=" "_.").log 2>&1; true'
+	total=$$(ls $(COSIM_DIR)/logs | wc -l); passed=$$(grep -l '^COSIM PASS' $(COSIM_DIR)/logs/*.log | wc -l); \
+	grep -h '^COSIM seed' $(COSIM_DIR)/logs/*.log | awk '{cycles += $$4; data += $$6; meta += $$9; bad += $$12} \
+	  END {printf "cosim: %d cycles, %d m_data beats, %d m_meta beats, %d mismatching cycles\n", cycles, data, meta, bad}'; \
+	echo "cosim: $$passed of $$total runs pass"; \
+	test $$total -eq $$(( $(COSIM_SEEDS) * $(words $(COSIM_RUNS)) )) -a $$passed -eq $$total
+
+# The same with the fault, which must fail
+cosim-fault:
+	if $(MAKE) cosim COSIM_FAULT=1 COSIM_DIR=$(BUILD)/cosim_fault COSIM_SEEDS=2; then \
+	  echo "cosim-fault: the faulty netlist passed"; exit 1; \
+	else echo "cosim-fault: the faulty netlist fails, as it must"; fi
+
 # Clock-tree pin slew and arrivals at SS, TT and FF on the extracted wires
 .PHONY: clock-reports
 clock-reports:
@@ -225,4 +269,5 @@ signoff-scripts:
 	$(MAKE) flat-top || status=1; \
 	$(MAKE) clock-reports || status=1; \
 	$(MAKE) formal || status=1; \
+	$(MAKE) cosim || status=1; \
 	exit $$status
