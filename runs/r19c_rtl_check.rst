@@ -49,6 +49,10 @@ J1     release 1.5         R19, placed (3_place.odb)                   pass, 35 
 J2     release 1.5         R19, tree step (4_cts.odb)                  fail, as above
 J3     release 1.5         R19, base route (5_route.odb)               fail, as above
 K      release 1.5         J2 without the hold buffer on rst_n         fail, as above
+N      release 1.5         J2 with its 1,078 hold buffers bypassed      fail, as above
+O      release 1.5         J2 with its 65 lockup latches bypassed      fail, as above (138 registers without partner)
+P      release 1.5         J2 with 870 tree buffers bypassed and 434   fail, as above
+                           clock loads removed
 M      release 1.5         J2, with scan_mode = 0 held beside scan_en  pass, 35 of 38,652 points on random runs
 =====  ==================  ==========================================  =================================================
 
@@ -64,7 +68,10 @@ tree step on. Against the placed netlist the tree step adds only cells:
 latches, 16 macro clock repeaters, 10 macro clock buffers, 12 clock split
 buffers, 6 delay buffers and 2 trunk buffers, and it replaces one
 inverter on tck by a copy of itself.
-No cell changes its function. The same run's sign-off equiv proves the
+No cell changes its function, and none of these classes alone brings
+the failure: with the hold buffers, the lockup latches or the tree
+buffers and loads taken out of J2's database again (runs N, O and P,
+edited in OpenROAD), the check still fails. The same run's sign-off equiv proves the
 final netlist equal to the synthesized one (297 of 297 outputs, 12,184 of
 12,184 registers' next states, 1,510 of 1,510 macro inputs), and run I
 finds the synthesized netlist equal to the RTL. With scan_mode held at

@@ -52,18 +52,18 @@ oeiras_xsf-metal,timed_endpoints,133208
 oeiras_xsf-metal,wire_length_um,548601
 oeiras_xsf_e3,bench_engines,3
 oeiras_xsf_e3,bench_sector_cycles,1262
-oeiras_xsf_e3,cell_area_um2,10907.8
+oeiras_xsf_e3,cell_area_um2,10924.9
 oeiras_xsf_e3,core_area_um2,38028.4
 oeiras_xsf_e3,die_area_um2,39976.3
 oeiras_xsf_e3,die_aspect,1.2
-oeiras_xsf_e3,excepted_endpoints,7840
+oeiras_xsf_e3,excepted_endpoints,112
 oeiras_xsf_e3,exceptions,27
-oeiras_xsf_e3,hold_slack_ns,0.007217
-oeiras_xsf_e3,max_delays_ns,13.943
+oeiras_xsf_e3,hold_slack_ns,0.007112
+oeiras_xsf_e3,max_delays_ns,3.943
 oeiras_xsf_e3,period_ns,0.943
-oeiras_xsf_e3,power_mw,99.6156
+oeiras_xsf_e3,power_mw,100.097
 oeiras_xsf_e3,sector_cycles_at_three_engines,1262
-oeiras_xsf_e3,setup_slack_ns,0.036759
-oeiras_xsf_e3,synth_cells,72723
-oeiras_xsf_e3,timed_endpoints,143185
-oeiras_xsf_e3,wire_length_um,533620
+oeiras_xsf_e3,setup_slack_ns,0.002373
+oeiras_xsf_e3,synth_cells,72988
+oeiras_xsf_e3,timed_endpoints,143200
+oeiras_xsf_e3,wire_length_um,535518
