@@ -650,7 +650,7 @@ table.
 | ID   | Failing case                             | Severity | Fix                                  | Covered by                     | Result                 |
 +======+==========================================+==========+======================================+================================+========================+
 | G1   | After a completed run, run is written    | Serious  | The core clears done and the pass    | mbist (status read right after | pass on the RTL and in |
-|      | again while sectors wait at the outputs  |          | bits when it takes the request, in   | run is written again while a   | R19's gatesim; fails   |
+|      | again while sectors wait at the outputs  |          | bits when it takes the request, in   | run is written again while a   | R20's gatesim; fails   |
 |      | or a separated packet waits for its      |          | its idle state, rather than at the   | separated packet waits for its | on release 1.4's RTL   |
 |      | metadata. MBIST_STATUS reads done = 1    |          | start of March C-. A cancel leaves   | metadata)                      | ("done of the earlier  |
 |      | with the earlier run's pass bits until   |          | both 0.                              |                                | run")                  |
@@ -659,7 +659,7 @@ table.
 |      | short window of done = 0 takes the old   |          |                                      |                                |                        |
 |      | pass bits.                               |          |                                      |                                |                        |
 +------+------------------------------------------+----------+--------------------------------------+--------------------------------+------------------------+
-| G2   | With scan_mode = 1, rst_n reaches the    | Serious  | Shift and capture time rst_n as a    | sign-off slack at SS, TT and   | R19: worst +18.3 ps on |
+| G2   | With scan_mode = 1, rst_n reaches the    | Serious  | Shift and capture time rst_n as a    | sign-off slack at SS, TT and   | R20: worst +18.3 ps on |
 |      | synchronous reset of every control       |          | clk input with the scan ports'       | FF; flow/report_port_hold.tcl  | rst_n's paths in       |
 |      | register through one mux, the            |          | budget and a minimum of 0            | in capture at FF               | capture at FF (release |
 |      | synchronizer's first flop and the        |          | (reset_scan.sdc), and the            |                                | 1.4's route: -16.5     |
@@ -707,4 +707,5 @@ A4     A3 continued through detailed routing, the hold ECO, sign-off and the own
 R18    Release 1.4: make e3-signoff from a fresh clone at 66ce246, and signoff run --release
 R19    Release 1.5: flow from a fresh clone at 045dc9a, with its ECO and sign-off
 R19b   ECO stage with the setup swap, hand-off and sign-off again on R19's route
+R20    Release 1.5: make signoff from a fresh clone at a1faa3f with the ECO scripts of 4249b0f
 =====  ======================================================================

@@ -1160,6 +1160,16 @@ release 1.4). A kept wire that ends on a pin at
 any gcell line is routed again, which is the rule under which revision 1's
 metal route ran without a stop on DRT-1231 (runs R15g and R15h).
 
+The repair times its new cells on wire loads, which in R19 read -0.3 ps
+where the extracted wires read -12.8 ps at SS. Cells of the paths within
+3 ps of failing on the base's extracted wires therefore take their SLVT
+twins before the repair, and after the ECO's route flow/eco_vt.tcl does
+the same on its own extracted wires within 5 ps. The twin has the cell's
+footprint and pins, so no wire moves, and a cell under 18 ps of hold
+slack or driving a clock net keeps its threshold. In R20 the second swap
+took 9 cells and moved setup at SS from -6.6 to +2.4 ps with hold
+unchanged.
+
 =========================================
 11  Area recovery
 =========================================

@@ -74,6 +74,7 @@ R18   Release 1.4, E3      66ce246     +36.8     0         +7.2      0         0
 R19   Release 1.5 flow     045dc9a     -12.3     -84.0     +7.2      0         0           56.5  \-            r19_release.rst
 R19b  ECO, sign-off R19    9219c3f     -6.6      -22.5     +7.1      \-        0           56.5  \-            r19_release.rst
 R19c  rtl check probes     045dc9a     \-        \-        \-        \-        \-          \-    \-            r19c_rtl_check.rst
+R20   Release 1.5, E3      4249b0f     +2.4      0         +7.1      0         0           56.5  \-            r20_release.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Rows D1 to D3 and R17 are the three-engine derivative (E3), with its own
@@ -92,7 +93,9 @@ For A4 and R18 WNS and Hold WNS are the sign-off's and Util the routed
 utilization. R19 is release 1.5's layout from a fresh clone and R19b its
 ECO stage and sign-off again on R19's route; their WNS, TNS and Hold WNS
 are the sign-off's, and neither is signed off. R19c is a set of rtl
-check runs on R19's and release 1.4's databases.
+check runs on R19's and release 1.4's databases. R20 is release 1.5's
+run, one make signoff from a fresh clone; it is not signed off (rtl
+check open as a 'tool:' row).
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from

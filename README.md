@@ -21,16 +21,16 @@ shift and capture.
 The slice (releases 1.0 to 1.2) and the derivative in its own outline
 (release 1.3) are rebuilt from their commits.
 
-![Routed derivative, release 1.4](runs/r18_routed.png)
+![Routed derivative, release 1.5](runs/r20_routed.png)
 
-The picture shows the routed derivative of release 1.4 (run A4, whose
-database the release run R18 rebuilt with the same hash): the die and core
-outlines, the three data banks in the south row and the metadata, key and
+The picture shows the routed derivative of release 1.5 (run R20): the die
+and core outlines, the three data banks in the south row and the metadata, key and
 egress macros in the north row, the standard cells in the corridor between
 them, and the M8 and M9 supply mesh (signal wires left out). It is drawn
 by `make layout-png`, as were the slice of release 1.1 (run R13,
-[runs/routed.png](runs/routed.png)) and the derivative of release 1.3 (run
-R17, [runs/e3_routed.png](runs/e3_routed.png)).
+[runs/routed.png](runs/routed.png)), the derivative of release 1.3 (run
+R17, [runs/e3_routed.png](runs/e3_routed.png)) and that of release 1.4
+(run A4, [runs/r18_routed.png](runs/r18_routed.png)).
 
 ## Releases
 
@@ -41,7 +41,7 @@ R17, [runs/e3_routed.png](runs/e3_routed.png)).
 | 1.2 | 324ee11 | slice, revision 1 in metal only on the spare cells (metal variant) | R16 ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/r16_release.rst](runs/r16_release.rst)) | the same at 324ee11 |
 | 1.3 | aa8d3a1 | derivative `oeiras_xsf_e3`, three engines, outline of its own (226.800 x 189.000 um) | R17 ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/r17_release.rst](runs/r17_release.rst)) | fresh clone of aa8d3a1, empty build folder, `make e3-signoff FLOW_CORES=10` |
 | 1.4 | 66ce246 | derivative with its area recovered, in the slice's outline (219.024 x 182.520 um) and pins | R18 ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/r18_release.rst](runs/r18_release.rst)) | fresh clone of 66ce246, empty build folder, `make signoff FLOW_CORES=10` (`make e3-signoff` is the same target) |
-| 1.5 (not signed off) | 9219c3f (R19b's flow inputs) | release 1.4 with the MBIST status cleared at the request and rst_n timed as a clk input in shift and capture | R19 and R19b ([runs/r19_release.rst](runs/r19_release.rst)) | fresh clone of the head, empty build folder, `make signoff FLOW_CORES=10` (not yet run in one make) |
+| 1.5 (not signed off) | 4249b0f (R20's flow inputs) | release 1.4 with the MBIST status cleared at the request and rst_n timed as a clk input in shift and capture | R20 ([runs/r20_release.rst](runs/r20_release.rst)); R19, R19b, R19c before it | fresh clone of the head, empty build folder, `make signoff FLOW_CORES=8` |
 
 Each release run was one make from a fresh clone of its commit with an
 empty build folder, followed by `signoff run --release` on its build. For
@@ -104,28 +104,34 @@ Review, section 7):
   (flow/constraints/reset_async.sdc). The hand-off SDC files, the
   sign-off's crossing reason and its budget follow.
 
-The hold ECO (flow/eco.tcl) now also gives the cells of paths that fail
-setup on the extracted wires their SLVT twins. In R19b that took the miss
-from -12.8 to -6.6 ps, which is not yet enough.
+The hold ECO (flow/eco.tcl) also gives the cells of paths within 3 ps of
+failing setup on the base's extracted wires their SLVT twins, and a stage
+of its own (flow/eco_vt.tcl) does the same within 5 ps on the wires that
+the ECO laid, since the ECO's repair times its new cells on wire loads.
+Cells near the hold margin and every clock-net driver keep their
+threshold. In R20 that took setup at SS from -6.6 ps after the ECO's
+route to +2.4 ps, with 9 cells swapped and hold unchanged.
 
 ## Release 1.5 results
 
-Release 1.5 is laid out but not signed off. Run R19 built it from a
-fresh clone of 045dc9a through routing, its hold ECO and sign-off, and run
-R19b ran the ECO stage with the setup swap of d09d379, the hand-off views
-and sign-off again on R19's route (runs/r19_release.rst). Figures are
-R19's sign-off unless the cell names R19b.
+Release 1.5 is laid out and not signed off. Run R20 built it in one make
+from a fresh clone (a1faa3f, advanced to 4249b0f before the make's first
+stage; runs/r20_release.rst). Its sign-off passed every check but rtl,
+which is open as a fault of the check (runs/r19c_rtl_check.rst), and the
+slack and rebuilt rows that only needed R20's results to close. Figures
+are R20's sign-off and own scripts.
 
-| Target | Specification | Release 1.4 (R18) | Release 1.5 (R19, R19b) | State |
+| Target | Specification | Release 1.4 (R18) | Release 1.5 (R20) | State |
 |---|---|---|---|---|
 | MBIST_STATUS after run is written again | done 1 only for the requested run (Interface, section 7.2) | done 1 with the earlier run's pass bits until the drain ends | done 0 until the requested March C- completes; bench mbist and gatesim 24 of 24 pass, release 1.4's RTL fails the bench step | met |
 | rst_n hold in shift and capture | checked and met at every corner | not checked (hold false path); -16.5 ps at FF in capture when timed on release 1.4's rebuilt base route | +18.3 ps at FF in capture, 0 of 1,932 endpoints below 0 (flow/report_port_hold.tcl); every hold item of sign-off met | met |
-| Core clock at SS | 943 ps | +36.8 ps | R19 -12.3 ps (17 endpoints in the ingress skid buffer); R19b -6.6 ps (6 endpoints) | missed, open |
-| Hold at every corner | no violation, 6 ps goal | +7.2 ps FF, +14.6 ps TT, +18.2 ps SS | +7.2 ps FF, +14.2 ps TT, +8.5 ps SS | met |
-| Cells without taps (own goal) | 10,530 to 11,099 um2 | 10,908 um2 | 10,925 um2 (goals 10 of 10) | met |
-| Power at workload (TT), IR | reported; 2.4% | 99.6 mW; 1.13% | 100.1 mW; 1.15% (8.07 mV) | estimates; met |
-| rtl check | proved or random runs agree | pass | fails on R19's netlist: 16 of 297 outputs and 6,109 of 12,150 register next states differ in the random runs; equiv, bench and gatesim pass on the same netlist | open |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R19: SIGNOFF FAIL (rtl, slack, sdc, rebuilt); R19b: SIGNOFF FAIL, 27 passed (rtl, slack, rebuilt failed; each now a pending row) | open |
+| Core clock at SS | 943 ps | +36.8 ps | +2.4 ps (func, bist, jtag), capture +269.8 ps, shift +614.5 ps | met |
+| Hold at every corner | no violation, 6 ps goal | +7.2 ps FF, +14.6 ps TT, +18.2 ps SS | +7.1 ps FF, +14.1 ps TT, +8.6 ps SS | met |
+| Cells without taps (own goal) | 10,530 to 11,099 um2 | 10,908 um2 | 10,925 um2 (goals 10 of 10), 75,825 placed cells, SLVT 10.2% | met |
+| Power at workload (TT), IR | reported; 2.4% | 99.6 mW; 1.13% | 100.1 mW; 1.15% (8.08 mV) | estimates; met |
+| rtl check | proved or random runs agree | pass | open, 'tool:' row: fails from the tree step on while it passes on the synthesized and placed netlists and equiv proves the final netlist equal to the synthesized one; make cosim (RTL and final netlist side by side, functional mode) passes 96 of 96 runs | open |
+| Own scripts | every script passes | pass | pass (four-state, scan shift with 65 lockups, check_placed, pin-check, hand-off SDC, hold classes 1.11%, flat top FF func +4.1 ps flat against +6.8 ps alone, clock reports 0 of 13,486 pins over 60 ps, formal 12 of 12, cosim) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | make: SIGNOFF FAIL, 27 passed, slack failed only on its stale pending row, rtl and rebuilt open; `signoff run --release` on R20's build at 12d54c2: SIGNOFF FAIL, 30 passed, rtl failed (its 'tool:' row is open) | open |
 
 ## Targets and results
 
@@ -191,21 +197,27 @@ Closed: releases 1.1 to 1.4 (runs R14, R16, R17 and R18); release 1.0
 run (A4), with the area plan, rows C1 to C5 of the Oeiras-XSF Design
 Review, section 6, and the S-box proof; in R18 every own script passed.
 For release 1.5 the RTL mend (bench, gatesim, mutants 26 of 30 with the
-same four survivors proved) and the rst_n constraints (hold met in every
-mode, sdc 48 of 48 with the new budget) are closed.
+same four survivors proved), the rst_n constraints (hold met in every
+mode, sdc 48 of 48 with the new budget), setup at SS (+2.4 ps) and the
+hand-off views (R20's Liberty and chain definition committed) are closed.
 
-Open, release 1.5, each a row of signoff/pending:
+Open, release 1.5:
 
-- Setup at SS misses by 6.6 ps after R19b's ECO (-12.3 ps after R19's).
-  The ECO's SLVT swap read +6.2 ps before its hold repair and the reroute,
-  and where that gain went is not yet diagnosed. Release 1.5 is therefore
-  not signed off.
-- The rtl check fails on R19's netlist with differences in its random
-  runs, first on m_data_tkeep, while equiv (the netlist against its
-  synthesis), the bench, gatesim and the four-state run pass. The cause
-  has not been found.
-- The committed Liberty models and chain definition under handoff/e3 are
-  release 1.4's; the LEF, the five SDC files and the TAP map equal R19's.
+- The rtl check fails on R19's and R20's netlists from the tree step on:
+  it finds no partner for 162 recoded or merged RTL registers and then
+  sees 6,109 register next states differ in its random runs. On the same
+  run's synthesized and placed netlists it passes, the tree step only
+  adds buffers, clock loads and lockup latches, and equiv proves the final
+  netlist equal to the synthesized one, so signoff/pending lists it as a
+  'tool:' row. `make cosim` stands in: it runs the RTL and the hand-off
+  netlist side by side from random inputs with scan_en and scan_mode at 0
+  and compares every output each cycle (96 of 96 runs pass on R20;
+  `make cosim-fault` fails, as it must). It does not compare scan_mode =
+  1, and in a trial with scan_mode random tdo differed for a few cycles
+  on release 1.4's and R20's netlists alike; that was not diagnosed.
+  Release 1.5 is therefore not signed off.
+- Setup at SS closes with 2.4 ps to spare, by SLVT swaps after the ECO's
+  route; the ECO's repair itself still times on wire loads.
 - The rst_n figure of release 1.4 comes from its base route, rebuilt
   without its hold ECO; that ECO did not time rst_n's hold.
 
@@ -273,9 +285,10 @@ cores (default 4): the function job (four-state run and `signoff run
 flow through global placement, flow/check_placed.tcl and `signoff run
 --early` on the placed database). Each job's log is printed with its exit
 status, and any job failing fails the target. In a fresh clone with an
-empty HOME, `.ci/run` passed in 17 min 39 s at 1f63c69 with the default
-`CI_CORES`, beside the sign-off of run R19b (14 min 31 s at 93941ea with
-nothing beside it). Later commits change documents and records only.
+empty HOME, `.ci/run` passed in 15 min 25 s at a95f8c4 with the default
+`CI_CORES`, beside the ECO router of run R20 (14 min 31 s at 93941ea with
+nothing beside it). Later commits change documents, records and hand-off
+views only.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL, or those of `BENCH_ONLY`), `make fourstate`, `make formal` (the
@@ -289,7 +302,9 @@ database, routing only what changed), `make handoff` (the views below),
 `make pin-check`, `make handoff-sdc-check`, `make flat-top` (the block in
 a one-instance top against the block alone, at FF and SS in func and
 shift), `make clock-reports` (tree pin slew and arrivals at SS, TT and
-FF), `make spare-leakage`, `make gds-layers`, `make layout-png` and `make
+FF), `make cosim` (the RTL and the hand-off netlist side by side in
+functional mode) and `make cosim-fault` (the same on a netlist with one
+fault, which must fail), `make spare-leakage`, `make gds-layers`, `make layout-png` and `make
 signoff` (the whole rebuild with the ECO, the hand-off views, the
 sign-off command on signoff/oeiras_xsf_e3.toml and the project's own
 scripts through `make signoff-scripts`; `SIGNOFF_ARGS=--record` renews
