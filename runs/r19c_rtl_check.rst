@@ -33,7 +33,7 @@ Where it starts
 ===============
 
 The following table gives each run, the RTL and the netlist it compared,
-and its verdict on the check alone.
+and its verdict on the check alone. Runs Q, R, S and T ran after R20.
 
 =====  ==================  ==========================================  =================================================
 Run    RTL                 Netlist                                     rtl check
@@ -53,6 +53,14 @@ N      release 1.5         J2 with its 1,078 hold buffers bypassed      fail, as
 O      release 1.5         J2 with its 65 lockup latches bypassed      fail, as above (138 registers without partner)
 P      release 1.5         J2 with 870 tree buffers bypassed and 434   fail, as above
                            clock loads removed
+Q      release 1.5         J2 with all three classes of N, O and P     fail, as above (138 registers without partner)
+                           taken out
+R      release 1.5         Q with the nine TAP scan-mux inputs that    fail, as above (138 registers without partner)
+                           the tree step restitched set back
+S      release 1.5         J1 with tck's inverter renamed as in J2     pass, 35 of 38,648 points on random runs
+T      release 1.5         R20's final, every net and cell named        fail, as above
+                           _N_ by synthesis renamed syn_net_N and
+                           syn_cell_N
 M      release 1.5         J2, with scan_mode = 0 held beside scan_en  pass, 35 of 38,652 points on random runs
 =====  ==================  ==========================================  =================================================
 
@@ -71,7 +79,15 @@ inverter on tck by a copy of itself.
 No cell changes its function, and none of these classes alone brings
 the failure: with the hold buffers, the lockup latches or the tree
 buffers and loads taken out of J2's database again (runs N, O and P,
-edited in OpenROAD), the check still fails. The same run's sign-off equiv proves the
+edited in OpenROAD), the check still fails. With all of them taken out
+and the nine TAP scan-mux inputs that the tree step restitched set back
+(run R), J2's database differs from J1's in no input connection but the
+SI of one flop behind a lockup latch that J1 already had, and in the
+name of tck's inverter and of the nets around the removed cells, and the
+check still fails; renaming the inverter alone in J1 (run S) does not
+make it fail. Nor is it a clash between the netlist's numbered names
+and those that the check gives the RTL's nets: with all of them renamed
+in R20's final database (run T) the check fails as before. The same run's sign-off equiv proves the
 final netlist equal to the synthesized one (297 of 297 outputs, 12,184 of
 12,184 registers' next states, 1,510 of 1,510 macro inputs), and run I
 finds the synthesized netlist equal to the RTL. With scan_mode held at
