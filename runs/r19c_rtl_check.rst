@@ -2,9 +2,9 @@
 .. r19c_rtl_check.rst    The rtl check on R19's databases
 .. ----------------------------------------------------------------------------
 
-##################################
+#####################################
 R19c: The rtl Check on R19's Netlists
-##################################
+#####################################
 
 The sign-off rtl check failed on R19's and R19b's final netlists while
 equiv, the bench on the netlist and gatesim passed. R19c is a set of
