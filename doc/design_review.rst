@@ -707,5 +707,6 @@ A4     A3 continued through detailed routing, the hold ECO, sign-off and the own
 R18    Release 1.4: make e3-signoff from a fresh clone at 66ce246, and signoff run --release
 R19    Release 1.5: flow from a fresh clone at 045dc9a, with its ECO and sign-off
 R19b   ECO stage with the setup swap, hand-off and sign-off again on R19's route
+R19c   The rtl check on R19's synthesized, placed, tree-step and final databases
 R20    Release 1.5: make signoff from a fresh clone at a1faa3f with the ECO scripts of 4249b0f
 =====  ======================================================================
