@@ -285,10 +285,9 @@ cores (default 4): the function job (four-state run and `signoff run
 flow through global placement, flow/check_placed.tcl and `signoff run
 --early` on the placed database). Each job's log is printed with its exit
 status, and any job failing fails the target. In a fresh clone with an
-empty HOME, `.ci/run` passed in 15 min 25 s at a95f8c4 with the default
-`CI_CORES`, beside the ECO router of run R20 (14 min 31 s at 93941ea with
-nothing beside it). Later commits change documents, records and hand-off
-views only.
+empty HOME, `.ci/run` passed in 13 min 54 s at f9ddc92 with the default
+`CI_CORES` and nothing beside it (15 min 25 s at a95f8c4 beside the ECO
+router of run R20). Later commits change this README only.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL, or those of `BENCH_ONLY`), `make fourstate`, `make formal` (the
