@@ -709,4 +709,5 @@ R19    Release 1.5: flow from a fresh clone at 045dc9a, with its ECO and sign-of
 R19b   ECO stage with the setup swap, hand-off and sign-off again on R19's route
 R19c   The rtl check on R19's synthesized, placed, tree-step and final databases
 R20    Release 1.5: make signoff from a fresh clone at a1faa3f with the ECO scripts of 4249b0f
+R20b   The rtl check under other random draws on R20's final and R19's placed databases
 =====  ======================================================================

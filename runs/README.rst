@@ -75,6 +75,7 @@ R19   Release 1.5 flow     045dc9a     -12.3     -84.0     +7.2      0         0
 R19b  ECO, sign-off R19    9219c3f     -6.6      -22.5     +7.1      \-        0           56.5  \-            r19_release.rst
 R19c  rtl check probes     045dc9a     \-        \-        \-        \-        \-          \-    \-            r19c_rtl_check.rst
 R20   Release 1.5, E3      4249b0f     +2.4      0         +7.1      0         0           56.5  \-            r20_release.rst
+R20b  rtl check draws     12d54c2     \-        \-        \-        \-        \-          \-    \-            r20b_rtl_seeds.rst
 ====  ===================  ==========  ========  ========  ========  ========  ==========  ====  ============  =========================
 
 Rows D1 to D3 and R17 are the three-engine derivative (E3), with its own
@@ -95,7 +96,8 @@ ECO stage and sign-off again on R19's route; their WNS, TNS and Hold WNS
 are the sign-off's, and neither is signed off. R19c is a set of rtl
 check runs on R19's and release 1.4's databases. R20 is release 1.5's
 run, one make signoff from a fresh clone; it is not signed off (rtl
-check open as a 'tool:' row).
+check open as a 'tool:' row). R20b is a set of rtl check runs under
+other draws (--seed N) on R20's final and R19's placed databases.
 Area is the synthesized cell area with the ten SRAMs (10,438 um2), and for
 R1 the design area that the router reports. Util is
 the placed utilization of cells and SRAMs over the core, from

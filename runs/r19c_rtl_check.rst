@@ -70,8 +70,11 @@ a March C- run. The synthesized netlist of I is byte for byte that of
 R19 (the same md5 for 1_2_yosys.v, 3_place.odb and 4_cts.odb in R19 and
 in R20, a later clone of the same RTL).
 
-The check therefore passes on R19's placed netlist and fails from the
-tree step on. Against the placed netlist the tree step adds only cells:
+At the check's default draw it therefore passes on R19's placed netlist
+and fails from the tree step on. Record R20b later ran the check under
+other draws (--seed N): R20's final netlist passes under four of eight
+and R19's placed netlist fails under one of six, so the tree step is not
+the cause. Against the placed netlist the tree step adds only cells:
 1,078 hold buffers, 679 clock buffers, 434 clock loads, 64 lockup
 latches, 16 macro clock repeaters, 10 macro clock buffers, 12 clock split
 buffers, 6 delay buffers and 2 trunk buffers, and it replaces one

@@ -41,7 +41,7 @@ R17, [runs/e3_routed.png](runs/e3_routed.png)) and that of release 1.4
 | 1.2 | 324ee11 | slice, revision 1 in metal only on the spare cells (metal variant) | R16 ([runs/release_1_2.rst](runs/release_1_2.rst), [runs/r16_release.rst](runs/r16_release.rst)) | the same at 324ee11 |
 | 1.3 | aa8d3a1 | derivative `oeiras_xsf_e3`, three engines, outline of its own (226.800 x 189.000 um) | R17 ([runs/release_1_3.rst](runs/release_1_3.rst), [runs/r17_release.rst](runs/r17_release.rst)) | fresh clone of aa8d3a1, empty build folder, `make e3-signoff FLOW_CORES=10` |
 | 1.4 | 66ce246 | derivative with its area recovered, in the slice's outline (219.024 x 182.520 um) and pins | R18 ([runs/release_1_4.rst](runs/release_1_4.rst), [runs/r18_release.rst](runs/r18_release.rst)) | fresh clone of 66ce246, empty build folder, `make signoff FLOW_CORES=10` (`make e3-signoff` is the same target) |
-| 1.5 (not signed off) | 4249b0f (R20's flow inputs) | release 1.4 with the MBIST status cleared at the request and rst_n timed as a clk input in shift and capture | R20 ([runs/r20_release.rst](runs/r20_release.rst)); R19, R19b, R19c before it | fresh clone of the head, empty build folder, `make signoff FLOW_CORES=8` |
+| 1.5 (not signed off) | 4249b0f (R20's flow inputs) | release 1.4 with the MBIST status cleared at the request and rst_n timed as a clk input in shift and capture | R20 ([runs/r20_release.rst](runs/r20_release.rst)); R19, R19b, R19c before it, R20b (rtl check draws) after it | fresh clone of the head, empty build folder, `make signoff FLOW_CORES=8` |
 
 Each release run was one make from a fresh clone of its commit with an
 empty build folder, followed by `signoff run --release` on its build. For
@@ -117,9 +117,10 @@ route to +2.4 ps, with 9 cells swapped and hold unchanged.
 Release 1.5 is laid out and not signed off. Run R20 built it in one make
 from a fresh clone (a1faa3f, advanced to 4249b0f before the make's first
 stage; runs/r20_release.rst). Its sign-off passed every check but rtl,
-which is open as a fault of the check (runs/r19c_rtl_check.rst), and the
-slack and rebuilt rows that only needed R20's results to close. Figures
-are R20's sign-off and own scripts.
+which is open as a fault of the check (runs/r19c_rtl_check.rst,
+runs/r20b_rtl_seeds.rst), and the slack and rebuilt rows that only
+needed R20's results to close. Figures are R20's sign-off and own
+scripts, and the rtl check's draws are run R20b's on R20's build.
 
 | Target | Specification | Release 1.4 (R18) | Release 1.5 (R20) | State |
 |---|---|---|---|---|
@@ -129,7 +130,7 @@ are R20's sign-off and own scripts.
 | Hold at every corner | no violation, 6 ps goal | +7.2 ps FF, +14.6 ps TT, +18.2 ps SS | +7.1 ps FF, +14.1 ps TT, +8.6 ps SS | met |
 | Cells without taps (own goal) | 10,530 to 11,099 um2 | 10,908 um2 | 10,925 um2 (goals 10 of 10), 75,825 placed cells, SLVT 10.2% | met |
 | Power at workload (TT), IR | reported; 2.4% | 99.6 mW; 1.13% | 100.1 mW; 1.15% (8.08 mV) | estimates; met |
-| rtl check | proved or random runs agree | pass | open, 'tool:' row: fails from the tree step on while it passes on the synthesized and placed netlists and equiv proves the final netlist equal to the synthesized one; make cosim (RTL and final netlist side by side, functional mode) passes 96 of 96 runs | open |
+| rtl check | proved or random runs agree | pass | open, 'tool:' row: on R20's final netlist the verdict changes with the check's random draw, fail at the default draw and seeds 2, 5, 7, pass at seeds 1, 3, 4, 6 (R20b); equiv proves the final netlist equal to the synthesized one; make cosim (RTL and final netlist side by side, functional mode) passes 96 of 96 runs | open |
 | Own scripts | every script passes | pass | pass (four-state, scan shift with 65 lockups, check_placed, pin-check, hand-off SDC, hold classes 1.11%, flat top FF func +4.1 ps flat against +6.8 ps alone, clock reports 0 of 13,486 pins over 60 ps, formal 12 of 12, cosim) | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | make: SIGNOFF FAIL, 27 passed, slack failed only on its stale pending row, rtl and rebuilt open; `signoff run --release` on R20's build at 12d54c2: SIGNOFF FAIL, 30 passed, rtl failed (its 'tool:' row is open) | open |
 
@@ -203,18 +204,22 @@ hand-off views (R20's Liberty and chain definition committed) are closed.
 
 Open, release 1.5:
 
-- The rtl check fails on R19's and R20's netlists from the tree step on:
-  it finds no partner for 162 recoded or merged RTL registers and then
-  sees 6,109 register next states differ in its random runs. On the same
-  run's synthesized and placed netlists it passes, the tree step only
-  adds buffers, clock loads and lockup latches, and equiv proves the final
-  netlist equal to the synthesized one, so signoff/pending lists it as a
-  'tool:' row. `make cosim` stands in: it runs the RTL and the hand-off
-  netlist side by side from random inputs with scan_en and scan_mode at 0
-  and compares every output each cycle (96 of 96 runs pass on R20;
-  `make cosim-fault` fails, as it must). It does not compare scan_mode =
-  1, and in a trial with scan_mode random tdo differed for a few cycles
-  on release 1.4's and R20's netlists alike; that was not diagnosed.
+- The rtl check's verdict on R20's final netlist changes with its random
+  draw (runs/r20b_rtl_seeds.rst): against the same RTL it fails at the
+  default draw and at --seed 2, 5 and 7, where one register point,
+  m_data_tkeep (16 RTL bits that synthesis merges into two flops),
+  differs and about 6,100 register next states are left unmatched, and
+  it passes at --seed 1, 3, 4 and 6 with 35 of 38,652 points on random
+  runs. R19's placed netlist, which passes at the default draw, fails at
+  --seed 4 in the same way. equiv proves the final netlist equal to the
+  synthesized one, so signoff/pending lists the check as a 'tool:' row,
+  and sign-off reads it at the default draw only. `make cosim` stands
+  in: it runs the RTL and the hand-off netlist side by side from random
+  inputs with scan_en and scan_mode at 0 and compares every output each
+  cycle (96 of 96 runs pass on R20; `make cosim-fault` fails, as it
+  must). It does not compare scan_mode = 1, and in a trial with
+  scan_mode random tdo differed for a few cycles on release 1.4's and
+  R19's netlists alike; that was not diagnosed.
   Release 1.5 is therefore not signed off.
 - Setup at SS closes with 2.4 ps to spare, by SLVT swaps after the ECO's
   route; the ECO's repair itself still times on wire loads.
@@ -287,7 +292,8 @@ flow through global placement, flow/check_placed.tcl and `signoff run
 status, and any job failing fails the target. In a fresh clone with an
 empty HOME, `.ci/run` passed in 13 min 54 s at f9ddc92 with the default
 `CI_CORES` and nothing beside it (15 min 25 s at a95f8c4 beside the ECO
-router of run R20). Later commits change this README only.
+router of run R20). Later commits change records, the rtl row of
+signoff/pending and this README only.
 
 Other targets: `make model`, `make bench` (the twelve bench runs on the
 RTL, or those of `BENCH_ONLY`), `make fourstate`, `make formal` (the
